@@ -1,0 +1,187 @@
+NLIC interface
+==============
+
+This document gives what is seen at the ports and in the registers of ``nlic``,
+fully enough to verify the block from. The arithmetic is in the NLIC
+specification.
+
+Ports
+-----
+
+======================  ===  =====  ======  ==================================================
+Port                    Dir  Bits   Clock   Function
+======================  ===  =====  ======  ==================================================
+``clk``                 in   1              Core clock, 133 MHz
+``rst_n``               in   1              Core reset, active low, asynchronous assertion
+``comp_valid``          in   1      clk     Composite sample offered
+``comp_ready``          out  1      clk     Composite sample accepted when both are high
+``comp_mark``           in   1      clk     Sample index is a multiple of 2048
+``comp_i``, ``comp_q``  in   12     clk     Received composite, signed
+``decC_valid``          in   1      clk     Decision offered, carrier C = 0 to 3
+``decC_ready``          out  1      clk     Decision accepted when both are high
+``decC_symbol``         in   5      clk     Symbol code
+``decC_phase``          in   17     clk     Symbol centre, 1/64 sample modulo 2048 samples
+``clean_valid``         out  1      clk     Cleaned sample offered
+``clean_ready``         in   1      clk     Cleaned sample taken when both are high
+``clean_i``, ``clean_q``out  12     clk     Cleaned composite, signed
+``hclk``                in   1              AHB-Lite clock, 50 MHz, asynchronous to ``clk``
+``hresetn``             in   1      hclk    AHB-Lite reset, active low, released on ``hclk``
+``ahb_hsel``            in   1      hclk    Slave select
+``ahb_haddr``           in   12     hclk    Byte address
+``ahb_htrans``          in   2      hclk    IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``          in   1      hclk    Write
+``ahb_hsize``           in   3      hclk    Transfer size, only word (2) is served
+``ahb_hwdata``          in   32     hclk    Write data
+``ahb_hready``          in   1      hclk    Previous transfer done
+``ahb_hreadyout``       out  1      hclk    Transfer done
+``ahb_hrdata``          out  32     hclk    Read data
+``ahb_hresp``           out  1      hclk    ERROR when high
+``scan_en``             in   1              Scan shift enable
+``test_mode``           in   1              Test mode
+``scan_in``             in   8              Scan chain inputs, chain 7 on ``hclk``
+``scan_out``            out  8              Scan chain outputs, low in ``func``
+======================  ===  =====  ======  ==================================================
+
+Every output comes straight from a flip-flop. Every stream input goes straight
+into a two-entry skid buffer, so each ready is a flip-flop too. While the core is
+in reset every ready and ``clean_valid`` is low.
+
+Pin order
+~~~~~~~~~
+
+The composite ports and the four decision streams sit on the south edge, west
+to east in this order: ``clean_``, ``comp_``, ``clk`` and ``rst_n``, then
+``dec0_`` to ``dec3_``. Inside a group the order is that of the port list above,
+bus bits from 0 upwards. AHB-Lite and scan ports sit on the west edge, south to
+north, in the order of the port list. South pins are on Metal4 and west pins on
+Metal3.
+
+Streams
+-------
+
+The three streams follow the usual valid/ready rules: a transfer happens in a
+cycle where both are high, and once valid is high the data and valid hold until
+the transfer. The block's ready does not depend on its valid in the same cycle.
+
+* Composite samples are accepted and discarded until the first marker after a
+  restart (core reset or a write to ``DELAY``). The marked sample is the first
+  one processed.
+* A carrier's decisions are accepted and discarded while the carrier is
+  disabled, and before the marker. Otherwise they go to the history, and
+  ``decC_ready`` falls only while its history (256 entries) and skid buffer are
+  full.
+* The cleaned stream starts with the cleaned marked sample once ``D`` more
+  samples have been accepted, and has one sample for each accepted sample after
+  that, in order. The last few samples stay in the pipeline until more samples
+  arrive.
+
+AHB-Lite slave
+--------------
+
+Only word transfers are served. Each NONSEQ or SEQ transfer to a mapped address
+with ``ahb_hsize = 2`` is passed to the core and completes with OKAY once the
+core has acknowledged it, after a few wait states. IDLE and BUSY transfers get a
+zero-wait OKAY. The two-cycle ERROR response (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high) with no effect is given to a NONSEQ or SEQ
+transfer when
+
+* its address is not mapped, or lies in the coefficient range above tap ``M-1``,
+* its size is not a word,
+* core-ready is low (the core is in reset, or has not yet seen the request of an
+  earlier transfer fall).
+
+Writes to read-only registers are ignored and complete with OKAY. Address bits
+1 and 0 are ignored.
+
+Registers
+---------
+
+=========  =============  ====  ===========  ==========================================
+Address    Name           Type  Reset        Fields
+=========  =============  ====  ===========  ==========================================
+0x000      ``ID``         RO    0x4E4C0001   Block identifier
+0x004      ``CONFIG``     RO    M            [2:0] ``MEMORY_TAPS``
+0x008      ``CONTROL``    RW    0            [3:0] ``EN`` carrier enable,
+                                             [7:4] ``TRACK`` tracking enable,
+                                             [8] ``ADAPT`` adaptation on
+0x00C      ``STATUS``     RO    0            [3:0] ``WAIT``, [7:4] ``LOST``,
+                                             [11:8] ``FULL``, [12] ``ALIGNED``,
+                                             [13] ``FILLED``, [14] ``MARK_ERR``
+                                             (write 1 to clear)
+0x010      ``STEP``       RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
+                                             [11:8] ``MU_5``
+0x014      ``DELAY``      RW    600          [9:0] ``D``, composite delay in samples,
+                                             writes clamped to 16 to 1000
+0x018      ``TIMEOUT``    RW    0            [15:0] periods before a carrier is lost
+0x01C      ``LOOP``       RW    0x1810       [4:0] ``KP``, [12:8] ``KI``
+0x020      ``SAMPLES``    RO    0            Composite samples processed since restart
+0x024      ``CLEANED``    RO    0            Cleaned samples sent since restart
+0x040+16C  ``FREQ_C``     RW    0            [31:0] NCO increment per sample
+0x044+16C  ``RATE_C``     RW    0            [15:0] symbol rate over sample rate, times 2^16
+0x048+16C  ``PERIOD_C``   RW    0            [13:0] symbol period, 1/64 sample
+0x04C+16C  ``SHAPE_C``    RW    0x800        [11:0] ``AMP``, [13:12] ``MOD``
+0x100+     ``COEF``       RW    see below    Coefficient ``a(k,m)``, 18 bits, sign-extended
+=========  =============  ====  ===========  ==========================================
+
+The coefficient of order index ``o`` (0, 1, 2 for orders 1, 3, 5) and tap ``m``
+has its real part at ``0x100 + 32 m + 8 o`` and its imaginary part 4 bytes
+higher. At reset the real part of ``a(1,0)`` is 32768 and all others are 0.
+
+Status bits
+~~~~~~~~~~~
+
+* ``WAIT[c]`` is high while a frame is held up by carrier ``c``'s window.
+* ``LOST[c]`` is set when carrier ``c`` times out, and cleared by disabling it.
+* ``FULL[c]`` is high while carrier ``c``'s history holds 256 entries.
+* ``ALIGNED`` is high once the marker has been seen since the last restart.
+* ``FILLED`` is high once ``D`` samples have been written since the marker.
+* ``MARK_ERR`` is set by a marker on a sample whose index is not 0.
+
+Where requests meet
+-------------------
+
+===================================  ============================================================
+Case                                 Outcome
+===================================  ============================================================
+Coefficient access against a         Accesses are made in slot 3 of any period, frame or not, so
+pending update                       they never wait for traffic. An update issued after a write
+                                     is added to the written value. A read returns the value
+                                     after every update issued before the access slot.
+Coefficient access wait              At most 8 ``clk`` cycles from the request reaching the core
+Decision write against the history   Writes wait for a slot other than 7, and the skid buffer
+read slot                            absorbs the wait.
+Write to ``DELAY`` while streaming   A restart: the stream waits for the next marker and the
+                                     output restarts ``D`` samples after it. Coefficients stay.
+Write to ``CONTROL.EN`` while        Takes effect at the next period boundary. A carrier's
+streaming                            contribution to sample ``n`` follows its enable in frame
+                                     ``n + D``.
+Both resets together                 Both sides reset. The first transfer after ``hresetn`` waits
+                                     for core-ready.
+===================================  ============================================================
+
+Resets
+------
+
+A core reset (``rst_n``) alone, with the AHB side running:
+
+* Every ready and ``clean_valid`` falls within two ``clk`` cycles of assertion
+  and stays low until the reset synchronizer releases. Registers, coefficients,
+  counters and the pipeline return to their reset values, and the block then waits
+  for a marker.
+* Core-ready falls. A NONSEQ or SEQ transfer whose acknowledge has not been seen
+  by the slave ends with ERROR and no effect, and so does every transfer until
+  core-ready is high again. A transfer whose acknowledge was seen ends with OKAY,
+  and a read returns the data read before the reset, since the read-data register
+  has no reset.
+* The first access after ``rst_n`` is released gets ERROR until core-ready has
+  crossed, which takes at most four ``hclk`` cycles after the core has left reset.
+
+An AHB reset (``hresetn``) alone, with the core streaming:
+
+* The core keeps streaming and its registers keep their values, except for the
+  effect of a write that was in flight. That write is made in full, with its own
+  address and data, or not at all, because the payload registers have no reset.
+* ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A NONSEQ
+  transfer in the first cycle after release is accepted, and held in wait states
+  until the core has dropped the acknowledge of any earlier transfer, then made
+  as usual.

@@ -1,0 +1,413 @@
+NLIC specification
+==================
+
+The nonlinear intermodulation canceller (NLIC) sits between the two passes of a
+four-carrier satellite demodulator. It rebuilds each carrier from the first
+pass's decisions, sums them into an estimate ``x`` of the transponder input,
+passes ``x`` through an adaptive memory polynomial of orders 1, 3 and 5, and
+subtracts the modelled third- and fifth-order terms from the delayed received
+composite. The block is one flat level, ``nlic``, on IHP SG13G2 with the kit's
+stock cells and six kit SRAMs, clocked at 133 MHz.
+
+Ports and registers are listed in the interface document (NLIC interface). This
+document gives the frame schedule, the number formats and every arithmetic step,
+so that the reference model (``model/``) and the RTL give identical results.
+
+Sample frame
+------------
+
+The core runs on a frame of eight ``clk`` cycles. A free-running slot counter
+numbers the cycles 0 to 7, and a period is one turn of it. A frame starts in slot
+0 of a period only when all of these hold:
+
+* the composite skid buffer holds a sample,
+* the output buffer has room for one more sample,
+* every enabled carrier that is not lost has its symbol window in place for the
+  frame's position (see Regeneration).
+
+Otherwise the period passes without a frame. One frame accepts one composite
+sample and advances every pipeline stage by one sample. Pipeline registers that
+hold samples change only in periods that run a frame, so the output depends on
+the sequences of samples and decisions, never on their timing. At 7.519 ns the
+sustained rate is 16.625 MS/s.
+
+Frame pipeline
+~~~~~~~~~~~~~~
+
+Sample ``n`` passes through six frame stages. Stage F\ *k* of sample ``n`` runs
+in the frame that accepts composite sample ``j = n + D + k``, where ``D`` is the
+composite delay register.
+
+======  ====================================================================
+Stage   Work for sample ``n``
+======  ====================================================================
+F0      Regenerator taps 0 to 7 (slots 0 to 7) over the symbol window
+F1      Regenerator accumulation ends, ``b_c(n)`` registered
+F2      Amplitude and mixer products, ``s_c(n)`` and ``x(n)`` registered,
+        NCO phase advanced to ``theta_c(n+1)``
+F3      Basis ``phi_k(n)``, basis history shifts at the end of the frame.
+        Phase detector ``eps_c(n)`` from ``d(n)`` and ``s_c(n)``
+F4      Kernel products (slots 0 to 2), ``y(n)``, error ``e(n)``, cleaned
+        output ``clean(n)`` pushed to the output buffer
+F5      Update products for sample ``n`` (slots 4 to 6), coefficients written
+======  ====================================================================
+
+The RTL may spread the work of a stage differently inside the frames, but three
+things are fixed because the model depends on them: the kernel of sample ``n``
+uses coefficients that hold every update up to sample ``n-2`` and none later,
+the phase detector output of sample ``i`` first enters the NCO phase of sample
+``i+4``, and the composite sample ``d(n)`` used for sample ``n`` is the
+composite sample with block index ``n``.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+=========  ==============================  ==========================================
+Slot       Tap multipliers                 SRAMs
+=========  ==============================  ==========================================
+0, 1, 2    Kernel products, orders 1, 3, 5 Delay line write (every second frame)
+3          Coefficient access for the      Decision writes
+           register file, in every period
+4, 5, 6    Update products, orders 1, 3, 5 Delay line read (every second frame)
+7          Free                            History reads for the regenerators
+=========  ==============================  ==========================================
+
+Decision writes to a history SRAM are made in any slot but 7. An update issued
+in slot ``4+k`` is written at the end of cycle ``7+k``, which is one cycle before
+the kernel read of the same coefficient in the next frame and always before the
+next coefficient access slot. A coefficient access therefore never meets an
+update in the same cycle. A write from the register file that lands while
+adaptation runs is followed by any update issued after it, and that update is
+added to the written value.
+
+The adaptation loop runs from a coefficient register through the operand mux,
+the two-stage multiplier, the order and tap adder tree, the error subtraction,
+the update operand mux, the second pass through the multiplier and the
+coefficient adder back to the register. Counted in samples it is always two
+frames. At the sustained rate a coefficient read in slot ``k`` is rewritten at
+the end of cycle ``15+k``, 16 cycles later, inside the 24-cycle limit of the
+statement of work. A period without a frame stretches the loop in cycles only.
+Every multiplier has a registered operand mux and two pipeline stages (partial
+products, then the final add). The step shift, rounding, coefficient add and
+saturation fit in the one cycle after the final-add register. No multicycle
+path is used.
+
+Stream alignment and restart
+----------------------------
+
+The demodulator numbers its composite samples, and every decision's phase field
+gives the symbol centre against that count, modulo 2048 samples. The composite
+stream carries a marker bit, ``comp_mark``, which the demodulator sets on every
+sample whose index is a multiple of 2048.
+
+After a core reset, and after a write to the composite delay register (a
+*restart*), the block waits for a marker. Until it arrives, composite samples and
+decisions are accepted and discarded. The marked sample is block sample ``j = 0``
+and gets index 0, and from then on the block's index is ``j`` modulo 2048. A
+later marker on a sample whose index is not 0 sets the sticky status bit
+``MARK_ERR`` and is otherwise ignored.
+
+A restart clears the delay line's fill count, the pipeline, the basis history,
+the regenerators' windows, the history buffers, the NCO phases and the tracking
+integrators. Registers and coefficients keep their values. A core reset also
+returns the registers and coefficients to their reset values.
+
+The regenerators work on position ``q(j) = (j - D) mod 2048`` in frame ``j``, so
+sample ``n = j - D`` is regenerated in that frame. Frames with ``n < 0`` fill the
+delay line and the basis history. They push no output, make no update and feed
+no phase detector. The first cleaned sample is ``clean(0)``, which is the cleaned
+version of the marked composite sample. The output stream is therefore ``D``
+samples shorter than the input, as for any delay line, and the delay line is
+never read before it has been written since the restart.
+
+Number formats
+--------------
+
+All values are two's complement integers unless marked unsigned. ``a >>> s``
+is an arithmetic right shift (floor division by ``2^s``). ``satN(v)`` clips
+``v`` to the ``N``-bit signed range ``[-2^(N-1), 2^(N-1)-1]``, and ``usatN(v)``
+clips a non-negative ``v`` to ``[0, 2^N - 1]``. ``wrapN(v)`` is
+``((v + 2^(N-1)) mod 2^N) - 2^(N-1)``. Sums inside one formula are exact, with
+no intermediate saturation.
+
+==========================  ========  ==========================================
+Quantity                    Bits      Meaning
+==========================  ========  ==========================================
+``comp``, ``d``             12        Received composite, full scale 2048
+``pos``                     17 (u)    Symbol centre, 1/64 sample, modulo 2048
+``sym``                     10        Constellation point, outer ring at 480
+``h``                       12        Shaping tap, centre tap 2047
+``b_c``                     14        Shaped baseband carrier
+``AMP``                     12 (u)    Carrier amplitude, 2048 = 1.0
+``cos``, ``sin``            12        Mixer table, peak 2047
+``s_c``                     16        Carrier after mixer
+``x``, ``phi_1``            16        Composite estimate, full scale 32768
+``m2``, ``m4``              16 (u)    ``|x|^2`` and ``|x|^4``, 32768 = 1.0
+``phi_3``, ``phi_5``        16        Basis functions
+``a``                       18        Coefficient, 32768 = 1.0
+``e``                       18        Error
+``theta``, ``FREQ``, ``f``  32        Phase, 2^32 = one turn
+``eps``                     32        Phase detector output
+``clean``                   12        Cleaned composite
+==========================  ========  ==========================================
+
+Regeneration
+------------
+
+Decisions and the history
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier ``c`` has a decision stream of ``(symbol[4:0], phase[16:0])``, where
+``phase`` is the symbol centre in 1/64 sample modulo 2048 samples. Each decision
+is written to the carrier's 256-entry history SRAM as a 16-bit word holding the
+symbol and ``phase[10:0]``. The first decision written after the carrier is
+enabled, or after a restart, is the carrier's *anchor*, and its ``phase[16:11]``
+is kept in a register beside the SRAM.
+
+A disabled carrier, and any carrier before the marker, accepts and discards its
+decisions. Disabling a carrier empties its history and its window. When the
+history holds 256 entries the carrier's skid buffer fills and ``decC_ready``
+falls, so no decision is ever dropped once accepted.
+
+Symbol positions
+~~~~~~~~~~~~~~~~
+
+The anchor's position is its full phase, ``pos = phase[16:0]``. Each later symbol
+is placed nearest the position predicted from the one before it, using the
+carrier's symbol period register ``PERIOD`` (1/64 sample)::
+
+    pred = (pos_prev + PERIOD) mod 2^17
+    pos  = (pred + wrap11(phase[10:0] - pred[10:0])) mod 2^17
+
+so only the timing deviation from the prediction, under 16 samples, has to fit
+the stored field. This holds for 0.25 to 1.5 Mbaud, where four symbol periods
+and the decision latency still fit the delay line.
+
+The symbol window
+~~~~~~~~~~~~~~~~~
+
+Each regenerator holds eight consecutive symbols ``w[0]`` (oldest) to ``w[7]``.
+Each slot is empty or holds a position and a constellation point. After a
+restart or an enable all eight are empty. A *shift* moves ``w[k+1]`` into
+``w[k]`` and loads the next history symbol into ``w[7]``.
+
+For frame position ``q``, the window *needs a shift* when ``w[4]`` is empty or
+``wrap17(pos(w[4]) - 64 q) <= 0``. The window is *in place* for ``q`` when it
+does not need a shift. Shifts happen only at period boundaries, at most one per
+period, and only while the window needs one for the position of the next frame
+to start. The window seen by frame ``q`` is therefore exactly the one reached by
+shifting history symbols in, in order, from eight empty slots, until ``w[4]``
+holds the first symbol whose centre lies after ``q``. A history symbol is
+prefetched into a register beside the window, so that one shift a period costs no
+frame.
+
+Shaping
+~~~~~~~
+
+For each slot ``k`` of the window at position ``q``::
+
+    dt_k   = wrap17(64 q - pos(w[k]))                 (1/64 sample)
+    tidx_k = (dt_k * RATE + 2^16) >>> 17              (1/32 symbol)
+    h_k    = H[|tidx_k|] if |tidx_k| <= 127 and w[k] holds a symbol, else 0
+    b_c    = sat14((sum over k of h_k * sym(w[k])) >>> 9)    (I and Q alike)
+
+``RATE`` is the carrier's symbol rate as a fraction of the sample rate, times
+2^16 (unsigned 16 bits). ``H`` is the half of a root-raised-cosine pulse of
+roll-off 0.25, eight symbols long at 32 phases a symbol, so ``H[i]`` is the pulse
+at ``i/32`` symbol, scaled so that ``H[0] = 2047`` and rounded to the nearest
+integer (halves away from zero). The point ``i = 32`` uses the pulse's limit.
+
+Constellations
+~~~~~~~~~~~~~~
+
+``MOD`` selects QPSK (0), 8PSK (1), 16APSK (2) or 32APSK (3). Symbol codes above
+the constellation's size use their low bits. Points lie on rings of radius
+``R r_ring / r_outer`` with ``R = 480``, at the angles below, rounded to the
+nearest integer (halves away from zero).
+
+=========  ======  ======  ==================  ==============================
+MOD        Codes   Ring    Radius              Angle of code ``k``
+=========  ======  ======  ==================  ==============================
+QPSK       0-3     1       1                   pi/4 + k pi/2
+8PSK       0-7     1       1                   k pi/4
+16APSK     0-3     inner   1                   pi/4 + k pi/2
+16APSK     4-15    outer   2.85                pi/12 + (k-4) pi/6
+32APSK     0-3     inner   1                   pi/4 + k pi/2
+32APSK     4-15    middle  2.84                pi/12 + (k-4) pi/6
+32APSK     16-31   outer   5.27                (k-16) pi/8
+=========  ======  ======  ==================  ==============================
+
+Mixer and NCO
+~~~~~~~~~~~~~
+
+::
+
+    aI = sat14((bI * AMP) >>> 11)                  aQ likewise
+    p  = theta[31:22]                              (10 bits)
+    sin(p) = S[p[7:0]], S[255 - p[7:0]], -S[p[7:0]], -S[255 - p[7:0]]
+             for quadrant p[9:8] = 0, 1, 2, 3
+    cos(p) = sin(p + 256)
+    sI = sat16((aI cos - aQ sin) >>> 11)
+    sQ = sat16((aI sin + aQ cos) >>> 11)
+    x  = sat16(sum of s_c over carriers that contribute)
+
+``S[i] = round(2047 sin(pi/2 (i + 0.5)/256))``, halves away from zero. A carrier
+contributes to ``x(n)`` when it is enabled and not lost in frame ``n + D``, the
+frame of its F0 stage.
+
+The NCO phase runs for every carrier, enabled or not. ``theta_c(-D) = 0`` and
+``f_c(-D) = 0`` at the first frame after a restart, and for each later sample::
+
+    f_c(n)     = f_c(n-1) + (eps_c(n-4) >>> KI)          (mod 2^32)
+    theta_c(n) = theta_c(n-1) + FREQ_c + f_c(n) + (eps_c(n-4) >>> KP)   (mod 2^32)
+
+where ``eps_c(i)`` counts as 0 when ``i < 0`` or when tracking of carrier ``c``
+is off.
+
+Phase tracking
+~~~~~~~~~~~~~~
+
+The decisions carry no carrier phase, and each carrier arrives with its own
+phase and a small frequency error. A second-order loop per carrier corrects its
+NCO against the received composite::
+
+    eps_c(n) = dQ(n) sI_c(n) - dI(n) sQ_c(n)      (29 bits, sign-extended to 32)
+
+The two products for each carrier share one multiplier over the frame. ``KP``
+and ``KI`` are the loop's proportional and integral shifts from the ``TRACK``
+register. ``eps_c`` is 0 for a carrier that does not contribute.
+
+Basis
+-----
+
+::
+
+    p2   = xI^2 + xQ^2
+    m2   = usat16(p2 >> 15)
+    m4   = usat16((m2 * m2) >> 15)
+    phi_1 = x
+    phi_3 = sat16((xI * m2) >>> 15), sat16((xQ * m2) >>> 15)
+    phi_5 = sat16((xI * m4) >>> 15), sat16((xQ * m4) >>> 15)
+
+The basis history keeps ``phi_k(n)`` to ``phi_k(n-M)``, ``M+1`` samples of each
+function, because the kernel of sample ``n+1`` (``phi(n+1)`` back to
+``phi(n+2-M)``) and the update of sample ``n`` (``phi(n)`` back to
+``phi(n+1-M)``) run in the same frame. Tap ``m``'s update reads stage ``m+1``.
+
+Kernel, error and output
+------------------------
+
+``M`` is the parameter ``MEMORY_TAPS``. For order ``k`` in {1, 3, 5} and tap
+``m < M``, with ``a = a(k,m)`` and ``p = phi_k(n-m)``::
+
+    tRe = (aRe pRe - aIm pIm) >>> 15
+    tIm = (aRe pIm + aIm pRe) >>> 15
+    y   = sum of t over all k and m
+    nl  = sum of t over k in {3, 5} and all m
+    d16 = 16 d(n)
+    e   = sat18(d16 - y)                                  (I and Q alike)
+    clean = sat12((d16 - nl + 8) >>> 4)
+
+The stream out is ``clean(n)``, the delayed composite minus the nonlinear part.
+
+Adaptation
+----------
+
+With adaptation on, no carrier lost, and ``n >= 0``, the update of sample ``n``
+is, for every ``k`` and ``m``, with ``p = phi_k(n-m)`` and ``s = 15 + MU_k``::
+
+    uRe = eRe pRe + eIm pIm
+    uIm = eIm pRe - eRe pIm
+    aRe = sat18(aRe + ((uRe + 2^(s-1)) >>> s))
+    aIm = sat18(aIm + ((uIm + 2^(s-1)) >>> s))
+
+The update is ``a += 2^-MU_k e conj(phi_k)``, with a per-order step shift and
+rounding so that small errors do not bias the coefficients. It is applied after
+the kernel of sample ``n+1`` and before the kernel of sample ``n+2``. At reset
+``a(1,0) = 32768`` (1.0) and every other coefficient is 0, so the block starts as
+a straight delay line.
+
+Carrier loss
+------------
+
+``TIMEOUT`` counts periods. When a frame has waited ``TIMEOUT`` periods in a row
+for one carrier's window, that carrier is marked lost: its ``LOST`` status bit is
+set, it stops contributing, it no longer holds up frames, and adaptation stops
+while any carrier is lost. The other carriers keep their output flowing.
+Software re-anchors a lost carrier by disabling and enabling it, which clears the
+bit. ``TIMEOUT = 0`` waits for ever, and the bit-exact comparisons run that way,
+since a timeout depends on timing.
+
+Clocks, resets and modes
+------------------------
+
+=========  =====  ==============================  =========
+Clock      Port   func                            shift
+=========  =====  ==============================  =========
+``clk``    clk    7.519 ns, setup uncertainty     40 ns
+                  0.23 ns
+``hclk``   hclk   20 ns, setup uncertainty 0.6 ns 40 ns
+=========  =====  ==============================  =========
+
+Hold uncertainty is 50 ps everywhere, and the two clocks are asynchronous.
+
+The AHB-Lite slave turns each transfer into a four-phase handshake with the core
+register file. Three levels cross, each through a two-flop synchronizer: the
+request (``hclk`` to ``clk``), the acknowledge (``clk`` to ``hclk``) and
+core-ready (``clk`` to ``hclk``). Core-ready is low while the core is in reset
+and rises only after the core has seen the request low. The address, write and
+write-data registers of the slave are held while the request is high, and the
+core's read-data register is held while the acknowledge is high. None of these
+four payload registers has a functional reset, so that neither reset can change a
+payload that the other domain may still read. They are the qualified crossings.
+Each crossing is bounded by a ``set_max_delay`` of one ``clk`` period at most.
+
+``rst_n`` resets the core through a reset synchronizer (asynchronous assertion,
+synchronous release). ``hresetn`` resets the slave directly, since AHB-Lite
+releases it synchronously to ``hclk`` and may start a transfer in the very next
+cycle, so it is timed as an ``hclk`` input.
+
+=========  =======  ===========  ==============================================
+Mode       scan_en  test_mode    Purpose
+=========  =======  ===========  ==============================================
+func       0        0            Normal operation
+shift      1        1            Scan shift at 25 MHz on both clock ports
+=========  =======  ===========  ==============================================
+
+Scan is full: every flip-flop except the synchronizer stages is a scan flip-flop
+(``sg13g2_sdfrbpq_1``), in eight chains, seven on ``clk`` and one on ``hclk``.
+``test_mode`` bypasses the core reset synchronizer, holds the SRAM enables low
+while ``scan_en`` is high, and gates ``scan_out`` so that it is constant in
+``func``. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``, on the coefficient, window, register-file and idle-carrier groups.
+
+Units
+-----
+
+==========================  ====================================================
+Module                      Function
+==========================  ====================================================
+``nlic``                    Top: ports, wiring, scan ports
+``nlic_sequencer``          Slot counter, frame start, marker alignment,
+                            restart, fill count, sample-valid flags, timeout
+``nlic_intake`` (4)         Decision skid buffer, history SRAM write and read,
+                            anchor register
+``nlic_regen`` (4)          Window, prefetch, unwrap, shaping taps, ``b_c``
+``nlic_mixer``              Amplitude and mixer products on three shared
+                            multipliers, four NCOs, phase detectors, ``x``
+``nlic_delay``              Composite skid buffer, 1024-sample delay line in the
+                            two 256x48 SRAMs, ``d(n)``
+``nlic_basis``              ``phi_1``, ``phi_3``, ``phi_5`` and their history
+``nlic_tap`` (M)            Six coefficients of tap ``m`` and one pipelined
+                            complex multiplier shared by kernel and update
+``nlic_output``             Tap adder tree, ``y``, ``e``, ``clean``, output buffer
+``nlic_regs``               Core register file, coefficient access, status,
+                            counters, AHB handshake on the core side
+``nlic_ahb``                AHB-Lite slave in the ``hclk`` domain
+``nlic_rrc_rom``,           Fixed tables, written by ``model/tables.py``
+``nlic_sine_rom``,
+``nlic_constellation_rom``
+Wrappers                    ``nlic_sram_256x16``, ``nlic_sram_256x48``,
+                            ``nlic_clock_gate``, ``nlic_sync``,
+                            ``nlic_reset_sync``
+==========================  ====================================================
