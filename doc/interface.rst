@@ -64,8 +64,13 @@ cycle where both are high, and once valid is high the data and valid hold until
 the transfer. The block's ready does not depend on its valid in the same cycle.
 
 * Composite samples are accepted and discarded until the first marker after a
-  restart (core reset or a write to ``DELAY``). The marked sample is the first
-  one processed.
+  restart (core reset or a write to ``DELAY``). The first sample accepted with
+  ``comp_mark`` high after a restart is block sample 0, the first one processed,
+  and ``ALIGNED`` rises in the next cycle.
+* Decisions accepted in the cycle of that sample or earlier are discarded, and
+  decisions accepted in any later cycle are kept. A carrier enabled by a
+  ``CONTROL`` write keeps the decisions accepted after the write has completed on
+  the bus.
 * A carrier's decisions are accepted and discarded while the carrier is
   disabled, and before the marker. Otherwise they go to the history, and
   ``decC_ready`` falls only while its history (256 entries) and skid buffer are

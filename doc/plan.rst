@@ -52,12 +52,15 @@ F4      Kernel products (slots 0 to 2), ``y(n)``, error ``e(n)``, cleaned
 F5      Update products for sample ``n`` (slots 4 to 6), coefficients written
 ======  ====================================================================
 
-The RTL may spread the work of a stage differently inside the frames, but three
-things are fixed because the model depends on them: the kernel of sample ``n``
-uses coefficients that hold every update up to sample ``n-2`` and none later,
-the phase detector output of sample ``i`` first enters the NCO phase of sample
-``i+4``, and the composite sample ``d(n)`` used for sample ``n`` is the
-composite sample with block index ``n``.
+The RTL may spread the work of F0 to F3 differently inside the frames, but
+these points are fixed because the model and the testbench depend on them. The
+kernel of sample ``n`` uses coefficients that hold every update up to sample
+``n-2`` and none later. The phase detector output of sample ``i`` first enters
+the NCO phase of sample ``i+4``. The composite sample ``d(n)`` used for sample
+``n`` is the composite sample with block index ``n``. ``clean(n)`` is pushed in
+frame ``n + D + 4`` and the update of sample ``n`` is made in frame
+``n + D + 5``, so after ``J`` frames exactly the updates of samples up to
+``J - D - 6`` have been made (frames are numbered from 0).
 
 Slot schedule
 ~~~~~~~~~~~~~
