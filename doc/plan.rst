@@ -34,33 +34,36 @@ sustained rate is 16.625 MS/s.
 Frame pipeline
 ~~~~~~~~~~~~~~
 
-Sample ``n`` passes through six frame stages. Stage F\ *k* of sample ``n`` runs
-in the frame that accepts composite sample ``j = n + D + k``, where ``D`` is the
-composite delay register.
+Sample ``n`` passes through eight frame stages. Stage F\ *k* of sample ``n``
+runs in the frame that accepts composite sample ``j = n + D + k``, where ``D`` is
+the composite delay register.
 
 ======  ====================================================================
 Stage   Work for sample ``n``
 ======  ====================================================================
 F0      Regenerator taps 0 to 7 (slots 0 to 7) over the symbol window
 F1      Regenerator accumulation ends, ``b_c(n)`` registered
-F2      Amplitude and mixer products, ``s_c(n)`` and ``x(n)`` registered,
-        NCO phase advanced to ``theta_c(n+1)``
-F3      Basis ``phi_k(n)``, basis history shifts at the end of the frame.
-        Phase detector ``eps_c(n)`` from ``d(n)`` and ``s_c(n)``
-F4      Kernel products (slots 0 to 2), ``y(n)``, error ``e(n)``, cleaned
+F2      Amplitude products, rotation begins
+F3      Rotation ends, ``s_c(n)`` and ``x(n)`` registered
+F4      Basis products begin. Phase detector ``eps_c(n)`` from ``d(n)``
+        and ``s_c(n)``
+F5      Basis ``phi_k(n)`` complete, basis history shifts at the end of
+        the frame
+F6      Kernel products (slots 0 to 2), ``y(n)``, error ``e(n)``, cleaned
         output ``clean(n)`` pushed to the output buffer
-F5      Update products for sample ``n`` (slots 4 to 6), coefficients written
+F7      Update products for sample ``n`` (slots 4 to 6), coefficients written
 ======  ====================================================================
 
-The RTL may spread the work of F0 to F3 differently inside the frames, but
+The RTL may spread the work of F0 to F5 differently inside those frames, but
 these points are fixed because the model and the testbench depend on them. The
 kernel of sample ``n`` uses coefficients that hold every update up to sample
 ``n-2`` and none later. The phase detector output of sample ``i`` first enters
 the NCO phase of sample ``i+4``. The composite sample ``d(n)`` used for sample
 ``n`` is the composite sample with block index ``n``. ``clean(n)`` is pushed in
-frame ``n + D + 4`` and the update of sample ``n`` is made in frame
-``n + D + 5``, so after ``J`` frames exactly the updates of samples up to
-``J - D - 6`` have been made (frames are numbered from 0).
+frame ``n + D + 6`` and the update of sample ``n`` is made in frame
+``n + D + 7``. After ``J`` frames (numbered from 0) exactly ``J - D - 6``
+cleaned samples have been pushed and the updates of samples up to
+``J - D - 8`` have been made.
 
 Slot schedule
 ~~~~~~~~~~~~~
