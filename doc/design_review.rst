@@ -1,0 +1,211 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by engineers who had
+no part in it. They worked concrete cases through the plan and reported only
+faults that they could show. The plan was fixed before the specification was
+written, and each row below gives the failing case, its severity, the fix and
+the test or sign-off check that covers it. Bench runs are named by their
+``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With three taps the update of sample ``n`` in frame ``n+1`` needs
+       ``phi(n-2)`` for tap 2, but a history of M samples has already dropped
+       it. The LMS then correlates the error with the wrong sample and settles
+       on wrong coefficients or diverges.
+     - Serious
+     - The basis history holds M+1 samples of each function, and the update of
+       tap ``m`` reads stage ``m+1``.
+     - ``workload``, bit-exact against the model with adaptation on and an
+       amplifier whose memory makes the last tap's coefficients nonzero
+   * - R2
+     - A coefficient access was served only in slot 3 of a running frame.
+       Before the first composite sample, or while ``clean_ready`` is held
+       low, the access never gets a slot and ``ahb_hreadyout`` stays low, which
+       hangs the fabric.
+     - Serious
+     - The slot counter runs freely and slot 3 serves the register file in
+       every period, frame or not. The specification orders such a write
+       against a pending update.
+     - ``ahb``, with coefficient reads and writes while no composite arrives
+       and while the output is stalled, and a bound on wait states
+   * - R3
+     - Only request and acknowledge crossed, so a transfer made while the core
+       is in reset never completes, and after release the core carries out the
+       stale request with OKAY. The held address and data were not listed as
+       crossings.
+     - Serious
+     - A third synchronized level, core-ready, is low in core reset and rises
+       only after the core has seen the request low. The slave answers ERROR
+       while it is low and ends a transfer in flight with ERROR. Address and
+       data are qualified crossings.
+     - ``core_reset``, with ``rst_n`` alone in mid-traffic and an access in the
+       first cycle after release, and the sign-off crossings check
+   * - R4
+     - An AHB-Lite master may start a transfer in the first ``hclk`` cycle
+       after ``hresetn`` rises. Behind a two-flop synchronizer the slave is
+       still in reset then, answers OKAY, and the write is lost or the read
+       returns 0.
+     - Serious
+     - ``hresetn`` resets the slave directly and is timed as an ``hclk`` input
+       within the AHB budget.
+     - ``ahb_reset``, with a write and a read in the first cycle after
+       release, and recovery and removal in the sign-off slack check
+   * - R5
+     - With a delay of 600 samples the first 600 frames read delay-line words
+       that were never written. The unknown value reaches the error, and every
+       coefficient becomes unknown and stays so.
+     - Serious
+     - A fill count holds ``clean_valid`` and the updates off until the delay
+       line and the basis history have been written since the restart.
+     - ``restart`` and ``core_reset``, bit-exact, and the sign-off gate
+       simulation from random and all-ones starts
+   * - R6
+     - At 0.25 Mbaud a symbol lasts 66.5 samples, so unwrapping the phase
+       modulo 32 samples places every symbol 32 samples early and the
+       regenerated carrier drifts off the composite.
+     - Serious
+     - Each symbol is placed nearest the position predicted from the one before
+       and the carrier's symbol period register. The specification states the
+       range as 0.25 to 1.5 Mbaud.
+     - ``rates``, at 0.25 and 1.5 Mbaud
+   * - R7
+     - A TopVia1 needs a 0.62 um Metal5 pad, which a track-wide strap cannot
+       carry. On the platform's 0.48 um Metal5 tracks the rails fall at eight
+       offsets from the reserved tracks, and six of eight via stacks come
+       within spacing of a reserved wire.
+     - Serious
+     - Metal5 tracks on a 0.42 um pitch offset 0.21 um from the rows, so every
+       rail lies midway between two tracks. Each via stack uses one TopVia1 on
+       a centred 0.62 um pad, and SRAM straps are at most 0.58 um wide between
+       reserved tracks.
+     - The rule compliance report on the routed database (spacing as well as
+       overlap), and the sign-off drc, grid and ir checks
+   * - R8
+     - If every AHB input is registered at the boundary, ``ahb_hreadyout`` in
+       the first data-phase cycle comes from state older than the transfer. A
+       read then completes before the core is asked, an IDLE gets a wait
+       state, and the first ERROR cycle cannot be formed.
+     - Serious
+     - Address-phase inputs may pass through decode into the ``ahb_hreadyout``
+       and ``ahb_hresp`` flip-flops, which have 9.4 ns. Every output still
+       comes from a flip-flop.
+     - ``ahb``, with back-to-back, IDLE-interleaved and erroring transfers
+       under the bench's AHB-Lite protocol checker, and the sign-off port
+       budgets
+   * - R9
+     - A gap before frame ``n+1`` delays the update of sample ``n``, so the
+       adaptation loop exceeds 24 cycles whenever the input pauses, although it
+       stays two samples long.
+     - Minor
+     - The bound is stated as two frames, which is 16 cycles at the sustained
+       rate. The step shift and coefficient add fit the cycle after the final
+       add.
+     - ``workload`` and ``stalls``, bit-exact
+   * - R10
+     - Answering every transfer with ERROR during core reset breaks AHB-Lite,
+       which needs a zero-wait OKAY to IDLE and BUSY and a two-cycle ERROR.
+     - Minor
+     - ERROR is given to NONSEQ and SEQ transfers only, in two cycles.
+     - ``ahb`` and ``core_reset``, under the protocol checker
+   * - R11
+     - A carrier whose decisions resume after a gap unwraps its first new
+       symbol against the last one before the gap and stays misplaced.
+     - Minor
+     - A status bit shows which carrier a waiting frame needs, and software
+       re-anchors the carrier by disabling and enabling it.
+     - ``reenable``, which pauses a carrier, then disables and enables it
+   * - R12
+     - The kit has no full-adder cell, so each full adder takes three cells and
+       a tap comes to 5,000 to 5,700 cells. Three taps may then reach 35,000
+       cells against the planned 31,000.
+     - Minor
+     - The first synthesis sets the number of taps and sizes the outline.
+     - The cell count per unit in the record of the first synthesis, and the
+       sign-off size check
+   * - R13
+     - With track-wide Metal5 on two tracks in three, the block cannot reach
+       the kit's Metal5 minimum density.
+     - Minor
+     - The block is not filled on Metal5. Wide straps are used where the rules
+       allow, and the integration notes leave Metal5 density to the chip's
+       fill.
+     - None in the block, because density is judged on the chip. The
+       integration notes state it.
+
+Second review
+-------------
+
+The changes made while the specification was written (phase tracking, the
+stream marker, the wider phase field, the crossing payload and carrier loss)
+were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each carrier reaches the composite with its own carrier phase and a
+       small frequency error, while the decisions carry no phase. The
+       regenerated carriers are then rotated against the received ones by a
+       different angle each, which no common coefficient set can match, and the
+       cancellation is lost.
+     - Serious
+     - A second-order phase-tracking loop per carrier corrects its NCO against
+       the received composite (NLIC specification, Phase tracking).
+     - ``workload``, bit-exact with tracking on
+   * - S2
+     - After a core reset in mid-stream the block counts samples from 0 while
+       the demodulator's count goes on. The phase field, relative to the
+       demodulator's count modulo 32 samples, then places every symbol up to
+       31 samples away from its true position.
+     - Serious
+     - The ``comp_mark`` marker on every 2048th sample aligns the block's
+       sample index. Samples and decisions are discarded until it is seen.
+     - ``core_reset`` and ``restart``, bit-exact after the restart
+   * - S3
+     - A carrier enabled while streaming anchors its first symbol to the
+       32-sample window that its alignment delay names. If its decision
+       latency differs from that by more than 16 samples, the anchor lands one
+       window off and every later symbol follows it, 32 samples out of place.
+     - Serious
+     - ``decC_phase`` is widened to 17 bits, modulo 2048 samples, and the anchor
+       takes its full value.
+     - ``reenable``, with a carrier enabled in mid-stream
+   * - S4
+     - An ``hresetn`` while the core samples a write clears the slave's
+       address and data, so the core writes a wrong register. A ``rst_n``
+       during a read clears the read data while the slave still returns it.
+       After ``hresetn`` a new request could also rise while the core still
+       holds the acknowledge of the previous one.
+     - Serious
+     - The four payload registers have no functional reset. The first transfer
+       after ``hresetn`` is held in wait states until the acknowledge is low.
+     - ``ahb_reset`` and ``core_reset``, each reset alone in mid-traffic, and
+       the sign-off crossings check
+   * - S5
+     - When the demodulator loses lock on one carrier its decisions stop, and
+       every frame waits for that carrier's window. The cleaned stream of all
+       four carriers stops and the composite input backs up.
+     - Serious
+     - A ``TIMEOUT`` register bounds the wait. The carrier is then marked lost
+       and stops contributing, adaptation is frozen while any carrier is lost,
+       and the output continues.
+     - ``history``, with one carrier's decisions stopped and ``TIMEOUT`` set
