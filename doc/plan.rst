@@ -417,3 +417,39 @@ Wrappers                    ``nlic_sram_256x16``, ``nlic_sram_256x48``,
                             ``nlic_clock_gate``, ``nlic_sync``,
                             ``nlic_reset_sync``
 ==========================  ====================================================
+
+Timing budgets
+--------------
+
+The figures below are for the slow corner (1.08 V, 125 C) with the 5% derate
+and the specification's uncertainties, and they set where the RTL needs a
+register.
+
+=============================  ===========  ===========================================
+Path                           Budget       Derivation
+=============================  ===========  ===========================================
+Core register to register      7.29 ns      7.519 ns less 0.23 ns uncertainty
+SRAM read to capture flop      about 1.5 ns 7.29 ns less 5.3 to 5.6 ns clock to output
+                                            of the 256x48 with derate, less setup. The
+                                            output goes straight into flip-flops
+                                            placed at the pins.
+Composite and clean ports      4.29 ns      7.29 ns less the 3.0 ns port delay, in and
+                                            out (the ready outputs too)
+Decision ports                 3.89 ns      7.29 ns less 3.4 ns
+AHB-Lite ports                 9.4 ns       20 ns less 10 ns port delay and 0.6 ns.
+                                            Address-phase decode may feed the
+                                            ``ahb_hreadyout`` and ``ahb_hresp``
+                                            flip-flops, since AHB-Lite needs a
+                                            zero-wait OKAY to IDLE and the first ERROR
+                                            cycle right after the address phase.
+Clock-domain crossings         7.5 ns       ``set_max_delay``, one ``clk`` period at
+                                            most, from the launching register to the
+                                            first synchronizer stage or the capturing
+                                            register of held data
+Adaptation loop                16 cycles    Two frames at the sustained rate, under
+                                            the 24-cycle limit of the statement of work
+=============================  ===========  ===========================================
+
+At the slow corner an unpipelined 16x18 product with its operand mux does not
+fit 7.29 ns, so every multiplier registers its operand mux and splits the product
+into partial products and a final add.
