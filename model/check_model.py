@@ -1,0 +1,84 @@
+"""Hand-computed checks of the model's arithmetic and timing rules."""
+
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import nlic_model as model
+import tables
+
+results = []
+
+
+def check(name, got, expected):
+    passed = got == expected
+    results.append(passed)
+    print(f"{'pass' if passed else 'FAIL'}  {name}: got {got}, expected {expected}")
+
+
+# Tables
+check("H[0]", tables.H[0], 2047)
+check("H[32], pulse limit at one symbol", tables.H[32], -123)
+check("S[0]", tables.S[0], 6)
+check("S[255]", tables.S[255], 2047)
+check("QPSK code 0", tables.point(0, 0), (339, 339))
+check("QPSK code 6 uses its low bits", tables.point(0, 6), (-339, -339))
+check("16APSK code 4", tables.point(2, 4), (464, 124))
+
+# Unwrap across the 2^17 boundary
+check("unwrap", model.unwrap(131000, 709, 642), 642)
+
+# Shaping tap: 11 samples at 1.5 Mbaud is 32.26/32 symbol, rounded to index 32
+check("shaping tap at dt = 704", model.shaping_tap(704, 5913), -123)
+check("shaping tap beyond the table", model.shaping_tap(64 * 50, 5913), 0)
+
+# Mixer at a quarter turn: sin = S[255] = 2047, cos = -S[0] = -6
+check("mixer", model.mixer(1000, -500, 3000, 0x40000000), (728, 1465))
+
+# Basis
+check("basis", model.basis(20000, -10000), ((20000, -10000), (9312, -4657), (4335, -2168)))
+
+# Kernel term
+check("kernel term", model.kernel_term((-16384, 8192), (1000, -3000)), (250, 1750))
+
+# Update with rounding, MU = 2
+check("update step", model.update_step((1000, -200), (3000, 500), 2), (22, -8))
+check("update step, half rounds up", model.update_step((65536, 0), (1, 0), 2), (1, 0))
+check("update step, minus half rounds up", model.update_step((-65536, 0), (1, 0), 2), (0, 0))
+
+# Phase detector
+check("phase detector", model.phase_detector((-2048, 2047), (32767, -32768)), -34815)
+check("phase detector at its extreme", model.phase_detector((-2048, -2048), (-32768, 32767)), 134215680)
+
+
+# Straight delay line: adaptation off, reset coefficients
+def line_case(control, frames=3000, delay=40):
+    generator = random.Random(5)
+    comp = [(1 if j % 2048 == 0 else 0, generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+            for j in range(frames)]
+    decisions = [[(generator.randint(0, 31), (64 * (-delay + 3) + 709 * k) % (1 << 17)) for k in range(400)]]
+    decisions += [[], [], []]
+    config = [(0x044, 5913), (0x048, 709), (0x04C, 0x0FFF), (0x040, 0x01234567),
+              (0x014, delay), (0x010, 0x000), (0x008, control)]
+    return comp, decisions, config
+
+
+comp, decisions, config = line_case(0x011)
+block = model.Block(3)
+clean = block.run(comp, decisions, config, [], [])
+check("delay line: sample count", len(clean), len(comp) - 40 - 4)
+check("delay line: clean equals d", sum(1 for c, d in zip(clean, comp) if c != d[1:]), 0)
+check("delay line: coefficients kept", block.registers.coef[0][0] + block.registers.coef[1][1], [32768, 0, 0, 0])
+
+# Adaptation on: updates of samples 0 to J-D-6 exactly
+comp, decisions, config = line_case(0x111)
+block = model.Block(3)
+clean = block.run(comp, decisions, config, [], [])
+check("updates made", (block.updates[0][1], block.updates[-1][1], len(block.updates)),
+      (0, len(comp) - 40 - 6, len(comp) - 40 - 5))
+
+failed = results.count(False)
+print(f"{results.count(True)} passed, {failed} failed")
+sys.exit(1 if failed else 0)

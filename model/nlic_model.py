@@ -1,0 +1,482 @@
+"""Bit-exact reference model of the NLIC block, frame by frame."""
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import tables
+
+CARRIERS = 4
+WINDOW = 8
+POSITIONS = 2048
+ADDRESS_CONTROL = 0x008
+ADDRESS_STEP = 0x010
+ADDRESS_DELAY = 0x014
+ADDRESS_TIMEOUT = 0x018
+ADDRESS_LOOP = 0x01C
+ADDRESS_CARRIER = 0x040
+ADDRESS_COEF = 0x100
+NO_RESUME = 0xFFFFFFFF
+ZERO_BASIS = ((0, 0), (0, 0), (0, 0))
+
+
+# Number formats
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return high if value > high else low if value < low else value
+
+
+def usat(value, bits):
+    high = (1 << bits) - 1
+    return high if value > high else 0 if value < 0 else value
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) % (1 << bits)) - half
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# Arithmetic steps, one function each so that the checks can call them
+
+def shaping_tap(dt, rate):
+    tidx = (dt * rate + (1 << 16)) >> 17
+    if abs(tidx) > tables.SHAPE_HALF - 1:
+        return 0
+    return tables.H[abs(tidx)]
+
+
+def sine(p):
+    quadrant = (p >> 8) & 3
+    low = p & 0xFF
+    if quadrant == 0:
+        return tables.S[low]
+    if quadrant == 1:
+        return tables.S[255 - low]
+    if quadrant == 2:
+        return -tables.S[low]
+    return -tables.S[255 - low]
+
+
+def cosine(p):
+    return sine((p + 256) & 0x3FF)
+
+
+def mixer(b_i, b_q, amp, theta):
+    a_i = sat((b_i * amp) >> 11, 14)
+    a_q = sat((b_q * amp) >> 11, 14)
+    p = (theta >> 22) & 0x3FF
+    cos_p = cosine(p)
+    sin_p = sine(p)
+    s_i = sat((a_i * cos_p - a_q * sin_p) >> 11, 16)
+    s_q = sat((a_i * sin_p + a_q * cos_p) >> 11, 16)
+    return s_i, s_q
+
+
+def basis(x_i, x_q):
+    m2 = usat((x_i * x_i + x_q * x_q) >> 15, 16)
+    m4 = usat((m2 * m2) >> 15, 16)
+    phi3 = (sat((x_i * m2) >> 15, 16), sat((x_q * m2) >> 15, 16))
+    phi5 = (sat((x_i * m4) >> 15, 16), sat((x_q * m4) >> 15, 16))
+    return ((x_i, x_q), phi3, phi5)
+
+
+def kernel_term(a, p):
+    return ((a[0] * p[0] - a[1] * p[1]) >> 15, (a[0] * p[1] + a[1] * p[0]) >> 15)
+
+
+def update_step(e, p, mu):
+    shift = 15 + mu
+    half = 1 << (shift - 1)
+    u_re = e[0] * p[0] + e[1] * p[1]
+    u_im = e[1] * p[0] - e[0] * p[1]
+    return ((u_re + half) >> shift, (u_im + half) >> shift)
+
+
+def phase_detector(d, s):
+    return d[1] * s[0] - d[0] * s[1]
+
+
+def unwrap(previous, period, phase):
+    predicted = (previous + period) % (1 << 17)
+    return (predicted + wrap((phase & 0x7FF) - (predicted & 0x7FF), 11)) % (1 << 17)
+
+
+# Registers
+
+class Registers:
+    def __init__(self, memory_taps):
+        self.memory_taps = memory_taps
+        self.enable = 0
+        self.track = 0
+        self.adapt = 0
+        self.mu = [8, 10, 12]
+        self.delay = 600
+        self.timeout = 0
+        self.kp = 0x10
+        self.ki = 0x18
+        self.freq = [0] * CARRIERS
+        self.rate = [0] * CARRIERS
+        self.period = [0] * CARRIERS
+        self.amp = [0x800] * CARRIERS
+        self.modulation = [0] * CARRIERS
+        self.coef = [[[0, 0] for _ in range(3)] for _ in range(memory_taps)]
+        self.coef[0][0][0] = 32768
+
+    def write(self, address, data):
+        address &= 0xFFC
+        data &= 0xFFFFFFFF
+        if address == ADDRESS_CONTROL:
+            self.enable = data & 0xF
+            self.track = (data >> 4) & 0xF
+            self.adapt = (data >> 8) & 1
+        elif address == ADDRESS_STEP:
+            self.mu = [data & 0xF, (data >> 4) & 0xF, (data >> 8) & 0xF]
+        elif address == ADDRESS_DELAY:
+            self.delay = min(max(data & 0x3FF, 16), 1000)
+        elif address == ADDRESS_TIMEOUT:
+            self.timeout = data & 0xFFFF
+        elif address == ADDRESS_LOOP:
+            self.kp = data & 0x1F
+            self.ki = (data >> 8) & 0x1F
+        elif ADDRESS_CARRIER <= address < ADDRESS_CARRIER + 16 * CARRIERS:
+            carrier = (address - ADDRESS_CARRIER) >> 4
+            field = address & 0xC
+            if field == 0x0:
+                self.freq[carrier] = data
+            elif field == 0x4:
+                self.rate[carrier] = data & 0xFFFF
+            elif field == 0x8:
+                self.period[carrier] = data & 0x3FFF
+            else:
+                self.amp[carrier] = data & 0xFFF
+                self.modulation[carrier] = (data >> 12) & 3
+        elif ADDRESS_COEF <= address < ADDRESS_COEF + 32 * self.memory_taps:
+            offset = address - ADDRESS_COEF
+            tap = offset >> 5
+            order = (offset >> 3) & 3
+            if order < 3:
+                self.coef[tap][order][(offset >> 2) & 1] = signed(data, 18)
+
+    def control_word(self):
+        return self.enable | (self.track << 4) | (self.adapt << 8)
+
+
+# Carrier history and window
+
+class Carrier:
+    """One regenerator: the decisions it will read, its unwrap state and its window."""
+
+    def __init__(self, decisions, start):
+        self.decisions = decisions
+        self.next = start
+        self.previous = None
+        self.window = [None] * WINDOW
+
+    def load(self, registers, index):
+        if self.next >= len(self.decisions):
+            raise RuntimeError(f"carrier {index} ran out of decisions at entry {self.next}")
+        symbol, phase = self.decisions[self.next]
+        self.next += 1
+        if self.previous is None:
+            position = phase & 0x1FFFF
+        else:
+            position = unwrap(self.previous, registers.period[index], phase)
+        self.previous = position
+        point = tables.point(registers.modulation[index], symbol)
+        return (position, point[0], point[1])
+
+    def place(self, registers, index, q):
+        while self.window[4] is None or wrap(self.window[4][0] - 64 * q, 17) <= 0:
+            self.window = self.window[1:] + [self.load(registers, index)]
+
+    def shape(self, registers, index, q):
+        self.place(registers, index, q)
+        sum_i = 0
+        sum_q = 0
+        for slot in self.window:
+            if slot is None:
+                continue
+            h = shaping_tap(wrap(64 * q - slot[0], 17), registers.rate[index])
+            sum_i += h * slot[1]
+            sum_q += h * slot[2]
+        return sat(sum_i >> 9, 14), sat(sum_q >> 9, 14)
+
+
+# Block
+
+class Trace:
+    def __init__(self, path, memory_taps):
+        self.handle = open(path, "w")
+        self.memory_taps = memory_taps
+        self.rows = {}
+
+    def record(self, segment, n, **fields):
+        self.rows.setdefault((segment, n), {}).update(fields)
+
+    def flush(self, segment, n):
+        row = self.rows.pop((segment, n), None)
+        if row is None:
+            return
+        parts = [f"seg={segment} n={n}"]
+        for key in ("b", "s", "theta", "eps"):
+            if key in row:
+                parts.append(key + "=" + " ".join(",".join(str(v) for v in item) if isinstance(item, tuple)
+                                                  else str(item) for item in row[key]))
+        for key in ("x", "phi1", "phi3", "phi5", "d", "y", "e", "clean"):
+            if key in row:
+                parts.append(f"{key}={row[key][0]},{row[key][1]}")
+        if "a" in row:
+            parts.append("a=" + " ".join(f"{re},{im}" for tap in row["a"] for re, im in tap))
+        self.handle.write(" ".join(parts) + "\n")
+
+    def close(self):
+        self.handle.close()
+
+
+class Block:
+    def __init__(self, memory_taps=3, trace_path=None):
+        self.memory_taps = memory_taps
+        self.registers = Registers(memory_taps)
+        self.trace = Trace(trace_path, memory_taps) if trace_path else None
+        self.updates = []
+
+    def run(self, comp, decisions, config, events, resume):
+        """Play a case as the testbench does and return the cleaned samples in order."""
+        for address, data in config:
+            self.registers.write(address, data)
+
+        events = sorted(events, key=lambda event: event[0])
+        restarts = [event for event in events if event[1] & 0xFFC == ADDRESS_DELAY]
+        changes = [event for event in events if event[1] & 0xFFC != ADDRESS_DELAY]
+        output = []
+        starts = [0] * CARRIERS
+        begin = 0
+        for segment in range(len(restarts) + 1):
+            end = restarts[segment][0] if segment < len(restarts) else len(comp)
+            marker = next((i for i in range(begin, end) if comp[i][0]), None)
+            early = [event for event in changes if begin <= event[0] <= (end if marker is None else marker)]
+            for event in early:
+                starts = self.enable_change(event, starts, resume)
+            if marker is not None:
+                inside = [event for event in changes if marker < event[0] < end]
+                output += self.segment(segment, comp[marker:end], decisions, starts, inside, marker, resume)
+            if segment < len(restarts):
+                _, address, data, block = restarts[segment]
+                self.registers.write(address, data)
+                for c in range(CARRIERS):
+                    if self.registers.enable >> c & 1:
+                        if block == NO_RESUME or resume[block][c] == NO_RESUME:
+                            raise ValueError(f"carrier {c} has no resume index at the restart at sample {end}")
+                        starts[c] = resume[block][c]
+            begin = end
+        if self.trace:
+            self.trace.close()
+        return output
+
+    def enable_change(self, event, starts, resume):
+        _, address, data, block = event
+        before = self.registers.enable
+        self.registers.write(address, data)
+        starts = list(starts)
+        for c in range(CARRIERS):
+            if self.registers.enable >> c & 1 and not before >> c & 1:
+                if block == NO_RESUME or resume[block][c] == NO_RESUME:
+                    raise ValueError(f"carrier {c} enabled at sample {event[0]} without a resume index")
+                starts[c] = resume[block][c]
+        return starts
+
+    def segment(self, segment, comp, decisions, starts, changes, marker, resume):
+        registers = self.registers
+        taps = self.memory_taps
+        delay = registers.delay
+        frames = len(comp)
+        carriers = [Carrier(decisions[c], starts[c]) if registers.enable >> c & 1 else None
+                    for c in range(CARRIERS)]
+        theta = [0] * CARRIERS
+        integral = [0] * CARRIERS
+        eps = {}
+        shaped = {}
+        mixed = {}
+        composite = {}
+        phi = {}
+        error = {}
+        output = []
+        change_index = 0
+
+        for j in range(frames):
+
+            # Register writes that land before this frame
+            while change_index < len(changes) and changes[change_index][0] - marker <= j:
+                _, address, data, block = changes[change_index]
+                before = registers.enable
+                registers.write(address, data)
+                for c in range(CARRIERS):
+                    if before >> c & 1 and not registers.enable >> c & 1:
+                        carriers[c] = None
+                    elif registers.enable >> c & 1 and not before >> c & 1:
+                        if block == NO_RESUME or resume[block][c] == NO_RESUME:
+                            raise ValueError(f"carrier {c} enabled at sample {changes[change_index][0]} "
+                                             "without a resume index")
+                        carriers[c] = Carrier(decisions[c], resume[block][c])
+                change_index += 1
+
+            # F0 and F1: window, shaping
+            n = j - delay
+            q = n % POSITIONS
+            row = []
+            for c in range(CARRIERS):
+                if carriers[c] is None:
+                    row.append(None)
+                else:
+                    row.append(carriers[c].shape(registers, c, q))
+            shaped[n] = row
+
+            # F2: amplitude, mixer, x, NCO advance
+            n = j - delay - 2
+            if j >= 2:
+                contributions = shaped.pop(n)
+                s_row = []
+                sum_i = 0
+                sum_q = 0
+                for c in range(CARRIERS):
+                    if contributions[c] is None:
+                        s_row.append(None)
+                    else:
+                        s = mixer(contributions[c][0], contributions[c][1], registers.amp[c], theta[c])
+                        s_row.append(s)
+                        sum_i += s[0]
+                        sum_q += s[1]
+                x = (sat(sum_i, 16), sat(sum_q, 16))
+                mixed[n] = (s_row, x)
+                if self.trace:
+                    self.trace.record(segment, n, b=[v if v is not None else (0, 0) for v in contributions],
+                                      s=[v if v is not None else (0, 0) for v in s_row],
+                                      theta=list(theta), x=x)
+                for c in range(CARRIERS):
+                    detector = eps.get((c, n - 3), 0)
+                    integral[c] = (integral[c] + (detector >> registers.ki)) % (1 << 32)
+                    theta[c] = (theta[c] + registers.freq[c] + integral[c] + (detector >> registers.kp)) % (1 << 32)
+
+            # F3: basis and phase detectors
+            n = j - delay - 3
+            if j >= 3:
+                s_row, x = mixed.pop(n)
+                phi[n] = basis(x[0], x[1])
+                phi.pop(n - taps - 2, None)
+                detectors = [0] * CARRIERS
+                if n >= 0:
+                    d = comp[n][1:]
+                    composite[n] = d
+                    for c in range(CARRIERS):
+                        if s_row[c] is not None and registers.track >> c & 1:
+                            detectors[c] = phase_detector(d, s_row[c])
+                            eps[(c, n)] = detectors[c]
+                    for c in range(CARRIERS):
+                        eps.pop((c, n - 4), None)
+                if self.trace:
+                    self.trace.record(segment, n, phi1=phi[n][0], phi3=phi[n][1], phi5=phi[n][2], eps=detectors)
+                    if n < 0:
+                        self.trace.flush(segment, n)
+
+            # F4: kernel, error, clean
+            n = j - delay - 4
+            if n >= 0:
+                d = composite[n]
+                y = [0, 0]
+                nl = [0, 0]
+                for m in range(taps):
+                    p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
+                    for order in range(3):
+                        p = p_row[order]
+                        t = kernel_term(registers.coef[m][order], p)
+                        y[0] += t[0]
+                        y[1] += t[1]
+                        if order:
+                            nl[0] += t[0]
+                            nl[1] += t[1]
+                d16 = (16 * d[0], 16 * d[1])
+                e = (sat(d16[0] - y[0], 18), sat(d16[1] - y[1], 18))
+                clean = (sat((d16[0] - nl[0] + 8) >> 4, 12), sat((d16[1] - nl[1] + 8) >> 4, 12))
+                error[n] = e
+                output.append(clean)
+                if self.trace:
+                    self.trace.record(segment, n, d=d, y=tuple(y), e=e, clean=clean,
+                                      a=[[tuple(registers.coef[m][o]) for o in range(3)] for m in range(taps)])
+                    self.trace.flush(segment, n)
+                composite.pop(n, None)
+
+            # F5: update of the previous sample
+            n = j - delay - 5
+            if n >= 0:
+                e = error.pop(n)
+                if registers.adapt and self.carriers_held():
+                    for m in range(taps):
+                        p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
+                        for order in range(3):
+                            p = p_row[order]
+                            step = update_step(e, p, registers.mu[order])
+                            a = registers.coef[m][order]
+                            a[0] = sat(a[0] + step[0], 18)
+                            a[1] = sat(a[1] + step[1], 18)
+                    self.updates.append((segment, n))
+        return output
+
+    def carriers_held(self):
+        # Carrier loss depends on timing, so the model covers TIMEOUT = 0 only, where no carrier is lost
+        return True
+
+
+# Vector files
+
+def read_hex(path):
+    words = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        line = line.split("//", 1)[0]
+        words += [int(word, 16) for word in line.split()]
+    return words
+
+
+def load_case(folder):
+    folder = pathlib.Path(folder)
+    comp = [((w >> 24) & 1, signed(w >> 12, 12), signed(w, 12)) for w in read_hex(folder / "comp.hex")]
+    decisions = [[((w >> 17) & 0x1F, w & 0x1FFFF) for w in read_hex(folder / f"dec{c}.hex")]
+                 for c in range(CARRIERS)]
+    config_words = read_hex(folder / "config.hex")
+    config = list(zip(config_words[0::2], config_words[1::2]))
+    event_words = read_hex(folder / "events.hex")
+    events = [tuple(event_words[i:i + 4]) for i in range(0, len(event_words), 4)]
+    resume_words = read_hex(folder / "resume.hex")
+    resume = [resume_words[i:i + 4] for i in range(0, len(resume_words), 4)]
+    clean = [(signed(w >> 12, 12), signed(w, 12)) for w in read_hex(folder / "clean.hex")]
+    counts = read_hex(folder / "counts.hex")
+    return {"comp": comp, "decisions": decisions, "config": config, "events": events, "resume": resume,
+            "clean": clean, "counts": counts}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the NLIC model on a vector folder and compare with clean.hex")
+    parser.add_argument("case", help="folder under tests/cases")
+    parser.add_argument("--taps", type=int, default=3, help="MEMORY_TAPS")
+    parser.add_argument("--trace", help="write per-sample internals to this file")
+    arguments = parser.parse_args()
+
+    case = load_case(arguments.case)
+    block = Block(arguments.taps, arguments.trace)
+    clean = block.run(case["comp"], case["decisions"], case["config"], case["events"], case["resume"])
+    expected = case["clean"]
+    mismatches = sum(1 for a, b in zip(clean, expected) if a != b) + abs(len(clean) - len(expected))
+    print(f"{arguments.case}: model {len(clean)} samples, clean.hex {len(expected)}, mismatches {mismatches}")
+    return 1 if mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
