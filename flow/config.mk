@@ -1,0 +1,60 @@
+# nlic on OpenROAD-flow-scripts, IHP SG13G2
+
+NLIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NLIC_FLOW := $(NLIC_ROOT)/flow
+
+export DESIGN_NAME = nlic
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(NLIC_ROOT)/build/kit/ihp-sg13g2
+
+# Design
+export SYNTH_NETLIST_FILES = $(NLIC_NETLIST)
+export VERILOG_FILES = $(NLIC_NETLIST)
+export SDC_FILE = $(NLIC_ROOT)/constraints/func.sdc
+export NUM_CORES = 4
+
+# Corners, with the SRAMs' views in both
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+
+# Floorplan
+# The flow first makes a core at the starting utilization. The generated
+# floorplan script then sets the outline from the synthesized area and places
+# the SRAMs and pins; the flow sources it as its footprint script, which also
+# leaves pin placement to it. The platform would add its pad ring views for a
+# footprint script, which this block has none of.
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.625
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(NLIC_FLOORPLAN)
+export PRE_FLOORPLAN_TCL = $(NLIC_FLOW)/rules.tcl
+export POST_FLOORPLAN_TCL = $(NLIC_FLOW)/scan_swap.tcl
+export PDN_TCL = $(NLIC_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Timing-driven placement stays off, the setting under which scan chains on
+# this kit have been seen to work with this flow. Synthesis builds buffer trees
+# for the flow to keep, so none are removed either.
+export GPL_TIMING_DRIVEN = 0
+export REMOVE_ABC_BUFFERS = 0
+export POST_GLOBAL_PLACE_TCL = $(NLIC_FLOW)/scan_stitch.tcl
+
+# Clock tree
+# Port budgets follow the tree's mean arrival, so the constraints are read again
+# once the tree is built, before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export NLIC_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
+
+# Repair
+# Hold into the SRAMs' inputs needs a margin of 0.1 ns at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
