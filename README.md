@@ -50,11 +50,11 @@ The test command is
 
     make ci
 
-which runs what CI runs on every landing: the sign-off command's lock, design
-and bench checks, the flow through global placement with its checks, the
-equivalence of that flow's last netlist with the RTL, the sign-off command's
-early checks on the placed design, and the floorplan and scan target check.
-`bash .ci/run` installs what these steps need and then runs them.
+which runs the flow through global placement with its checks, the equivalence
+of that flow's last netlist with the RTL, and the sign-off command's early
+checks on the placed design. CI runs `bash .ci/run`, which installs what these
+steps need, runs the sign-off command's lock, design and bench checks, and then
+the steps of `make ci` one by one.
 
     make signoff
 
