@@ -68,16 +68,16 @@ def line_case(control, frames=3000, delay=40):
 comp, decisions, config = line_case(0x011)
 block = model.Block(3)
 clean = block.run(comp, decisions, config, [], [])
-check("delay line: sample count", len(clean), len(comp) - 40 - 4)
+check("delay line: sample count", len(clean), len(comp) - 40 - 6)
 check("delay line: clean equals d", sum(1 for c, d in zip(clean, comp) if c != d[1:]), 0)
 check("delay line: coefficients kept", block.registers.coef[0][0] + block.registers.coef[1][1], [32768, 0, 0, 0])
 
-# Adaptation on: updates of samples 0 to J-D-6 exactly
+# Adaptation on: updates of samples 0 to J-D-8 exactly
 comp, decisions, config = line_case(0x111)
 block = model.Block(3)
 clean = block.run(comp, decisions, config, [], [])
 check("updates made", (block.updates[0][1], block.updates[-1][1], len(block.updates)),
-      (0, len(comp) - 40 - 6, len(comp) - 40 - 5))
+      (0, len(comp) - 40 - 8, len(comp) - 40 - 7))
 
 failed = results.count(False)
 print(f"{results.count(True)} passed, {failed} failed")

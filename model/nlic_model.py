@@ -21,6 +21,13 @@ ADDRESS_COEF = 0x100
 NO_RESUME = 0xFFFFFFFF
 ZERO_BASIS = ((0, 0), (0, 0), (0, 0))
 
+# Frame stage of each step, counted from the frame that shapes the sample
+STAGE_MIX = 3
+STAGE_DETECT = 4
+STAGE_BASIS = 5
+STAGE_KERNEL = 6
+STAGE_UPDATE = 7
+
 
 # Number formats
 
@@ -340,9 +347,9 @@ class Block:
                     row.append(carriers[c].shape(registers, c, q))
             shaped[n] = row
 
-            # F2: amplitude, mixer, x, NCO advance
-            n = j - delay - 2
-            if j >= 2:
+            # F2 and F3: amplitude, rotation, x, NCO advance
+            n = j - delay - STAGE_MIX
+            if j >= STAGE_MIX:
                 contributions = shaped.pop(n)
                 s_row = []
                 sum_i = 0
@@ -366,12 +373,10 @@ class Block:
                     integral[c] = (integral[c] + (detector >> registers.ki)) % (1 << 32)
                     theta[c] = (theta[c] + registers.freq[c] + integral[c] + (detector >> registers.kp)) % (1 << 32)
 
-            # F3: basis and phase detectors
-            n = j - delay - 3
-            if j >= 3:
-                s_row, x = mixed.pop(n)
-                phi[n] = basis(x[0], x[1])
-                phi.pop(n - taps - 2, None)
+            # F4: phase detectors
+            n = j - delay - STAGE_DETECT
+            if j >= STAGE_DETECT:
+                s_row, x = mixed[n]
                 detectors = [0] * CARRIERS
                 if n >= 0:
                     d = comp[n][1:]
@@ -381,23 +386,31 @@ class Block:
                             detectors[c] = phase_detector(d, s_row[c])
                             eps[(c, n)] = detectors[c]
                     for c in range(CARRIERS):
-                        eps.pop((c, n - 4), None)
+                        eps.pop((c, n - 2), None)
                 if self.trace:
-                    self.trace.record(segment, n, phi1=phi[n][0], phi3=phi[n][1], phi5=phi[n][2], eps=detectors)
+                    self.trace.record(segment, n, eps=detectors)
+
+            # F5: basis and its history
+            n = j - delay - STAGE_BASIS
+            if j >= STAGE_BASIS:
+                s_row, x = mixed.pop(n)
+                phi[n] = basis(x[0], x[1])
+                phi.pop(n - taps - 2, None)
+                if self.trace:
+                    self.trace.record(segment, n, phi1=phi[n][0], phi3=phi[n][1], phi5=phi[n][2])
                     if n < 0:
                         self.trace.flush(segment, n)
 
-            # F4: kernel, error, clean
-            n = j - delay - 4
+            # F6: kernel, error, clean
+            n = j - delay - STAGE_KERNEL
             if n >= 0:
-                d = composite[n]
+                d = composite.pop(n)
                 y = [0, 0]
                 nl = [0, 0]
                 for m in range(taps):
                     p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
                     for order in range(3):
-                        p = p_row[order]
-                        t = kernel_term(registers.coef[m][order], p)
+                        t = kernel_term(registers.coef[m][order], p_row[order])
                         y[0] += t[0]
                         y[1] += t[1]
                         if order:
@@ -412,18 +425,16 @@ class Block:
                     self.trace.record(segment, n, d=d, y=tuple(y), e=e, clean=clean,
                                       a=[[tuple(registers.coef[m][o]) for o in range(3)] for m in range(taps)])
                     self.trace.flush(segment, n)
-                composite.pop(n, None)
 
-            # F5: update of the previous sample
-            n = j - delay - 5
+            # F7: update of the previous sample
+            n = j - delay - STAGE_UPDATE
             if n >= 0:
                 e = error.pop(n)
                 if registers.adapt and self.carriers_held():
                     for m in range(taps):
                         p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
                         for order in range(3):
-                            p = p_row[order]
-                            step = update_step(e, p, registers.mu[order])
+                            step = update_step(e, p_row[order], registers.mu[order])
                             a = registers.coef[m][order]
                             a[0] = sat(a[0] + step[0], 18)
                             a[1] = sat(a[1] + step[1], 18)
