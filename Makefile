@@ -56,7 +56,7 @@ endef
 
 $(eval $(call content_sum,rtl,$(RTL)))
 $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc))
-$(eval $(call content_sum,flow,flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_sum,flow,flow/config.mk $(filter-out flow/placed.tcl,$(wildcard flow/*.tcl)) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py)))
 
 $(SUMS)/platform: FORCE
