@@ -51,8 +51,9 @@ The test command is
     make ci
 
 which runs the flow through global placement with its checks, the equivalence
-of that flow's last netlist with the RTL, and the sign-off command's early
-checks on the placed design. CI runs `bash .ci/run`, which installs what these
+of that flow's last netlist with the RTL, the sign-off command's early checks
+on the placed design, and the check of the placed design and the flow's
+settings against the floorplan and scan targets. CI runs `bash .ci/run`, which installs what these
 steps need, runs the sign-off command's lock, design and bench checks, and then
 the steps of `make ci` one by one.
 
