@@ -254,6 +254,7 @@ class Block:
         self.memory_taps = memory_taps
         self.registers = Registers(memory_taps)
         self.trace = Trace(trace_path, memory_taps) if trace_path else None
+        self.observer = None
         self.updates = []
 
     def run(self, comp, decisions, config, events, resume):
@@ -421,6 +422,9 @@ class Block:
                 clean = (sat((d16[0] - nl[0] + 8) >> 4, 12), sat((d16[1] - nl[1] + 8) >> 4, 12))
                 error[n] = e
                 output.append(clean)
+                if self.observer:
+                    self.observer(segment, n, d, [phi[n - m] if n - m >= -delay else ZERO_BASIS for m in range(taps)],
+                                  e, clean, registers.coef)
                 if self.trace:
                     self.trace.record(segment, n, d=d, y=tuple(y), e=e, clean=clean,
                                       a=[[tuple(registers.coef[m][o]) for o in range(3)] for m in range(taps)])
