@@ -79,6 +79,16 @@ clean = block.run(comp, decisions, config, [], [])
 check("updates made", (block.updates[0][1], block.updates[-1][1], len(block.updates)),
       (0, len(comp) - 40 - 8, len(comp) - 40 - 7))
 
+# Restart at sample 2000 with D 40 -> 60, decisions resuming at the first centre after 2048 - 60
+comp, decisions, config = line_case(0x111)
+resume = [[183, model.NO_RESUME, model.NO_RESUME, model.NO_RESUME]]
+block = model.Block(3)
+clean = block.run(comp, decisions, config, [(2000, 0x014, 60, 0)], resume)
+first_segment = [n for segment, n in block.updates if segment == 0]
+check("restart: last update before it", first_segment[-1], 2000 - 40 - 8)
+check("restart: cleaned samples", len(clean), (2000 - 40 - 6) + (len(comp) - 2048 - 60 - 6))
+check("restart: first update after it", [n for segment, n in block.updates if segment == 1][0], 0)
+
 failed = results.count(False)
 print(f"{results.count(True)} passed, {failed} failed")
 sys.exit(1 if failed else 0)

@@ -173,9 +173,6 @@ class Registers:
             if order < 3:
                 self.coef[tap][order][(offset >> 2) & 1] = signed(data, 18)
 
-    def control_word(self):
-        return self.enable | (self.track << 4) | (self.adapt << 8)
-
 
 # Carrier history and window
 
@@ -221,9 +218,8 @@ class Carrier:
 # Block
 
 class Trace:
-    def __init__(self, path, memory_taps):
+    def __init__(self, path):
         self.handle = open(path, "w")
-        self.memory_taps = memory_taps
         self.rows = {}
 
     def record(self, segment, n, **fields):
@@ -253,7 +249,7 @@ class Block:
     def __init__(self, memory_taps=3, trace_path=None):
         self.memory_taps = memory_taps
         self.registers = Registers(memory_taps)
-        self.trace = Trace(trace_path, memory_taps) if trace_path else None
+        self.trace = Trace(trace_path) if trace_path else None
         self.observer = None
         self.updates = []
 
@@ -306,6 +302,10 @@ class Block:
         registers = self.registers
         taps = self.memory_taps
         delay = registers.delay
+
+        # Carrier loss depends on timing, so we model only TIMEOUT = 0, where no carrier is ever lost
+        if registers.timeout:
+            raise ValueError("the model covers TIMEOUT = 0 only")
         frames = len(comp)
         carriers = [Carrier(decisions[c], starts[c]) if registers.enable >> c & 1 else None
                     for c in range(CARRIERS)]
@@ -434,7 +434,7 @@ class Block:
             n = j - delay - STAGE_UPDATE
             if n >= 0:
                 e = error.pop(n)
-                if registers.adapt and self.carriers_held():
+                if registers.adapt:
                     for m in range(taps):
                         p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
                         for order in range(3):
@@ -444,10 +444,6 @@ class Block:
                             a[1] = sat(a[1] + step[1], 18)
                     self.updates.append((segment, n))
         return output
-
-    def carriers_held(self):
-        # Carrier loss depends on timing, so the model covers TIMEOUT = 0 only, where no carrier is lost
-        return True
 
 
 # Vector files

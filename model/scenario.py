@@ -14,8 +14,6 @@ import tables
 
 SAMPLE_RATE = 16.625e6
 OVERSAMPLING = 2
-COMPOSITE_FULL_SCALE = 2048
-RING_RATIOS = {tables.MOD_16APSK: 2.85, tables.MOD_32APSK: 5.27}
 
 
 class Carrier:
@@ -62,27 +60,10 @@ class Amplifier:
         compressed = driven * gain * np.exp(1j * rotation)
         return np.convolve(compressed, self.output_filter)[:len(signal)]
 
-    def linear(self, signal):
-        driven = np.convolve(signal, self.input_filter)[:len(signal)]
-        return np.convolve(driven * self.alpha_amplitude, self.output_filter)[:len(signal)]
-
-
-def ideal_points(modulation):
-    """Unquantized constellation with the outer ring at 1."""
-    rings = {
-        tables.MOD_QPSK: [(1.0, 4, math.pi / 4, math.pi / 2)],
-        tables.MOD_8PSK: [(1.0, 8, 0.0, math.pi / 4)],
-        tables.MOD_16APSK: [(1 / 2.85, 4, math.pi / 4, math.pi / 2), (1.0, 12, math.pi / 12, math.pi / 6)],
-        tables.MOD_32APSK: [(1 / 5.27, 4, math.pi / 4, math.pi / 2), (2.84 / 5.27, 12, math.pi / 12, math.pi / 6),
-                            (1.0, 16, 0.0, math.pi / 8)],
-    }[modulation]
-    points = []
-    for radius, count, start, step in rings:
-        points += [radius * complex(math.cos(start + k * step), math.sin(start + k * step)) for k in range(count)]
-    return np.array(points)
-
 
 def rrc_pulse(t, beta=tables.ROLL_OFF):
+    # We cut the transmit pulse at eight symbols, as the block's table is cut, so that the figures
+    # show the block's arithmetic and not a pulse mismatch.
     t = np.asarray(t, float)
     result = np.empty_like(t)
     centre = np.abs(t) < 1e-9
@@ -106,7 +87,7 @@ def lowpass(taps, cutoff):
 
 
 class Scenario:
-    """Signals of one run, from block sample `first` (may be negative) to `first + length`."""
+    """Signals of one run, from block sample `first` (negative, for the fill frames) up to `length`."""
 
     def __init__(self, carriers, length, seed, first=-1100, drive_db=-10.0, cn_db=24.0,
                  jitter=0.03, composite_rms=130.0, x_rms=5600.0):
@@ -134,7 +115,7 @@ class Scenario:
         scale = math.sqrt(10 ** (self.amplifier.drive_db / 10) / sum(powers))
 
         for carrier, power in zip(self.carriers, powers):
-            points = ideal_points(carrier.modulation)
+            points = np.array(tables.unit_constellation(carrier.modulation))
             energy = np.mean(np.abs(points) ** 2)
             period = carrier.samples_per_symbol
             first_symbol = math.floor((start - carrier.timing * period) / period) - 5
@@ -160,16 +141,13 @@ class Scenario:
 
         # Tube, front-end filter and decimation
         output = self.amplifier(composite)
-        linear = self.amplifier.linear(composite)
         front = lowpass(63, 0.46 / rate)
         delay = (len(front) - 1) // 2
         filtered = np.convolve(output, front)[delay:delay + count]
-        filtered_linear = np.convolve(linear, front)[delay:delay + count]
         filtered_input = np.convolve(composite, front)[delay:delay + count]
         keep = slice(guard * rate, (guard + self.length - self.first) * rate, rate)
         self.output = filtered[keep]
         self.input = filtered_input[keep]
-        self.linear_output = filtered_linear[keep]
 
         # Receiver gain, noise and quantization
         gain = self.composite_rms / np.sqrt(np.mean(np.abs(self.output) ** 2))
@@ -182,11 +160,11 @@ class Scenario:
         self.comp_i = np.clip(np.round(self.received.real), -2048, 2047).astype(int)
         self.comp_q = np.clip(np.round(self.received.imag), -2048, 2047).astype(int)
 
-    def composite(self, begin=0):
-        """Block composite from block sample `begin`, marked every 2048 samples of the demodulator count."""
+    def composite(self):
+        """Composite from demodulator sample 0 on, marked on every 2048th sample."""
         offset = -self.first
         return [(1 if (n % 2048) == 0 else 0, int(self.comp_i[n + offset]), int(self.comp_q[n + offset]))
-                for n in range(begin, self.length)]
+                for n in range(self.length)]
 
     def decisions(self, carrier_index, from_sample, to_sample):
         """Decisions of the symbols whose centres lie in [from_sample, to_sample), with timing jitter."""
@@ -201,11 +179,10 @@ class Scenario:
         centres = self.centres[carrier_index]
         return centres[(centres >= from_sample) & (centres < to_sample)]
 
-    def registers(self, delay=600, control=0x1FF, step=None, loop=None, enabled=None):
+    def registers(self, delay=600, control=0x1FF, step=0x0CA8, loop=0x1810):
         """Register writes as software would make them from the first pass's estimates."""
-        enabled = range(len(self.carriers)) if enabled is None else enabled
         powers = [10 ** (carrier.level_db / 10) for carrier in self.carriers]
-        total = sum(powers[c] for c in enabled)
+        total = sum(powers)
         writes = []
         for c, carrier in enumerate(self.carriers):
             base = nlic_model.ADDRESS_CARRIER + 16 * c
@@ -220,8 +197,8 @@ class Scenario:
             amp = min(4095, round(2048 * target / shaped_rms))
             writes += [(base, freq), (base + 4, rate), (base + 8, period),
                        (base + 12, amp | carrier.modulation << 12)]
-        writes.append((nlic_model.ADDRESS_STEP, 0x0CA8 if step is None else step))
-        writes.append((nlic_model.ADDRESS_LOOP, 0x1810 if loop is None else loop))
+        writes.append((nlic_model.ADDRESS_STEP, step))
+        writes.append((nlic_model.ADDRESS_LOOP, loop))
         writes.append((nlic_model.ADDRESS_DELAY, delay))
         writes.append((nlic_model.ADDRESS_CONTROL, control))
         return writes
@@ -329,15 +306,15 @@ def offline_coefficients(seed=2027, length=100000, settle=30000, taps=3):
     return writes
 
 
-def cancellation_report(length=300000, measure=100000, seed=2027):
-    adaptive, before, after = run_reference(length, seed, measure=measure)
+def cancellation_report(length=300000, measure=100000, seed=2027, taps=3):
+    adaptive, before, after = run_reference(length, seed, measure=measure, taps=taps)
     lines = [f"Adapted from the reset coefficients, {length} cleaned samples, measured over the last {measure}",
              report(before, after), ""]
-    preload = offline_coefficients(seed)
-    fitted, before, after = run_reference(length, seed, measure=measure, preload=preload)
+    preload = offline_coefficients(seed, taps=taps)
+    fitted, before, after = run_reference(length, seed, measure=measure, preload=preload, taps=taps)
     lines += [f"Kernel preloaded with an offline least-squares fit, then adapted, same run length",
               report(before, after), "",
-              "Coefficients at the end, re and im per order 1, 3, 5 and tap 0 to 2:",
+              f"Coefficients at the end, re and im per order 1, 3, 5 and tap 0 to {taps - 1}:",
               f"  adapted   {adaptive.registers.coef}",
               f"  preloaded {fitted.registers.coef}"]
     return "\n".join(lines)
@@ -348,8 +325,9 @@ def main():
     parser.add_argument("--length", type=int, default=300000, help="cleaned samples to produce")
     parser.add_argument("--measure", type=int, default=100000, help="samples at the end to measure over")
     parser.add_argument("--seed", type=int, default=2027)
+    parser.add_argument("--taps", type=int, default=3, help="MEMORY_TAPS")
     arguments = parser.parse_args()
-    print(cancellation_report(arguments.length, arguments.measure, arguments.seed))
+    print(cancellation_report(arguments.length, arguments.measure, arguments.seed, arguments.taps))
 
 
 if __name__ == "__main__":

@@ -52,29 +52,27 @@ def sine_quarter():
             for i in range(SINE_ENTRIES)]
 
 
-def constellation(modulation):
-    rings = []
+def unit_constellation(modulation):
+    """Points as complex numbers with the outer ring at radius 1, in code order."""
     if modulation == MOD_QPSK:
         rings = [(1.0, 4, math.pi / 4, math.pi / 2)]
-        outer = 1.0
     elif modulation == MOD_8PSK:
         rings = [(1.0, 8, 0.0, math.pi / 4)]
-        outer = 1.0
     elif modulation == MOD_16APSK:
-        rings = [(1.0, 4, math.pi / 4, math.pi / 2), (2.85, 12, math.pi / 12, math.pi / 6)]
-        outer = 2.85
+        rings = [(1 / 2.85, 4, math.pi / 4, math.pi / 2), (1.0, 12, math.pi / 12, math.pi / 6)]
     else:
-        rings = [(1.0, 4, math.pi / 4, math.pi / 2), (2.84, 12, math.pi / 12, math.pi / 6),
-                 (5.27, 16, 0.0, math.pi / 8)]
-        outer = 5.27
+        rings = [(1 / 5.27, 4, math.pi / 4, math.pi / 2), (2.84 / 5.27, 12, math.pi / 12, math.pi / 6),
+                 (1.0, 16, 0.0, math.pi / 8)]
 
     points = []
     for radius, count, start, step in rings:
-        scaled = OUTER_RADIUS * radius / outer
-        for k in range(count):
-            angle = start + k * step
-            points.append((round_half_away(scaled * math.cos(angle)), round_half_away(scaled * math.sin(angle))))
+        points += [radius * complex(math.cos(start + k * step), math.sin(start + k * step)) for k in range(count)]
     return points
+
+
+def constellation(modulation):
+    return [(round_half_away(OUTER_RADIUS * p.real), round_half_away(OUTER_RADIUS * p.imag))
+            for p in unit_constellation(modulation)]
 
 
 CONSTELLATIONS = [constellation(modulation) for modulation in range(4)]
