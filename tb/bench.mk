@@ -1,0 +1,63 @@
+# Testbench runs in Verilator, from the repository root
+
+BENCH_DIR := build/tb
+BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
+BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv
+BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
+BENCH_PERIOD_NS := 7.519
+BENCH_SECONDS := 120
+
+# Functional models of the kit's SRAMs and clock gate cell
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# One run per entry; commas separate the plusargs of a run
+BENCH_RUNS := \
+  test=workload \
+  test=stalls,seed=1 \
+  test=stalls,seed=2 \
+  test=ahb \
+  test=core_reset \
+  test=ahb_reset \
+  test=restart \
+  test=rates \
+  test=history \
+  test=reenable \
+  test=saturation
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DFUNCTIONAL --top-module nlic_tb -Mdir $(BENCH_DIR)/obj -o nlic_tb -j $(or $(THREADS),4) \
+	  $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s%N); \
+	  timeout $(BENCH_SECONDS) $(BENCH_BIN) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  printf '%-22s %-7s %6s s  %s\n' "$$run" $$result $$seconds "$$(grep -m1 'BENCH FAIL\|FIGURE' $$log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
