@@ -188,6 +188,7 @@ def main():
     text = [HEADER, "",
             "Cases written (counts as in counts.hex; saturations count clipped I or Q values over the run):",
             *summary, "",
+            scenario.describe(), "",
             "Reference case, last 8000 of its cleaned samples:",
             scenario.report(before, after), "",
             f"Long runs of the reference scenario with MEMORY_TAPS = {arguments.taps}:",

@@ -14,6 +14,11 @@ import tables
 
 SAMPLE_RATE = 16.625e6
 OVERSAMPLING = 2
+DRIVE_DB = -10.0
+CN_DB = 24.0
+JITTER = 0.03
+COMPOSITE_RMS = 130.0
+X_RMS = 5600.0
 
 
 class Carrier:
@@ -43,7 +48,7 @@ REFERENCE_CARRIERS = [
 class Amplifier:
     """Wiener-Hammerstein tube model at the oversampled rate: filter, Saleh AM/AM and AM/PM, filter."""
 
-    def __init__(self, drive_db=-10.0):
+    def __init__(self, drive_db=DRIVE_DB):
         self.input_filter = np.array([1.0, 0.10 - 0.06j, -0.03 + 0.02j])
         self.output_filter = np.array([1.0, -0.07 + 0.05j, 0.025j])
         self.alpha_amplitude = 2.0
@@ -89,8 +94,8 @@ def lowpass(taps, cutoff):
 class Scenario:
     """Signals of one run, from block sample `first` (negative, for the fill frames) up to `length`."""
 
-    def __init__(self, carriers, length, seed, first=-1100, drive_db=-10.0, cn_db=24.0,
-                 jitter=0.03, composite_rms=130.0, x_rms=5600.0):
+    def __init__(self, carriers, length, seed, first=-1100, drive_db=DRIVE_DB, cn_db=CN_DB,
+                 jitter=JITTER, composite_rms=COMPOSITE_RMS, x_rms=X_RMS):
         self.carriers = carriers
         self.length = length
         self.first = first
@@ -304,6 +309,23 @@ def offline_coefficients(seed=2027, length=100000, settle=30000, taps=3):
         for part, offset in ((value.real, 0), (value.imag, 4)):
             writes.append((address + offset, nlic_model.sat(round(part * 32768), 18) & 0xFFFFFFFF))
     return writes
+
+
+def describe():
+    names = {tables.MOD_QPSK: "QPSK", tables.MOD_8PSK: "8PSK", tables.MOD_16APSK: "16APSK", tables.MOD_32APSK: "32APSK"}
+    lines = ["Reference scenario. Carriers (symbol rate, centre, level, frequency offset, error of the",
+             "offset written to FREQ, phase at sample 0):"]
+    for c, carrier in enumerate(REFERENCE_CARRIERS):
+        lines.append(f"  {c}  {names[carrier.modulation]:<6} {carrier.baud / 1e6:4.2f} Mbaud  "
+                     f"{carrier.frequency / 1e6:+5.2f} MHz  {carrier.level_db:+5.1f} dB  "
+                     f"{carrier.offset_hz:+6.1f} Hz  {carrier.estimate_error_hz:+5.1f} Hz  {carrier.phase:+4.1f} rad")
+    lines += [f"Tube input {-DRIVE_DB:.0f} dB below single-carrier saturation (Saleh, AM/AM 2.0 and 1.0, AM/PM",
+              "0.5 and 1.0, three-tap filters before and after, simulated at twice the sample rate and",
+              f"filtered to the band), noise {CN_DB:.0f} dB below the composite over the band, composite",
+              f"at {COMPOSITE_RMS:.0f} rms of 2048, x at {X_RMS:.0f} rms of 32768, decision timing jitter "
+              f"{JITTER} sample rms.",
+              f"DELAY {REFERENCE_DELAY}, STEP 0x{REFERENCE_STEP:04X}, LOOP 0x{REFERENCE_LOOP:04X}, CONTROL 0x1FF."]
+    return "\n".join(lines)
 
 
 def cancellation_report(length=300000, measure=100000, seed=2027, taps=3):
