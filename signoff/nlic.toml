@@ -59,13 +59,19 @@ reason = "the acknowledge and core-ready levels cross from clk to hclk through t
 scheme = "qualified"
 from = ["u_ahb.address", "u_ahb.write", "u_ahb.write_data"]
 gated_by = ["u_regs.u_request_sync.*"]
-reason = "the slave holds address, direction and write data stable while the request is high, and the core samples them only after the synchronized request has risen"
+reason = "the slave holds address, direction and write data stable while the request is high, and the core samples them only after the synchronized request has risen. They have no functional reset, so neither reset changes them in flight"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
-reason = "the core holds the read data stable while the acknowledge is high, and the slave samples it only after the synchronized acknowledge has risen"
+reason = "the core holds the read data stable while the acknowledge is high, and the slave samples it only after the synchronized acknowledge has risen. It has no functional reset, so a core reset does not change it in flight"
+
+# Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
+# because TopMetal2 belongs to the chip
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
 
 # Static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1
 # stripes. PLACEHOLDER: the feed points are entered once the integration notes
