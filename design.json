@@ -1,0 +1,86 @@
+{
+  "top": "nlic",
+  "files": [
+    "rtl/nlic.sv",
+    "rtl/nlic_sequencer.sv",
+    "rtl/nlic_regs.sv",
+    "rtl/nlic_ahb.sv",
+    "rtl/nlic_intake.sv",
+    "rtl/nlic_regen.sv",
+    "rtl/nlic_mixer.sv",
+    "rtl/nlic_multiply_add.sv",
+    "rtl/nlic_delay.sv",
+    "rtl/nlic_basis.sv",
+    "rtl/nlic_tap.sv",
+    "rtl/nlic_multiplier.sv",
+    "rtl/nlic_output.sv",
+    "rtl/nlic_rrc_rom.sv",
+    "rtl/nlic_sine_rom.sv",
+    "rtl/nlic_constellation_rom.sv",
+    "rtl/nlic_sram_256x16.sv",
+    "rtl/nlic_sram_256x48.sv",
+    "rtl/nlic_clock_gate.sv",
+    "rtl/nlic_sync.sv",
+    "rtl/nlic_reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nlic_tb",
+    "files": [
+      "tb/nlic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nlic_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
