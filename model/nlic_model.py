@@ -246,7 +246,7 @@ class Trace:
 
 
 class Block:
-    def __init__(self, memory_taps=3, trace_path=None):
+    def __init__(self, memory_taps=2, trace_path=None):
         self.memory_taps = memory_taps
         self.registers = Registers(memory_taps)
         self.trace = Trace(trace_path) if trace_path else None
@@ -476,7 +476,7 @@ def load_case(folder):
 def main():
     parser = argparse.ArgumentParser(description="Run the NLIC model on a vector folder and compare with clean.hex")
     parser.add_argument("case", help="folder under tests/cases")
-    parser.add_argument("--taps", type=int, default=3, help="MEMORY_TAPS")
+    parser.add_argument("--taps", type=int, default=2, help="MEMORY_TAPS")
     parser.add_argument("--trace", help="write per-sample internals to this file")
     arguments = parser.parse_args()
 

@@ -277,7 +277,7 @@ REFERENCE_DELAY = 600
 
 
 def run_reference(length, seed=2027, delay=REFERENCE_DELAY, step=REFERENCE_STEP, loop=REFERENCE_LOOP,
-                  measure=50000, taps=3, preload=(), control=0x1FF, observer=None):
+                  measure=50000, taps=2, preload=(), control=0x1FF, observer=None):
     """Run the block on the reference scenario until `length` cleaned samples and measure the last `measure`."""
     frames = length + delay + 6
     scenario = reference_scenario(frames, seed)
@@ -290,7 +290,7 @@ def run_reference(length, seed=2027, delay=REFERENCE_DELAY, step=REFERENCE_STEP,
     return block, before, after
 
 
-def offline_coefficients(seed=2027, length=100000, settle=30000, taps=3):
+def offline_coefficients(seed=2027, length=100000, settle=30000, taps=2):
     """Least-squares kernel on the block's own basis, from a run with tracking on and adaptation off."""
     rows = []
     targets = []
@@ -328,7 +328,7 @@ def describe():
     return "\n".join(lines)
 
 
-def cancellation_report(length=300000, measure=100000, seed=2027, taps=3):
+def cancellation_report(length=300000, measure=100000, seed=2027, taps=2):
     adaptive, before, after = run_reference(length, seed, measure=measure, taps=taps)
     lines = [f"Adapted from the reset coefficients, {length} cleaned samples, measured over the last {measure}",
              report(before, after), ""]
