@@ -228,3 +228,6 @@ foreach member $loads {
     $iterm disconnect
     $iterm connect $scan_en
 }
+
+# Supplies of the new gates and buffers
+global_connect
