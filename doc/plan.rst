@@ -453,3 +453,61 @@ Adaptation loop                16 cycles    Two frames at the sustained rate, un
 At the slow corner an unpipelined 16x18 product with its operand mux does not
 fit 7.29 ns, so every multiplier registers its operand mux and splits the product
 into partial products and a final add.
+
+Size
+----
+
+The first synthesis of the whole block (commit ``cd8601b``, ``make synth``)
+gave 58,516 cells, 6,450 of them registers, and 795,000 um2 of standard cells
+with ``MEMORY_TAPS = 2``. The plan's estimate was about 31,000 cells. The
+regenerators (about 5,800 cells each), the mixer (about 10,700) and each tap
+(about 7,000 to 8,900) are two to three times their estimates, mainly because
+the kit has no full-adder cell and each multiplier's two register stages hold
+carry-save vectors. A third tap adds about 9,000 cells, so two taps come
+nearest the planned size, and no value of ``MEMORY_TAPS`` comes near 31,000.
+The function was neither padded nor cut to reach a size.
+
+Floorplan
+---------
+
+The outline is about 1.6:1 with the long edge south, sized by
+``flow/floorplan.py`` from the synthesized netlist for 50% starting
+utilization, counting every flip-flop as the scan flip-flop it becomes. For
+the first synthesis this gives 888,670 um2 of cells and 254,208 um2 of SRAM,
+a core of 1913.76 by 1194.48 um and a die of 1929.12 by 1209.6 um. The outline
+is frozen at RTL freeze.
+
+Data flow sets the placement. Decisions enter on the south edge under the
+history column, which stands on the east edge from the north corner down, so
+the regenerators sit west of it. The combiner, basis and taps fill the centre,
+and the output stage lies under the delay SRAMs, which stand side by side on
+the north edge in the west part. The cleaned composite leaves at the west end
+of the south edge. Every SRAM is upright, so its pins on the lower edge face
+south into the logic and the 45 um channels. The register file and the AHB
+slave sit near the middle of the west edge, beside their pins. The grid, the
+reserved Metal5 tracks and the pin positions are given in the NLIC integration
+notes.
+
+Yield rules
+-----------
+
+Three rules from the previous product's yield review tighten the kit. One
+script, ``flow/rules.tcl``, applies them to a run-time copy of the kit's
+settings at build time.
+
+=============================================  ==========================================
+Rule                                           How it is applied
+=============================================  ==========================================
+Clock nets above the leaf buffers on Metal4     A clock layer range for the router, which
+and Metal5                                     applies to clock nets that reach no
+                                               register or macro clock pin
+One site of padding on each side of every       Placement padding on every cell master
+cell with five or more signal pins              with five or more signal pins, found by
+                                               querying the library, in every stage
+                                               that places cells
+One Metal5 track in three free for the chip     The router's Metal5 tracks are made
+                                               without the reserved ones, and the grid
+                                               keeps its Metal5 shapes off them
+=============================================  ==========================================
+
+The compliance report measures all three on the routed database.
