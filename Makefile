@@ -1,10 +1,11 @@
-# nlic: synthesis, layout through global placement, and the flow's checks
+# nlic: synthesis, layout to GDS, and the checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
 THREADS := 4
+ROUTE_THREADS := 8
 BUILD := build/flow
 SUMS := $(BUILD)/sums
 
@@ -17,6 +18,7 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 SYNTH_DIR := $(BUILD)/synth
@@ -29,11 +31,18 @@ RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/nlic/base
 LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/nlic/base
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/nlic/base
 FLOORPLAN_TCL := $(BUILD)/floorplan.tcl
-HOOKS := flow/rules.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/floorplan.py
+HOOKS := flow/rules.tcl flow/padding.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/scan_stitch.tcl flow/floorplan.py flow/flow.sdc
 
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/nlic.def
 PLACED_NETLIST := $(PLACE_DIR)/nlic.v
+
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/grt
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+FINAL_DIR := $(BUILD)/final
 
 include tools/tools.mk
 
@@ -42,11 +51,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NLIC_NETLIST=$(abspath $(SYNTH_NETLIST)) NLIC_FLOORPLAN=$(abspath $(FLOORPLAN_TCL)) \
   $(ORFS_TOOLS)
 
-.PHONY: synth synth-units floorplan place eqcheck early check-flow ci kit clean-flow FORCE
+# Timing reports of a saved stage, by flow/stage_timing.tcl
+STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
+
+.PHONY: synth synth-units floorplan place cts grt route gds final equiv early check-flow \
+  check-targets ci signoff pictures feed-points kit clean-flow FORCE
 
 # Content sums
 # Each sum file is rewritten only when the names or contents of its inputs
-# change, so that stages rebuild on content and not on timestamps.
+# change, so that stages rebuild on content and not on timestamps. A change to
+# a stage's own hook restarts the flow from that stage.
 define content_sum
 $(SUMS)/$(1): FORCE
 	@mkdir -p $$(@D)
@@ -56,19 +70,24 @@ endef
 
 $(eval $(call content_sum,rtl,$(RTL)))
 $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc))
-$(eval $(call content_sum,flow,flow/config.mk $(filter-out flow/placed.tcl,$(wildcard flow/*.tcl)) constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/padding.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py)))
+$(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call content_sum,grt,flow/global_route.tcl))
 
 $(SUMS)/platform: FORCE
 	@mkdir -p $(@D)
-	@find $(PLATFORM_SOURCE) -type f -printf '%P %s %T@\n' | sort > $@.new
+	@{ find $(PLATFORM_SOURCE) -type f -printf '%P %s %T@\n' | sort; sha256sum flow/tracks.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Kit
+# The copy takes our own routing tracks in place of the platform's.
 $(SUMS)/kit: $(SUMS)/platform
 	rm -rf $(KIT)
 	mkdir -p $(dir $(KIT))
 	cp -r $(PLATFORM_SOURCE) $(KIT)
+	cp flow/tracks.tcl $(KIT)/make_tracks.tcl
 	touch $@
 
 kit: $(SUMS)/kit
@@ -93,29 +112,117 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOORPLAN_TCL) $(SUMS)/flow $(SUM
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-# Global placement
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+# Placement: global placement with the scan chains, electrical repair, legalization
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-place
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_3_place_gp.odb flow/placed.tcl
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_place.odb flow/placed.tcl
 	@mkdir -p $(PLACE_DIR)
-	PLACED_DB=$(RESULTS)/3_3_place_gp.odb PLACED_DIR=$(PLACE_DIR) KIT=$(KIT) \
-	SLOW_LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc \
-	$(PNR) flow/placed.tcl 2>&1 | tee $(PLACE_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACE_DIR) KIT=$(KIT) \
+	  SLOW_LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc \
+	  $(PNR) flow/placed.tcl 2>&1 | tee $(PLACE_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# Clock tree and its timing repair
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SUMS)/cts
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(ORFS) do-cts
+
+$(CTS_DIR)/timing.rpt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl
+	@mkdir -p $(CTS_DIR)
+	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_DIR=$(CTS_DIR) STAGE_PARASITICS=placement $(STAGE_TIMING) \
+	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(CTS_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
+
+cts: $(CTS_DIR)/timing.rpt
+
+# Global route, its repairs and antenna repair
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SUMS)/grt
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	$(ORFS) do-5_1_grt
+
+$(GRT_DIR)/timing.rpt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl
+	@mkdir -p $(GRT_DIR)
+	STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_DIR=$(GRT_DIR) STAGE_PARASITICS=global_routing $(STAGE_TIMING) \
+	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(GRT_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
+
+grt: $(GRT_DIR)/timing.rpt
+
+# Detailed route on more threads, then fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# Final database, DEF and parasitics, then the GDS merged with the cells' and SRAMs' layouts
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	$(ORFS) do-finish
+
+$(FINAL_DEF): $(RESULTS)/6_final.def
+	cp $< $@
+
+$(FINAL_GDS): $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+gds: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FINAL_DIR)/timing.rpt: $(RESULTS)/6_final.def flow/stage_timing.tcl
+	@mkdir -p $(FINAL_DIR)
+	STAGE_DB=$(RESULTS)/6_final.odb STAGE_DIR=$(FINAL_DIR) STAGE_PARASITICS=extracted $(STAGE_TIMING) \
+	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(FINAL_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
+
+final: gds $(FINAL_DIR)/timing.rpt
+
+# Pictures of the placed and the routed layout
+PICTURES := $(BUILD)/pictures
+PICTURE = KIT=$(KIT) SRAM_LEFS="$(SRAM_LEFS)" PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit flow/picture.tcl
+
+$(PICTURES)/placement.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_ROUTES=0 PICTURE=$@ $(PICTURE)
+
+$(PICTURES)/layout.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_ROUTES=1 PICTURE=$@ $(PICTURE)
+
+pictures: $(PICTURES)/placement.png $(PICTURES)/layout.png
+
+# Feed points of the static drop check, from the routed DEF
+feed-points: $(FINAL_DEF)
+	python3 flow/feed_points.py --def $< --toml signoff/nlic.toml
 
 # Checks on the placed design
 check-flow: $(PLACED_DEF)
 	python3 scripts/check_flow.py --logs $(LOGS) --reports $(PLACE_DIR)
 
-eqcheck: $(EQ_DIR)/pass
+equiv: $(EQ_DIR)/pass
 
 early: $(PLACED_DEF)
 	signoff run signoff/nlic.toml --early $(PLACED_DEF)
 
-ci: place check-flow eqcheck early
+check-targets: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+ci: place check-flow equiv early check-targets
+
+# Sign-off of the routed block
+# The project's own checks come from scripts/checks.mk, which adds its
+# targets to OWN_CHECKS; each runs after the sign-off command, whose verdict
+# comes first.
+OWN_CHECKS :=
+-include scripts/checks.mk
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 flow/feed_points.py --def $(FINAL_DEF) --toml signoff/nlic.toml --check
+	status=0; signoff run signoff/nlic.toml || status=1; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD) $(KIT)

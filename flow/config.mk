@@ -2,15 +2,19 @@
 
 NLIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NLIC_FLOW := $(NLIC_ROOT)/flow
+export NLIC_ROOT
 
 export DESIGN_NAME = nlic
 export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(NLIC_ROOT)/build/kit/ihp-sg13g2
 
 # Design
+# The flow times the functional constraints with the test ports left free, so
+# that hold repair also covers the scan shift paths; sign-off holds each mode
+# to its own file.
 export SYNTH_NETLIST_FILES = $(NLIC_NETLIST)
 export VERILOG_FILES = $(NLIC_NETLIST)
-export SDC_FILE = $(NLIC_ROOT)/constraints/func.sdc
+export SDC_FILE = $(NLIC_FLOW)/flow.sdc
 export NUM_CORES = 4
 
 # Corners, with the SRAMs' views in both
@@ -43,14 +47,26 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # Timing-driven placement stays off, the setting under which scan chains on
 # this kit have been seen to work with this flow. Synthesis builds buffer trees
-# for the flow to keep, so none are removed either.
+# for the flow to keep, so none are removed either. Padding lives only in the
+# session that sets it, so each stage that places cells sets it again.
 export GPL_TIMING_DRIVEN = 0
 export REMOVE_ABC_BUFFERS = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NLIC_FLOW)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(NLIC_FLOW)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(NLIC_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(NLIC_FLOW)/padding.tcl
 
 # Clock tree
-# Port budgets follow the tree's mean arrival, so the constraints are read again
-# once the tree is built, before timing repair.
+# The kit's Liberty limits every output to a fanout of eight, clock buffers
+# too. The tree builder takes no buffer distance under 40 rows (151 um). It
+# times the data paths as it builds, and clocks the SRAMs ahead of the
+# registers that capture their outputs, which gives their read paths time and
+# their inputs hold; runs/ records how far ahead. Port budgets follow the
+# tree's mean arrival, so the constraints are read again once the tree is
+# built, before timing repair.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(NLIC_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NLIC_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
@@ -58,3 +74,15 @@ export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
 # Repair
 # Hold into the SRAMs' inputs needs a margin of 0.1 ns at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/global_route.tcl
+
+# Detailed route
+# Antenna repair after the route places diodes, so padding is set here too.
+export PRE_DETAIL_ROUTE_TCL = $(NLIC_FLOW)/padding.tcl
+
+# Fill
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FILLCELL_TCL = $(NLIC_FLOW)/padding.tcl

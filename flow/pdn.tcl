@@ -25,9 +25,12 @@ foreach box [[lindex [[$cell findMTerm VDD] getMPins] 0] getGeometry] {
 # The stripes carry the block's pins. VDD and VSS alternate every 50.4 um, so
 # each 236.8 um history SRAM lies under at least two stripes of each net, and
 # the 16 um width gives TopMetal1 a density of 32%, over the kit's 25% minimum.
+# The stripes run out to the die's edge. Over the core alone they end inside
+# the TopVia1 pads on the outermost rails, which then stick out 0.12 um beyond
+# them, under TopMetal1's minimum width.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 16 -pitch 100.8 -spacing 34.4 -offset 25.2 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 16 -pitch 100.8 -spacing 34.4 -offset 25.2 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid

@@ -1,4 +1,5 @@
 # Placed design: views, slow-corner timing and the reports that check-flow reads
+# The database is the flow's own after electrical repair and legalization.
 set dir $::env(PLACED_DIR)
 
 foreach lib $::env(SLOW_LIBS) {
@@ -78,14 +79,3 @@ foreach net [$block getNets] {
     }
 }
 close $out
-
-# Timing after electrical repair
-# Placement leaves the high-fanout nets (resets, scan enable, SRAM controls)
-# unbuffered until the next stage repairs them. The same repair here, in this
-# session only, shows what the logic itself leaves; nothing is written back.
-repair_design
-estimate_parasitics -placement
-report_worst_slack -max -digits 3 > $dir/timing_repaired.rpt
-report_tns -digits 3 >> $dir/timing_repaired.rpt
-report_worst_slack -min -digits 3 >> $dir/timing_repaired.rpt
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $dir/setup_repaired.rpt

@@ -9,27 +9,9 @@ foreach installed [list $::env(FLOW_HOME) $::env(PDK_ROOT)] {
 
 # Padding
 # One site each side of every cell with five or more signal pins. The placer
-# keeps padding only in its own session, so every stage that legalizes sources
-# this file again.
-set padded {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {![$master isCore]} {
-            continue
-        }
-        set signals 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signals
-            }
-        }
-        if {$signals >= 5} {
-            lappend padded [$master getName]
-        }
-    }
-}
-set_placement_padding -masters $padded -left 1 -right 1
-puts "rules: padding of one site on [llength $padded] masters: [lsort $padded]"
+# keeps padding only in its own session, so every stage that places or
+# legalizes cells sources this file again.
+source [file join [file dirname [info script]] padding.tcl]
 
 # Reserved Metal5 tracks
 # Our tracks are the kit's 0.42 um pitch offset 0.21 um from the row

@@ -74,8 +74,469 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # Static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1
-# stripes. PLACEHOLDER: the feed points are entered once the integration notes
-# give the chip's strap pitch. Until then the drop check feeds each net over its
-# TopMetal1 pins, which reads lower than the chip will see.
+# stripes: straps east-west every 100.8 um from 50.4 um above the core's south
+# edge, as the integration notes state. make feed-points writes the points from
+# the routed DEF, and make signoff checks that they still agree with it.
 [power]
 mode = "func"
+# Feed points, written by flow/feed_points.py from the routed DEF
+sources.VDD = [
+  ["TopMetal1", 32.88, 57.96],
+  ["TopMetal1", 32.88, 158.76],
+  ["TopMetal1", 32.88, 259.56],
+  ["TopMetal1", 32.88, 360.36],
+  ["TopMetal1", 32.88, 461.16],
+  ["TopMetal1", 32.88, 561.96],
+  ["TopMetal1", 32.88, 662.76],
+  ["TopMetal1", 32.88, 763.56],
+  ["TopMetal1", 32.88, 864.36],
+  ["TopMetal1", 32.88, 965.16],
+  ["TopMetal1", 32.88, 1065.96],
+  ["TopMetal1", 32.88, 1166.76],
+  ["TopMetal1", 133.68, 57.96],
+  ["TopMetal1", 133.68, 158.76],
+  ["TopMetal1", 133.68, 259.56],
+  ["TopMetal1", 133.68, 360.36],
+  ["TopMetal1", 133.68, 461.16],
+  ["TopMetal1", 133.68, 561.96],
+  ["TopMetal1", 133.68, 662.76],
+  ["TopMetal1", 133.68, 763.56],
+  ["TopMetal1", 133.68, 864.36],
+  ["TopMetal1", 133.68, 965.16],
+  ["TopMetal1", 133.68, 1065.96],
+  ["TopMetal1", 133.68, 1166.76],
+  ["TopMetal1", 234.48, 57.96],
+  ["TopMetal1", 234.48, 158.76],
+  ["TopMetal1", 234.48, 259.56],
+  ["TopMetal1", 234.48, 360.36],
+  ["TopMetal1", 234.48, 461.16],
+  ["TopMetal1", 234.48, 561.96],
+  ["TopMetal1", 234.48, 662.76],
+  ["TopMetal1", 234.48, 763.56],
+  ["TopMetal1", 234.48, 864.36],
+  ["TopMetal1", 234.48, 965.16],
+  ["TopMetal1", 234.48, 1065.96],
+  ["TopMetal1", 234.48, 1166.76],
+  ["TopMetal1", 335.28, 57.96],
+  ["TopMetal1", 335.28, 158.76],
+  ["TopMetal1", 335.28, 259.56],
+  ["TopMetal1", 335.28, 360.36],
+  ["TopMetal1", 335.28, 461.16],
+  ["TopMetal1", 335.28, 561.96],
+  ["TopMetal1", 335.28, 662.76],
+  ["TopMetal1", 335.28, 763.56],
+  ["TopMetal1", 335.28, 864.36],
+  ["TopMetal1", 335.28, 965.16],
+  ["TopMetal1", 335.28, 1065.96],
+  ["TopMetal1", 335.28, 1166.76],
+  ["TopMetal1", 436.08, 57.96],
+  ["TopMetal1", 436.08, 158.76],
+  ["TopMetal1", 436.08, 259.56],
+  ["TopMetal1", 436.08, 360.36],
+  ["TopMetal1", 436.08, 461.16],
+  ["TopMetal1", 436.08, 561.96],
+  ["TopMetal1", 436.08, 662.76],
+  ["TopMetal1", 436.08, 763.56],
+  ["TopMetal1", 436.08, 864.36],
+  ["TopMetal1", 436.08, 965.16],
+  ["TopMetal1", 436.08, 1065.96],
+  ["TopMetal1", 436.08, 1166.76],
+  ["TopMetal1", 536.88, 57.96],
+  ["TopMetal1", 536.88, 158.76],
+  ["TopMetal1", 536.88, 259.56],
+  ["TopMetal1", 536.88, 360.36],
+  ["TopMetal1", 536.88, 461.16],
+  ["TopMetal1", 536.88, 561.96],
+  ["TopMetal1", 536.88, 662.76],
+  ["TopMetal1", 536.88, 763.56],
+  ["TopMetal1", 536.88, 864.36],
+  ["TopMetal1", 536.88, 965.16],
+  ["TopMetal1", 536.88, 1065.96],
+  ["TopMetal1", 536.88, 1166.76],
+  ["TopMetal1", 637.68, 57.96],
+  ["TopMetal1", 637.68, 158.76],
+  ["TopMetal1", 637.68, 259.56],
+  ["TopMetal1", 637.68, 360.36],
+  ["TopMetal1", 637.68, 461.16],
+  ["TopMetal1", 637.68, 561.96],
+  ["TopMetal1", 637.68, 662.76],
+  ["TopMetal1", 637.68, 763.56],
+  ["TopMetal1", 637.68, 864.36],
+  ["TopMetal1", 637.68, 965.16],
+  ["TopMetal1", 637.68, 1065.96],
+  ["TopMetal1", 637.68, 1166.76],
+  ["TopMetal1", 738.48, 57.96],
+  ["TopMetal1", 738.48, 158.76],
+  ["TopMetal1", 738.48, 259.56],
+  ["TopMetal1", 738.48, 360.36],
+  ["TopMetal1", 738.48, 461.16],
+  ["TopMetal1", 738.48, 561.96],
+  ["TopMetal1", 738.48, 662.76],
+  ["TopMetal1", 738.48, 763.56],
+  ["TopMetal1", 738.48, 864.36],
+  ["TopMetal1", 738.48, 965.16],
+  ["TopMetal1", 738.48, 1065.96],
+  ["TopMetal1", 738.48, 1166.76],
+  ["TopMetal1", 839.28, 57.96],
+  ["TopMetal1", 839.28, 158.76],
+  ["TopMetal1", 839.28, 259.56],
+  ["TopMetal1", 839.28, 360.36],
+  ["TopMetal1", 839.28, 461.16],
+  ["TopMetal1", 839.28, 561.96],
+  ["TopMetal1", 839.28, 662.76],
+  ["TopMetal1", 839.28, 763.56],
+  ["TopMetal1", 839.28, 864.36],
+  ["TopMetal1", 839.28, 965.16],
+  ["TopMetal1", 839.28, 1065.96],
+  ["TopMetal1", 839.28, 1166.76],
+  ["TopMetal1", 940.08, 57.96],
+  ["TopMetal1", 940.08, 158.76],
+  ["TopMetal1", 940.08, 259.56],
+  ["TopMetal1", 940.08, 360.36],
+  ["TopMetal1", 940.08, 461.16],
+  ["TopMetal1", 940.08, 561.96],
+  ["TopMetal1", 940.08, 662.76],
+  ["TopMetal1", 940.08, 763.56],
+  ["TopMetal1", 940.08, 864.36],
+  ["TopMetal1", 940.08, 965.16],
+  ["TopMetal1", 940.08, 1065.96],
+  ["TopMetal1", 940.08, 1166.76],
+  ["TopMetal1", 1040.88, 57.96],
+  ["TopMetal1", 1040.88, 158.76],
+  ["TopMetal1", 1040.88, 259.56],
+  ["TopMetal1", 1040.88, 360.36],
+  ["TopMetal1", 1040.88, 461.16],
+  ["TopMetal1", 1040.88, 561.96],
+  ["TopMetal1", 1040.88, 662.76],
+  ["TopMetal1", 1040.88, 763.56],
+  ["TopMetal1", 1040.88, 864.36],
+  ["TopMetal1", 1040.88, 965.16],
+  ["TopMetal1", 1040.88, 1065.96],
+  ["TopMetal1", 1040.88, 1166.76],
+  ["TopMetal1", 1141.68, 57.96],
+  ["TopMetal1", 1141.68, 158.76],
+  ["TopMetal1", 1141.68, 259.56],
+  ["TopMetal1", 1141.68, 360.36],
+  ["TopMetal1", 1141.68, 461.16],
+  ["TopMetal1", 1141.68, 561.96],
+  ["TopMetal1", 1141.68, 662.76],
+  ["TopMetal1", 1141.68, 763.56],
+  ["TopMetal1", 1141.68, 864.36],
+  ["TopMetal1", 1141.68, 965.16],
+  ["TopMetal1", 1141.68, 1065.96],
+  ["TopMetal1", 1141.68, 1166.76],
+  ["TopMetal1", 1242.48, 57.96],
+  ["TopMetal1", 1242.48, 158.76],
+  ["TopMetal1", 1242.48, 259.56],
+  ["TopMetal1", 1242.48, 360.36],
+  ["TopMetal1", 1242.48, 461.16],
+  ["TopMetal1", 1242.48, 561.96],
+  ["TopMetal1", 1242.48, 662.76],
+  ["TopMetal1", 1242.48, 763.56],
+  ["TopMetal1", 1242.48, 864.36],
+  ["TopMetal1", 1242.48, 965.16],
+  ["TopMetal1", 1242.48, 1065.96],
+  ["TopMetal1", 1242.48, 1166.76],
+  ["TopMetal1", 1343.28, 57.96],
+  ["TopMetal1", 1343.28, 158.76],
+  ["TopMetal1", 1343.28, 259.56],
+  ["TopMetal1", 1343.28, 360.36],
+  ["TopMetal1", 1343.28, 461.16],
+  ["TopMetal1", 1343.28, 561.96],
+  ["TopMetal1", 1343.28, 662.76],
+  ["TopMetal1", 1343.28, 763.56],
+  ["TopMetal1", 1343.28, 864.36],
+  ["TopMetal1", 1343.28, 965.16],
+  ["TopMetal1", 1343.28, 1065.96],
+  ["TopMetal1", 1343.28, 1166.76],
+  ["TopMetal1", 1444.08, 57.96],
+  ["TopMetal1", 1444.08, 158.76],
+  ["TopMetal1", 1444.08, 259.56],
+  ["TopMetal1", 1444.08, 360.36],
+  ["TopMetal1", 1444.08, 461.16],
+  ["TopMetal1", 1444.08, 561.96],
+  ["TopMetal1", 1444.08, 662.76],
+  ["TopMetal1", 1444.08, 763.56],
+  ["TopMetal1", 1444.08, 864.36],
+  ["TopMetal1", 1444.08, 965.16],
+  ["TopMetal1", 1444.08, 1065.96],
+  ["TopMetal1", 1444.08, 1166.76],
+  ["TopMetal1", 1544.88, 57.96],
+  ["TopMetal1", 1544.88, 158.76],
+  ["TopMetal1", 1544.88, 259.56],
+  ["TopMetal1", 1544.88, 360.36],
+  ["TopMetal1", 1544.88, 461.16],
+  ["TopMetal1", 1544.88, 561.96],
+  ["TopMetal1", 1544.88, 662.76],
+  ["TopMetal1", 1544.88, 763.56],
+  ["TopMetal1", 1544.88, 864.36],
+  ["TopMetal1", 1544.88, 965.16],
+  ["TopMetal1", 1544.88, 1065.96],
+  ["TopMetal1", 1544.88, 1166.76],
+  ["TopMetal1", 1645.68, 57.96],
+  ["TopMetal1", 1645.68, 158.76],
+  ["TopMetal1", 1645.68, 259.56],
+  ["TopMetal1", 1645.68, 360.36],
+  ["TopMetal1", 1645.68, 461.16],
+  ["TopMetal1", 1645.68, 561.96],
+  ["TopMetal1", 1645.68, 662.76],
+  ["TopMetal1", 1645.68, 763.56],
+  ["TopMetal1", 1645.68, 864.36],
+  ["TopMetal1", 1645.68, 965.16],
+  ["TopMetal1", 1645.68, 1065.96],
+  ["TopMetal1", 1645.68, 1166.76],
+  ["TopMetal1", 1746.48, 57.96],
+  ["TopMetal1", 1746.48, 158.76],
+  ["TopMetal1", 1746.48, 259.56],
+  ["TopMetal1", 1746.48, 360.36],
+  ["TopMetal1", 1746.48, 461.16],
+  ["TopMetal1", 1746.48, 561.96],
+  ["TopMetal1", 1746.48, 662.76],
+  ["TopMetal1", 1746.48, 763.56],
+  ["TopMetal1", 1746.48, 864.36],
+  ["TopMetal1", 1746.48, 965.16],
+  ["TopMetal1", 1746.48, 1065.96],
+  ["TopMetal1", 1746.48, 1166.76],
+  ["TopMetal1", 1847.28, 57.96],
+  ["TopMetal1", 1847.28, 158.76],
+  ["TopMetal1", 1847.28, 259.56],
+  ["TopMetal1", 1847.28, 360.36],
+  ["TopMetal1", 1847.28, 461.16],
+  ["TopMetal1", 1847.28, 561.96],
+  ["TopMetal1", 1847.28, 662.76],
+  ["TopMetal1", 1847.28, 763.56],
+  ["TopMetal1", 1847.28, 864.36],
+  ["TopMetal1", 1847.28, 965.16],
+  ["TopMetal1", 1847.28, 1065.96],
+  ["TopMetal1", 1847.28, 1166.76],
+]
+sources.VSS = [
+  ["TopMetal1", 83.28, 57.96],
+  ["TopMetal1", 83.28, 158.76],
+  ["TopMetal1", 83.28, 259.56],
+  ["TopMetal1", 83.28, 360.36],
+  ["TopMetal1", 83.28, 461.16],
+  ["TopMetal1", 83.28, 561.96],
+  ["TopMetal1", 83.28, 662.76],
+  ["TopMetal1", 83.28, 763.56],
+  ["TopMetal1", 83.28, 864.36],
+  ["TopMetal1", 83.28, 965.16],
+  ["TopMetal1", 83.28, 1065.96],
+  ["TopMetal1", 83.28, 1166.76],
+  ["TopMetal1", 184.08, 57.96],
+  ["TopMetal1", 184.08, 158.76],
+  ["TopMetal1", 184.08, 259.56],
+  ["TopMetal1", 184.08, 360.36],
+  ["TopMetal1", 184.08, 461.16],
+  ["TopMetal1", 184.08, 561.96],
+  ["TopMetal1", 184.08, 662.76],
+  ["TopMetal1", 184.08, 763.56],
+  ["TopMetal1", 184.08, 864.36],
+  ["TopMetal1", 184.08, 965.16],
+  ["TopMetal1", 184.08, 1065.96],
+  ["TopMetal1", 184.08, 1166.76],
+  ["TopMetal1", 284.88, 57.96],
+  ["TopMetal1", 284.88, 158.76],
+  ["TopMetal1", 284.88, 259.56],
+  ["TopMetal1", 284.88, 360.36],
+  ["TopMetal1", 284.88, 461.16],
+  ["TopMetal1", 284.88, 561.96],
+  ["TopMetal1", 284.88, 662.76],
+  ["TopMetal1", 284.88, 763.56],
+  ["TopMetal1", 284.88, 864.36],
+  ["TopMetal1", 284.88, 965.16],
+  ["TopMetal1", 284.88, 1065.96],
+  ["TopMetal1", 284.88, 1166.76],
+  ["TopMetal1", 385.68, 57.96],
+  ["TopMetal1", 385.68, 158.76],
+  ["TopMetal1", 385.68, 259.56],
+  ["TopMetal1", 385.68, 360.36],
+  ["TopMetal1", 385.68, 461.16],
+  ["TopMetal1", 385.68, 561.96],
+  ["TopMetal1", 385.68, 662.76],
+  ["TopMetal1", 385.68, 763.56],
+  ["TopMetal1", 385.68, 864.36],
+  ["TopMetal1", 385.68, 965.16],
+  ["TopMetal1", 385.68, 1065.96],
+  ["TopMetal1", 385.68, 1166.76],
+  ["TopMetal1", 486.48, 57.96],
+  ["TopMetal1", 486.48, 158.76],
+  ["TopMetal1", 486.48, 259.56],
+  ["TopMetal1", 486.48, 360.36],
+  ["TopMetal1", 486.48, 461.16],
+  ["TopMetal1", 486.48, 561.96],
+  ["TopMetal1", 486.48, 662.76],
+  ["TopMetal1", 486.48, 763.56],
+  ["TopMetal1", 486.48, 864.36],
+  ["TopMetal1", 486.48, 965.16],
+  ["TopMetal1", 486.48, 1065.96],
+  ["TopMetal1", 486.48, 1166.76],
+  ["TopMetal1", 587.28, 57.96],
+  ["TopMetal1", 587.28, 158.76],
+  ["TopMetal1", 587.28, 259.56],
+  ["TopMetal1", 587.28, 360.36],
+  ["TopMetal1", 587.28, 461.16],
+  ["TopMetal1", 587.28, 561.96],
+  ["TopMetal1", 587.28, 662.76],
+  ["TopMetal1", 587.28, 763.56],
+  ["TopMetal1", 587.28, 864.36],
+  ["TopMetal1", 587.28, 965.16],
+  ["TopMetal1", 587.28, 1065.96],
+  ["TopMetal1", 587.28, 1166.76],
+  ["TopMetal1", 688.08, 57.96],
+  ["TopMetal1", 688.08, 158.76],
+  ["TopMetal1", 688.08, 259.56],
+  ["TopMetal1", 688.08, 360.36],
+  ["TopMetal1", 688.08, 461.16],
+  ["TopMetal1", 688.08, 561.96],
+  ["TopMetal1", 688.08, 662.76],
+  ["TopMetal1", 688.08, 763.56],
+  ["TopMetal1", 688.08, 864.36],
+  ["TopMetal1", 688.08, 965.16],
+  ["TopMetal1", 688.08, 1065.96],
+  ["TopMetal1", 688.08, 1166.76],
+  ["TopMetal1", 788.88, 57.96],
+  ["TopMetal1", 788.88, 158.76],
+  ["TopMetal1", 788.88, 259.56],
+  ["TopMetal1", 788.88, 360.36],
+  ["TopMetal1", 788.88, 461.16],
+  ["TopMetal1", 788.88, 561.96],
+  ["TopMetal1", 788.88, 662.76],
+  ["TopMetal1", 788.88, 763.56],
+  ["TopMetal1", 788.88, 864.36],
+  ["TopMetal1", 788.88, 965.16],
+  ["TopMetal1", 788.88, 1065.96],
+  ["TopMetal1", 788.88, 1166.76],
+  ["TopMetal1", 889.68, 57.96],
+  ["TopMetal1", 889.68, 158.76],
+  ["TopMetal1", 889.68, 259.56],
+  ["TopMetal1", 889.68, 360.36],
+  ["TopMetal1", 889.68, 461.16],
+  ["TopMetal1", 889.68, 561.96],
+  ["TopMetal1", 889.68, 662.76],
+  ["TopMetal1", 889.68, 763.56],
+  ["TopMetal1", 889.68, 864.36],
+  ["TopMetal1", 889.68, 965.16],
+  ["TopMetal1", 889.68, 1065.96],
+  ["TopMetal1", 889.68, 1166.76],
+  ["TopMetal1", 990.48, 57.96],
+  ["TopMetal1", 990.48, 158.76],
+  ["TopMetal1", 990.48, 259.56],
+  ["TopMetal1", 990.48, 360.36],
+  ["TopMetal1", 990.48, 461.16],
+  ["TopMetal1", 990.48, 561.96],
+  ["TopMetal1", 990.48, 662.76],
+  ["TopMetal1", 990.48, 763.56],
+  ["TopMetal1", 990.48, 864.36],
+  ["TopMetal1", 990.48, 965.16],
+  ["TopMetal1", 990.48, 1065.96],
+  ["TopMetal1", 990.48, 1166.76],
+  ["TopMetal1", 1091.28, 57.96],
+  ["TopMetal1", 1091.28, 158.76],
+  ["TopMetal1", 1091.28, 259.56],
+  ["TopMetal1", 1091.28, 360.36],
+  ["TopMetal1", 1091.28, 461.16],
+  ["TopMetal1", 1091.28, 561.96],
+  ["TopMetal1", 1091.28, 662.76],
+  ["TopMetal1", 1091.28, 763.56],
+  ["TopMetal1", 1091.28, 864.36],
+  ["TopMetal1", 1091.28, 965.16],
+  ["TopMetal1", 1091.28, 1065.96],
+  ["TopMetal1", 1091.28, 1166.76],
+  ["TopMetal1", 1192.08, 57.96],
+  ["TopMetal1", 1192.08, 158.76],
+  ["TopMetal1", 1192.08, 259.56],
+  ["TopMetal1", 1192.08, 360.36],
+  ["TopMetal1", 1192.08, 461.16],
+  ["TopMetal1", 1192.08, 561.96],
+  ["TopMetal1", 1192.08, 662.76],
+  ["TopMetal1", 1192.08, 763.56],
+  ["TopMetal1", 1192.08, 864.36],
+  ["TopMetal1", 1192.08, 965.16],
+  ["TopMetal1", 1192.08, 1065.96],
+  ["TopMetal1", 1192.08, 1166.76],
+  ["TopMetal1", 1292.88, 57.96],
+  ["TopMetal1", 1292.88, 158.76],
+  ["TopMetal1", 1292.88, 259.56],
+  ["TopMetal1", 1292.88, 360.36],
+  ["TopMetal1", 1292.88, 461.16],
+  ["TopMetal1", 1292.88, 561.96],
+  ["TopMetal1", 1292.88, 662.76],
+  ["TopMetal1", 1292.88, 763.56],
+  ["TopMetal1", 1292.88, 864.36],
+  ["TopMetal1", 1292.88, 965.16],
+  ["TopMetal1", 1292.88, 1065.96],
+  ["TopMetal1", 1292.88, 1166.76],
+  ["TopMetal1", 1393.68, 57.96],
+  ["TopMetal1", 1393.68, 158.76],
+  ["TopMetal1", 1393.68, 259.56],
+  ["TopMetal1", 1393.68, 360.36],
+  ["TopMetal1", 1393.68, 461.16],
+  ["TopMetal1", 1393.68, 561.96],
+  ["TopMetal1", 1393.68, 662.76],
+  ["TopMetal1", 1393.68, 763.56],
+  ["TopMetal1", 1393.68, 864.36],
+  ["TopMetal1", 1393.68, 965.16],
+  ["TopMetal1", 1393.68, 1065.96],
+  ["TopMetal1", 1393.68, 1166.76],
+  ["TopMetal1", 1494.48, 57.96],
+  ["TopMetal1", 1494.48, 158.76],
+  ["TopMetal1", 1494.48, 259.56],
+  ["TopMetal1", 1494.48, 360.36],
+  ["TopMetal1", 1494.48, 461.16],
+  ["TopMetal1", 1494.48, 561.96],
+  ["TopMetal1", 1494.48, 662.76],
+  ["TopMetal1", 1494.48, 763.56],
+  ["TopMetal1", 1494.48, 864.36],
+  ["TopMetal1", 1494.48, 965.16],
+  ["TopMetal1", 1494.48, 1065.96],
+  ["TopMetal1", 1494.48, 1166.76],
+  ["TopMetal1", 1595.28, 57.96],
+  ["TopMetal1", 1595.28, 158.76],
+  ["TopMetal1", 1595.28, 259.56],
+  ["TopMetal1", 1595.28, 360.36],
+  ["TopMetal1", 1595.28, 461.16],
+  ["TopMetal1", 1595.28, 561.96],
+  ["TopMetal1", 1595.28, 662.76],
+  ["TopMetal1", 1595.28, 763.56],
+  ["TopMetal1", 1595.28, 864.36],
+  ["TopMetal1", 1595.28, 965.16],
+  ["TopMetal1", 1595.28, 1065.96],
+  ["TopMetal1", 1595.28, 1166.76],
+  ["TopMetal1", 1696.08, 57.96],
+  ["TopMetal1", 1696.08, 158.76],
+  ["TopMetal1", 1696.08, 259.56],
+  ["TopMetal1", 1696.08, 360.36],
+  ["TopMetal1", 1696.08, 461.16],
+  ["TopMetal1", 1696.08, 561.96],
+  ["TopMetal1", 1696.08, 662.76],
+  ["TopMetal1", 1696.08, 763.56],
+  ["TopMetal1", 1696.08, 864.36],
+  ["TopMetal1", 1696.08, 965.16],
+  ["TopMetal1", 1696.08, 1065.96],
+  ["TopMetal1", 1696.08, 1166.76],
+  ["TopMetal1", 1796.88, 57.96],
+  ["TopMetal1", 1796.88, 158.76],
+  ["TopMetal1", 1796.88, 259.56],
+  ["TopMetal1", 1796.88, 360.36],
+  ["TopMetal1", 1796.88, 461.16],
+  ["TopMetal1", 1796.88, 561.96],
+  ["TopMetal1", 1796.88, 662.76],
+  ["TopMetal1", 1796.88, 763.56],
+  ["TopMetal1", 1796.88, 864.36],
+  ["TopMetal1", 1796.88, 965.16],
+  ["TopMetal1", 1796.88, 1065.96],
+  ["TopMetal1", 1796.88, 1166.76],
+  ["TopMetal1", 1897.68, 57.96],
+  ["TopMetal1", 1897.68, 158.76],
+  ["TopMetal1", 1897.68, 259.56],
+  ["TopMetal1", 1897.68, 360.36],
+  ["TopMetal1", 1897.68, 461.16],
+  ["TopMetal1", 1897.68, 561.96],
+  ["TopMetal1", 1897.68, 662.76],
+  ["TopMetal1", 1897.68, 763.56],
+  ["TopMetal1", 1897.68, 864.36],
+  ["TopMetal1", 1897.68, 965.16],
+  ["TopMetal1", 1897.68, 1065.96],
+  ["TopMetal1", 1897.68, 1166.76],
+]

@@ -1,0 +1,21 @@
+# Padding of one site on each side of every cell with five or more signal pins
+
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isCore]} {
+            continue
+        }
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals >= 5} {
+            lappend padded [$master getName]
+        }
+    }
+}
+set_placement_padding -masters $padded -left 1 -right 1
+puts "padding: one site on [llength $padded] masters: [lsort $padded]"

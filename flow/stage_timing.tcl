@@ -1,0 +1,38 @@
+# Timing of a saved stage at both corners, clocks propagated
+set dir $::env(STAGE_DIR)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(KIT)/setRC.tcl
+switch $::env(STAGE_PARASITICS) {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        extract_parasitics -for_timing -ext_model_file $::env(KIT)/rcx_patterns.rules
+    }
+}
+
+# Slack, worst over the corners, then the worst paths of each
+report_worst_slack -max -digits 3 > $dir/timing.rpt
+report_tns -max -digits 3 >> $dir/timing.rpt
+report_worst_slack -min -digits 3 >> $dir/timing.rpt
+report_tns -min -digits 3 >> $dir/timing.rpt
+report_clock_latency -digits 3 > $dir/latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $dir/setup.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -digits 3 > $dir/hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $dir/hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
+report_design_area > $dir/area.rpt
