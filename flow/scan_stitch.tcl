@@ -155,9 +155,23 @@ proc untie {net} {
 }
 
 # Stitch
+# The flow buffers the ports before the chains exist, so each scan port gets
+# its own buffer here, beside its pin, as every other port has one.
+set port_buffer [$db findMaster sg13g2_buf_1]
+
+proc beside_pin {block inst port} {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    $inst setLocation [[$block getCoreArea] xMin] [$pin yMin]
+    $inst setPlacementStatus PLACED
+}
+
 set test_mode [port_net $block test_mode]
 dict for {index chain} $order {
-    set net [port_net $block "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect [port_net $block "scan_in\[$index\]"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm X] connect $net
+    beside_pin $block $buffer "scan_in\[$index\]"
     foreach inst $chain {
         [$inst findITerm SCD] connect $net
         set net [output_net $block [$inst findITerm Q] "[$inst getName]_scan_q"]
@@ -167,10 +181,12 @@ dict for {index chain} $order {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm X] connect $out
-    set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
-    $gate setLocation [[$block getCoreArea] xMin] [$pin yMin]
-    $gate setPlacementStatus PLACED
+    [$gate findITerm X] connect [odb::dbNet_create $block "scan_out_gated_$index"]
+    beside_pin $block $gate "scan_out\[$index\]"
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect [[$gate findITerm X] getNet]
+    [$buffer findITerm X] connect $out
+    beside_pin $block $buffer "scan_out\[$index\]"
     puts "scan_stitch: chain $index, [llength $chain] flops"
 }
 
