@@ -1,0 +1,75 @@
+# Own checks: scan shift, four-state run, yield rules and targets
+
+CHECKS := build/checks
+CHECK_THREADS := 8
+CHECK_RESULTS := build/flow/orfs/results/ihp-sg13g2/nlic/base
+CHECK_KIT := build/kit/ihp-sg13g2
+CHECK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CHECK_LEFS := $(CHECK_KIT)/lef/sg13g2_tech.lef $(CHECK_KIT)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_VIEWS)/lef/$(sram).lef)
+CHECK_LIBS := $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Routed views, and the placed ones where routing has not yet run
+CHECK_PLACED_DEF := build/flow/place/nlic.def
+CHECK_PLACED_NETLIST := build/flow/place/nlic.v
+CHECK_FINAL_DEF := build/flow/final.def
+CHECK_FINAL_NETLISTS := build/flow/final.v $(CHECK_RESULTS)/6_final.v
+CHECK_FINAL_SPEF := $(CHECK_RESULTS)/6_final.spef
+
+# Chosen when the recipe runs, so that views built earlier in the same run count
+scan_netlist = $(firstword $(wildcard $(CHECK_FINAL_NETLISTS)) $(CHECK_PLACED_NETLIST))
+compliance_def = $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
+
+FOURSTATE_BENCH := tests/fourstate/nlic_fourstate_tb.sv
+FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+-include tools/fourstate.mk
+
+OWN_CHECKS += scan-shift fourstate compliance targets
+
+.PHONY: scan-shift fourstate compliance targets own-checks
+
+# Scan shift through every chain
+scan-shift:
+	@test -f $(scan_netlist) || { echo "scan-shift: FAIL, no netlist: neither $(CHECK_FINAL_NETLISTS) nor $(CHECK_PLACED_NETLIST)"; exit 1; }
+	@echo "scan-shift: on $(scan_netlist)$(if $(filter $(CHECK_PLACED_NETLIST),$(scan_netlist)), (placed; no routed netlist yet))"
+	python3 scripts/scan_shift.py --netlist $(scan_netlist) --work $(CHECKS)/scan --threads $(CHECK_THREADS)
+
+# Control outputs known after reset, in a four-state run of the RTL
+fourstate:
+	@test -n "$(fourstate_run)" || { echo "fourstate: FAIL, tools/fourstate.mk gives no simulator command"; exit 1; }
+	@for file in $(FOURSTATE_BENCH) $(FOURSTATE_RTL); do \
+	  test -f $$file || { echo "fourstate: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS)/fourstate
+	@status=0; \
+	timeout 600 $(call fourstate_run,nlic_fourstate_tb,$(abspath $(FOURSTATE_BENCH) $(FOURSTATE_RTL))) \
+	  > $(CHECKS)/fourstate/run.log 2>&1 || status=$$?; \
+	grep -m 10 -i 'error' $(CHECKS)/fourstate/run.log; \
+	verdict=$$(grep '^FOURSTATE ' $(CHECKS)/fourstate/run.log | tail -1); \
+	echo "fourstate: $${verdict:-no verdict} (exit $$status, $(CHECKS)/fourstate/run.log)"; \
+	[ $$status -eq 0 ] && [ "$${verdict%%:*}" = "FOURSTATE PASS" ]
+
+# Yield rules on the routed DEF, or on the placed one until routing exists
+compliance:
+	@test -f $(compliance_def) || { echo "compliance: FAIL, no DEF: neither $(CHECK_FINAL_DEF) nor $(CHECK_PLACED_DEF)"; exit 1; }
+	python3 scripts/compliance.py --def $(compliance_def) $(addprefix --lef ,$(CHECK_LEFS)) --design design.json \
+	  --report $(CHECKS)/compliance.txt \
+	  --stage "$(if $(filter $(CHECK_PLACED_DEF),$(compliance_def)),placed; no routed DEF yet,routed)"
+
+# Utilization and the clocks at the port registers
+targets:
+	python3 scripts/targets.py --start-def $(CHECK_PLACED_DEF) --def $(CHECK_FINAL_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/func.sdc \
+	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
+	  --design design.json --work $(CHECKS)/targets
+
+# All four, each run whatever the others gave
+own-checks:
+	@status=0; \
+	for check in scan-shift fourstate compliance targets; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
