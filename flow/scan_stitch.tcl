@@ -219,9 +219,8 @@ while {[llength $loads] > $fanout} {
     set drivers {}
     set number 0
     foreach group [split_groups $loads $fanout] {
-        set name "scan_en_tree_${level}_$number"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_tree_${level}_$number"]
+        set net [odb::dbNet_create $block "scan_en_level_${level}_$number"]
         set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]))}]
         $buffer setLocation $x $y
