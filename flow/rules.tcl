@@ -67,6 +67,33 @@ puts $file $end
 close $file
 puts "rules: Metal5 tracks without the reserved ones written to $tracks"
 
+# Blockages on the reserved tracks
+# The router's tracks keep its east-west wires off the reserved ones, but not
+# its short north-south jogs, which cross them. A Metal5 blockage as wide as a
+# chip wire (0.20 um) on every reserved track makes the router keep its
+# spacing from each; the tracks either side, 0.42 um away, stay usable. The
+# power grid is laid before they are made, and the final DEF is written
+# without them. The global route stage sources this file.
+set blockages "$kit/reserved_tracks.tcl"
+set file [open $blockages w]
+puts $file {set block [ord::get_db_block]
+set layer [[$block getTech] findLayer Metal5]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set period [expr {3 * [$layer getPitch]}]
+set half [expr {round(0.10 * $micron)}]
+set base [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set first [expr {$base + round(0.63 * $micron)}]
+set first [expr {$first - ($first - [$die yMin]) / $period * $period}]
+set count 0
+for {set y $first} {$y + $half <= [$die yMax]} {incr y $period} {
+    odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}]
+    incr count
+}
+puts "rules: $count Metal5 blockages on the reserved tracks"}
+close $file
+puts "rules: blockages on the reserved tracks written to $blockages"
+
 # Clock layers
 # The router holds every clock net that reaches no register or macro clock pin,
 # the nets above the leaf buffers, to this range; the leaf nets route as
