@@ -1,15 +1,18 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the slow
-corner (1.08 V, 125 C) in functional mode, with 5% derates and the clocks'
-setup uncertainty, on placement-estimated wires and ideal clocks. Hold is at the
-slow corner too. Overflow is the global placer's final overflow. Area is the
-standard-cell and SRAM area of the placed database.
+Each row is one run of the flow that decided something. Timing is worst over
+the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% derates and
+the clocks' uncertainty, as the flow's own timer gives it at the stage reached:
+on extracted wires at the GDS, on global routes at global route. Overflow is
+global route's, in gcell edges short of tracks. DRC is the detailed router's
+count at the end of routing. Area is the flow's design area (cells and SRAMs)
+at the last stage reached. The flow's own checks were exercised on a bad input
+first (Flow checks on a bad input).
 
-No run of the full design has reached placement yet: the top level and the
-regenerator, mixer, intake and 256x16 SRAM wrapper are still to land. The flow's
-own checks were exercised on a bad input first (Flow checks on a bad input).
+Placed timing, which CI reports after the flow's placement stages (electrical
+repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
+-67.768 ns TNS and -0.625 ns hold in run 4. Hold is repaired after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -23,3 +26,57 @@ own checks were exercised on a bad input first (Flow checks on a bad input).
      - DRC
      - Area (um2)
      - Record
+   * - 1
+     - global route
+     - -15.76
+     - -145,939
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - First pass to GDS
+   * - 2
+     - fill (stopped)
+     - +0.611
+     - 0
+     - +0.100
+     - 0
+     - 23
+     - 1,216,463
+     - First pass to GDS
+   * - 3
+     - GDS
+     - +0.517
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1,216,822
+     - First pass to GDS
+   * - 4
+     - GDS, whole sign-off
+     - +0.445
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,223,880
+     - First pass to GDS; Yield rule compliance
+   * - 5
+     - GDS (scratch copy)
+     - +0.448
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - n/a
+     - First pass to GDS
+   * - 6
+     - GDS (scratch copy)
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - First pass to GDS
