@@ -58,14 +58,16 @@ export PRE_DETAIL_PLACE_TCL = $(NLIC_FLOW)/padding.tcl
 
 # Clock tree
 # The kit's Liberty limits every output to a fanout of eight, clock buffers
-# too. The tree builder takes no buffer distance under 40 rows (151 um). It
-# times the data paths as it builds, and clocks the SRAMs ahead of the
+# too. A buffer every 400 um keeps the tree shallow: at 160 um it had 1,974
+# buffers and 29 levels, and the pin access of its many nets above the leaves
+# put 5.3% of their wire on Metal2 and Metal3, over the rules' 5%. The tree
+# builder times the data paths as it builds, and clocks the SRAMs ahead of the
 # registers that capture their outputs, which gives their read paths time and
 # their inputs hold; runs/ records how far ahead. Port budgets follow the
 # tree's mean arrival, so the constraints are read again once the tree is
 # built, before timing repair.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(NLIC_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export NLIC_SDC = $(SDC_FILE)
