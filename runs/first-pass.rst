@@ -8,6 +8,9 @@ global route 9 s, detailed route 5 s on 8 threads), so each fix below was
 judged on a complete run. Timing is the flow's own at both corners (slow
 1.08 V 125 C, fast 1.32 V -40 C) with 5% derates, worst over the two.
 
+The pictures ``runs/placement.png`` (the placed DEF) and ``runs/layout.png``
+(the final DEF, supply grid and fill hidden) are from run 4.
+
 Run 1: test ports in the flow's constraints
 -------------------------------------------
 
