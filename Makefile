@@ -180,7 +180,7 @@ final: gds $(FINAL_DIR)/timing.rpt
 
 # Pictures of the placed and the routed layout
 PICTURES := $(BUILD)/pictures
-PICTURE = KIT=$(KIT) SRAM_LEFS="$(SRAM_LEFS)" PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+PICTURE = KIT=$(KIT) SRAM_LEFS="$(SRAM_LEFS)" PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
   openroad -no_init -exit flow/picture.tcl
 
 $(PICTURES)/placement.png: $(PLACED_DEF) flow/picture.tcl
