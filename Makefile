@@ -206,8 +206,14 @@ equiv: $(EQ_DIR)/pass
 early: $(PLACED_DEF)
 	signoff run signoff/nlic.toml --early $(PLACED_DEF)
 
-check-targets: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+FLOORPLAN_DEF := $(BUILD)/floorplan/nlic.def
+
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb flow/floorplan_def.tcl
+	@mkdir -p $(@D)
+	FLOORPLAN_DB=$< FLOORPLAN_DEF=$@ $(PNR) flow/floorplan_def.tcl > $(@D)/floorplan_def.log 2>&1
+
+check-targets: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_DEF) --config flow/config.mk
 
 ci: place check-flow equiv early check-targets
 

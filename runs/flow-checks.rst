@@ -27,3 +27,11 @@ exist. The check then failed on both::
     check-flow: constraints: Warning: There are 25 unconstrained endpoints.
     check-flow: 1_synth.log: [WARNING STA-0349] instance 'u_nothing.here*' not found.
     check-flow: 1_synth.log: [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
+
+The floorplan check judges the starting utilization on the floorplan database,
+scan flip-flops in and before any repair buffer, and reports the placed figure
+beside it. On the first full-size floorplan it read 50.2% at the start and
+52.6% placed. A copy of the floorplan DEF with every ``sg13g2_inv_1`` turned
+into ``sg13g2_inv_16`` failed it, with exit 1::
+
+    check_floorplan: MISS starting utilization 58.9%, target 50% +- 2.5

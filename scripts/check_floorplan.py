@@ -9,8 +9,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import floorplan as fp  # noqa: E402
 
-# Utilization may move this far from the start by the scan cells, port
-# buffers and ties that come before global placement
+# The floorplan is sized from the synthesized area with every flop counted as
+# its scan flop, so the start may move this far by the port buffers and ties
+# that the floorplan adds. Repair buffers come later and are not judged.
 UTILIZATION_TOLERANCE = 2.5
 
 SCAN_DOMAINS = {"clk": 7, "hclk": 1}
@@ -39,7 +40,7 @@ def read_lef_pins(paths):
     return pins
 
 
-def read_def(path):
+def read_def(path, placed=True):
     """Die, rows, components, pins and nets of a DEF."""
     text = path.read_text()
     design = {"components": {}, "pins": {}, "nets": defaultdict(list), "rows": []}
@@ -60,9 +61,12 @@ def read_def(path):
     for item in section("COMPONENTS"):
         words = item.split()
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
-        if words[0] != "-" or not place:
+        if words[0] != "-" or (placed and not place):
             raise ValueError(f"component not placed: {item[:80]}")
-        design["components"][words[1]] = (words[2], int(place.group(2)), int(place.group(3)), place.group(4))
+        if place:
+            design["components"][words[1]] = (words[2], int(place.group(2)), int(place.group(3)), place.group(4))
+        else:
+            design["components"][words[1]] = (words[2], None, None, None)
     for item in section("PINS"):
         words = item.split()
         if re.search(r"\+\s+USE\s+(POWER|GROUND)", item):
@@ -86,6 +90,8 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--start-def", dest="start_def", required=True, type=Path,
+                        help="the floorplan with scan flip-flops, for the starting utilization")
     parser.add_argument("--config", required=True, type=Path)
     args = parser.parse_args()
     misses = []
@@ -109,11 +115,22 @@ def main():
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[0] + r[2] * r[4] for r in design["rows"]), max(r[1] + row_h for r in design["rows"]))
     macros = {name: c for name, c in comps.items() if c[0] in (fp.DELAY_SRAM, fp.HISTORY_SRAM)}
-    area = sum(masters[c[0]][0] * masters[c[0]][1] for c in comps.values()
-               if not c[0].startswith("sg13g2_fill") and not c[0].startswith("sg13g2_decap"))
-    utilization = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
-    if abs(utilization - 100 * fp.UTILIZATION) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {utilization:.1f}%, start {100 * fp.UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE}")
+    def utilization_of(components):
+        area = sum(masters[c[0]][0] * masters[c[0]][1] for c in components.values()
+                   if not c[0].startswith("sg13g2_fill") and not c[0].startswith("sg13g2_decap"))
+        return 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+    utilization = utilization_of(comps)
+    try:
+        start = read_def(args.start_def, placed=False)
+    except (OSError, ValueError, AttributeError) as error:
+        sys.exit(f"check_floorplan: cannot read {args.start_def}: {error}")
+    start_unknown = sorted({master for master, *_ in start["components"].values() if master not in masters})
+    if start_unknown:
+        sys.exit(f"check_floorplan: masters not in the kit's LEF: {start_unknown}")
+    start_utilization = utilization_of(start["components"])
+    if abs(start_utilization - 100 * fp.UTILIZATION) > UTILIZATION_TOLERANCE:
+        misses.append(f"starting utilization {start_utilization:.1f}%, target {100 * fp.UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE}")
 
     # Macros
     def box(name):
@@ -319,7 +336,7 @@ def main():
         misses.append(f"{len(unenabled)} scan flops not enabled from scan_en, such as {unenabled[0]}")
     fanout = max((len(loads[n]) for n, d in driver.items() if source(n, False) == "scan_en"), default=0)
 
-    print(f"check_floorplan: utilization {utilization:.1f}%, {len(macros)} SRAMs, "
+    print(f"check_floorplan: starting utilization {start_utilization:.1f}%, placed {utilization:.1f}%, {len(macros)} SRAMs, "
           f"{len(design['pins'])} pins, chains {dict((d, sorted(n)) for d, n in domains.items())}, "
           f"scan enable fanout at most {fanout}")
     for miss in misses:
