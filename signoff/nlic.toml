@@ -23,6 +23,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Word transfers only
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word transfers are served, so the byte offset in ahb_haddr[1:0] is ignored, and ahb_htrans[0] only tells IDLE from BUSY and NONSEQ from SEQ, which the slave answers alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
