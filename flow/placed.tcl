@@ -79,3 +79,14 @@ foreach net [$block getNets] {
     }
 }
 close $out
+
+# Timing after setup repair
+# The flow repairs setup only after the clock tree. The same repair here, in
+# this session only and with ideal clocks, shows whether the logic itself fits
+# the period once placed; nothing is written back.
+repair_design
+repair_timing -setup
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $dir/timing_setup_repaired.rpt
+report_tns -digits 3 >> $dir/timing_setup_repaired.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $dir/setup_setup_repaired.rpt
