@@ -51,7 +51,8 @@
   "bench": {
     "top": "nlic_tb",
     "files": [
-      "tb/nlic_tb.sv"
+      "tb/nlic_tb.sv",
+      "tb/nlic_ahb_checker.sv"
     ],
     "inc": [],
     "data": [
@@ -59,7 +60,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=restart",
+      "+test=rates",
+      "+test=history",
+      "+test=reenable",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",
