@@ -155,10 +155,12 @@ pending update                       they never wait for traffic. An update issu
 Coefficient access wait              At most 8 ``clk`` cycles from the request reaching the core
 Decision write against the history   Writes wait for a slot other than 7, and the skid buffer
 read slot                            absorbs the wait.
-Write to ``DELAY`` while streaming   A restart: the samples already in the composite skid
-                                     buffer (two at most) are processed under the old delay,
-                                     then the stream waits for the next marker and the output
-                                     restarts ``D`` samples after it. Coefficients stay.
+Write to ``DELAY`` while streaming   A restart. Frames go on under the old delay until the
+                                     first period without a frame, which takes at most the two
+                                     samples in the composite skid buffer. The restart is made
+                                     in that period, and a sample still in the buffer is
+                                     dropped. The stream then waits for the next marker and the
+                                     output restarts ``D`` samples after it. Coefficients stay.
 Write to ``CONTROL.EN`` while        Takes effect at the next period boundary. A carrier's
 streaming                            contribution to sample ``n`` follows its enable in frame
                                      ``n + D``.
