@@ -477,6 +477,26 @@ the first synthesis this gives 888,670 um2 of cells and 254,208 um2 of SRAM,
 a core of 1913.76 by 1194.48 um and a die of 1929.12 by 1209.6 um. The outline
 is frozen at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``035284c``, after the first full pass to GDS and
+sign-off called for no RTL change. From here on an RTL change needs a reason
+from a report, a review or a failing test. The frozen outline is
+
+=====================  ==========================
+Die                    1929.12 by 1209.6 um
+Die area               2,333,464 um2
+Core                   1913.76 by 1194.48 um
+Core area              2,285,948 um2
+Starting utilization   50.2% (floorplan with scan
+                       flip-flops, before repair)
+=====================  ==========================
+
+The starting utilization was measured by ``make check-targets`` on the
+floorplan of that commit. The placed design reads 52.6% once electrical repair
+has added its buffers.
+
 Data flow sets the placement. Decisions enter on the south edge under the
 history column, which stands on the east edge from the north corner down, so
 the regenerators sit west of it. The combiner, basis and taps fill the centre,
