@@ -71,6 +71,10 @@ the transfer. The block's ready does not depend on its valid in the same cycle.
   decisions accepted in any later cycle are kept. A carrier enabled by a
   ``CONTROL`` write keeps the decisions accepted after the write has completed on
   the bus.
+* A carrier's anchor, the first decision it keeps after an enable or a
+  restart, must be centred within 1024 samples of the position being
+  regenerated, because positions are compared modulo 2048 samples. An anchor
+  further back is taken for a future symbol.
 * A carrier's decisions are accepted and discarded while the carrier is
   disabled, and before the marker. Otherwise they go to the history, and
   ``decC_ready`` falls only while its history (256 entries) and skid buffer are
