@@ -123,6 +123,8 @@ def saturation_case():
                     (0, 1, 131071, -131072), (2, 1, 0, 100000), (1, 2, -131072, 0)]
     config += [(model.ADDRESS_STEP, 0x40F), (model.ADDRESS_LOOP, 0x1814), (model.ADDRESS_DELAY, delay)]
     for tap, order, real, imaginary in coefficients:
+        if tap >= MEMORY_TAPS:
+            continue
         address = model.ADDRESS_COEF + 32 * tap + 8 * order
         config += [(address, real & 0xFFFFFFFF), (address + 4, imaginary & 0xFFFFFFFF)]
     config.append((model.ADDRESS_CONTROL, 0x18F))
