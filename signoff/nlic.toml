@@ -29,6 +29,12 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "only word transfers are served, so the byte offset in ahb_haddr[1:0] is ignored, and ahb_htrans[0] only tells IDLE from BUSY and NONSEQ from SEQ, which the slave answers alike"
 
+# Unused state codes of the AHB slave
+[[coverage.exclude]]
+module = "nlic_ahb"
+text = ["default: begin"]
+reason = "state is a three-bit enum with five states, reset loads IDLE and every arm assigns one of the five, so codes 5 to 7 never occur and the default arm, which serves only them, is unreachable"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
