@@ -8,28 +8,34 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-![Placed layout of nlic](runs/placement.png)
+![Routed layout of nlic](runs/layout.png)
 
 ## Targets and results
 
-The targets are the specification's. The design is not signed off.
+The targets are the specification's. Figures come from the whole sign-off run
+on the layout of commit `9f008ae` (Runs, First whole sign-off), unless marked.
+The design is not signed off: that run failed on structure, coverage, mutants
+and record, which were fixed afterwards and passed an `--only` run, but no
+whole run has been made since.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sustained throughput | 16.6 MS/s at least | not yet measured |
-| Core clock | 133 MHz (7.519 ns) | not yet measured |
-| AHB-Lite clock | 50 MHz (20 ns) | not yet measured |
-| Setup slack, slow corner (1.08 V, 125 C) with 5% OCV | 0 ns or more | not yet measured |
-| Hold slack, slow and fast corners | 0 ns or more | not yet measured |
-| Standard cells | about 31,000 | not yet measured |
-| Starting utilization | 50% | not yet measured |
-| Outline | about 1.6:1 | not yet measured |
-| Static IR drop, VDD and VSS | 3% at most | not yet measured |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | not yet measured |
-| Padding on cells with five or more signal pins | every listed instance | not yet measured |
-| Block wiring on reserved Metal5 tracks | none | not yet measured |
-| Adaptation loop | 24 cycles at most | not yet measured |
-| Sign-off | SIGNOFF PASS | not yet run |
+| Sustained throughput | 16.6 MS/s at least | 16.622 MS/s (bench workload run) |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.638 ns |
+| Hold, slow and fast corners | 0 ns or more | +0.036 ns (fast) |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +0.732, hold +0.069 ns |
+| Standard cells | about 31,000 | 58,510 after synthesis, MEMORY_TAPS = 2 (see the specification, Size) |
+| Starting utilization | 50% | 50.2% at the floorplan, 52.8% placed |
+| Outline | about 1.6:1 | die 1929.12 x 1209.6 um (1.59:1) |
+| Static IR drop, VDD and VSS | 3% at most | 0.33% VDD, 0.47% VSS |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 98.40% (own compliance report) |
+| Padding on cells with five or more signal pins | every listed instance | 13,682 instances, none without a free site |
+| Block wiring on reserved Metal5 tracks | none | 0 of 38,623 shapes |
+| Adaptation loop | 24 cycles at most | 16 cycles at the sustained rate, by design |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass |
+| Sign-off | SIGNOFF PASS | not yet: record open, see `signoff/pending` |
+
+RTL freeze is at commit `035284c` (specification, RTL freeze).
 
 ## Tools
 
@@ -67,15 +73,15 @@ interface) are in `doc/`, with the design review and the integration notes.
 
 ## Closed and open
 
-Closed:
+Closed: the specification, interface and review table; the RTL and the
+bit-exact model; the self-checking bench (eleven runs, 100% line and branch
+coverage, 29 of 30 mutants); the flow to GDS with scan, the yield rules and
+the power grid; every sign-off check on the first whole run but the four
+listed above; the project's own checks (scan shift through all eight chains,
+the four-state run, rule compliance, targets).
 
-* the specification, the interface and the locked limits,
-* the design review of the plan and of the specification's later changes,
-* the table generator and the shaping, sine and constellation ROMs that it
-  writes.
-
-Open:
-
-* the RTL, the reference model and the testbench,
-* the constraints, the flow and the layout,
-* every sign-off check. None has been run on a layout yet.
+Open: a whole sign-off run after the last fixes; the cell count, about twice
+the plan's estimate; fifth-order cancellation, which adapts slowly at the
+specified number formats (1.3 dB after 300,000 samples from reset, 20.6 dB
+from a preloaded kernel, see `tests/cases/cancellation.txt`); the phase
+loops, which take 15,000 to 20,000 samples to lock.
