@@ -226,7 +226,7 @@ OWN_CHECKS :=
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	python3 flow/feed_points.py --def $(FINAL_DEF) --toml signoff/nlic.toml --check
-	status=0; signoff run signoff/nlic.toml || status=1; \
+	status=0; signoff run signoff/nlic.toml $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
