@@ -1,12 +1,15 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work by engineers who had
-no part in it. They worked concrete cases through the plan and reported only
-faults that they could show. The plan was fixed before the specification was
-written, and each row below gives the failing case, its severity, the fix and
-the test or sign-off check that covers it. Bench runs are named by their
-``+test`` argument.
+Before any design work the architecture plan was read against concrete cases,
+worked step by step: area and pin counts against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the design's
+own hazards. Only faults that could be shown with a failing case were kept.
+The plan was fixed before the specification was written, and the changes made
+while the specification was written were read again in the same way. Each row
+below gives the failing case, its severity, the fix and the bench run or
+sign-off check that covers it. Bench runs are named by their ``+test``
+argument, and sign-off checks by their name in the sign-off report.
 
 First review
 ------------
@@ -52,7 +55,7 @@ First review
        while it is low and ends a transfer in flight with ERROR. Address and
        data are qualified crossings.
      - ``core_reset``, with ``rst_n`` alone in mid-traffic and an access in the
-       first cycle after release, and the sign-off crossings check
+       first cycle after release, and the sign-off ``crossings`` check
    * - R4
      - An AHB-Lite master may start a transfer in the first ``hclk`` cycle
        after ``hresetn`` rises. Behind a two-flop synchronizer the slave is
@@ -62,7 +65,7 @@ First review
      - ``hresetn`` resets the slave directly and is timed as an ``hclk`` input
        within the AHB budget.
      - ``ahb_reset``, with a write and a read in the first cycle after
-       release, and recovery and removal in the sign-off slack check
+       release, and recovery and removal in the sign-off ``slack`` check
    * - R5
      - With a delay of 600 samples the first 600 frames read delay-line words
        that were never written. The unknown value reaches the error, and every
@@ -70,8 +73,8 @@ First review
      - Serious
      - A fill count holds ``clean_valid`` and the updates off until the delay
        line and the basis history have been written since the restart.
-     - ``restart`` and ``core_reset``, bit-exact, and the sign-off gate
-       simulation from random and all-ones starts
+     - ``restart`` and ``core_reset``, bit-exact, and the sign-off ``gatesim``
+       check, from random and all-ones starts
    * - R6
      - At 0.25 Mbaud a symbol lasts 66.5 samples, so unwrapping the phase
        modulo 32 samples places every symbol 32 samples early and the
@@ -91,8 +94,9 @@ First review
        rail lies midway between two tracks. Each via stack uses one TopVia1 on
        a centred 0.62 um pad, and SRAM straps are at most 0.58 um wide between
        reserved tracks.
-     - The rule compliance report on the routed database (spacing as well as
-       overlap), and the sign-off drc, grid and ir checks
+     - The rule compliance report on the routed database (``make
+       compliance``, spacing as well as overlap), and the sign-off ``drc``,
+       ``grid`` and ``ir`` checks
    * - R8
      - If every AHB input is registered at the boundary, ``ahb_hreadyout`` in
        the first data-phase cycle comes from state older than the transfer. A
@@ -133,8 +137,8 @@ First review
        cells against the planned 31,000.
      - Minor
      - The first synthesis sets the number of taps and sizes the outline.
-     - The cell count per unit in the record of the first synthesis, and the
-       sign-off size check
+     - The cell count per unit (``make synth-units``, NLIC specification,
+       Size), and the sign-off ``size`` check
    * - R13
      - With track-wide Metal5 on two tracks in three, the block cannot reach
        the kit's Metal5 minimum density.
@@ -150,7 +154,7 @@ Second review
 
 The changes made while the specification was written (phase tracking, the
 stream marker, the wider phase field, the crossing payload and carrier loss)
-were reviewed in the same way.
+were read against cases in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +203,7 @@ were reviewed in the same way.
      - The four payload registers have no functional reset. The first transfer
        after ``hresetn`` is held in wait states until the acknowledge is low.
      - ``ahb_reset`` and ``core_reset``, each reset alone in mid-traffic, and
-       the sign-off crossings check
+       the sign-off ``crossings`` check
    * - S5
      - When the demodulator loses lock on one carrier its decisions stop, and
        every frame waits for that carrier's window. The cleaned stream of all
