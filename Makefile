@@ -224,6 +224,9 @@ ci: place check-flow equiv early check-targets
 OWN_CHECKS :=
 -include scripts/checks.mk
 
+# Worst paths and clock tree figures of the routed block
+-include scripts/reports.mk
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST)
 	python3 flow/feed_points.py --def $(FINAL_DEF) --toml signoff/nlic.toml --check
 	status=0; signoff run signoff/nlic.toml $(SIGNOFF_ARGS) || status=1; \
