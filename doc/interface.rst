@@ -8,39 +8,39 @@ specification.
 Ports
 -----
 
-======================  ===  =====  ======  ==================================================
-Port                    Dir  Bits   Clock   Function
-======================  ===  =====  ======  ==================================================
-``clk``                 in   1              Core clock, 133 MHz
-``rst_n``               in   1              Core reset, active low, asynchronous assertion
-``comp_valid``          in   1      clk     Composite sample offered
-``comp_ready``          out  1      clk     Composite sample accepted when both are high
-``comp_mark``           in   1      clk     Sample index is a multiple of 2048
-``comp_i``, ``comp_q``  in   12     clk     Received composite, signed
-``decC_valid``          in   1      clk     Decision offered, carrier C = 0 to 3
-``decC_ready``          out  1      clk     Decision accepted when both are high
-``decC_symbol``         in   5      clk     Symbol code
-``decC_phase``          in   17     clk     Symbol centre, 1/64 sample modulo 2048 samples
-``clean_valid``         out  1      clk     Cleaned sample offered
-``clean_ready``         in   1      clk     Cleaned sample taken when both are high
-``clean_i``, ``clean_q``out  12     clk     Cleaned composite, signed
-``hclk``                in   1              AHB-Lite clock, 50 MHz, asynchronous to ``clk``
-``hresetn``             in   1      hclk    AHB-Lite reset, active low, released on ``hclk``
-``ahb_hsel``            in   1      hclk    Slave select
-``ahb_haddr``           in   12     hclk    Byte address
-``ahb_htrans``          in   2      hclk    IDLE, BUSY, NONSEQ, SEQ
-``ahb_hwrite``          in   1      hclk    Write
-``ahb_hsize``           in   3      hclk    Transfer size, only word (2) is served
-``ahb_hwdata``          in   32     hclk    Write data
-``ahb_hready``          in   1      hclk    Previous transfer done
-``ahb_hreadyout``       out  1      hclk    Transfer done
-``ahb_hrdata``          out  32     hclk    Read data
-``ahb_hresp``           out  1      hclk    ERROR when high
-``scan_en``             in   1              Scan shift enable
-``test_mode``           in   1              Test mode
-``scan_in``             in   8              Scan chain inputs, chain 7 on ``hclk``
-``scan_out``            out  8              Scan chain outputs, low in ``func``
-======================  ===  =====  ======  ==================================================
+========================  ===  =====  ======  ==================================================
+Port                      Dir  Bits   Clock   Function
+========================  ===  =====  ======  ==================================================
+``clk``                   in   1              Core clock, 133 MHz
+``rst_n``                 in   1              Core reset, active low, asynchronous assertion
+``comp_valid``            in   1      clk     Composite sample offered
+``comp_ready``            out  1      clk     Composite sample accepted when both are high
+``comp_mark``             in   1      clk     Sample index is a multiple of 2048
+``comp_i``, ``comp_q``    in   12     clk     Received composite, signed
+``decC_valid``            in   1      clk     Decision offered, carrier C = 0 to 3
+``decC_ready``            out  1      clk     Decision accepted when both are high
+``decC_symbol``           in   5      clk     Symbol code
+``decC_phase``            in   17     clk     Symbol centre, 1/64 sample modulo 2048 samples
+``clean_valid``           out  1      clk     Cleaned sample offered
+``clean_ready``           in   1      clk     Cleaned sample taken when both are high
+``clean_i``, ``clean_q``  out  12     clk     Cleaned composite, signed
+``hclk``                  in   1              AHB-Lite clock, 50 MHz, asynchronous to ``clk``
+``hresetn``               in   1      hclk    AHB-Lite reset, active low, released on ``hclk``
+``ahb_hsel``              in   1      hclk    Slave select
+``ahb_haddr``             in   12     hclk    Byte address
+``ahb_htrans``            in   2      hclk    IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``            in   1      hclk    Write
+``ahb_hsize``             in   3      hclk    Transfer size, only word (2) is served
+``ahb_hwdata``            in   32     hclk    Write data
+``ahb_hready``            in   1      hclk    Previous transfer done
+``ahb_hreadyout``         out  1      hclk    Transfer done
+``ahb_hrdata``            out  32     hclk    Read data
+``ahb_hresp``             out  1      hclk    ERROR when high
+``scan_en``               in   1              Scan shift enable
+``test_mode``             in   1              Test mode
+``scan_in``               in   8              Scan chain inputs, chain 7 on ``hclk``
+``scan_out``              out  8              Scan chain outputs, low in ``func``
+========================  ===  =====  ======  ==================================================
 
 Every output comes straight from a flip-flop. Every stream input goes straight
 into a two-entry skid buffer, so each ready is a flip-flop too. While the core is

@@ -68,15 +68,15 @@ cleaned samples have been pushed and the updates of samples up to
 Slot schedule
 ~~~~~~~~~~~~~
 
-=========  ==============================  ==========================================
-Slot       Tap multipliers                 SRAMs
-=========  ==============================  ==========================================
-0, 1, 2    Kernel products, orders 1, 3, 5 Delay line write (every second frame)
-3          Coefficient access for the      Decision writes
+=========  ================================  ==========================================
+Slot       Tap multipliers                   SRAMs
+=========  ================================  ==========================================
+0, 1, 2    Kernel products, orders 1, 3, 5   Delay line write (every second frame)
+3          Coefficient access for the        Decision writes
            register file, in every period
-4, 5, 6    Update products, orders 1, 3, 5 Delay line read (every second frame)
-7          Free                            History reads for the regenerators
-=========  ==============================  ==========================================
+4, 5, 6    Update products, orders 1, 3, 5   Delay line read (every second frame)
+7          Free                              History reads for the regenerators
+=========  ================================  ==========================================
 
 Decision writes to a history SRAM are made in any slot but 7. An update issued
 in slot ``4+k`` is written at the end of cycle ``7+k``, which is one cycle before
@@ -91,8 +91,8 @@ the two-stage multiplier, the order and tap adder tree, the error subtraction,
 the update operand mux, the second pass through the multiplier and the
 coefficient adder back to the register. Counted in samples it is always two
 frames. At the sustained rate a coefficient read in slot ``k`` is rewritten at
-the end of cycle ``15+k``, 16 cycles later, inside the 24-cycle limit of the
-statement of work. A period without a frame stretches the loop in cycles only.
+the end of cycle ``15+k``, 16 cycles later, inside the specified limit of 24
+cycles. A period without a frame stretches the loop in cycles only.
 Every multiplier has a registered operand mux and two pipeline stages (partial
 products, then the final add). The step shift, rounding, coefficient add and
 saturation fit in the one cycle after the final-add register. No multicycle
@@ -347,13 +347,13 @@ since a timeout depends on timing.
 Clocks, resets and modes
 ------------------------
 
-=========  =====  ==============================  =========
-Clock      Port   func                            shift
-=========  =====  ==============================  =========
-``clk``    clk    7.519 ns, setup uncertainty     40 ns
+=========  =====  ================================  =========
+Clock      Port   func                              shift
+=========  =====  ================================  =========
+``clk``    clk    7.519 ns, setup uncertainty       40 ns
                   0.23 ns
-``hclk``   hclk   20 ns, setup uncertainty 0.6 ns 40 ns
-=========  =====  ==============================  =========
+``hclk``   hclk   20 ns, setup uncertainty 0.6 ns   40 ns
+=========  =====  ================================  =========
 
 Hold uncertainty is 50 ps everywhere, and the two clocks are asynchronous.
 
@@ -425,30 +425,30 @@ The figures below are for the slow corner (1.08 V, 125 C) with the 5% derate
 and the specification's uncertainties, and they set where the RTL needs a
 register.
 
-=============================  ===========  ===========================================
-Path                           Budget       Derivation
-=============================  ===========  ===========================================
-Core register to register      7.29 ns      7.519 ns less 0.23 ns uncertainty
-SRAM read to capture flop      about 1.5 ns 7.29 ns less 5.3 to 5.6 ns clock to output
-                                            of the 256x48 with derate, less setup. The
-                                            output goes straight into flip-flops
-                                            placed at the pins.
-Composite and clean ports      4.29 ns      7.29 ns less the 3.0 ns port delay, in and
-                                            out (the ready outputs too)
-Decision ports                 3.89 ns      7.29 ns less 3.4 ns
-AHB-Lite ports                 9.4 ns       20 ns less 10 ns port delay and 0.6 ns.
-                                            Address-phase decode may feed the
-                                            ``ahb_hreadyout`` and ``ahb_hresp``
-                                            flip-flops, since AHB-Lite needs a
-                                            zero-wait OKAY to IDLE and the first ERROR
-                                            cycle right after the address phase.
-Clock-domain crossings         7.5 ns       ``set_max_delay``, one ``clk`` period at
-                                            most, from the launching register to the
-                                            first synchronizer stage or the capturing
-                                            register of held data
-Adaptation loop                16 cycles    Two frames at the sustained rate, under
-                                            the 24-cycle limit of the statement of work
-=============================  ===========  ===========================================
+=============================  =============  ===========================================
+Path                           Budget         Derivation
+=============================  =============  ===========================================
+Core register to register      7.29 ns        7.519 ns less 0.23 ns uncertainty
+SRAM read to capture flop      about 1.5 ns   7.29 ns less 5.3 to 5.6 ns clock to output
+                                              of the 256x48 with derate, less setup. The
+                                              output goes straight into flip-flops
+                                              placed at the pins.
+Composite and clean ports      4.29 ns        7.29 ns less the 3.0 ns port delay, in and
+                                              out (the ready outputs too)
+Decision ports                 3.89 ns        7.29 ns less 3.4 ns
+AHB-Lite ports                 9.4 ns         20 ns less 10 ns port delay and 0.6 ns.
+                                              Address-phase decode may feed the
+                                              ``ahb_hreadyout`` and ``ahb_hresp``
+                                              flip-flops, since AHB-Lite needs a
+                                              zero-wait OKAY to IDLE and the first ERROR
+                                              cycle right after the address phase.
+Clock-domain crossings         7.5 ns         ``set_max_delay``, one ``clk`` period at
+                                              most, from the launching register to the
+                                              first synchronizer stage or the capturing
+                                              register of held data
+Adaptation loop                16 cycles      Two frames at the sustained rate, under
+                                              the specified limit of 24 cycles
+=============================  =============  ===========================================
 
 At the slow corner an unpipelined 16x18 product with its operand mux does not
 fit 7.29 ns, so every multiplier registers its operand mux and splits the product
@@ -515,19 +515,19 @@ Three rules from the previous product's yield review tighten the kit. One
 script, ``flow/rules.tcl``, applies them to a run-time copy of the kit's
 settings at build time.
 
-=============================================  ==========================================
-Rule                                           How it is applied
-=============================================  ==========================================
-Clock nets above the leaf buffers on Metal4     A clock layer range for the router, which
-and Metal5                                     applies to clock nets that reach no
-                                               register or macro clock pin
-One site of padding on each side of every       Placement padding on every cell master
-cell with five or more signal pins              with five or more signal pins, found by
-                                               querying the library, in every stage
-                                               that places cells
-One Metal5 track in three free for the chip     The router's Metal5 tracks are made
-                                               without the reserved ones, and the grid
-                                               keeps its Metal5 shapes off them
-=============================================  ==========================================
+=================================================  ==========================================
+Rule                                               How it is applied
+=================================================  ==========================================
+Clock nets above the leaf buffers on Metal4        A clock layer range for the router, which
+and Metal5                                         applies to clock nets that reach no
+                                                   register or macro clock pin
+One site of padding on each side of every          Placement padding on every cell master
+cell with five or more signal pins                 with five or more signal pins, found by
+                                                   querying the library, in every stage
+                                                   that places cells
+One Metal5 track in three free for the chip        The router's Metal5 tracks are made
+                                                   without the reserved ones, and the grid
+                                                   keeps its Metal5 shapes off them
+=================================================  ==========================================
 
 The compliance report measures all three on the routed database.
