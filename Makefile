@@ -237,3 +237,6 @@ clean-flow:
 	rm -rf $(BUILD) $(KIT)
 
 -include tb/bench.mk
+
+# Hand-off views
+-include flow/views.mk

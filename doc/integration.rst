@@ -122,3 +122,168 @@ The block is not filled. Track-width Metal5 on two tracks in three cannot
 reach the kit's 35% minimum, and fill on the reserved tracks would take them
 from the chip, so Metal5 density is left to the chip's fill, which must keep
 off the reserved tracks only where chip wires use them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that the chip takes into ``build/views/``. All
+of them come from the routed database of the flow, and once the block is routed
+the views and their checks take about two minutes. A view is made again when the
+routed database, the constraints or the scripts that make it change in content.
+The command ends with two checks, and both must print PASS.
+
+================  ==========================================  ===============================  ==================
+File              Contents                                    Made by                          Corner
+================  ==========================================  ===============================  ==================
+nlic.gds          Layout, merged with the cells and SRAMs     The flow's GDS step, copied
+nlic.lef          Abstract: pins, supply pins, blockages      ``write_abstract_lef`` and
+                                                              ``flow/abstract.py``
+nlic.v            Netlist without supplies or fill cells      ``write_verilog``
+nlic_pg.v         Netlist with the supply pins of every cell  ``write_verilog
+                  and SRAM                                    -include_pwr_gnd``
+nlic_slow.spef,   Parasitics with couplings, one set for      ``extract_parasitics`` with the  One RC model only,
+nlic_typ.spef,    each model                                  kit's rules                      see below
+nlic_fast.spef
+nlic_slow.lib     Timing model of functional mode             ``write_timing_model``           1.08 V, 125 C
+nlic_typ.lib      Timing model of functional mode             ``write_timing_model``           1.20 V, 25 C
+nlic_fast.lib     Timing model of functional mode             ``write_timing_model``           1.32 V, -40 C
+                                                                                               (SRAMs -55 C)
+nlic_func.sdc     Constraints of functional mode              ``write_sdc``                    Any
+nlic_shift.sdc    Constraints of scan shift                   ``write_sdc``                    Any
+nlic_pins.csv     Pin order                                   ``flow/pin_order.py``
+================  ==========================================  ===============================  ==================
+
+Abstract
+~~~~~~~~
+
+The chip may cross the block on the reserved Metal5 tracks and nowhere else.
+The abstract writer either grows our Metal5 wires until they merge into one
+blockage over the block, or closes the layer whole, and both would take those
+tracks from the chip. ``flow/abstract.py`` therefore closes Metal1 to Metal4 and
+TopMetal1 over the whole block, apart from one routing pitch around each signal
+pin, and closes Metal5 in strips between the reserved tracks. Each reserved
+track (y = 0.63 + 1.26 k um) is left open 0.62 um wide, which is one 0.20 um
+wire with 0.21 um of spacing on either side. The Metal5 blockage carries
+``DESIGNRULEWIDTH 0.2``, so that a router spaces to it as to a wire of the least
+width. Our own Metal5 shapes all lie inside the strips, which the compliance
+report measures on the routed DEF. TopMetal2 has no blockage. The supply pins
+``VDD`` and ``VSS`` are the TopMetal1 stripes of the grid.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in an OpenROAD session of its own, because with
+several corners loaded the fast model would get the slow corner's clock-to-output
+times. The session reads the functional constraints with the clocks propagated,
+extracts the parasitics, writes the SPEF and reads it back, and then writes the
+model. Two kinds of lines are left out of the constraints for the models:
+``set_driving_cell``, whose drive would be counted into the clock ports' arcs,
+and ``set_timing_derate``, because the chip applies its own on-chip variation to
+the model as to any cell.
+
+A model holds setup and hold arcs from ``clk`` or ``hclk`` on every timed input,
+clock-to-output arcs on every output, and the clock tree delay of both clock
+ports. The arcs count from the clock ports, so they include our clock tree
+(about 1.4 ns on ``clk`` at the slow corner, the model's ``max_clock_tree_path``),
+and the chip's tree must allow for that latency. ``rst_n`` has a setup arc only,
+because the constraints give it no hold relation. Some ports have no arcs in
+functional mode: ``scan_en`` and ``test_mode`` are held by case analysis,
+``scan_out`` is held low, and ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not
+read.
+
+The models leave out the following.
+
+* They come from one routed database with one extraction, and contain no
+  on-chip variation. Their setup and hold tables contain no clock uncertainty
+  either: when we wrote the slow model with and without it, only
+  ``minimum_period`` changed.
+* The model writer leaves out exceptions given with ``-through`` or ``-to``, and
+  warns of it (LPN-0006). In our constraints these are the bounds of the clock
+  crossings, which end at the synchronizers or start at the AHB holding
+  registers. We checked once on this database, with ``find_timing_paths`` from
+  every input, that no port path falls under them. The only port that reaches a
+  synchronizer is ``hresetn``, at its reset pins, and that exception covers only
+  paths launched by ``clk``.
+* There is no model of scan shift. The chip times shift with the netlist,
+  ``nlic_shift.sdc`` and the SPEF.
+* The kit's extraction rules hold a single RC model without corners, so the
+  three SPEF files hold the same parasitics. They differ only in the last digit
+  of a few values, from the order in which the extraction threads add them up.
+  Each file is named after the model that was made with it, not after an RC
+  corner.
+
+Checks
+~~~~~~
+
+``scripts/check_views.py`` compares the abstract, the netlist and the three
+models port by port (43 ports, 257 bits), by name, direction and bus width.
+OpenSTA must read each model, and OpenROAD the abstract with the kit's
+technology LEF, without an error or a warning. Every model's arcs must match the
+clocks of the input and output delays in ``nlic_func.sdc``. The check also holds
+the abstract's blockages to the rules above and the GDS to one top cell ``nlic``
+of the abstract's size. Last, each model is timed in OpenSTA inside a wrapper,
+and so is the flat netlist with the same corner's libraries and SPEF. Every
+timed port gets a delay of zero to its clock, and the worst setup and hold slack
+of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
+more pessimistic than the flat netlist. The ``make views`` run on the routed
+database of commit ``ccfe5af`` gave these differences:
+
+======  ===========  ======================
+Corner  Port checks  Model slack minus flat
+======  ===========  ======================
+slow    483          -8.6 to +0.5 ps
+typ     483          -4.5 to +0.5 ps
+fast    483          -2.8 to +0.4 ps
+======  ===========  ======================
+
+``make views-selftest`` feeds each check a bad input, and passes only when
+every check fails on it with a FAIL line:
+
+=============================================  ======================================================
+Bad input                                      Verdict
+=============================================  ======================================================
+Pin file with ``comp_i[0]`` and ``comp_i[1]``  pin order: FAIL, place 30 of the south edge holds
+swapped                                        ``comp_i[1]`` where the interface puts ``comp_i[0]``
+Slow model with ``comp_valid`` timed from      views: FAIL, ``comp_valid`` has arcs from ``hclk``,
+``hclk``                                       the SDC asks for ``clk``
+Abstract with ``clean_valid`` an input         views: FAIL, ``clean_valid`` is an input in the
+                                               abstract and an output in the netlist
+Fast model against the slow flat netlist       views: FAIL, a setup slack 1.8 ns above and a hold
+                                               slack 1.3 ns below the flat netlist's
+=============================================  ======================================================
+
+Constraints
+~~~~~~~~~~~
+
+``nlic_func.sdc`` and ``nlic_shift.sdc`` are written by ``write_sdc`` on the
+routed database after the mode's own file has been read with the clocks
+propagated. The port delays there name the register nearest the mean clock
+arrival, which the mode's own file finds with the sign-off helper. The files
+therefore need the block's netlist, and serve to time the block with its SPEF,
+not a model. ``write_sdc`` writes the drive of each input with the name of the
+slow library, which a session with only the fast libraries refuses (STA-0115),
+so those lines are replaced by the mode's own ``set_driving_cell``. A written
+file is handed over only when it gives exactly the report of the mode's own
+file: worst slack, total negative slack, ``check_setup`` and the 100 worst
+endpoints of each path group at the slow and fast corners (1,493 lines alike
+for func and 1,489 for shift).
+
+Pin order
+~~~~~~~~~
+
+``nlic_pins.csv`` lists every signal pin with its direction, edge, layer and
+centre in um from the die's origin (columns ``pin``, ``direction``, ``edge``,
+``layer``, ``x_um``, ``y_um``). The south edge comes first from west to east,
+then the west edge from south to north. ``flow/pin_order.py`` writes it from the
+routed DEF and checks it against Pin order in the NLIC interface: the same bits
+as the port table with the same directions, the groups of each edge in their
+order, the port-list order inside each group with bus bits from 0 upwards,
+Metal4 on the south edge and Metal3 on the west edge. The routed block gives
+151 south and 106 west pins in that order. The supply pins are not in the file.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No chip-level run has read these views yet. No router has tried the pins and
+reserved tracks of the abstract, no chip has been timed with the models, and
+the SPEF has not been compared with the sign-off extraction.

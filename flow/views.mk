@@ -1,0 +1,141 @@
+# Hand-off views of the routed block
+
+VIEWS := build/views
+VIEW_DB := $(RESULTS)/6_final.odb
+STA := sta
+OPENROAD := openroad
+
+TYP_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
+
+# Reserved Metal5 tracks, as the integration notes give them: first centre,
+# period, and the opening that a 0.20 um chip wire and its spacing need (um)
+VIEW_RESERVED := 0.63 1.26 0.62
+
+VIEW_FILES := $(addprefix $(VIEWS)/,nlic.gds nlic.lef nlic.v nlic_pg.v nlic_pins.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/nlic_$(mode).sdc)
+
+VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
+
+.PHONY: views views-check views-selftest
+
+$(eval $(call content_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_sum,views-pins,flow/pin_order.py doc/interface.rst))
+$(eval $(call content_sum,views-database,$(VIEW_DB)))
+
+# The sum of the routed database is taken once the flow has written it
+$(SUMS)/views-database: $(RESULTS)/6_final.def
+
+# GDS, merged with the cells' and SRAMs' layouts by the flow
+$(VIEWS)/nlic.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract and netlists
+# The chip may cross the block on the reserved Metal5 tracks alone, so the
+# abstract closes every layer that the block uses apart from those tracks
+# and room at the pins.
+$(VIEWS)/nlic.lef $(VIEWS)/nlic.v $(VIEWS)/nlic_pg.v &: $(SUMS)/views-database $(SUMS)/views
+	@mkdir -p $(VIEWS)
+	VIEW_JOB=layout VIEW_LIBS="$(SLOW_LIBS)" VIEW_FILL_CELLS="$(VIEW_FILL_CELLS)" $(VIEW_RUN) \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/layout.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/abstract.py --lef $(VIEWS)/abstract.lef --tech-lef $(KIT)/lef/sg13g2_tech.lef \
+	  --def $(RESULTS)/6_final.def --out $(VIEWS)/nlic.lef
+	rm $(VIEWS)/abstract.lef
+
+# Timing models
+# The models take the functional constraints without the drive at the inputs,
+# which would go into the clock ports' arcs, and without the on-chip variation
+# derates, which the chip applies to the model's arcs as to any cell.
+$(VIEWS)/model_func.sdc: constraints/func.sdc $(SUMS)/views
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+	@! grep -n -e 'set_driving_cell' -e 'set_timing_derate' $@ || { echo "views: $@ still drives or derates"; rm $@; exit 1; }
+
+# Each corner in a session of its own, because a session with several corners
+# gives the fast model the slow corner's clock-to-output times.
+$(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(SUMS)/views-database $(SUMS)/views
+	@test -n "$(VIEW_LIBS_$*)" || { echo "views: no libraries for the corner $*"; exit 1; }
+	VIEW_JOB=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$< $(VIEW_RUN) \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/model_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# Constraints
+# write_sdc resolves the port budgets' reference registers, but writes the
+# drive of each input with the slow library's name, which a session of
+# another corner cannot find. Those lines are replaced by the mode's own
+# set_driving_cell, which takes the cell from whichever library is loaded. The
+# written file is handed over only if it times the block exactly as the mode's
+# own file does.
+$(VIEWS)/nlic_%.sdc: constraints/%.sdc $(SUMS)/views-database $(SUMS)/views
+	@mkdir -p $(@D)
+	VIEW_JOB=constraints VIEW_SDC=$< VIEW_REPORT=$(VIEWS)/sdc_$*_own.rpt VIEW_WRITE_SDC=$(VIEWS)/sdc_$*_written.sdc \
+	  $(VIEW_RUN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+	{ grep -v '^set_driving_cell' $(VIEWS)/sdc_$*_written.sdc; echo; echo "# Drive at the inputs"; grep '^set_driving_cell' $<; } > $@.new
+	@! grep -n -e '-library' $@.new || { echo "views: FAIL, $@.new still names a library"; rm $@.new; exit 1; }
+	VIEW_JOB=constraints VIEW_SDC=$@.new VIEW_REPORT=$(VIEWS)/sdc_$*_handed.rpt \
+	  $(VIEW_RUN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PNR) flow/views.tcl 2>&1 | tee -a $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+	@if diff -q $(VIEWS)/sdc_$*_own.rpt $(VIEWS)/sdc_$*_handed.rpt > /dev/null; then \
+	  echo "views: nlic_$*.sdc times the block as $< does ($$(grep -c '' $(VIEWS)/sdc_$*_own.rpt) report lines alike)"; \
+	  mv $@.new $@; \
+	else \
+	  diff $(VIEWS)/sdc_$*_own.rpt $(VIEWS)/sdc_$*_handed.rpt | head -20; \
+	  echo "views: FAIL, the written $* constraints time the block differently from $<"; rm $@.new; exit 1; \
+	fi
+
+# Pin order
+$(VIEWS)/nlic_pins.csv: $(RESULTS)/6_final.def $(SUMS)/views-pins
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py --def $< --csv $@ --interface doc/interface.rst
+
+# Checks of the views
+VIEW_CHECK = python3 scripts/check_views.py --verilog $(VIEWS)/nlic.v --verilog-pg $(VIEWS)/nlic_pg.v \
+  --sdc $(VIEWS)/nlic_func.sdc --gds $(VIEWS)/nlic.gds --reserved $(VIEW_RESERVED) --sta $(STA) \
+  --openroad $(OPENROAD) --tech-lef $(KIT)/lef/sg13g2_tech.lef
+
+# Each model is also timed at its ports against the flat netlist with the
+# same corner's libraries and SPEF.
+views-check: $(VIEW_FILES)
+	python3 flow/pin_order.py --csv $(VIEWS)/nlic_pins.csv --interface doc/interface.rst
+	$(VIEW_CHECK) --lef $(VIEWS)/nlic.lef $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS)/nlic_$(corner).lib) \
+	  $(foreach corner,$(VIEW_CORNERS),--flat $(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef $(VIEW_LIBS_$(corner)))
+
+views: $(VIEW_FILES) views-check
+
+# Each check must fail on a bad input: two neighbouring pins swapped, a model
+# whose comp_valid is timed from hclk, an abstract whose clean_valid is an
+# input, and the fast model compared with the slow corner's flat netlist.
+FAULTS := $(VIEWS)/faults
+
+views-selftest: $(VIEW_FILES)
+	@rm -rf $(FAULTS)
+	@mkdir -p $(FAULTS)
+	sed -e 's/^comp_i\[0\],/SWAP,/' -e 's/^comp_i\[1\],/comp_i[0],/' -e 's/^SWAP,/comp_i[1],/' \
+	  $(VIEWS)/nlic_pins.csv > $(FAULTS)/nlic_pins.csv
+	sed -e '/pin("comp_valid")/,/^    }/ s/related_pin : "clk"/related_pin : "hclk"/' \
+	  $(VIEWS)/nlic_slow.lib > $(FAULTS)/nlic_slow.lib
+	sed -e '/PIN clean_valid$$/,/END clean_valid/ s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	  $(VIEWS)/nlic.lef > $(FAULTS)/nlic.lef
+	@for fault in nlic_pins.csv nlic_slow.lib nlic.lef; do \
+	  cmp -s $(FAULTS)/$$fault $(VIEWS)/$$fault && { echo "views-selftest: FAIL, $$fault was not changed"; exit 1; }; \
+	done; true
+	@status=0; \
+	python3 flow/pin_order.py --csv $(FAULTS)/nlic_pins.csv --interface doc/interface.rst > $(FAULTS)/pins.log 2>&1 && status=1; \
+	cat $(FAULTS)/pins.log; grep -q '^pin order: FAIL' $(FAULTS)/pins.log || status=1; \
+	$(VIEW_CHECK) --lef $(VIEWS)/nlic.lef --liberty $(FAULTS)/nlic_slow.lib > $(FAULTS)/liberty.log 2>&1 && status=1; \
+	cat $(FAULTS)/liberty.log; grep -q '^views: FAIL' $(FAULTS)/liberty.log || status=1; \
+	$(VIEW_CHECK) --lef $(FAULTS)/nlic.lef --liberty $(VIEWS)/nlic_slow.lib > $(FAULTS)/lef.log 2>&1 && status=1; \
+	cat $(FAULTS)/lef.log; grep -q '^views: FAIL' $(FAULTS)/lef.log || status=1; \
+	$(VIEW_CHECK) --lef $(VIEWS)/nlic.lef --liberty $(VIEWS)/nlic_fast.lib \
+	  --flat $(VIEWS)/nlic_fast.lib $(VIEWS)/nlic_slow.spef $(SLOW_LIBS) > $(FAULTS)/corner.log 2>&1 && status=1; \
+	cat $(FAULTS)/corner.log; grep -q '^views: FAIL' $(FAULTS)/corner.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "views-selftest: PASS, each check failed on its bad input"; \
+	else echo "views-selftest: FAIL, a check passed a bad input or gave no verdict"; fi; \
+	exit $$status
