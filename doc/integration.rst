@@ -123,6 +123,62 @@ reach the kit's 35% minimum, and fill on the reserved tracks would take them
 from the chip, so Metal5 density is left to the chip's fill, which must keep
 off the reserved tracks only where chip wires use them.
 
+Clocks
+------
+
+The block has two clock ports, ``clk`` and ``hclk``, each with its own tree
+built by the flow from the port. The chip drives each port and must allow for
+the insertion delay below when it balances its own tree. The port budgets of
+both clocks are measured from the mean arrival at the port registers, so a chip
+that balances to the mean register insertion sees the budgets as specified.
+
+The figures come from ``make clock-tree`` on the routed database of the
+signed-off run (Runs, Closure run), timed one corner per session with
+parasitics extracted from the layout. Insertion delay is the arrival at a
+sink's clock pin after the port, without derates, in ns.
+
+=========================================  ======  ======  ======
+``clk``                                    slow    typ     fast
+=========================================  ======  ======  ======
+Registers, insertion min                   1.320   0.850   0.589
+Registers, insertion mean                  1.376   0.888   0.614
+Registers, insertion max                   1.423   0.921   0.635
+Registers, skew                            0.103   0.071   0.047
+SRAM clock pins, insertion min             0.664   0.437   0.310
+SRAM clock pins, insertion mean            0.955   0.620   0.433
+SRAM clock pins, insertion max             1.194   0.770   0.533
+=========================================  ======  ======  ======
+
+=========================================  ======  ======  ======
+``hclk``                                   slow    typ     fast
+=========================================  ======  ======  ======
+Registers, insertion min                   0.581   0.378   0.262
+Registers, insertion mean                  0.584   0.380   0.264
+Registers, insertion max                   0.594   0.383   0.265
+Registers, skew                            0.013   0.006   0.003
+=========================================  ======  ======  ======
+
+The ``clk`` tree reaches 6,362 registers and the six SRAM clock pins through
+597 buffers, 481 inverters and 21 clock gates, with 12 to 15 levels from the
+port to a register. The SRAMs are clocked early on purpose, 0.42 ns ahead of
+the registers' mean at the slow corner, which gives their read data time to
+reach the capture registers: the two delay SRAMs sit at level 7 and the four
+history SRAMs at levels 9 to 11. The ``hclk`` tree reaches 88 registers through
+7 buffers and 17 inverters, all at level 6.
+
+Each clock gate is an ``sg13g2_slgcp_1`` whose scan enable is ``scan_en``, so
+that the gated registers shift, and drives one net to its registers. 2,753 of the ``clk``
+registers sit behind a gate.
+
+=============================================  =====  =========  ===============
+Gate                                           Count  Registers  Level
+=============================================  =====  =========  ===============
+Regenerator data path, one per carrier         4      368 each   8 or 9
+Regenerator symbol window, one per carrier     4      176 each   9 or 10
+Tap products, real and imaginary per order     12     18 each    11
+Register file                                  1      361        9
+=============================================  =====  =========  ===============
+
 Hand-off views
 --------------
 
