@@ -13,6 +13,7 @@ CHECK_LIBS := $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # Routed views, and the placed ones where routing has not yet run
 CHECK_PLACED_DEF := build/flow/place/nlic.def
+CHECK_FLOORPLAN_DEF := build/flow/floorplan/nlic.def
 CHECK_PLACED_NETLIST := build/flow/place/nlic.v
 CHECK_FINAL_DEF := build/flow/final.def
 CHECK_FINAL_NETLISTS := build/flow/final.v $(CHECK_RESULTS)/6_final.v
@@ -61,7 +62,7 @@ compliance:
 
 # Utilization and the clocks at the port registers
 targets:
-	python3 scripts/targets.py --start-def $(CHECK_PLACED_DEF) --def $(CHECK_FINAL_DEF) \
+	python3 scripts/targets.py --start-def $(CHECK_FLOORPLAN_DEF) --def $(CHECK_FINAL_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/func.sdc \
 	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
 	  --design design.json --work $(CHECKS)/targets

@@ -94,7 +94,7 @@ def utilization(def_file, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start-def", required=True, type=Path, help="the placed DEF, which the start is judged on")
+    parser.add_argument("--start-def", required=True, type=Path, help="the floorplan DEF, with scan flip-flops and before repair, which the start is judged on")
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="the routed DEF, with the clock tree")
     parser.add_argument("--spef", type=Path)
     parser.add_argument("--lef", required=True, type=Path, action="append")
