@@ -2,11 +2,10 @@ Yield rule compliance
 =====================
 
 ``make compliance`` measures the three yield rules on the routed DEF with
-``scripts/compliance.py``. This record is from the first routed database of the
-full design, the flow's ``6_final`` stage (364,952 components with fill, 66,478
-nets, 66,475 of them routed). The DEF was copied out of the flow's results as
-soon as it was written, because the flow was still being extended at the time,
-so the figures belong to that copy and not yet to a ``make signoff`` run.
+``scripts/compliance.py``. This record is from the routed DEF of the closure
+run (Closure run), where ``make signoff`` ran it after the sign-off command:
+366,079 components with fill, 65,513 nets, 65,510 of them with wires (the other
+three are supply or constant nets without routing). All three rules are met.
 
 The script reads the technology LEF that the layout was made with (the run-time
 copy of the kit), the cell and SRAM LEFs, and the clock ports from
@@ -16,56 +15,58 @@ nothing to measure is a failure.
 Results
 -------
 
-=================================  ==========================  ========
-Rule                               Measured                    Result
-=================================  ==========================  ========
-Padding, one free site each side   13,684 instances, 0 misses  pass
-No shape on a reserved track       45,719 Metal5 shapes,       fail
-                                   2,318 too near
-Clock above the leaves on Metal4   94.71% of 79,694 um         fail
-and Metal5                         on 793 nets
-=================================  ==========================  ========
+=================================  ============================  ========
+Rule                               Measured                      Result
+=================================  ============================  ========
+Padding, one free site each side   13,682 instances, 0 sides     pass
+                                   without a free site
+No shape on a reserved track       38,623 Metal5 shapes, 0 too   pass
+                                   near a reserved track
+Clock above the leaves on Metal4   98.40% of 64,716 um on 295    pass
+and Metal5                         nets
+=================================  ============================  ========
 
 Padding counts the instances of the 19 masters with five or more signal pins
 and the distance to the nearest cell on each side in its row. Fill and decap
-cells count as free sites. An earlier detailed route of the same flow had three
-antenna diodes placed against padded cells::
+cells count as free sites, and so does the end of a row.
 
-    _104257_ (sg13g2_a221oi_1) at (551.04, 400.68) has 0.00 um to ANTENNA_30 on its west
-    _101454_ (sg13g2_a22oi_1) at (1542.24, 139.86) has 0.00 um to ANTENNA_42 on its east
-    _091671_ (sg13g2_a22oi_1) at (249.12, 423.36) has 0.00 um to ANTENNA_55 on its east
-
-The reserved tracks lie at y = 8.19 + 1.26 k um, counted from the lowest row
-at 7.56 um. Each of our Metal5 shapes must keep the technology LEF's Metal5
-spacing (0.21 um, or 0.24 um for a shape wider than 0.39 um and longer than
-1 um) from a 0.20 um chip wire on every reserved track. The power grid's straps
-and pads all keep it, at 0.24 and 0.22 um. Every miss is a short signal jog
-that runs north-south on Metal5, against the layer's direction, across a
-reserved track::
-
-    _000060_: Metal5 (940.700, 1061.030) (940.900, 1062.070) crosses the reserved track at y = 1061.550 um
-    _000087_: Metal5 (148.220, 1059.770) (148.420, 1061.230) crosses the reserved track at y = 1060.290 um
-    _000152_: Metal5 (1805.660, 1071.110) (1805.860, 1072.150) crosses the reserved track at y = 1071.630 um
-
-The tracks that the router is given keep its east-west wires off the reserved
-tracks, but they do not stop jogs across them. The router needs a blockage on
-Metal5 over every reserved track, 0.20 um plus the spacing on each side.
+The reserved tracks lie at y = 8.19 + 1.26 k um, counted from the die's origin.
+Each of our Metal5 shapes must keep the technology LEF's Metal5 spacing
+(0.21 um, or 0.24 um for a shape wider than 0.39 um and longer than 1 um) from
+a 0.20 um chip wire on every reserved track. The router's Metal5 tracks leave
+the reserved ones out, and a Metal5 blockage over each reserved track stops its
+jogs across them, so no signal wire comes near. The grid's straps and pads keep
+0.24 and 0.22 um.
 
 The clock nets are traced from ``clk`` and ``hclk`` through buffers, inverters
 and clock gates. A net is a leaf net when it reaches a register or SRAM clock
-pin, and the 793 others are above the leaf level:
+pin. Of the 1,125 clock nets, 295 are above the leaf level:
 
-=========  ==========
+=========  ===========
 Layer      Length (um)
-=========  ==========
-Metal2     1,961.9
-Metal3     2,253.6
-Metal4     36,715.1
-Metal5     38,763.8
-=========  ==========
+=========  ===========
+Metal2     420.4
+Metal3     617.4
+Metal4     31,236.2
+Metal5     32,442.4
+=========  ===========
 
-That gives 94.71% on Metal4 and Metal5, against at least 95%. The Metal2 and
-Metal3 wire is the pin access of the tree's buffers and gates.
+The Metal2 and Metal3 wire is the pin access of the tree's buffers and gates.
+
+The report's lines::
+
+    Padding: 13682 instances of the 19 masters with 5 or more signal pins, 0 sides without a free site
+    Reserved tracks: y = 8.190 + 1.26 k um, chip wire 0.20 um, Metal5 spacing 0.21 um and its table;
+      38623 shapes of ours on Metal5, 0 too near a reserved track
+    Clock layers: 1125 clock nets from clk hclk, 295 above the leaf level, 64716.4 um of wire on them
+      on Metal4 and Metal5: 98.40%, at least 95% needed
+    compliance: PASS
+
+An earlier routed DEF, from the first pass to GDS, failed two rules (2,318
+Metal5 jogs too near a reserved track, and 94.71% of the clock wire above the
+leaves on Metal4 and Metal5). The Metal5 blockages over the reserved tracks and
+the clock layer range in the yield rules script followed from it (Runs, First
+pass to GDS).
 
 Checks on a bad input
 ---------------------
