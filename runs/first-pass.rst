@@ -9,7 +9,8 @@ judged on a complete run. Timing is the flow's own at both corners (slow
 1.08 V 125 C, fast 1.32 V -40 C) with 5% derates, worst over the two.
 
 The pictures ``runs/placement.png`` (the placed DEF) and ``runs/layout.png``
-(the final DEF, supply grid and fill hidden) are from run 4.
+(the final DEF, supply grid and fill hidden) were first drawn from run 4. They
+are now drawn by ``make pictures`` from the closure run (Closure run).
 
 Run 1: test ports in the flow's constraints
 -------------------------------------------

@@ -80,3 +80,39 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,207,828
      - First pass to GDS
+   * - 7
+     - whole sign-off, ``ccfe5af``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - Closure run (first run, record only)
+   * - 8
+     - whole sign-off, ``7b15043``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - Closure run
+   * - 9
+     - release sign-off, ``7b15043``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - Closure run
+   * - 10
+     - whole sign-off, ``2e8c6c2``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - Closure run

@@ -12,30 +12,33 @@ cycles.
 
 ## Targets and results
 
-The targets are the specification's. Figures come from the whole sign-off run
-on the layout of commit `9f008ae` (Runs, First whole sign-off), unless marked.
-The design is not signed off: that run failed on structure, coverage, mutants
-and record, which were fixed afterwards and passed an `--only` run, but no
-whole run has been made since.
+The targets are the specification's. Every figure below comes from the closure
+run, `make signoff` from an empty build folder on commit `2e8c6c2` (Runs,
+Closure run), unless the row names its own check on the same layout.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s (bench workload run) |
 | Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.638 ns |
-| Hold, slow and fast corners | 0 ns or more | +0.036 ns (fast) |
+| Hold, every corner | 0 ns or more | +0.036 ns (fast corner) |
 | Scan shift mode, both clocks 40 ns | slack 0 or more | setup +0.732, hold +0.069 ns |
+| Clock skew at the port registers | 0.5 ns at most | 0.039 ns (clk), 0.005 ns (hclk) |
 | Standard cells | about 31,000 | 58,510 after synthesis, MEMORY_TAPS = 2 (see the specification, Size) |
-| Starting utilization | 50% | 50.2% at the floorplan, 52.8% placed |
-| Outline | about 1.6:1 | die 1929.12 x 1209.6 um (1.59:1) |
+| Starting utilization | 50% | 50.2% at the floorplan, 52.8% routed (own targets check) |
+| Outline | about 1.6:1, frozen at RTL freeze | die 1929.12 x 1209.6 um (1.59:1), 2,333,464 um2 |
 | Static IR drop, VDD and VSS | 3% at most | 0.33% VDD, 0.47% VSS |
+| Power, workload at the typical corner | no limit | 68.15 mW |
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 98.40% (own compliance report) |
-| Padding on cells with five or more signal pins | every listed instance | 13,682 instances, none without a free site |
-| Block wiring on reserved Metal5 tracks | none | 0 of 38,623 shapes |
+| Padding on cells with five or more signal pins | every listed instance | 13,682 instances, none without a free site (own compliance report) |
+| Block wiring on reserved Metal5 tracks | none | 0 of 38,623 shapes (own compliance report) |
 | Adaptation loop | 24 cycles at most | 16 cycles at the sustained rate, by design |
 | DRC and LVS | clean | 0 markers (main and extra rules), LVS pass |
-| Sign-off | SIGNOFF PASS | not yet: record open, see `signoff/pending` |
+| Bench coverage and mutants | sign-off's bars: 90%, and 85% and 70% of mutants | 100% lines and branches, 29 of 30 and 19 of 20 mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passed |
 
-RTL freeze is at commit `035284c` (specification, RTL freeze).
+RTL freeze is at commit `035284c` (specification, RTL freeze). The worst paths
+and their causes are in `runs/paths.rst`, and the clock trees in the
+integration notes.
 
 ## Tools
 
@@ -65,23 +68,36 @@ the steps of `make ci` one by one.
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS and runs the whole sign-off. It
-runs outside CI. Built files go to `build/`, and nothing built is committed.
+rebuilds the block from a clean checkout to GDS, runs the whole sign-off and
+then the project's own checks (scan shift through every chain, the four-state
+run, rule compliance and targets). It runs outside CI, and takes about 90
+minutes, most of it in DRC. Built files go to `build/`, and nothing built is
+committed.
+
+    make views
+
+writes the hand-off views into `build/views/`: the GDS, the LEF abstract, the
+netlist with and without supplies, SPEF and a Liberty timing model for each
+corner, the constraints of both modes and the pin order, and checks them
+against each other. `make paths` and `make clock-tree` report the worst paths
+and the clock trees of the routed block into `build/reports/`.
 
 The specification (NLIC specification) and the ports and registers (NLIC
 interface) are in `doc/`, with the design review and the integration notes.
+The runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL and the
 bit-exact model; the self-checking bench (eleven runs, 100% line and branch
 coverage, 29 of 30 mutants); the flow to GDS with scan, the yield rules and
-the power grid; every sign-off check on the first whole run but the four
-listed above; the project's own checks (scan shift through all eight chains,
-the four-state run, rule compliance, targets).
+the power grid; the whole sign-off (SIGNOFF PASS on `2e8c6c2`) and the project's
+own checks on the same build; the hand-off views and pin order; builds that
+repeat byte for byte at the pinned thread counts.
 
-Open: a whole sign-off run after the last fixes; the cell count, about twice
-the plan's estimate; fifth-order cancellation, which adapts slowly at the
-specified number formats (1.3 dB after 300,000 samples from reset, 20.6 dB
-from a preloaded kernel, see `tests/cases/cancellation.txt`); the phase
-loops, which take 15,000 to 20,000 samples to lock.
+Open: the cell count, about twice the plan's estimate; fifth-order
+cancellation, which adapts slowly at the specified number formats (1.3 dB after
+300,000 samples from reset, 20.6 dB from a preloaded kernel, see
+`tests/cases/cancellation.txt`); the phase loops, which take 15,000 to 20,000
+samples to lock; two mutant survivors that the bench cannot tell apart at the
+ports; the hand-off views have not yet been read by a chip-level run.
