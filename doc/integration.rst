@@ -282,7 +282,8 @@ and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
 more pessimistic than the flat netlist. The ``make views`` run on the routed
-database of commit ``ccfe5af`` gave these differences:
+database of the closure run (commit ``2e8c6c2``, Runs, Closure run) gave these
+differences:
 
 ======  ===========  ======================
 Corner  Port checks  Model slack minus flat
