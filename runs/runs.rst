@@ -116,3 +116,12 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,207,828
      - Closure run
+   * - 11
+     - release sign-off, ``82639cb``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - Release 1.0

@@ -40,6 +40,12 @@ RTL freeze is at commit `035284c` (specification, RTL freeze). The worst paths
 and their causes are in `runs/paths.rst`, and the clock trees in the
 integration notes.
 
+## Release
+
+Release 1.0 (tag `v1.0`) is the closure layout, checked again by a release run
+of the sign-off command on commit `82639cb`, which passed with every own check
+(Runs, Release 1.0). Its hand-off views are built by `make views`.
+
 ## Tools
 
 The project needs these installed tools:
