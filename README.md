@@ -68,9 +68,10 @@ The test command is
 which runs the flow through global placement with its checks, the equivalence
 of that flow's last netlist with the RTL, the sign-off command's early checks
 on the placed design, and the check of the placed design and the flow's
-settings against the floorplan and scan targets. CI runs `bash .ci/run`, which installs what these
-steps need, runs the sign-off command's lock, design and bench checks, and then
-the steps of `make ci` one by one.
+settings against the floorplan and scan targets. CI runs `bash .ci/run`,
+which installs what these steps need, runs the sign-off command's lock,
+design, bench, mutants and coverage checks, and then the steps of `make ci` one
+by one.
 
     make signoff
 
@@ -106,4 +107,7 @@ cancellation, which adapts slowly at the specified number formats (1.3 dB after
 300,000 samples from reset, 20.6 dB from a preloaded kernel, see
 `tests/cases/cancellation.txt`); the phase loops, which take 15,000 to 20,000
 samples to lock; two mutant survivors that the bench cannot tell apart at the
-ports; the hand-off views have not yet been read by a chip-level run.
+ports; the hand-off views have not yet been read by a chip-level run. Hold at
+the fast corner has 36 ps to spare, on a history SRAM's data input. Our own
+path report reads the address crossing 0.40 ns more optimistic than sign-off
+does, a difference that has not been traced (`runs/paths.rst`).
