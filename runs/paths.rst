@@ -12,9 +12,14 @@ Our own timer reads hold 19 ps better than the sign-off command at the fast
 corner (+0.055 against +0.036 ns on the same path) and setup 55 ps better at the
 slow one (+0.693 against +0.638 ns on the same path). On the address crossing
 the gap is larger: sign-off reads +0.732 ns (data arrival 6.437 ns) where our
-timer reads +1.129 ns (6.040 ns), in both modes. We have not traced the cause of
-that 0.40 ns. Sign-off's figures are the ones that count, and they are in the
-closure run's record.
+timer reads +1.129 ns (6.040 ns), in both modes. The two reports take the same
+cells, and every stage is slower in sign-off's, because sign-off times the slow
+corner with maximum RC (its wire capacitance is 404 pF at the slow corner, 361 at
+the typical one and 318 at the fast one), while our scripts extract with the
+kit's single, nominal rules. On this path ``fanout1537`` drives 68.7 fF in
+sign-off's report and 63 fF in ours. The crossing runs 2 mm, so the wire scaling
+costs it 0.40 ns, while the tap path, with 624 um of wire, loses 55 ps. Sign-off's
+figures are the ones that count, and they are in the closure run's record.
 
 Functional mode, setup
 ----------------------

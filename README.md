@@ -109,5 +109,6 @@ cancellation, which adapts slowly at the specified number formats (1.3 dB after
 samples to lock; two mutant survivors that the bench cannot tell apart at the
 ports; the hand-off views have not yet been read by a chip-level run. Hold at
 the fast corner has 36 ps to spare, on a history SRAM's data input. Our own
-path report reads the address crossing 0.40 ns more optimistic than sign-off
-does, a difference that has not been traced (`runs/paths.rst`).
+path and clock reports use the kit's nominal RC, so they read long wires
+faster than sign-off, which times the slow corner with maximum RC (0.40 ns on
+the 2 mm address crossing, see `runs/paths.rst`).
