@@ -134,8 +134,11 @@ that balances to the mean register insertion sees the budgets as specified.
 
 The figures come from ``make clock-tree`` on the routed database of the
 signed-off run (Runs, Closure run), timed one corner per session with
-parasitics extracted from the layout. Insertion delay is the arrival at a
-sink's clock pin after the port, without derates, in ns.
+parasitics extracted from the layout by the kit's nominal rules. Insertion
+delay is the arrival at a sink's clock pin after the port, without derates, in
+ns. Sign-off times the slow corner with maximum RC and puts the mean ``clk``
+arrival at the port registers at 1.463 ns there, so a chip that balances
+against the slow corner should take sign-off's figure.
 
 =========================================  ======  ======  ======
 ``clk``                                    slow    typ     fast
