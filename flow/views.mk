@@ -25,7 +25,7 @@ VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
 
 .PHONY: views views-check views-selftest
 
-$(eval $(call content_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,views-pins,flow/pin_order.py doc/interface.rst))
 $(eval $(call content_sum,views-database,$(VIEW_DB)))
 
@@ -66,20 +66,19 @@ $(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(SUMS)/views-
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/model_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Constraints
-# write_sdc resolves the port budgets' reference registers, but writes the
-# drive of each input with the slow library's name, which a session of
-# another corner cannot find. Those lines are replaced by the mode's own
-# set_driving_cell, which takes the cell from whichever library is loaded. The
-# written file is handed over only if it times the block exactly as the mode's
-# own file does.
+# Each mode's file is handed over as it is, with its comments and reasons,
+# except that the registers which the port budgets count from are written out
+# in place of the helper that finds them. The file is handed over only if it
+# times the block exactly as the mode's own file does.
 $(VIEWS)/nlic_%.sdc: constraints/%.sdc $(SUMS)/views-database $(SUMS)/views
 	@mkdir -p $(@D)
-	VIEW_JOB=constraints VIEW_SDC=$< VIEW_REPORT=$(VIEWS)/sdc_$*_own.rpt VIEW_WRITE_SDC=$(VIEWS)/sdc_$*_written.sdc \
-	  $(VIEW_RUN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	VIEW_JOB=reference VIEW_SDC=$< VIEW_REFERENCE=$(VIEWS)/reference_$*.txt VIEW_LIBS="$(SLOW_LIBS)" $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
-	{ grep -v '^set_driving_cell' $(VIEWS)/sdc_$*_written.sdc; echo; echo "# Drive at the inputs"; grep '^set_driving_cell' $<; } > $@.new
-	@! grep -n -e '-library' $@.new || { echo "views: FAIL, $@.new still names a library"; rm $@.new; exit 1; }
-	VIEW_JOB=constraints VIEW_SDC=$@.new VIEW_REPORT=$(VIEWS)/sdc_$*_handed.rpt \
+	python3 flow/standalone_sdc.py --sdc $< --reference $(VIEWS)/reference_$*.txt --out $@.new
+	VIEW_JOB=constraints VIEW_SDC=$< VIEW_REPORT=$(VIEWS)/sdc_$*_own.rpt \
+	  $(VIEW_RUN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PNR) flow/views.tcl 2>&1 | tee -a $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+	VIEW_JOB=constraints VIEW_SDC=$@.new VIEW_REPORT=$(VIEWS)/sdc_$*_handed.rpt VIEW_WRITE_SDC=$(VIEWS)/sdc_$*_written.sdc \
 	  $(VIEW_RUN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(PNR) flow/views.tcl 2>&1 | tee -a $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
 	@if diff -q $(VIEWS)/sdc_$*_own.rpt $(VIEWS)/sdc_$*_handed.rpt > /dev/null; then \
@@ -87,7 +86,7 @@ $(VIEWS)/nlic_%.sdc: constraints/%.sdc $(SUMS)/views-database $(SUMS)/views
 	  mv $@.new $@; \
 	else \
 	  diff $(VIEWS)/sdc_$*_own.rpt $(VIEWS)/sdc_$*_handed.rpt | head -20; \
-	  echo "views: FAIL, the written $* constraints time the block differently from $<"; rm $@.new; exit 1; \
+	  echo "views: FAIL, the $* constraints written out time the block differently from $<"; rm $@.new; exit 1; \
 	fi
 
 # Pin order
@@ -97,7 +96,7 @@ $(VIEWS)/nlic_pins.csv: $(RESULTS)/6_final.def $(SUMS)/views-pins
 
 # Checks of the views
 VIEW_CHECK = python3 scripts/check_views.py --verilog $(VIEWS)/nlic.v --verilog-pg $(VIEWS)/nlic_pg.v \
-  --sdc $(VIEWS)/nlic_func.sdc --gds $(VIEWS)/nlic.gds --reserved $(VIEW_RESERVED) --sta $(STA) \
+  --sdc $(VIEWS)/sdc_func_written.sdc --gds $(VIEWS)/nlic.gds --reserved $(VIEW_RESERVED) --sta $(STA) \
   --openroad $(OPENROAD) --tech-lef $(KIT)/lef/sg13g2_tech.lef
 
 # Each model is also timed at its ports against the flat netlist with the
@@ -108,6 +107,9 @@ views-check: $(VIEW_FILES)
 	  $(foreach corner,$(VIEW_CORNERS),--flat $(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef $(VIEW_LIBS_$(corner)))
 
 views: $(VIEW_FILES) views-check
+
+# Committed copies of the views, which sign-off holds equal to the build
+signoff: $(VIEW_FILES)
 
 # Each check must fail on a bad input: two neighbouring pins swapped, a model
 # whose comp_valid is timed from hclk, an abstract whose clean_valid is an

@@ -552,3 +552,20 @@ sources.VSS = [
   ["TopMetal1", 1897.68, 1065.96],
   ["TopMetal1", 1897.68, 1166.76],
 ]
+
+# Hand-off views, committed, and held equal to the ones just built
+[[rebuilt]]
+committed = "views/nlic.lef"
+built = "build/views/nlic.lef"
+
+[[rebuilt]]
+committed = "views/nlic_*.lib"
+built = "build/views/nlic_*.lib"
+
+[[rebuilt]]
+committed = "views/nlic_*.sdc"
+built = "build/views/nlic_*.sdc"
+
+[[rebuilt]]
+committed = "views/nlic_pins.csv"
+built = "build/views/nlic_pins.csv"
