@@ -40,15 +40,24 @@ Metal5 tracks
 
 Our Metal5 tracks are at the kit's 0.42 um pitch, offset 0.21 um from the row
 boundaries, so every rail lies midway between two of them. One track in three
-is the chip's: the tracks at y = 0.63 + 1.26 k um, which are those 0.63 um
-either side of each rail and the one through the middle of each row. The block
-has no wire, via or pad of its own on them, power included, and its router
-sees only the other two tracks of each three (y = 0.21 + 1.26 k and
-1.05 + 1.26 k um). The reserved tracks run over the SRAMs as well, where the
-chip may use them to cross the block.
+is the chip's. These reserved tracks run east-west at y = 0.63 + 1.26 k um for
+k = 0 to 959, that is from y = 0.63 to 1208.97 um, which puts one 0.63 um either
+side of each rail and one through the middle of each row. The block has no
+wire, via or pad of its own on them, power included, and its router sees only
+the other two tracks of each three (y = 0.21 + 1.26 k and 1.05 + 1.26 k um).
 
-A chip wire on a reserved track is assumed to be 0.20 um wide. Our nearest
-Metal5 shapes keep these distances to it:
+On each reserved track the chip may run one straight Metal5 wire, 0.20 um wide
+and centred on the track, across the whole width of the die (x = 0 to
+1929.12 um) and over the SRAMs. The abstract leaves exactly that room. Its
+Metal5 blockage has a gap 0.62 um wide over every reserved track
+(y = 0.32 + 1.26 k to 0.94 + 1.26 k um) from the west edge of the die to the
+east edge, which holds the wire and the kit's Metal5 spacing of 0.21 um on
+either side. A wider wire or a jog off the track does not fit the gap, and a via
+over the block has nowhere to land, because Metal4 and TopMetal1 are closed
+there (Abstract).
+
+Our nearest Metal5 shapes keep these distances to a 0.20 um wire on a reserved
+track:
 
 =========================================  ======  ========  ==========
 Shape                                      Width   Distance  Kit's rule
@@ -60,7 +69,9 @@ SRAM strap, 0.58 um wide, long             0.58    0.24      0.24
 
 The pad is under 1 um long, so the kit's wider spacing for wide metal does not
 apply to it. The strap width of 0.58 um is the widest that keeps 0.24 um to both
-of its reserved neighbours.
+of its reserved neighbours. On the routed database of the closure run the
+compliance report (Yield rule compliance) measured all 38,623 of our Metal5
+shapes against such a wire on every reserved track and found none too near.
 
 Power grid
 ----------
@@ -84,18 +95,21 @@ TopVia1, where the strap widens to the pad. The TopMetal1 stripes are the
 block's supply pins.
 
 The stripe pitch is set by the history SRAMs: at 100.8 um each 236.8 um SRAM
-lies under at least two stripes of each net. The width gives TopMetal1 a
-density of 32%, above the kit's 25% minimum, so the chip needs no TopMetal1 fill
-over the block.
+lies under at least two stripes of each net.
 
 Static drop
 ~~~~~~~~~~~
 
-The limit is 3% of the supply on VDD and on VSS. The chip feeds the block where
-its TopMetal2 straps cross our TopMetal1 stripes. For the ir check we take the
-chip's TopMetal2 straps to run east-west at a pitch of 100.8 um, centred on
-y = 50.4 + 100.8 j um from the core's south edge, so the feed points are the
-crossings of those lines with our stripe centres.
+The limit is 3% of the supply on VDD and on VSS, and it is the block's own
+share. It is measured from our TopMetal1 pins down to the cells and SRAMs, with
+ideal supplies at the feed points below. The chip's own drop, from its supply
+to those points, adds to ours and has to be budgeted on top of it.
+
+The chip feeds the block where its TopMetal2 straps cross our TopMetal1
+stripes. For the ir check we take the chip's TopMetal2 straps to run east-west
+at a pitch of 100.8 um, centred on y = 50.4 + 100.8 j um from the core's south
+edge, so the feed points are the crossings of those lines with our stripe
+centres.
 
 For 100 mW at 1.2 V (83 mA on each net, some 40% over a first estimate of the
 logic and SRAMs) the drop on one net adds up as follows. A rail carries about
@@ -112,16 +126,62 @@ Total                                          4.0
 =============================================  ===========
 
 That is 0.3% of the supply, a ninth of the limit, so the stripes could be
-spaced further apart for the drop alone. The ir check at sign-off replaces this
-estimate with the workload's power.
+spaced further apart for the drop alone.
 
-Metal5 density
---------------
+The ir check of the closure run (Runs, Closure run) replaces this estimate. It
+solved each net with the power of the bench's workload run at the typical
+corner, 68.15 mW at 1.2 V, and held a 16 um square of TopMetal1 at the ideal
+supply on each of the net's 228 feed points. The power leaves out glitches,
+because its activity comes from a simulation without cell delays.
 
-The block is not filled. Track-width Metal5 on two tracks in three cannot
-reach the kit's 35% minimum, and fill on the reserved tracks would take them
-from the chip, so Metal5 density is left to the chip's fill, which must keep
-off the reserved tracks only where chip wires use them.
+=====  ==========  ============  =====
+Net    Worst drop  Of the 1.2 V  Limit
+=====  ==========  ============  =====
+VDD    3.96 mV     0.33%         3%
+VSS    5.62 mV     0.47%         3%
+=====  ==========  ============  =====
+
+The check puts the worst points at clock buffers (``clkbuf_leaf_398_clk`` on
+VDD and ``clkbuf_8_16_0_clk`` on VSS). The estimate spreads the current evenly
+along the rails, and the check's VSS figure lies above it although the power is
+lower. The drop was computed at the typical corner only.
+
+Density
+-------
+
+The block holds no metal fill on any layer, and the sign-off DRC of the closure
+run did not check density. Every density rule of the kit is therefore left to
+the chip, which judges it on the merged layout: at least 35% of Metal1 to
+Metal5 and 25% of TopMetal1 and TopMetal2 over the chip, and at least 25% of
+Metal1 to Metal5 in every 800 by 800 um window, stepped by 400 um. The block is
+over 1,200 um on each side, so some of those windows lie wholly inside it
+wherever the chip puts it, and the chip's fill has to go into the block's own
+area as well as around it.
+
+We counted the density of each layer with KLayout on the merged ``nlic.gds`` of
+the closure run's hand-off views, as the area of the merged shapes, the SRAMs'
+own included, over the die. These are averages over the whole block, not
+window figures.
+
+=========  =======  ==================================================
+Layer      Density  Note
+=========  =======  ==================================================
+Metal1     26.4%
+Metal2     10.0%
+Metal3     12.1%
+Metal4     10.5%
+Metal5     5.0%     Not filled, see below
+TopMetal1  31.5%    The grid's stripes, so no fill is needed
+TopMetal2  0        The chip's, with no shape or blockage of ours
+=========  =======  ==================================================
+
+Track-width Metal5 on two tracks in three cannot reach the minimum, and fill
+on the reserved tracks would take them from the chip, so we leave Metal5 fill to
+the chip. Its fill may use a reserved track that carries no chip wire. On the
+other tracks it has to keep the kit's spacing to our wires and straps, which the
+abstract hides inside its blockage strips, so fill over the block is made from
+the GDS. TopMetal2 carries nothing of ours, the GDS has no shape on it or on
+TopVia2, and its density over the block is wholly the chip's.
 
 Clocks
 ------
@@ -182,6 +242,184 @@ Tap products, real and imaginary per order     12     18 each    11
 Register file                                  1      361        9
 =============================================  =====  =========  ===============
 
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``hclk`` are asynchronous, and the chip may drive them from related
+or unrelated sources. Nothing crosses at the ports. Every functional port is
+timed against the one clock that the NLIC interface gives it, apart from
+``rst_n``, which is asynchronous (Resets). ``scan_en`` and ``test_mode`` reach
+both domains but are held constant outside test. Inside the block the AHB slave
+and the register file meet in a four-phase handshake, and these are its
+crossings:
+
+==============================  ============  ===================================================
+Crossing                        Direction     How it crosses
+==============================  ============  ===================================================
+Request                         hclk to clk   Level, through a two-flop synchronizer
+Acknowledge                     clk to hclk   Level, through a two-flop synchronizer
+Core-ready                      clk to hclk   Level, through a two-flop synchronizer
+Address, write and write data   hclk to clk   Qualified. Held by the slave while the request is
+                                              high, and read only after the synchronized request
+                                              has risen
+Read data                       clk to hclk   Qualified. Held by the core while the acknowledge
+                                              is high, and read only after the synchronized
+                                              acknowledge has risen
+==============================  ============  ===================================================
+
+Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period, from the
+launching register to the first synchronizer stage or to the register that takes
+the held data, with clock latency left out and no hold check. The same bounds
+stand in both modes. The sign-off crossings check of the closure run counted
+4,913 crossings, every one behind one of these schemes or the reset synchronizer,
+and none unlisted. That check judges structure only. The stability of the held
+data rests on the handshake, which the bench's ``ahb``, ``core_reset`` and
+``ahb_reset`` runs exercise in simulation.
+
+With the timing models the crossings are inside the block and need nothing from
+the chip. A chip that times the netlist flat must keep the crossing exceptions
+of ``nlic_func.sdc`` and ``nlic_shift.sdc`` as they are. It must not time these
+paths as synchronous paths between related clocks, and must not add a false path
+or a clock group between ``clk`` and ``hclk`` either, because either can override
+the bounds and leave the crossings untimed.
+
+Resets
+------
+
+The block has one reset for each clock domain, both active low.
+
+===========  ======  =============================================================
+Port         Domain  Behaviour
+===========  ======  =============================================================
+``rst_n``    clk     Asserts the core reset at once, without a clock. Its release
+                     passes the two-flop reset synchronizer, so the core leaves
+                     reset on the second ``clk`` edge after ``rst_n`` rises. The
+                     pin is timed as an asynchronous input, with 7.5 ns at most to
+                     the synchronizer and no hold check.
+``hresetn``  hclk    Resets the AHB slave directly, with no synchronizer, so that
+                     the slave takes a transfer in the first cycle after release as
+                     AHB-Lite expects. It may assert at any time but must be
+                     released on ``hclk``, because it is timed as an ``hclk`` input
+                     with the AHB budget of 10 ns.
+===========  ======  =============================================================
+
+Either reset may come alone at any time, and the other domain goes on. The
+NLIC interface (Resets, and Where requests meet) gives the outcome of every
+transfer. In short:
+
+* While the core is in reset every stream ready and ``clean_valid`` is low, and
+  the slave answers each NONSEQ or SEQ transfer with ERROR and no effect, and
+  IDLE and BUSY with a zero-wait OKAY. A transfer in flight when ``rst_n``
+  asserts ends with ERROR, unless the slave has already seen its acknowledge.
+  After the release, transfers still end with ERROR until core-ready has crossed
+  back. Registers, coefficients and counters return to their reset values, and
+  the streams wait for the next marker.
+* While only ``hresetn`` is asserted the core keeps streaming and its registers
+  keep their values. A write in flight is made in full or not at all, because
+  the slave's address, write and write-data registers and the core's read-data
+  register have no functional reset. A transfer in the first cycle after release
+  is accepted and held in wait states until the core has dropped the
+  acknowledge of the earlier transfer.
+
+No reset sequence is required. Both resets must be asserted once after power-up,
+and each released with its clock running. Their order is free. If ``hresetn`` is
+released while the core is still in reset, a transfer in the first seven
+``hclk`` cycles after the release waits for core-ready until then, and from then
+on every transfer ends with ERROR while core-ready is low. Software that
+releases both resets together should therefore retry a transfer that ends with
+ERROR. No minimum pulse width has been derived for either reset. The bench holds
+``rst_n`` low for at least 12 ``clk`` cycles and ``hresetn`` for at least four
+``hclk`` cycles, and shorter pulses have not been simulated.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is full. Every flip-flop except the eight synchronizer stages, four on each
+clock, is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where
+timing repair upsized it), 6,442 in all. They form eight chains, and no chain
+crosses between the clocks.
+
+=====  =========  ==========  ==============  ===============
+Chain  Clock      Flip-flops  Input           Output
+=====  =========  ==========  ==============  ===============
+0      ``clk``    908         ``scan_in[0]``  ``scan_out[0]``
+1      ``clk``    908         ``scan_in[1]``  ``scan_out[1]``
+2      ``clk``    908         ``scan_in[2]``  ``scan_out[2]``
+3      ``clk``    909         ``scan_in[3]``  ``scan_out[3]``
+4      ``clk``    908         ``scan_in[4]``  ``scan_out[4]``
+5      ``clk``    908         ``scan_in[5]``  ``scan_out[5]``
+6      ``clk``    909         ``scan_in[6]``  ``scan_out[6]``
+7      ``hclk``   84          ``scan_in[7]``  ``scan_out[7]``
+=====  =========  ==========  ==============  ===============
+
+The lengths are those of the closure run's routed netlist, as its scan shift
+check reported them.
+
+===========================  ==================  ==================
+Port                         ``func``            ``shift``
+===========================  ==================  ==================
+``scan_en``                  0                   1
+``test_mode``                0                   1
+``rst_n``, ``hresetn``       In use              1, inactive
+``clk``, ``hclk``            133 MHz, 50 MHz     25 MHz (40 ns) each
+===========================  ==================  ==================
+
+``test_mode`` does three things. It routes ``rst_n`` around the reset
+synchronizer straight to the core's reset pins, so that the tester controls
+them. While ``scan_en`` is high as well, it holds every SRAM enable low, so that
+a shift neither reads nor writes the SRAMs. It also gates ``scan_out``, which is
+low whenever ``test_mode`` is low and so throughout ``func``. The clock gates
+take ``scan_en`` as their test enable, so that the gated registers shift.
+``test_mode`` does not open them, and with ``scan_en`` low they follow their
+functional enables.
+
+The chains were stitched by location after global placement
+(``flow/scan_stitch.tcl``). Each clock domain is cut into bands from south to
+north, one chain a band, and each band is run as a snake east and back west, so
+that both ends of every chain lie near the scan pins on the west edge. Each
+``scan_in`` has a buffer beside its pin, and each ``scan_out`` an AND gate with
+``test_mode`` and a buffer. ``scan_en`` is buffered inside the block to every
+scan flip-flop and clock gate.
+
+``scripts/scan_shift.py`` is our own check of the chains. It traces every chain
+in the routed netlist from ``scan_out`` back to ``scan_in``, requires the
+``test_mode`` gate, one clock on each chain and every scan flip-flop on exactly
+one chain, and then simulates a shift of 384 bits through all eight chains at
+once, comparing every bit that comes out. The simulation has no delays, and the
+shift timing is sign-off's ``shift`` mode. In the closure run (Runs, Closure
+run) the check passed, and the ``shift`` mode's worst slack over the three
+corners was +0.732 ns for setup and +0.069 ns for hold.
+
+The block ships no test patterns, no test protocol and no constraints for a
+capture mode, and sign-off timed only ``func`` and ``shift``. Pattern
+generation and the capture clocking are the chip's. The eight synchronizer
+flip-flops cannot be scanned, and the only paths between ``clk`` and ``hclk``
+are the crossings above, which a capture that pulses both clocks has to mask.
+
+SRAMs
+~~~~~
+
+The block does not test its six SRAMs. Each kit macro has a second set of ports
+for a BIST (``A_BIST_EN`` selects ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` in place of the functional ports). Our wrappers
+(``nlic_sram_256x16`` and ``nlic_sram_256x48``) tie all of them inactive, with
+``A_BIST_EN`` low, and bring none of them out, and the block has no memory BIST
+of its own. Scan does not reach the SRAMs either. The shift holds their enables
+low, and for pattern generation they are black boxes between the scan flip-flops
+that drive their inputs and those that capture their outputs. The streams reach
+the SRAMs only through the signal processing, and no test has been written that
+uses them for the SRAMs.
+
+A chip that needs the SRAMs tested cannot add the test around the block as it is
+delivered. The block would need a new version, whose wrappers bring the BIST
+ports out to new pins for a BIST controller on the chip, or which holds a BIST
+controller of its own. Either changes the RTL, the pins and the layout, so it
+has to be decided before the chip's floorplan is fixed.
+
 Hand-off views
 --------------
 
@@ -189,7 +427,10 @@ Hand-off views
 of them come from the routed database of the flow, and once the block is routed
 the views and their checks take about two minutes. A view is made again when the
 routed database, the constraints or the scripts that make it change in content.
-The command ends with two checks, and both must print PASS.
+The command ends with two checks, and both must print PASS. The abstract, the
+three timing models, the two constraint files and the pin order are also
+committed in ``views/``, and the sign-off ``rebuilt`` check holds them equal to
+the ones just built.
 
 ================  ==========================================  ===============================  ==================
 File              Contents                                    Made by                          Corner
@@ -200,29 +441,30 @@ nlic.lef          Abstract: pins, supply pins, blockages      ``write_abstract_l
 nlic.v            Netlist without supplies or fill cells      ``write_verilog``
 nlic_pg.v         Netlist with the supply pins of every cell  ``write_verilog
                   and SRAM                                    -include_pwr_gnd``
-nlic_slow.spef,   Parasitics with couplings, one set for      ``extract_parasitics`` with the  One RC model only,
-nlic_typ.spef,    each model                                  kit's rules                      see below
-nlic_fast.spef
+nlic_slow.spef    Parasitics with couplings                   ``extract_parasitics`` with the  Maximum RC
+                                                              kit's rules, scaled              (C x 1.12)
+nlic_typ.spef     Parasitics with couplings                   ``extract_parasitics``           Nominal RC
+nlic_fast.spef    Parasitics with couplings                   ``extract_parasitics``, scaled   Minimum RC
+                                                                                               (C x 0.88)
 nlic_slow.lib     Timing model of functional mode             ``write_timing_model``           1.08 V, 125 C
 nlic_typ.lib      Timing model of functional mode             ``write_timing_model``           1.20 V, 25 C
 nlic_fast.lib     Timing model of functional mode             ``write_timing_model``           1.32 V, -40 C
                                                                                                (SRAMs -55 C)
-nlic_func.sdc     Constraints of functional mode              ``write_sdc``                    Any
-nlic_shift.sdc    Constraints of scan shift                   ``write_sdc``                    Any
+nlic_func.sdc     Constraints of functional mode              ``flow/standalone_sdc.py``       Any
+nlic_shift.sdc    Constraints of scan shift                   ``flow/standalone_sdc.py``       Any
 nlic_pins.csv     Pin order                                   ``flow/pin_order.py``
 ================  ==========================================  ===============================  ==================
 
 Abstract
 ~~~~~~~~
 
-The chip may cross the block on the reserved Metal5 tracks and nowhere else.
-The abstract writer either grows our Metal5 wires until they merge into one
-blockage over the block, or closes the layer whole, and both would take those
-tracks from the chip. ``flow/abstract.py`` therefore closes Metal1 to Metal4 and
-TopMetal1 over the whole block, apart from one routing pitch around each signal
-pin, and closes Metal5 in strips between the reserved tracks. Each reserved
-track (y = 0.63 + 1.26 k um) is left open 0.62 um wide, which is one 0.20 um
-wire with 0.21 um of spacing on either side. The Metal5 blockage carries
+Below TopMetal2 the chip may cross the block on the reserved Metal5 tracks and
+nowhere else. The abstract writer either grows our Metal5 wires until they
+merge into one blockage over the block, or closes the layer whole, and both
+would take those tracks from the chip. ``flow/abstract.py`` therefore closes
+Metal1 to Metal4 and TopMetal1 over the whole block, apart from one routing
+pitch around each signal pin, and closes Metal5 in strips that leave the gaps
+over the reserved tracks given under Metal5 tracks. The Metal5 blockage carries
 ``DESIGNRULEWIDTH 0.2``, so that a router spaces to it as to a wire of the least
 width. Our own Metal5 shapes all lie inside the strips, which the compliance
 report measures on the routed DEF. TopMetal2 has no blockage. The supply pins
@@ -265,11 +507,10 @@ The models leave out the following.
   paths launched by ``clk``.
 * There is no model of scan shift. The chip times shift with the netlist,
   ``nlic_shift.sdc`` and the SPEF.
-* The kit's extraction rules hold a single RC model without corners, so the
-  three SPEF files hold the same parasitics. They differ only in the last digit
-  of a few values, from the order in which the extraction threads add them up.
-  Each file is named after the model that was made with it, not after an RC
-  corner.
+* The kit's extraction rules hold a single, nominal RC model. The slow
+  corner's SPEF takes 12% more capacitance and the fast corner's 12% less,
+  through the SPEF's capacitance unit, as the sign-off corners do, and each
+  model is written with its own corner's SPEF. Resistance is not scaled.
 
 Checks
 ~~~~~~
@@ -284,16 +525,16 @@ of the abstract's size. Last, each model is timed in OpenSTA inside a wrapper,
 and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
-more pessimistic than the flat netlist. The ``make views`` run on the routed
-database of the closure run (commit ``2e8c6c2``, Runs, Closure run) gave these
-differences:
+more pessimistic than the flat netlist. The ``make views`` run of the release
+build (Release 1.0), whose routed database is that of the closure run, gave
+these differences, with the SPEF of each RC corner:
 
 ======  ===========  ======================
 Corner  Port checks  Model slack minus flat
 ======  ===========  ======================
-slow    483          -8.6 to +0.5 ps
+slow    483          -8.7 to +0.6 ps
 typ     483          -4.5 to +0.5 ps
-fast    483          -2.8 to +0.4 ps
+fast    483          -3.0 to +0.3 ps
 ======  ===========  ======================
 
 ``make views-selftest`` feeds each check a bad input, and passes only when
@@ -315,23 +556,24 @@ Fast model against the slow flat netlist       views: FAIL, a setup slack 1.8 ns
 Constraints
 ~~~~~~~~~~~
 
-``nlic_func.sdc`` and ``nlic_shift.sdc`` are written by ``write_sdc`` on the
-routed database after the mode's own file has been read with the clocks
-propagated. The port delays there name the register nearest the mean clock
-arrival, which the mode's own file finds with the sign-off helper. The files
-therefore need the block's netlist, and serve to time the block with its SPEF,
-not a model. ``write_sdc`` writes the drive of each input with the name of the
-slow library, which a session with only the fast libraries refuses (STA-0115),
-so those lines are replaced by the mode's own ``set_driving_cell``. A written
-file is handed over only when it gives exactly the report of the mode's own
-file: worst slack, total negative slack, ``check_setup`` and the 100 worst
-endpoints of each path group at the slow and fast corners (1,493 lines alike
-for func and 1,489 for shift).
+``nlic_func.sdc`` and ``nlic_shift.sdc`` are the mode's own constraints, with
+their comments and the written reason of every exception, made to stand alone.
+The mode's own files count the port budgets from the register nearest the mean
+clock arrival, which a helper of the sign-off command finds once the tree is
+built. ``flow/standalone_sdc.py`` drops that helper and writes the register it
+found on the routed block in its place (``-reference_pin``), so every port delay
+is a number against a named clock pin, and the file sources nothing. A file is
+handed over only when it gives exactly the report of the mode's own file: worst
+slack, total negative slack, ``check_setup`` and the 100 worst endpoints of each
+path group at the slow and fast corners (1,493 lines alike for func and 1,489
+for shift). The reference pins name the block's own registers, so the files time
+the block's netlist with its SPEF, not a model, and a chip that reads them
+flat must add the block's instance path to those names.
 
 Pin order
 ~~~~~~~~~
 
-``nlic_pins.csv`` lists every signal pin with its direction, edge, layer and
+``nlic_pins.csv`` (committed as ``views/nlic_pins.csv``) lists every signal pin with its direction, edge, layer and
 centre in um from the die's origin (columns ``pin``, ``direction``, ``edge``,
 ``layer``, ``x_um``, ``y_um``). The south edge comes first from west to east,
 then the west edge from south to north. ``flow/pin_order.py`` writes it from the
@@ -339,7 +581,8 @@ routed DEF and checks it against Pin order in the NLIC interface: the same bits
 as the port table with the same directions, the groups of each edge in their
 order, the port-list order inside each group with bus bits from 0 upwards,
 Metal4 on the south edge and Metal3 on the west edge. The routed block gives
-151 south and 106 west pins in that order. The supply pins are not in the file.
+151 south and 106 west pins in that order, so the Pin order section of the NLIC
+interface matches the routed block. The supply pins are not in the file.
 
 What was not run
 ~~~~~~~~~~~~~~~~
