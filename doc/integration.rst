@@ -158,8 +158,8 @@ over 1,200 um on each side, so some of those windows lie wholly inside it
 wherever the chip puts it, and the chip's fill has to go into the block's own
 area as well as around it.
 
-We counted the density of each layer with KLayout on the merged ``nlic.gds`` of
-the closure run's hand-off views, as the area of the merged shapes, the SRAMs'
+We counted the density of each layer once with KLayout, not by a committed
+script, on the merged ``nlic.gds`` of the closure run's hand-off views, as the area of the merged shapes, the SRAMs'
 own included, over the die. These are averages over the whole block, not
 window figures.
 

@@ -569,3 +569,39 @@ built = "build/views/nlic_*.sdc"
 [[rebuilt]]
 committed = "views/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
+
+# Faults of the project's own checks, each planted in a copy of the build
+[[fault]]
+name = "padded_cell_against_neighbour"
+build = "python3 tests/faults/damage_def.py padding --lef build/kit/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+command = "make compliance"
+says = "on its west"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/damage_def.py reserved_track"
+command = "make compliance"
+says = "crosses the reserved track"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "clock_above_leaves_on_metal2"
+build = "python3 tests/faults/damage_def.py clock_layers"
+command = "make compliance"
+says = "% on Metal4 and Metal5"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "two_pins_swapped"
+build = "python3 tests/faults/damage_def.py pin_swap"
+command = "python3 flow/pin_order.py --def build/flow/final.def --csv build/pins_fault.csv --interface doc/interface.rst"
+says = "pin order: FAIL"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_chain.py"
+command = "make scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
