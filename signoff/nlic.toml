@@ -85,6 +85,59 @@ reason = "the core holds the read data stable while the acknowledge is high, and
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Hand-off views, committed, and held equal to the ones just built
+[[rebuilt]]
+committed = "views/nlic.lef"
+built = "build/views/nlic.lef"
+
+[[rebuilt]]
+committed = "views/nlic_*.lib"
+built = "build/views/nlic_*.lib"
+
+[[rebuilt]]
+committed = "views/nlic_*.sdc"
+built = "build/views/nlic_*.sdc"
+
+[[rebuilt]]
+committed = "views/nlic_pins.csv"
+built = "build/views/nlic_pins.csv"
+
+# Faults of the project's own checks, each planted in a copy of the build
+[[fault]]
+name = "padded_cell_against_neighbour"
+build = "python3 tests/faults/damage_def.py padding --lef build/kit/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+command = "make compliance"
+says = "on its west"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/faults/damage_def.py reserved_track"
+command = "make compliance"
+says = "crosses the reserved track"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "clock_above_leaves_on_metal2"
+build = "python3 tests/faults/damage_def.py clock_layers"
+command = "make compliance"
+says = "% on Metal4 and Metal5"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "two_pins_swapped"
+build = "python3 tests/faults/damage_def.py pin_swap"
+command = "python3 flow/pin_order.py --def build/flow/final.def --csv build/pins_fault.csv --interface doc/interface.rst"
+says = "pin order: FAIL"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_chain.py"
+command = "make scan-shift"
+says = "scan_shift: FAIL"
+needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
+
 # Static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1
 # stripes: straps east-west every 100.8 um from 50.4 um above the core's south
 # edge, as the integration notes state. make feed-points writes the points from
@@ -552,56 +605,3 @@ sources.VSS = [
   ["TopMetal1", 1897.68, 1065.96],
   ["TopMetal1", 1897.68, 1166.76],
 ]
-
-# Hand-off views, committed, and held equal to the ones just built
-[[rebuilt]]
-committed = "views/nlic.lef"
-built = "build/views/nlic.lef"
-
-[[rebuilt]]
-committed = "views/nlic_*.lib"
-built = "build/views/nlic_*.lib"
-
-[[rebuilt]]
-committed = "views/nlic_*.sdc"
-built = "build/views/nlic_*.sdc"
-
-[[rebuilt]]
-committed = "views/nlic_pins.csv"
-built = "build/views/nlic_pins.csv"
-
-# Faults of the project's own checks, each planted in a copy of the build
-[[fault]]
-name = "padded_cell_against_neighbour"
-build = "python3 tests/faults/damage_def.py padding --lef build/kit/ihp-sg13g2/lef/sg13g2_stdcell.lef"
-command = "make compliance"
-says = "on its west"
-needs = ["build/flow/final.def"]
-
-[[fault]]
-name = "wire_on_reserved_track"
-build = "python3 tests/faults/damage_def.py reserved_track"
-command = "make compliance"
-says = "crosses the reserved track"
-needs = ["build/flow/final.def"]
-
-[[fault]]
-name = "clock_above_leaves_on_metal2"
-build = "python3 tests/faults/damage_def.py clock_layers"
-command = "make compliance"
-says = "% on Metal4 and Metal5"
-needs = ["build/flow/final.def"]
-
-[[fault]]
-name = "two_pins_swapped"
-build = "python3 tests/faults/damage_def.py pin_swap"
-command = "python3 flow/pin_order.py --def build/flow/final.def --csv build/pins_fault.csv --interface doc/interface.rst"
-says = "pin order: FAIL"
-needs = ["build/flow/final.def"]
-
-[[fault]]
-name = "scan_chain_cut"
-build = "python3 tests/faults/break_chain.py"
-command = "make scan-shift"
-says = "scan_shift: FAIL"
-needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
