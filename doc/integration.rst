@@ -526,7 +526,7 @@ and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
 more pessimistic than the flat netlist. The ``make views`` run of the release
-build (Release 1.0), whose routed database is that of the closure run, gave
+build (NLIC release 1.0), whose routed database is that of the closure run, gave
 these differences, with the SPEF of each RC corner:
 
 ======  ===========  ======================

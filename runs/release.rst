@@ -1,8 +1,10 @@
-Release 1.0
-===========
+First release run
+=================
 
-Release 1.0 hands over the block as the closure run signed it off (Closure
-run). ``make signoff SIGNOFF_ARGS=--release`` ran from an empty build folder on
+This run checked the closure layout against the sign-off command's release
+bars before the views were committed and the faults were planted. The release
+itself is described in NLIC release 1.0.
+``make signoff SIGNOFF_ARGS=--release`` ran from an empty build folder on
 commit ``82639cb``, and ``make views`` after it on the same build. The release
 run leaves out the kit's extra DRC rules at this size, and allows nothing on
 the pending lists. The closure run, whose layout is byte-identical, ran them

@@ -124,4 +124,4 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 0
      - 1,207,828
-     - Release 1.0
+     - First release run

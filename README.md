@@ -42,9 +42,11 @@ integration notes.
 
 ## Release
 
-Release 1.0 (tag `v1.0`) is the closure layout, checked again by a release run
-of the sign-off command on commit `82639cb`, which passed with every own check
-(Runs, Release 1.0). Its hand-off views are built by `make views`.
+Release 1.0 (tag `v1.0`) is commit `8a3e3bc`, the closure layout with its
+hand-off views committed in `views/` and held equal to the build by sign-off.
+NLIC release 1.0 (`doc/release.rst`) gives its whole and release sign-off runs,
+every view with its size and checksum, and what stays open. `make views` builds
+the views, the GDS, netlists and SPEF included.
 
 ## Tools
 
