@@ -37,14 +37,14 @@ Closure run), unless the row names its own check on the same layout.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passed |
 
 RTL freeze is at commit `035284c` (specification, RTL freeze). The worst paths
-and their causes are in `runs/paths.rst`, and the clock trees in the
+and their causes are in Worst paths of the closure layout (`runs/`), and the clock trees in the
 integration notes.
 
 ## Release
 
 Release 1.0 (tag `v1.0`) is commit `8a3e3bc`, the closure layout with its
 hand-off views committed in `views/` and held equal to the build by sign-off.
-NLIC release 1.0 (`doc/release.rst`) gives its whole and release sign-off runs,
+NLIC release 1.0 (in `doc/`) gives its whole and release sign-off runs,
 every view with its size and checksum, and what stays open. `make views` builds
 the views, the GDS, netlists and SPEF included.
 
@@ -113,4 +113,4 @@ ports; the hand-off views have not yet been read by a chip-level run. Hold at
 the fast corner has 36 ps to spare, on a history SRAM's data input. Our own
 path and clock reports use the kit's nominal RC, so they read long wires
 faster than sign-off, which times the slow corner with maximum RC (0.40 ns on
-the 2 mm address crossing, see `runs/paths.rst`).
+the 2 mm address crossing, see Worst paths of the closure layout).
