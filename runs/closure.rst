@@ -142,8 +142,8 @@ Notes that the checks printed, and what they mean:
   a proof (bits 10 to 27 of the taps' partial products). Scan outputs are not
   compared, and the comparison holds ``scan_en`` and ``test_mode`` at 0.
 * ``lvs`` and ``drc``: the SRAMs are the kit's black boxes and are not checked
-  inside. DRC did not check density, which the integration notes leave to the
-  chip for Metal5.
+  inside. DRC did not check density. The block holds no fill, and the
+  integration notes leave density on every layer to the chip.
 * ``mutants``: the survivors are the intake's pop during a clear and the mixer's
   cosine in periods without a frame. Both were argued to change nothing at the
   ports, and the bench has no run that would tell them apart.
