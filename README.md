@@ -12,9 +12,11 @@ cycles.
 
 ## Targets and results
 
-The targets are the specification's. Every figure below comes from the closure
-run, `make signoff` from an empty build folder on commit `2e8c6c2` (Runs,
-Closure run), unless the row names its own check on the same layout.
+The targets are the specification's. Every figure below comes from the release
+build of commit `8a3e3bc` (NLIC release 1.0), `make signoff` from an empty build
+folder, unless the row names its own check on the same layout. Each figure is
+equal to that of the closure run on commit `2e8c6c2` (Runs, Closure run), whose
+layout is byte-identical, and the extra DRC rules come from the whole runs.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -100,8 +102,9 @@ The runs that decided something are recorded in `runs/`.
 Closed: the specification, interface and review table; the RTL and the
 bit-exact model; the self-checking bench (eleven runs, 100% line and branch
 coverage, 29 of 30 mutants); the flow to GDS with scan, the yield rules and
-the power grid; the whole sign-off (SIGNOFF PASS on `2e8c6c2`) and the project's
-own checks on the same build; the hand-off views and pin order; builds that
+the power grid; the whole sign-off (SIGNOFF PASS on `2e8c6c2`), the release
+run (SIGNOFF PASS on `8a3e3bc`) and the project's own checks on both builds;
+the hand-off views, committed and rebuilt equal, and the pin order; builds that
 repeat byte for byte at the pinned thread counts.
 
 Open: the cell count, about twice the plan's estimate; fifth-order
