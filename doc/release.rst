@@ -12,7 +12,8 @@ closure run's (Runs, Closure run), byte for byte.
 =====================  ====================================================
 Run                    Verdict
 =====================  ====================================================
-Whole sign-off         not finished when this was written
+Whole sign-off         SIGNOFF PASS, 32 passed, frozen and levels not
+                       applicable, in 92 minutes
 Release sign-off       SIGNOFF PASS, 32 passed, frozen and levels not applicable
 Own checks, each run   scan shift, four-state run, compliance and targets
                        passed

@@ -134,3 +134,12 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,207,828
      - NLIC release 1.0
+   * - 13
+     - whole sign-off, ``8a3e3bc``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - NLIC release 1.0
