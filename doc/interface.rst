@@ -118,7 +118,9 @@ Address    Name           Type  Reset        Fields
                                              [13] ``FILLED``, [14] ``MARK_ERR``
                                              (write 1 to clear)
 0x010      ``STEP``       RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
-                                             [11:8] ``MU_5``
+                                             [11:8] ``MU_5``, [15:12] ``BOOST_3``,
+                                             [19:16] ``BOOST_5`` (release 1.1; 1.0
+                                             reads these bits as 0)
 0x014      ``DELAY``      RW    600          [9:0] ``D``, composite delay in samples,
                                              writes clamped to 16 to 1000
 0x018      ``TIMEOUT``    RW    0            [15:0] periods before a carrier is lost

@@ -320,18 +320,83 @@ Adaptation
 ----------
 
 With adaptation on, no carrier lost, and ``n >= 0``, the update of sample ``n``
-is, for every ``k`` and ``m``, with ``p = phi_k(n-m)`` and ``s = 15 + MU_k``::
+is, for every ``k`` and ``m``, with ``p = phi_k(n-m)`` and
+``s = 15 + MU_k - BOOST_k``::
 
     uRe = eRe pRe + eIm pIm
     uIm = eIm pRe - eRe pIm
-    aRe = sat18(aRe + ((uRe + 2^(s-1)) >>> s))
+    aRe = sat18(aRe + ((uRe + 2^(s-1)) >>> s))        (s > 0)
     aIm = sat18(aIm + ((uIm + 2^(s-1)) >>> s))
+    aRe = sat18(aRe + uRe), aIm = sat18(aIm + uIm)    (s = 0)
 
-The update is ``a += 2^-MU_k e conj(phi_k)``, with a per-order step shift and
-rounding so that small errors do not bias the coefficients. It is applied after
-the kernel of sample ``n+1`` and before the kernel of sample ``n+2``. At reset
-``a(1,0) = 32768`` (1.0) and every other coefficient is 0, so the block starts as
-a straight delay line.
+The update is ``a += 2^(BOOST_k - MU_k) e conj(phi_k)``, with a per-order step
+shift and rounding so that small errors do not bias the coefficients.
+``BOOST_1`` is always 0, and ``BOOST_3`` and ``BOOST_5`` are fields of ``STEP``
+whose reset value 0 gives release 1.0's update, bit for bit. Since ``MU_k`` and
+``BOOST_k`` are both 0 to 15, ``s`` runs from 0 to 30. The update is applied
+after the kernel of sample ``n+1`` and before the kernel of sample ``n+2``. At
+reset ``a(1,0) = 32768`` (1.0) and every other coefficient is 0, so the block
+starts as a straight delay line. A ``STEP`` write takes effect from the next
+update product that reaches the step shift after it, as in release 1.0, so the
+three orders of one sample can use steps from either side of the write.
+
+Why the boosts exist
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the fifth-order terms barely move from reset. On the reference
+scenario (MEMORY_TAPS = 2, ``STEP`` = 0x004, which is the largest step that
+``MU_3`` and ``MU_5`` allow) they cancel 1.3 dB after 300,000 cleaned samples,
+against 20.6 dB from a kernel preloaded with a least-squares fit. The model
+(``model/adaptation.py``, over the last 100,000 of 300,000 samples) shows why:
+
+=====  =====================  ===========================  ======================
+Order  ``phi_k`` rms (LSB)    Updates that round to zero   Loop gain per sample
+=====  =====================  ===========================  ======================
+1      3,950                  26.5%                        1.8e-3
+3      237                    62.0%                        1.0e-4
+5      21.4                   98.8%                        8.5e-7
+=====  =====================  ===========================  ======================
+
+The error is about 100 LSB rms. At the reference level ``x`` is 0.17 of full
+scale, so ``|x|^4`` is about 0.001 and ``phi_5`` only about 21 LSB. An
+increment ``e phi_5 / 2^15`` is then a few hundredths of an LSB, and 98.8% of
+them round to zero. Rounding is only the visible part, though: the loop gain of
+an order, ``2 phi_k^2 / 2^(30 + s - 15)`` for a single tap, is 2,100 times lower
+for order 5 than for order 1 even at ``MU_5 = 0``. On top of that, ``phi_3`` and
+``phi_5`` are strongly correlated, so the slowest mode, the part of ``phi_5``
+that ``phi_3`` does not already explain, adapts slower again. The basis
+covariance has an eigenvalue spread of 1.8e6, and 471 with every function scaled
+to unit power. The slowest mode's time constant at ``STEP`` = 0x004 is about
+3.3e7 samples. Eight fractional coefficient bits, tried in a scratch copy of the
+model that is not kept, left the fifth order at about 1 dB: the increments stop
+rounding to zero, but the gain stays as low.
+
+The remedy is more gain for orders 3 and 5, which the 4-bit ``MU`` fields cannot
+give. ``BOOST_3`` and ``BOOST_5`` raise those steps by up to ``2^15``. With
+``BOOST_3 = 4`` and ``BOOST_5 = 10`` (``STEP`` = 0xA4004) the three orders have
+loop gains of 1.8e-3, 1.7e-3 and 8.7e-4, and the slowest mode's time constant
+falls to about 7e4 samples. The long runs of the reference scenario
+(``tests/cases/1.1/cancellation.txt``) give:
+
+======================================  =======  =======  =====
+Run, 300,000 samples, last 100,000      Order 3  Order 5  All
+======================================  =======  =======  =====
+1.0, from reset, 0x004                  34.3     1.3      17.4
+1.1, from reset, 0xA4004                39.3     20.5     22.0
+1.0, preloaded kernel, 0x004            38.8     20.6     22.7
+1.1, preloaded kernel, 0xA4004          39.1     20.6     22.1
+1.1, preloaded kernel, 0x004            38.8     20.6     22.7
+======================================  =======  =======  =====
+
+The larger steps cost misadjustment: from a preloaded kernel, 0xA4004 leaves
+0.6 dB more in "all" than 0x004. Software that has preloaded or already
+converged a kernel should therefore track with ``BOOST_3 = BOOST_5 = 0``, which
+is release 1.0's update exactly. While the phase loops lock, in the first
+20,000 or so samples from reset, the boosted orders swing far, and coefficients
+reach the 18-bit limits in up to 4,600 of the first 24,000 samples of the
+reference case. The saturation keeps them bounded, and the run converges as
+shown. Software that wants to avoid the swing can set ``ADAPT`` once the loops
+have locked.
 
 Carrier loss
 ------------

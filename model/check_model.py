@@ -48,6 +48,18 @@ check("update step", model.update_step((1000, -200), (3000, 500), 2), (22, -8))
 check("update step, half rounds up", model.update_step((65536, 0), (1, 0), 2), (1, 0))
 check("update step, minus half rounds up", model.update_step((-65536, 0), (1, 0), 2), (0, 0))
 
+# Boosted update: s = 15 + MU - BOOST
+check("update step, boost 2 on MU 2", model.update_step((1000, -200), (3000, 500), 2, 2), (89, -34))
+check("update step, s = 1", model.update_step((1000, -200), (3000, 500), 0, 14), (1450000, -550000))
+check("update step, s = 0 takes the product whole", model.update_step((1000, -200), (3000, 500), 0, 15),
+      (2900000, -1100000))
+registers = model.Registers(2, "1.0")
+registers.write(model.ADDRESS_STEP, 0xFF40F)
+check("release 1.0 ignores the boosts", (registers.mu, registers.boost), ([15, 0, 4], [0, 0, 0]))
+registers = model.Registers(2, "1.1")
+registers.write(model.ADDRESS_STEP, 0xFF40F)
+check("release 1.1 takes the boosts", (registers.mu, registers.boost), ([15, 0, 4], [0, 15, 15]))
+
 # Phase detector
 check("phase detector", model.phase_detector((-2048, 2047), (32767, -32768)), -34815)
 check("phase detector at its extreme", model.phase_detector((-2048, -2048), (-32768, 32767)), 134215680)

@@ -18,6 +18,14 @@ NO_RESUME = model.NO_RESUME
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MEMORY_TAPS = 2
 
+# Release 1.0's cases stay where its bench reads them; each later release has a folder of its own
+RELEASE = "1.0"
+FOLDERS = {"1.0": ".", "1.1": "1.1"}
+
+# STEP of the saturation case: MU_1 = 15, MU_3 = 0, MU_5 = 4, and in 1.1 both boosts at 15, so that
+# the order-3 update is not shifted at all (s = 0)
+SATURATION_STEPS = {"1.0": 0x40F, "1.1": 0xFF40F}
+
 RATES_CARRIERS = [
     scenario.Carrier(tables.MOD_QPSK, 1.5e6, -4.0e6, 0.0, 110.0, 9.0, 0.3, 0.21),
     scenario.Carrier(tables.MOD_8PSK, 1.5e6, 3.2e6, -1.0, -70.0, -6.0, 1.7, 0.64),
@@ -37,8 +45,8 @@ def composite_word(sample):
     return f"{mark << 24 | (i & 0xFFF) << 12 | (q & 0xFFF):07x}"
 
 
-def write_case(name, comp, decisions, config, events=(), resume=()):
-    block = model.Block(MEMORY_TAPS)
+def write_case(name, comp, decisions, config, events=(), resume=(), coef_out=None):
+    block = model.Block(MEMORY_TAPS, release=RELEASE)
     saturations = {"x": 0, "phi": 0, "e": 0, "clean": 0, "coefficient": 0}
 
     def count(segment, n, d, phi, e, clean, coef):
@@ -50,8 +58,10 @@ def write_case(name, comp, decisions, config, events=(), resume=()):
 
     block.observer = count
     clean = block.run(comp, decisions, config, list(events), [list(b) for b in resume])
+    if coef_out is not None:
+        coef_out += [[tuple(word) for word in tap] for tap in block.registers.coef]
 
-    folder = CASES / name
+    folder = CASES / FOLDERS[RELEASE] / name
     folder.mkdir(parents=True, exist_ok=True)
     write_words(folder / "comp.hex", [composite_word(sample) for sample in comp])
     for c in range(model.CARRIERS):
@@ -66,6 +76,69 @@ def write_case(name, comp, decisions, config, events=(), resume=()):
     return clean, counts, saturations
 
 
+# Kernel of the convergence case, per tap and order 1, 3, 5 (re, im): the end state of the
+# reference scenario's long run from a preloaded kernel, rounded
+CONVERGENCE_KERNEL = [[(14632, -943), (-51116, 25264), (94992, -84597)],
+                      [(-113, 682), (-1097, -2653), (4466, 5141)]]
+
+
+def kernel_output(kernel, phi):
+    y = [0, 0]
+    for m, row in enumerate(kernel[:len(phi)]):
+        for order in range(3):
+            term = model.kernel_term(row[order], phi[m][order])
+            y[0] += term[0]
+            y[1] += term[1]
+    return y
+
+
+def fifth_order_error_db(coef, kernel):
+    """Distance of the order-5 coefficients from the kernel's, in dB of the kernel's own."""
+    error = sum((a[2][0] - k[2][0]) ** 2 + (a[2][1] - k[2][1]) ** 2 for a, k in zip(coef, kernel))
+    power = sum(k[2][0] ** 2 + k[2][1] ** 2 for k in kernel[:len(coef)])
+    return 10 * np.log10(max(error, 1) / power)
+
+
+def convergence_case():
+    """Reference decisions with tracking off, and a composite that is the kernel above applied to
+    the block's own basis, so that adaptation from reset is a pure identification of that kernel."""
+    frames = 24000
+    delay = scenario.REFERENCE_DELAY
+    scene = scenario.reference_scenario(frames, 2027)
+    decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
+    step = scenario.REFERENCE_STEPS[RELEASE]
+    kernel = CONVERGENCE_KERNEL[:MEMORY_TAPS]
+
+    # With tracking off the basis does not depend on the composite, so a silent run gives it
+    outputs = {}
+
+    def collect(segment, n, d, phi, *rest):
+        outputs[n] = kernel_output(kernel, phi)
+
+    probe = model.Block(MEMORY_TAPS, release=RELEASE)
+    probe.observer = collect
+    silent = [(1 if j == 0 else 0, 0, 0) for j in range(frames)]
+    probe.run(silent, decisions, scene.registers(delay=delay, step=step, loop=scenario.REFERENCE_LOOP,
+                                                 control=0x00F), [], [])
+    comp = []
+    for j in range(frames):
+        y = outputs.get(j, (0, 0))
+        comp.append((1 if j == 0 else 0, model.sat((y[0] + 8) >> 4, 12), model.sat((y[1] + 8) >> 4, 12)))
+
+    config = scene.registers(delay=delay, step=step, loop=scenario.REFERENCE_LOOP, control=0x10F)
+    block_coef = []
+    result = write_case("convergence", comp, decisions, config, coef_out=block_coef)
+    folder = CASES / FOLDERS[RELEASE] / "convergence"
+    write_words(folder / "kernel.hex", [f"{value & 0x3FFFF:05x}" for row in kernel for word in row for value in word])
+    write_words(folder / "coef.hex", [f"{value & 0x3FFFF:05x}" for row in block_coef for word in row for value in word])
+
+    # The same case under release 1.0's update, for comparison
+    earlier = model.Block(MEMORY_TAPS, release="1.0")
+    earlier.run(comp, decisions, scene.registers(delay=delay, step=scenario.REFERENCE_STEPS["1.0"],
+                                                 loop=scenario.REFERENCE_LOOP, control=0x10F), [], [])
+    return result[1:] + (fifth_order_error_db(block_coef, kernel), fifth_order_error_db(earlier.registers.coef, kernel))
+
+
 def first_after(centres, position):
     return int(np.searchsorted(centres, position, side="right"))
 
@@ -77,7 +150,7 @@ def reference_case():
     delay = scenario.REFERENCE_DELAY
     scene = scenario.reference_scenario(frames, 2027)
     decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
-    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEP, loop=scenario.REFERENCE_LOOP)
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
     clean, counts, saturations = write_case("reference", scene.composite(), decisions, config)
     end = frames - delay - 6
     before, after = scenario.cancellation(scene, clean, (end - 8000, end))
@@ -89,7 +162,7 @@ def rates_case():
     delay = 1000
     scene = scenario.Scenario(RATES_CARRIERS, frames, 11)
     decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
-    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEP, loop=scenario.REFERENCE_LOOP)
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
     return write_case("rates", scene.composite(), decisions, config)[1:]
 
 
@@ -121,7 +194,7 @@ def saturation_case():
         config += [(base, 0), (base + 4, 0), (base + 8, round(period)), (base + 12, 4095 | tables.MOD_32APSK << 12)]
     coefficients = [(0, 0, 131071, 131071), (1, 0, 131071, 100000), (2, 0, 90000, 131071),
                     (0, 1, 131071, -131072), (2, 1, 0, 100000), (1, 2, -131072, 0)]
-    config += [(model.ADDRESS_STEP, 0x40F), (model.ADDRESS_LOOP, 0x1814), (model.ADDRESS_DELAY, delay)]
+    config += [(model.ADDRESS_STEP, SATURATION_STEPS[RELEASE]), (model.ADDRESS_LOOP, 0x1814), (model.ADDRESS_DELAY, delay)]
     for tap, order, real, imaginary in coefficients:
         if tap >= MEMORY_TAPS:
             continue
@@ -142,7 +215,7 @@ def reenable_case():
     resume_index = first_after(centres, enable - delay - 2 * period)
     events = [(disable, model.ADDRESS_CONTROL, 0x1FB, NO_RESUME), (enable, model.ADDRESS_CONTROL, 0x1FF, 0)]
     resume = [[NO_RESUME, NO_RESUME, resume_index, NO_RESUME]]
-    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEP, loop=scenario.REFERENCE_LOOP)
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
     return write_case("reenable", scene.composite(), decisions, config, events, resume)[1:]
 
 
@@ -156,7 +229,7 @@ def restart_case():
     resume = [[first_after(scene.decision_centres(c, -first_delay + 1, frames), marker - second_delay)
                for c in range(4)]]
     events = [(write_at, model.ADDRESS_DELAY, second_delay, 0)]
-    config = scene.registers(delay=first_delay, step=scenario.REFERENCE_STEP, loop=scenario.REFERENCE_LOOP)
+    config = scene.registers(delay=first_delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
     counts, saturations = write_case("restart", scene.composite(), decisions, config, events, resume)[1:]
     expected = (write_at - first_delay - 6) + (frames - marker - second_delay - 6)
     if counts[5] != expected:
@@ -165,12 +238,14 @@ def restart_case():
 
 
 def main():
-    global MEMORY_TAPS
+    global MEMORY_TAPS, RELEASE
     parser = argparse.ArgumentParser(description="Write the vector folders and the cancellation report")
     parser.add_argument("--long", type=int, default=300000, help="cleaned samples of the long reference run")
     parser.add_argument("--taps", type=int, default=MEMORY_TAPS, help="MEMORY_TAPS of the block under test")
+    parser.add_argument("--release", default="1.1", choices=model.RELEASES, help="release whose cases to write")
     arguments = parser.parse_args()
     MEMORY_TAPS = arguments.taps
+    RELEASE = arguments.release
 
     summary = ["case        samples  dec0  dec1  dec2  dec3  cleaned  writes  events  "
                "x sat  phi sat  e sat  clean sat  coef sat"]
@@ -180,6 +255,15 @@ def main():
     results.append(("saturation",) + tuple(saturation_case()))
     results.append(("reenable",) + tuple(reenable_case()))
     results.append(("restart",) + tuple(restart_case()))
+    convergence = []
+    if RELEASE != "1.0":
+        counts, saturations, error, earlier_error = convergence_case()
+        results.append(("convergence", counts, saturations))
+        convergence = [f"Convergence case, order-5 coefficients after {counts[5]} cleaned samples from reset, "
+                       "distance from the case's kernel",
+                       f"in dB of the kernel's own: {error:.2f} with STEP 0x{scenario.REFERENCE_STEPS[RELEASE]:X}, "
+                       f"{earlier_error:.2f} with release 1.0's update and STEP 0x{scenario.REFERENCE_STEPS['1.0']:X}.",
+                       ""]
     for name, counts, saturations in results:
         summary.append(f"{name:<10}  {counts[0]:7d}  " + "  ".join(f"{v:4d}" for v in counts[1:5])
                        + f"  {counts[5]:7d}  {counts[6]:6d}  {counts[7]:6d}  {saturations['x']:5d}  "
@@ -190,13 +274,14 @@ def main():
     text = [HEADER, "",
             "Cases written (counts as in counts.hex; saturations count clipped I or Q values over the run):",
             *summary, "",
-            scenario.describe(), "",
+            scenario.describe(RELEASE), "",
+            *convergence,
             "Reference case, last 8000 of its cleaned samples:",
             scenario.report(before, after), "",
             f"Long runs of the reference scenario with MEMORY_TAPS = {arguments.taps}:",
-            scenario.cancellation_report(arguments.long, arguments.long // 3, taps=arguments.taps), "",
+            scenario.cancellation_report(arguments.long, arguments.long // 3, taps=arguments.taps, release=RELEASE), "",
             scenario.METHOD]
-    (CASES / "cancellation.txt").write_text("\n".join(text) + "\n")
+    (CASES / FOLDERS[RELEASE] / "cancellation.txt").write_text("\n".join(text) + "\n")
 
 
 if __name__ == "__main__":

@@ -100,11 +100,13 @@ def kernel_term(a, p):
     return ((a[0] * p[0] - a[1] * p[1]) >> 15, (a[0] * p[1] + a[1] * p[0]) >> 15)
 
 
-def update_step(e, p, mu):
-    shift = 15 + mu
-    half = 1 << (shift - 1)
+def update_step(e, p, mu, boost=0):
+    shift = 15 + mu - boost
     u_re = e[0] * p[0] + e[1] * p[1]
     u_im = e[1] * p[0] - e[0] * p[1]
+    if shift == 0:
+        return (u_re, u_im)
+    half = 1 << (shift - 1)
     return ((u_re + half) >> shift, (u_im + half) >> shift)
 
 
@@ -119,13 +121,21 @@ def unwrap(previous, period, phase):
 
 # Registers
 
+# Release 1.0 has no step boosts, and ignores STEP bits 19 to 12
+RELEASES = ("1.0", "1.1")
+
+
 class Registers:
-    def __init__(self, memory_taps):
+    def __init__(self, memory_taps, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
         self.memory_taps = memory_taps
+        self.release = release
         self.enable = 0
         self.track = 0
         self.adapt = 0
         self.mu = [8, 10, 12]
+        self.boost = [0, 0, 0]
         self.delay = 600
         self.timeout = 0
         self.kp = 0x10
@@ -147,6 +157,8 @@ class Registers:
             self.adapt = (data >> 8) & 1
         elif address == ADDRESS_STEP:
             self.mu = [data & 0xF, (data >> 4) & 0xF, (data >> 8) & 0xF]
+            if self.release != "1.0":
+                self.boost = [0, (data >> 12) & 0xF, (data >> 16) & 0xF]
         elif address == ADDRESS_DELAY:
             self.delay = min(max(data & 0x3FF, 16), 1000)
         elif address == ADDRESS_TIMEOUT:
@@ -246,9 +258,9 @@ class Trace:
 
 
 class Block:
-    def __init__(self, memory_taps=2, trace_path=None):
+    def __init__(self, memory_taps=2, trace_path=None, release="1.1"):
         self.memory_taps = memory_taps
-        self.registers = Registers(memory_taps)
+        self.registers = Registers(memory_taps, release)
         self.trace = Trace(trace_path) if trace_path else None
         self.observer = None
         self.updates = []
@@ -438,7 +450,7 @@ class Block:
                     for m in range(taps):
                         p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
                         for order in range(3):
-                            step = update_step(e, p_row[order], registers.mu[order])
+                            step = update_step(e, p_row[order], registers.mu[order], registers.boost[order])
                             a = registers.coef[m][order]
                             a[0] = sat(a[0] + step[0], 18)
                             a[1] = sat(a[1] + step[1], 18)
@@ -478,10 +490,11 @@ def main():
     parser.add_argument("case", help="folder under tests/cases")
     parser.add_argument("--taps", type=int, default=2, help="MEMORY_TAPS")
     parser.add_argument("--trace", help="write per-sample internals to this file")
+    parser.add_argument("--release", default="1.1", choices=RELEASES, help="release of the block")
     arguments = parser.parse_args()
 
     case = load_case(arguments.case)
-    block = Block(arguments.taps, arguments.trace)
+    block = Block(arguments.taps, arguments.trace, arguments.release)
     clean = block.run(case["comp"], case["decisions"], case["config"], case["events"], case["resume"])
     expected = case["clean"]
     mismatches = sum(1 for a, b in zip(clean, expected) if a != b) + abs(len(clean) - len(expected))

@@ -271,18 +271,20 @@ def reference_scenario(length, seed=2027):
     return Scenario(REFERENCE_CARRIERS, length, seed)
 
 
-REFERENCE_STEP = 0x004
+# STEP of each release: MU_1 = 4, MU_3 = MU_5 = 0, and in 1.1 BOOST_3 = 4 and BOOST_5 = 10
+REFERENCE_STEPS = {"1.0": 0x004, "1.1": 0xA4004}
+REFERENCE_STEP = REFERENCE_STEPS["1.0"]
 REFERENCE_LOOP = 0x0E00
 REFERENCE_DELAY = 600
 
 
 def run_reference(length, seed=2027, delay=REFERENCE_DELAY, step=REFERENCE_STEP, loop=REFERENCE_LOOP,
-                  measure=50000, taps=2, preload=(), control=0x1FF, observer=None):
+                  measure=50000, taps=2, preload=(), control=0x1FF, observer=None, release="1.1"):
     """Run the block on the reference scenario until `length` cleaned samples and measure the last `measure`."""
     frames = length + delay + 6
     scenario = reference_scenario(frames, seed)
     decisions = [scenario.decisions(c, -delay + 1, frames) for c in range(4)]
-    block = nlic_model.Block(taps)
+    block = nlic_model.Block(taps, release=release)
     block.observer = observer
     config = scenario.registers(delay=delay, step=step, loop=loop, control=control) + list(preload)
     clean = block.run(scenario.composite(), decisions, config, [], [])
@@ -311,7 +313,7 @@ def offline_coefficients(seed=2027, length=100000, settle=30000, taps=2):
     return writes
 
 
-def describe():
+def describe(release="1.0"):
     names = {tables.MOD_QPSK: "QPSK", tables.MOD_8PSK: "8PSK", tables.MOD_16APSK: "16APSK", tables.MOD_32APSK: "32APSK"}
     lines = ["Reference scenario. Carriers (symbol rate, centre, level, frequency offset, error of the",
              "offset written to FREQ, phase at sample 0):"]
@@ -324,19 +326,28 @@ def describe():
               f"filtered to the band), noise {CN_DB:.0f} dB below the composite over the band, composite",
               f"at {COMPOSITE_RMS:.0f} rms of 2048, x at {X_RMS:.0f} rms of 32768, decision timing jitter "
               f"{JITTER} sample rms.",
-              f"DELAY {REFERENCE_DELAY}, STEP 0x{REFERENCE_STEP:04X}, LOOP 0x{REFERENCE_LOOP:04X}, CONTROL 0x1FF."]
+              f"DELAY {REFERENCE_DELAY}, STEP 0x{REFERENCE_STEPS[release]:04X}, LOOP 0x{REFERENCE_LOOP:04X}, "
+              "CONTROL 0x1FF."]
     return "\n".join(lines)
 
 
-def cancellation_report(length=300000, measure=100000, seed=2027, taps=2):
-    adaptive, before, after = run_reference(length, seed, measure=measure, taps=taps)
+def cancellation_report(length=300000, measure=100000, seed=2027, taps=2, release="1.0"):
+    step = REFERENCE_STEPS[release]
+    adaptive, before, after = run_reference(length, seed, measure=measure, taps=taps, step=step, release=release)
     lines = [f"Adapted from the reset coefficients, {length} cleaned samples, measured over the last {measure}",
              report(before, after), ""]
     preload = offline_coefficients(seed, taps=taps)
-    fitted, before, after = run_reference(length, seed, measure=measure, preload=preload, taps=taps)
+    fitted, before, after = run_reference(length, seed, measure=measure, preload=preload, taps=taps, step=step,
+                                          release=release)
     lines += [f"Kernel preloaded with an offline least-squares fit, then adapted, same run length",
-              report(before, after), "",
-              f"Coefficients at the end, re and im per order 1, 3, 5 and tap 0 to {taps - 1}:",
+              report(before, after), ""]
+    if release != "1.0":
+        tracked, before, after = run_reference(length, seed, measure=measure, preload=preload, taps=taps,
+                                               step=REFERENCE_STEPS["1.0"], release=release)
+        lines += [f"Kernel preloaded as above, then adapted with STEP 0x{REFERENCE_STEPS['1.0']:04X} "
+                  "(no boost), same run length",
+                  report(before, after), ""]
+    lines += [f"Coefficients at the end, re and im per order 1, 3, 5 and tap 0 to {taps - 1}:",
               f"  adapted   {adaptive.registers.coef}",
               f"  preloaded {fitted.registers.coef}"]
     return "\n".join(lines)
@@ -348,8 +359,9 @@ def main():
     parser.add_argument("--measure", type=int, default=100000, help="samples at the end to measure over")
     parser.add_argument("--seed", type=int, default=2027)
     parser.add_argument("--taps", type=int, default=3, help="MEMORY_TAPS")
+    parser.add_argument("--release", default="1.1", choices=nlic_model.RELEASES, help="release of the block")
     arguments = parser.parse_args()
-    print(cancellation_report(arguments.length, arguments.measure, arguments.seed, arguments.taps))
+    print(cancellation_report(arguments.length, arguments.measure, arguments.seed, arguments.taps, arguments.release))
 
 
 if __name__ == "__main__":
