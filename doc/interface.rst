@@ -100,7 +100,9 @@ transfer when
   earlier transfer fall).
 
 Writes to read-only registers are ignored and complete with OKAY. Address bits
-1 and 0 are ignored.
+1 and 0 are ignored. Bits outside a register's fields read as 0 and are to be
+written as 0. Release 1.1 keeps ``ID``, so software tells it from 1.0 by
+writing a boost field of ``STEP`` and reading it back.
 
 Registers
 ---------
@@ -120,7 +122,7 @@ Address    Name           Type  Reset        Fields
 0x010      ``STEP``       RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
                                              [11:8] ``MU_5``, [15:12] ``BOOST_3``,
                                              [19:16] ``BOOST_5`` (release 1.1; 1.0
-                                             reads these bits as 0)
+                                             ignores and reads 0 in these bits)
 0x014      ``DELAY``      RW    600          [9:0] ``D``, composite delay in samples,
                                              writes clamped to 16 to 1000
 0x018      ``TIMEOUT``    RW    0            [15:0] periods before a carrier is lost
@@ -161,6 +163,10 @@ pending update                       they never wait for traffic. An update issu
 Coefficient access wait              At most 8 ``clk`` cycles from the request reaching the core
 Decision write against the history   Writes wait for a slot other than 7, and the skid buffer
 read slot                            absorbs the wait.
+Write to ``STEP`` while adapting     Orders 1, 3 and 5 take their step from ``STEP`` as held in
+                                     slot 6, slot 7 and the next period's slot 0, every tap
+                                     alike, so one sample's orders can straddle the write,
+                                     order 1 first.
 Write to ``DELAY`` while streaming   A restart. Frames go on under the old delay until the
                                      first period without a frame, which takes at most the two
                                      samples in the composite skid buffer. The restart is made

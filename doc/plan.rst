@@ -336,9 +336,13 @@ whose reset value 0 gives release 1.0's update, bit for bit. Since ``MU_k`` and
 ``BOOST_k`` are both 0 to 15, ``s`` runs from 0 to 30. The update is applied
 after the kernel of sample ``n+1`` and before the kernel of sample ``n+2``. At
 reset ``a(1,0) = 32768`` (1.0) and every other coefficient is 0, so the block
-starts as a straight delay line. A ``STEP`` write takes effect from the next
-update product that reaches the step shift after it, as in release 1.0, so the
-three orders of one sample can use steps from either side of the write.
+starts as a straight delay line.
+
+Each order takes its step shift from ``STEP`` as the register holds it at the
+end of the slot before its product reaches the step shift: order 1 in slot 6,
+order 3 in slot 7 and order 5 in slot 0 of the next period, every tap alike,
+as in release 1.0. A ``STEP`` write in mid-stream can therefore give the three
+orders of one sample steps from either side of the write, always order 1 first.
 
 Why the boosts exist
 ~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +351,8 @@ In release 1.0 the fifth-order terms barely move from reset. On the reference
 scenario (MEMORY_TAPS = 2, ``STEP`` = 0x004, which is the largest step that
 ``MU_3`` and ``MU_5`` allow) they cancel 1.3 dB after 300,000 cleaned samples,
 against 20.6 dB from a kernel preloaded with a least-squares fit. The model
-(``model/adaptation.py``, over the last 100,000 of 300,000 samples) shows why:
+(``model/adaptation.py``, over the last 100,000 of 300,000 samples, written to
+``tests/cases/1.1/adaptation.txt``) shows why:
 
 =====  =====================  ===========================  ======================
 Order  ``phi_k`` rms (LSB)    Updates that round to zero   Loop gain per sample
@@ -358,18 +363,17 @@ Order  ``phi_k`` rms (LSB)    Updates that round to zero   Loop gain per sample
 =====  =====================  ===========================  ======================
 
 The error is about 100 LSB rms. At the reference level ``x`` is 0.17 of full
-scale, so ``|x|^4`` is about 0.001 and ``phi_5`` only about 21 LSB. An
-increment ``e phi_5 / 2^15`` is then a few hundredths of an LSB, and 98.8% of
-them round to zero. Rounding is only the visible part, though: the loop gain of
+scale, and ``phi_5`` measures about 21 LSB rms, most of it from the envelope's
+peaks. An increment ``e phi_5 / 2^15`` is then a few hundredths of an LSB, and
+98.8% of them round to zero. Rounding is only the visible part, though: the loop gain of
 an order, ``2 phi_k^2 / 2^(30 + s - 15)`` for a single tap, is 2,100 times lower
 for order 5 than for order 1 even at ``MU_5 = 0``. On top of that, ``phi_3`` and
 ``phi_5`` are strongly correlated, so the slowest mode, the part of ``phi_5``
 that ``phi_3`` does not already explain, adapts slower again. The basis
 covariance has an eigenvalue spread of 1.8e6, and 471 with every function scaled
 to unit power. The slowest mode's time constant at ``STEP`` = 0x004 is about
-3.3e7 samples. Eight fractional coefficient bits, tried in a scratch copy of the
-model that is not kept, left the fifth order at about 1 dB: the increments stop
-rounding to zero, but the gain stays as low.
+3.3e7 samples. Fractional coefficient bits would stop the increments rounding
+to zero, but they leave the gain as low, so they are not the remedy.
 
 The remedy is more gain for orders 3 and 5, which the 4-bit ``MU`` fields cannot
 give. ``BOOST_3`` and ``BOOST_5`` raise those steps by up to ``2^15``. With
@@ -397,6 +401,16 @@ reach the 18-bit limits in up to 4,600 of the first 24,000 samples of the
 reference case. The saturation keeps them bounded, and the run converges as
 shown. Software that wants to avoid the swing can set ``ADAPT`` once the loops
 have locked.
+
+The boosts must suit the operating level. The update reaches sample ``n+2``, so
+one coefficient's error follows ``b(n+2) = b(n+1) - g b(n)``, which is stable
+only for a loop gain ``g`` below 1 and rings above 0.25. The sum of the gains
+over orders and taps must therefore stay well below 1. At the reference level
+order 3 reaches ``g`` = 0.43 at ``s_3 = 3`` and 3.4 at ``s_3 = 0``, so a
+``BOOST_3`` of ``12 + MU_3`` or more is unsafe there. Order 5's gain grows with the
+tenth power of the level, so 0xA4004 rings from about 5 dB above the reference
+level and diverges from about 6 dB. Release 1.0's largest steps reached ``g =
+1`` only 12 dB or more above it.
 
 Carrier loss
 ------------

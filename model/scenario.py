@@ -331,8 +331,8 @@ def describe(release="1.0"):
     return "\n".join(lines)
 
 
-def cancellation_report(length=300000, measure=100000, seed=2027, taps=2, release="1.0"):
-    step = REFERENCE_STEPS[release]
+def cancellation_report(length=300000, measure=100000, seed=2027, taps=2, release="1.0", step=None):
+    step = REFERENCE_STEPS[release] if step is None else step
     adaptive, before, after = run_reference(length, seed, measure=measure, taps=taps, step=step, release=release)
     lines = [f"Adapted from the reset coefficients, {length} cleaned samples, measured over the last {measure}",
              report(before, after), ""]
@@ -360,8 +360,10 @@ def main():
     parser.add_argument("--seed", type=int, default=2027)
     parser.add_argument("--taps", type=int, default=3, help="MEMORY_TAPS")
     parser.add_argument("--release", default="1.1", choices=nlic_model.RELEASES, help="release of the block")
+    parser.add_argument("--step", type=lambda text: int(text, 0), help="STEP, in place of the release's own")
     arguments = parser.parse_args()
-    print(cancellation_report(arguments.length, arguments.measure, arguments.seed, arguments.taps, arguments.release))
+    print(cancellation_report(arguments.length, arguments.measure, arguments.seed, arguments.taps, arguments.release,
+                              arguments.step))
 
 
 if __name__ == "__main__":
