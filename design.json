@@ -61,11 +61,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1 +passes=2",
       "+test=ahb",
       "+test=core_reset",
+      "+test=stream_release",
       "+test=ahb_reset",
+      "+test=ahb_pulse",
       "+test=restart",
       "+test=rates",
       "+test=history",

@@ -186,7 +186,10 @@ Resets
 A core reset (``rst_n``) alone, with the AHB side running:
 
 * Every ready and ``clean_valid`` falls within two ``clk`` cycles of assertion
-  and stays low until the reset synchronizer releases. Registers, coefficients,
+  and stays low until the reset synchronizer releases. When ``rst_n`` rises
+  clear of a ``clk`` edge, the core leaves reset at the second ``clk`` edge
+  after it and the readies rise at the third, so a transfer offered through
+  the release is taken at the fourth. Registers, coefficients,
   counters and the pipeline return to their reset values, and the block then waits
   for a marker.
 * Core-ready falls. A NONSEQ or SEQ transfer whose acknowledge has not been seen

@@ -19,11 +19,12 @@ BENCH_MODELS := \
 # One run per entry; commas separate the plusargs of a run
 BENCH_RUNS := \
   test=workload \
-  test=stalls,seed=1 \
-  test=stalls,seed=2 \
+  test=stalls,seed=1,passes=2 \
   test=ahb \
   test=core_reset \
+  test=stream_release \
   test=ahb_reset \
+  test=ahb_pulse \
   test=restart \
   test=rates \
   test=history \
