@@ -64,8 +64,9 @@ First review
      - Serious
      - ``hresetn`` resets the slave directly and is timed as an ``hclk`` input
        within the AHB budget.
-     - ``ahb_reset``, with a write and a read in the first cycle after
-       release, and recovery and removal in the sign-off ``slack`` check
+     - ``ahb_reset`` and ``ahb_pulse``, with a write and a read in the first
+       cycle after release, and recovery and removal in the sign-off
+       ``slack`` check
    * - R5
      - With a delay of 600 samples the first 600 frames read delay-line words
        that were never written. The unknown value reaches the error, and every
@@ -183,7 +184,9 @@ were read against cases in the same way.
      - Serious
      - The ``comp_mark`` marker on every 2048th sample aligns the block's
        sample index. Samples and decisions are discarded until it is seen.
-     - ``core_reset`` and ``restart``, bit-exact after the restart
+     - ``core_reset`` and ``restart``, bit-exact after the restart, and
+       ``stream_release``, in which every stream port holds a transfer
+       through the release of ``rst_n``
    * - S3
      - A carrier enabled while streaming anchors its first symbol to the
        32-sample window that its alignment delay names. If its decision
@@ -203,7 +206,10 @@ were read against cases in the same way.
      - The four payload registers have no functional reset. The first transfer
        after ``hresetn`` is held in wait states until the acknowledge is low.
      - ``ahb_reset`` and ``core_reset``, each reset alone in mid-traffic, and
-       the sign-off ``crossings`` check
+       the sign-off ``crossings`` check. ``ahb_pulse`` releases ``hresetn``
+       while the acknowledge of a coefficient read is still high, but at the
+       specified clocks it falls before the slave first samples it, so the
+       wait for it is not entered there.
    * - S5
      - When the demodulator loses lock on one carrier its decisions stop, and
        every frame waits for that carrier's window. The cleaned stream of all
@@ -213,3 +219,73 @@ were read against cases in the same way.
        and stops contributing, adaptation is frozen while any carrier is lost,
        and the output continues.
      - ``history``, with one carrier's decisions stopped and ``TIMEOUT`` set
+
+Release 1.1 change
+------------------
+
+The step boosts of release 1.1 (NLIC specification, Adaptation) were read
+before their RTL was integrated, by a reader who had only the statement of
+work, the specification and interface with the change, and the change itself.
+The reader proved the new step path equal to the specification's formula for
+every shift from 0 to 30, and equal to release 1.0's with both boosts at 0,
+with a SAT solver on a slice of the patched RTL. That slice is the reader's own
+and is not kept. Limits, saturation, a core reset in mid-update and a
+coefficient access against an update gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The wider step range has no stated stability bound. With ``MU_3 = 0``,
+       ``BOOST_3`` of 14 gives order 3 a loop gain of 1.7 at the reference
+       level, and the coefficients run to their limits. ``STEP`` = 0xE004
+       leaves the whole nonlinear part 20 dB worse than no cancellation.
+       By the same loop gain, 0xA4004 diverges about 6 dB above the
+       reference level.
+     - Serious
+     - The specification gives the bound, the unsafe ``BOOST_3`` values at
+       the reference level, and says that the boosts must suit the
+       operating level. The hardware keeps every legal value.
+     - ``python3 model/scenario.py --length 100000 --measure 30000 --taps 2
+       --step 0xE004`` shows the divergence. No run above the reference
+       level was made.
+   * - E2
+     - A ``STEP`` write in mid-stream: the specification said the write took
+       effect at the step shift, one cycle later than the RTL latches it for
+       order 1, and said nothing of taps or of the order in which the orders
+       switch.
+     - Minor
+     - The specification and the interface state the RTL's rule: orders 1, 3
+       and 5 take ``STEP`` as held in slots 6, 7 and the next period's slot
+       0, every tap alike. The RTL is kept, as in release 1.0.
+     - No bench run writes ``STEP`` in mid-stream with adaptation on. Listed
+       as open in NLIC release 1.1.
+   * - E3
+     - Bits outside the fields were not defined. A release 1.0 driver writing
+       ones to ``STEP`` sets both boosts to 15 in release 1.1, and ``ID`` does
+       not tell the releases apart.
+     - Minor
+     - The interface says that such bits read 0 and are written 0, and how
+       software tells release 1.1 by reading a boost field back. ``ID`` is
+       kept.
+     - ``ahb`` of the release 1.1 bench writes ones to ``STEP`` and expects
+       0x000FFFFF back
+   * - E4
+     - The specification derived a ``phi_5`` of 21 LSB from the mean level,
+       which gives 4.7 LSB. The 21 LSB is set by the envelope's peaks.
+     - Minor
+     - The text gives the measured figure and its cause.
+     - ``model/adaptation.py``
+   * - E5
+     - A claim about fractional coefficient bits rested on a run that was not
+       kept.
+     - Minor
+     - The figure is gone, and the text says only why they are not the
+       remedy.
+     - Specification text
