@@ -1,7 +1,11 @@
 # Hand-off views of the routed block
 
+# Release 1.1's views come from the same rules with the ECO's database
 VIEWS := build/views
 VIEW_DB := $(RESULTS)/6_final.odb
+VIEW_DEF := $(RESULTS)/6_final.def
+VIEW_GDS := $(FINAL_GDS)
+VIEW_SUMS := $(SUMS)
 STA := sta
 OPENROAD := openroad
 
@@ -21,19 +25,26 @@ VIEW_FILES := $(addprefix $(VIEWS)/,nlic.gds nlic.lef nlic.v nlic_pg.v nlic_pins
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/nlic_$(mode).sdc)
 
+define view_sum
+$(VIEW_SUMS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) /dev/null > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
 
 .PHONY: views views-check views-selftest
 
-$(eval $(call content_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
-$(eval $(call content_sum,views-pins,flow/pin_order.py doc/interface.rst))
-$(eval $(call content_sum,views-database,$(VIEW_DB)))
+$(eval $(call view_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
+$(eval $(call view_sum,views-pins,flow/pin_order.py doc/interface.rst))
+$(eval $(call view_sum,views-database,$(VIEW_DB)))
 
 # The sum of the routed database is taken once the flow has written it
-$(SUMS)/views-database: $(RESULTS)/6_final.def
+$(VIEW_SUMS)/views-database: $(VIEW_DEF)
 
 # GDS, merged with the cells' and SRAMs' layouts by the flow
-$(VIEWS)/nlic.gds: $(FINAL_GDS)
+$(VIEWS)/nlic.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -41,26 +52,26 @@ $(VIEWS)/nlic.gds: $(FINAL_GDS)
 # The chip may cross the block on the reserved Metal5 tracks alone, so the
 # abstract closes every layer that the block uses apart from those tracks
 # and room at the pins.
-$(VIEWS)/nlic.lef $(VIEWS)/nlic.v $(VIEWS)/nlic_pg.v &: $(SUMS)/views-database $(SUMS)/views
+$(VIEWS)/nlic.lef $(VIEWS)/nlic.v $(VIEWS)/nlic_pg.v &: $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views
 	@mkdir -p $(VIEWS)
 	VIEW_JOB=layout VIEW_LIBS="$(SLOW_LIBS)" VIEW_FILL_CELLS="$(VIEW_FILL_CELLS)" $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/layout.log; test $${PIPESTATUS[0]} -eq 0
 	python3 flow/abstract.py --lef $(VIEWS)/abstract.lef --tech-lef $(KIT)/lef/sg13g2_tech.lef \
-	  --def $(RESULTS)/6_final.def --out $(VIEWS)/nlic.lef
+	  --def $(VIEW_DEF) --out $(VIEWS)/nlic.lef
 	rm $(VIEWS)/abstract.lef
 
 # Timing models
 # The models take the functional constraints without the drive at the inputs,
 # which would go into the clock ports' arcs, and without the on-chip variation
 # derates, which the chip applies to the model's arcs as to any cell.
-$(VIEWS)/model_func.sdc: constraints/func.sdc $(SUMS)/views
+$(VIEWS)/model_func.sdc: constraints/func.sdc $(VIEW_SUMS)/views
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
 	@! grep -n -e 'set_driving_cell' -e 'set_timing_derate' $@ || { echo "views: $@ still drives or derates"; rm $@; exit 1; }
 
 # Each corner in a session of its own, because a session with several corners
 # gives the fast model the slow corner's clock-to-output times.
-$(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(SUMS)/views-database $(SUMS)/views
+$(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views
 	@test -n "$(VIEW_LIBS_$*)" || { echo "views: no libraries for the corner $*"; exit 1; }
 	VIEW_JOB=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$< $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/model_$*.log; test $${PIPESTATUS[0]} -eq 0
@@ -70,7 +81,7 @@ $(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(SUMS)/views-
 # except that the registers which the port budgets count from are written out
 # in place of the helper that finds them. The file is handed over only if it
 # times the block exactly as the mode's own file does.
-$(VIEWS)/nlic_%.sdc: constraints/%.sdc $(SUMS)/views-database $(SUMS)/views
+$(VIEWS)/nlic_%.sdc: constraints/%.sdc $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views
 	@mkdir -p $(@D)
 	VIEW_JOB=reference VIEW_SDC=$< VIEW_REFERENCE=$(VIEWS)/reference_$*.txt VIEW_LIBS="$(SLOW_LIBS)" $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
@@ -90,7 +101,7 @@ $(VIEWS)/nlic_%.sdc: constraints/%.sdc $(SUMS)/views-database $(SUMS)/views
 	fi
 
 # Pin order
-$(VIEWS)/nlic_pins.csv: $(RESULTS)/6_final.def $(SUMS)/views-pins
+$(VIEWS)/nlic_pins.csv: $(VIEW_DEF) $(VIEW_SUMS)/views-pins
 	@mkdir -p $(@D)
 	python3 flow/pin_order.py --def $< --csv $@ --interface doc/interface.rst
 
@@ -109,7 +120,7 @@ views-check: $(VIEW_FILES)
 views: $(VIEW_FILES) views-check
 
 # Committed copies of the views, which sign-off holds equal to the build
-signoff: $(VIEW_FILES)
+signoff-1.0: $(VIEW_FILES)
 
 # Each check must fail on a bad input: two neighbouring pins swapped, a model
 # whose comp_valid is timed from hclk, an abstract whose clean_valid is an

@@ -18,13 +18,14 @@ CHECK_PLACED_NETLIST := build/flow/place/nlic.v
 CHECK_FINAL_DEF := build/flow/final.def
 CHECK_FINAL_NETLISTS := build/flow/final.v $(CHECK_RESULTS)/6_final.v
 CHECK_FINAL_SPEF := $(CHECK_RESULTS)/6_final.spef
+CHECK_DESIGN := design.json
 
 # Chosen when the recipe runs, so that views built earlier in the same run count
 scan_netlist = $(firstword $(wildcard $(CHECK_FINAL_NETLISTS)) $(CHECK_PLACED_NETLIST))
 compliance_def = $(firstword $(wildcard $(CHECK_FINAL_DEF)) $(CHECK_PLACED_DEF))
 
 FOURSTATE_BENCH := tests/fourstate/nlic_fourstate_tb.sv
-FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 
 -include tools/fourstate.mk
 
@@ -56,7 +57,7 @@ fourstate:
 # Yield rules on the routed DEF, or on the placed one until routing exists
 compliance:
 	@test -f $(compliance_def) || { echo "compliance: FAIL, no DEF: neither $(CHECK_FINAL_DEF) nor $(CHECK_PLACED_DEF)"; exit 1; }
-	python3 scripts/compliance.py --def $(compliance_def) $(addprefix --lef ,$(CHECK_LEFS)) --design design.json \
+	python3 scripts/compliance.py --def $(compliance_def) $(addprefix --lef ,$(CHECK_LEFS)) --design $(CHECK_DESIGN) \
 	  --report $(CHECKS)/compliance.txt \
 	  --stage "$(if $(filter $(CHECK_PLACED_DEF),$(compliance_def)),placed; no routed DEF yet,routed)"
 
@@ -65,7 +66,7 @@ targets:
 	python3 scripts/targets.py --start-def $(CHECK_FLOORPLAN_DEF) --def $(CHECK_FINAL_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/func.sdc \
 	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
-	  --design design.json --work $(CHECKS)/targets
+	  --design $(CHECK_DESIGN) --work $(CHECKS)/targets
 
 # All four, each run whatever the others gave
 own-checks:
