@@ -83,7 +83,8 @@ $(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(VIEW_SUMS)/v
 # times the block exactly as the mode's own file does.
 $(VIEWS)/nlic_%.sdc: constraints/%.sdc $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views
 	@mkdir -p $(@D)
-	VIEW_JOB=reference VIEW_SDC=$< VIEW_REFERENCE=$(VIEWS)/reference_$*.txt VIEW_LIBS="$(SLOW_LIBS)" $(VIEW_RUN) \
+	VIEW_JOB=reference VIEW_SDC=$< VIEW_REFERENCE=$(VIEWS)/reference_$*.txt \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
 	python3 flow/standalone_sdc.py --sdc $< --reference $(VIEWS)/reference_$*.txt --out $@.new
 	VIEW_JOB=constraints VIEW_SDC=$< VIEW_REPORT=$(VIEWS)/sdc_$*_own.rpt \

@@ -2,7 +2,9 @@
 set dir $::env(VIEW_DIR)
 set job $::env(VIEW_JOB)
 
-if {$job eq "constraints"} {
+# The registers of the port budgets are chosen over both corners, as the
+# constraints that name them are timed
+if {$job in {constraints reference}} {
     define_corners slow fast
     foreach lib $::env(SLOW_LIBS) {
         read_liberty -corner slow $lib
