@@ -46,3 +46,11 @@ frozen-check: $(ECO)/frozen.toml
 	@cmp -s $< signoff/nlic_eco.frozen.toml || { diff $< signoff/nlic_eco.frozen.toml | head; \
 	  echo "frozen: FAIL, signoff/nlic_eco.frozen.toml differs from the cells this build removed"; exit 1; }
 	@echo "frozen: signoff/nlic_eco.frozen.toml agrees with the cells this build removed"
+
+# Picture of the routed ECO database
+$(ECO)/pictures/layout.png: $(ECO_FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_ROUTES=1 PICTURE=$@ $(PICTURE)
+
+.PHONY: pictures-eco
+pictures-eco: $(ECO)/pictures/layout.png
