@@ -5,16 +5,17 @@ ECO_FINAL_GDS := $(ECO)/final.gds
 ECO_FINAL_NETLIST := $(ECO)/final.v
 ECO_FINAL_DB := $(ECO)/final.odb
 
-# The own checks on the ECO's database. The placed views point at it too, so
-# that a missing ECO database fails the checks rather than sending them to 1.0's.
+# The own checks on the ECO's database. They have no placed views to fall back
+# on, so a missing ECO database fails them rather than sending them to 1.0's.
+# The starting utilization is that of release 1.0's floorplan.
 ECO_CHECKS = CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json \
-  CHECK_FINAL_DEF=$(ECO_FINAL_DEF) CHECK_PLACED_DEF=$(ECO_FINAL_DEF) \
-  CHECK_FINAL_NETLISTS=$(ECO_FINAL_NETLIST) CHECK_PLACED_NETLIST=$(ECO_FINAL_NETLIST) \
+  CHECK_FINAL_DEF=$(ECO_FINAL_DEF) CHECK_PLACED_DEF= \
+  CHECK_FINAL_NETLISTS=$(ECO_FINAL_NETLIST) CHECK_PLACED_NETLIST= \
   CHECK_FINAL_SPEF=$(ECO)/final.spef
 
 .PHONY: own-checks-eco views-eco signoff-1.0 signoff-eco frozen-check
 
-own-checks-eco: $(ECO_SRC)/patched
+own-checks-eco: $(ECO_SRC)/patched $(FLOORPLAN_DEF)
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
 # Hand-off views of release 1.1, by the rules of release 1.0's

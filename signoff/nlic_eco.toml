@@ -111,21 +111,21 @@ built = "build/eco/views/nlic_pins.csv"
 [[fault]]
 name = "padded_cell_against_neighbour"
 build = "python3 tests/faults/damage_def.py padding --def build/eco/final.def --lef build/kit/ihp-sg13g2/lef/sg13g2_stdcell.lef"
-command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF=build/eco/final.def CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST=build/eco/final.v"
+command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF= CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST="
 says = "on its west"
 needs = ["build/eco/final.def"]
 
 [[fault]]
 name = "wire_on_reserved_track"
 build = "python3 tests/faults/damage_def.py reserved_track --def build/eco/final.def"
-command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF=build/eco/final.def CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST=build/eco/final.v"
+command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF= CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST="
 says = "crosses the reserved track"
 needs = ["build/eco/final.def"]
 
 [[fault]]
 name = "clock_above_leaves_on_metal2"
 build = "python3 tests/faults/damage_def.py clock_layers --def build/eco/final.def"
-command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF=build/eco/final.def CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST=build/eco/final.v"
+command = "make compliance CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF= CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST="
 says = "% on Metal4 and Metal5"
 needs = ["build/eco/final.def"]
 
@@ -139,7 +139,7 @@ needs = ["build/eco/final.def"]
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/break_chain.py --netlist build/eco/final.v"
-command = "make scan-shift CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF=build/eco/final.def CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST=build/eco/final.v"
+command = "make scan-shift CHECKS=build/checks-eco CHECK_DESIGN=eco/design.json CHECK_FINAL_DEF=build/eco/final.def CHECK_PLACED_DEF= CHECK_FINAL_NETLISTS=build/eco/final.v CHECK_PLACED_NETLIST="
 says = "scan_shift: FAIL"
 needs = ["build/eco/final.v"]
 
