@@ -265,7 +265,7 @@ coefficient access against an update gave no fault.
        and 5 take ``STEP`` as held in slots 6, 7 and the next period's slot
        0, every tap alike. The RTL is kept, as in release 1.0.
      - No bench run writes ``STEP`` in mid-stream with adaptation on. Listed
-       as open in NLIC release 1.1.
+       as open in NLIC releases, Release 1.1.
    * - E3
      - Bits outside the fields were not defined. A release 1.0 driver writing
        ones to ``STEP`` sets both boosts to 15 in release 1.1, and ``ID`` does

@@ -328,8 +328,10 @@ released while the core is still in reset, a transfer in the first seven
 on every transfer ends with ERROR while core-ready is low. Software that
 releases both resets together should therefore retry a transfer that ends with
 ERROR. No minimum pulse width has been derived for either reset. The bench holds
-``rst_n`` low for at least 12 ``clk`` cycles and ``hresetn`` for at least four
-``hclk`` cycles, and shorter pulses have not been simulated.
+``rst_n`` low for at least 12 ``clk`` cycles, and shorter pulses have not been
+simulated. It holds ``hresetn`` low for at least four ``hclk`` cycles, and in its
+``ahb_pulse`` run for one (19.5 ns), released while the core still holds the
+acknowledge of a coefficient read.
 
 Test
 ----
@@ -526,7 +528,7 @@ and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
 more pessimistic than the flat netlist. The ``make views`` run of the release
-build (NLIC release 1.0), whose routed database is that of the closure run, gave
+build (NLIC releases, Release 1.0), whose routed database is that of the closure run, gave
 these differences, with the SPEF of each RC corner:
 
 ======  ===========  ======================
@@ -590,3 +592,31 @@ What was not run
 No chip-level run has read these views yet. No router has tried the pins and
 reserved tracks of the abstract, no chip has been timed with the models, and
 the SPEF has not been compared with the sign-off extraction.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed block (Release 1.1 layout change,
+in ``runs/``). For the chip it keeps the outline, the pins and their order, the
+power grid, the reserved Metal5 tracks and the place of every release 1.0 cell.
+It adds 5,198 cells and removes 1,515 inside the core. Its views are committed in
+``views/1.1/`` and built by ``make views-eco``. Against release 1.0's, the
+abstract differs only in the antenna areas of a few pins, the pin order file is
+the same, and the timing models, netlists and SPEF are new. The stand-alone
+constraints count the ``clk`` port budgets from another register,
+``g_tap[1].u_tap.product_low_im[9]``, the one nearest the mean arrival at both
+corners in the new tree.
+
+Software sees two new ``STEP`` fields, ``BOOST_3`` and ``BOOST_5`` (NLIC
+interface, Registers). With both at their reset value 0 the block computes
+exactly as release 1.0 does. The specification (Adaptation) gives the values
+for the reference scenario and the bound that the operating level sets on them.
+
+The 98 new flip-flops are on ``clk`` and join chains 0 to 3, which now hold 950,
+954, 909 and 918 flip-flops; chains 4 to 7 are unchanged. They hang on 24 new
+leaf clock buffers, which sit closer to the root than the tree's other leaves:
+the earliest of them is clocked 0.34 ns before the registers' mean at the slow
+corner. The clock figures above are release 1.0's. Sign-off's for release 1.1
+put the mean ``clk`` arrival at the port registers at 1.470 ns at the slow
+corner, and their skew at 0.048 ns. The static drop is 0.34% on VDD and 0.47%
+on VSS at 71.5 mW.

@@ -1,5 +1,19 @@
-NLIC release 1.0
-================
+NLIC releases
+=============
+
+Each release of the NLIC block that chip integration takes has a section here,
+the newest first. A release is named by its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed block of release 1.0 that adds the step
+boosts of orders 3 and 5 (NLIC specification, Adaptation). Its release run, its
+views and its targets are recorded here once that run has been made from a
+clean checkout.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the NLIC block to chip integration as commit ``8a3e3bc``.
 That commit was built twice from a clean checkout with an empty build folder.
@@ -28,7 +42,7 @@ each, and both hold the committed views in ``views/`` equal to the ones just
 built.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes these into ``build/views/``. The integration notes
 (Hand-off views) say what each one is and how it was checked. The files marked
@@ -58,7 +72,7 @@ records carry, so its checksum changes from build to build. Every other view
 is byte-identical between the two builds of this release.
 
 Targets
--------
+~~~~~~~
 
 Figures of the release run, in its sign-off report and own checks.
 
@@ -83,7 +97,7 @@ Coverage and mutants                              sign-off's bars               
 ================================================  ==================================  =============================================
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 * The block has 58,510 cells after synthesis, about twice the plan's estimate
   of 31,000. The regenerators, the mixer and the taps came out two to three

@@ -3,7 +3,7 @@ First release run
 
 This run checked the closure layout against the sign-off command's release
 bars before the views were committed and the faults were planted. The release
-itself is described in NLIC release 1.0.
+itself is described in NLIC releases, Release 1.0.
 ``make signoff SIGNOFF_ARGS=--release`` ran from an empty build folder on
 commit ``82639cb``, and ``make views`` after it on the same build. The release
 run leaves out the kit's extra DRC rules at this size, and allows nothing on

@@ -133,7 +133,7 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 0
      - 1,207,828
-     - NLIC release 1.0
+     - NLIC releases, Release 1.0
    * - 13
      - whole sign-off, ``8a3e3bc``
      - +0.693
@@ -142,4 +142,4 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 0
      - 1,207,828
-     - NLIC release 1.0
+     - NLIC releases, Release 1.0

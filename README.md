@@ -8,47 +8,61 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-![Routed layout of nlic](runs/layout.png)
+This README describes release 1.1, an ECO on the routed block of release 1.0.
+It gives orders 3 and 5 a step boost (the `STEP` fields `BOOST_3` and
+`BOOST_5`), so that the fifth-order terms adapt from reset, which in release
+1.0 they hardly did. Pins, pin order, outline and the placement of every
+release 1.0 cell are unchanged.
+
+![Routed layout of nlic, release 1.1](runs/layout-1.1.png)
 
 ## Targets and results
 
-The targets are the specification's. Every figure below comes from the release
-build of commit `8a3e3bc` (NLIC release 1.0), `make signoff` from an empty build
-folder, unless the row names its own check on the same layout. Each figure is
-equal to that of the closure run on commit `2e8c6c2` (Runs, Closure run), whose
-layout is byte-identical, and the extra DRC rules come from the whole runs.
+The targets are the specification's. The release 1.1 figures come from
+`make signoff-eco` on the ECO database built from a clean checkout (NLIC
+releases, Release 1.1), those of release 1.0 from its release build of commit
+`8a3e3bc` (NLIC releases, Release 1.0).
 
-| Target | Specification | Measured |
-|---|---|---|
-| Sustained throughput | 16.6 MS/s at least | 16.622 MS/s (bench workload run) |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.638 ns |
-| Hold, every corner | 0 ns or more | +0.036 ns (fast corner) |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +0.732, hold +0.069 ns |
-| Clock skew at the port registers | 0.5 ns at most | 0.039 ns (clk), 0.005 ns (hclk) |
-| Standard cells | about 31,000 | 58,510 after synthesis, MEMORY_TAPS = 2 (see the specification, Size) |
-| Starting utilization | 50% | 50.2% at the floorplan, 52.8% routed (own targets check) |
-| Outline | about 1.6:1, frozen at RTL freeze | die 1929.12 x 1209.6 um (1.59:1), 2,333,464 um2 |
-| Static IR drop, VDD and VSS | 3% at most | 0.33% VDD, 0.47% VSS |
-| Power, workload at the typical corner | no limit | 68.15 mW |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 98.40% (own compliance report) |
-| Padding on cells with five or more signal pins | every listed instance | 13,682 instances, none without a free site (own compliance report) |
-| Block wiring on reserved Metal5 tracks | none | 0 of 38,623 shapes (own compliance report) |
-| Adaptation loop | 24 cycles at most | 16 cycles at the sustained rate, by design |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass |
-| Bench coverage and mutants | sign-off's bars: 90%, and 85% and 70% of mutants | 100% lines and branches, 29 of 30 and 19 of 20 mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and every own check passed |
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.165 ns | +0.638 ns |
+| Hold, every corner | 0 ns or more | +0.036 ns (fast) | +0.036 ns (fast) |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +0.248, hold +0.052 ns | setup +0.732, hold +0.069 ns |
+| Clock skew at the port registers, func | 0.5 ns at most | 0.048 ns (clk), 0.005 ns (hclk) | 0.039 ns (clk), 0.005 ns (hclk) |
+| Standard cells | about 31,000 | 59,894 after synthesis | 58,510 after synthesis |
+| Starting utilization | 50% | 50.2% at the floorplan, 54.6% routed | 50.2%, 52.8% routed |
+| Outline | about 1.6:1, frozen at RTL freeze | 1929.12 x 1209.6 um, unchanged | 1929.12 x 1209.6 um (1.59:1) |
+| Static IR drop, VDD and VSS | 3% at most | 0.34%, 0.47% | 0.33%, 0.47% |
+| Power, workload at the typical corner | no limit | 71.51 mW | 68.15 mW |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 98.48% | 98.40% |
+| Padding on cells with five or more signal pins | every listed instance | 14,054, none without a free site | 13,682, none without a free site |
+| Block wiring on reserved Metal5 tracks | none | 0 of 43,344 shapes | 0 of 38,623 shapes |
+| Adaptation loop | 24 cycles at most | 16 cycles, by design | 16 cycles, by design |
+| Cancellation from reset, 300,000 samples (model) | order 5 at least 15 dB, order 3 at least 34 dB, all at least 21 dB | 20.5, 39.3, 22.0 dB | 1.3, 34.3, 17.4 dB |
+| Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | +0.12 dB (model) |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers, LVS pass |
+| Bench coverage and mutants | sign-off's bars | 100% lines and branches, 29 of 30 and 19 of 20 | the same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-RTL freeze is at commit `035284c` (specification, RTL freeze). The worst paths
-and their causes are in Worst paths of the closure layout (`runs/`), and the clock trees in the
-integration notes.
+The cancellation rows come from the bit-exact model on the reference scenario
+(`tests/cases/1.1/cancellation.txt` and `tests/cases/cancellation.txt`),
+with the `STEP` values that the specification gives for each release. The
+worst paths of release 1.0 are in Worst paths of the closure layout, and the
+ECO's in Release 1.1 layout change (`runs/`).
 
-## Release
+## Releases
 
-Release 1.0 (tag `v1.0`) is commit `8a3e3bc`, the closure layout with its
-hand-off views committed in `views/` and held equal to the build by sign-off.
-NLIC release 1.0 (in `doc/`) gives its whole and release sign-off runs,
-every view with its size and checksum, and what stays open. `make views` builds
-the views, the GDS, netlists and SPEF included.
+Release 1.1 is described in NLIC releases, Release 1.1 (in `doc/`):
+its sign-off runs, every view with its size and checksum, its targets against
+the release run and what stays open. Its views are committed in `views/1.1/`.
+
+Release 1.0 is commit `8a3e3bc`. Its RTL (`rtl/`), bench (`tb/`), cases
+(`tests/cases/`) and flow are unchanged in this repository apart from two bench
+runs that it gained (`stream_release` and `ahb_pulse`), so the same checkout
+rebuilds it: `make gds` writes its routed database byte for byte into
+`build/flow/`, `make views` its views (committed in `views/`), and
+`make signoff-1.0` signs it off.
 
 ## Tools
 
@@ -58,7 +72,7 @@ The project needs these installed tools:
   crossings, timing, the layout and the decks,
 * OpenROAD-flow-scripts with its IHP SG13G2 platform, and the IHP SG13G2 kit in
   `$PDK_ROOT`,
-* Python 3, GNU Make and KLayout.
+* Python 3, GNU Make, GNU patch and KLayout.
 
 The synthesis, placement and routing, simulation and equivalence tools, with
 their versions and the flow step that each one runs, are described in `tools/`.
@@ -74,46 +88,61 @@ of that flow's last netlist with the RTL, the sign-off command's early checks
 on the placed design, and the check of the placed design and the flow's
 settings against the floorplan and scan targets. CI runs `bash .ci/run`,
 which installs what these steps need, runs the sign-off command's lock,
-design, bench, mutants and coverage checks, and then the steps of `make ci` one
-by one.
+design, bench, mutants and coverage checks of both releases, and then the
+steps of `make ci` one by one.
+
+    make eco
+
+applies `eco/nlic-1.1.patch` to a copy of the RTL and bench in `build/eco/src/`,
+synthesizes it, and makes the layout change on release 1.0's routed database:
+the ECO database, DEF, netlist, SPEF and GDS in `build/eco/`, and a summary of
+the change in `build/eco/reports/`. It builds release 1.0 first where needed.
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS, runs the whole sign-off and
-then the project's own checks (scan shift through every chain, the four-state
-run, rule compliance and targets). It runs outside CI, and takes about 90
-minutes, most of it in DRC. Built files go to `build/`, and nothing built is
-committed.
+rebuilds both releases from a clean checkout to GDS, runs the whole sign-off of
+each (`signoff/nlic.toml` for release 1.0, `signoff/nlic_eco.toml` for 1.1)
+and then the project's own checks on each database (scan shift through every
+chain, the four-state run, rule compliance and targets). It runs outside CI.
+Each release takes about 80 to 90 minutes, most of it in DRC, and
+`make -j2 signoff` runs them side by side. Built files go to `build/`, and
+nothing built is committed.
 
     make views
+    make views-eco
 
-writes the hand-off views into `build/views/`: the GDS, the LEF abstract, the
-netlist with and without supplies, SPEF and a Liberty timing model for each
-corner, the constraints of both modes and the pin order, and checks them
-against each other. `make paths` and `make clock-tree` report the worst paths
-and the clock trees of the routed block into `build/reports/`.
+write the hand-off views of release 1.0 into `build/views/` and those of
+release 1.1 into `build/eco/views/`: the GDS, the LEF abstract, the netlist
+with and without supplies, SPEF and a Liberty timing model for each corner,
+the constraints of both modes and the pin order, and check them against each
+other. `make paths` and `make clock-tree` report the worst paths and the clock
+trees of release 1.0's routed block into `build/reports/`.
 
 The specification (NLIC specification) and the ports and registers (NLIC
-interface) are in `doc/`, with the design review and the integration notes.
-The runs that decided something are recorded in `runs/`.
+interface) are in `doc/`, with the design review, the integration notes and
+the releases. The model and its cases are in `model/` and `tests/cases/`. The
+runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL and the
-bit-exact model; the self-checking bench (eleven runs, 100% line and branch
-coverage, 29 of 30 mutants); the flow to GDS with scan, the yield rules and
-the power grid; the whole sign-off (SIGNOFF PASS on `2e8c6c2`), the release
-run (SIGNOFF PASS on `8a3e3bc`) and the project's own checks on both builds;
-the hand-off views, committed and rebuilt equal, and the pin order; builds that
-repeat byte for byte at the pinned thread counts.
+Closed: release 1.0, signed off and rebuilt from this checkout; the two reset
+cases that no bench run exercised (a transfer held on every stream port across
+the release of `rst_n`, and an `hresetn` pulse shorter than the handshake's
+round trip), which pass on both releases; the cause of the slow fifth-order
+adaptation, measured in the model and written into the specification
+(Adaptation); the step boosts of release 1.1, read against concrete cases
+before their RTL was integrated, and made as an ECO on the routed database with
+SIGNOFF PASS and every own check.
 
-Open: the cell count, about twice the plan's estimate; fifth-order
-cancellation, which adapts slowly at the specified number formats (1.3 dB after
-300,000 samples from reset, 20.6 dB from a preloaded kernel, see
-`tests/cases/cancellation.txt`); the phase loops, which take 15,000 to 20,000
-samples to lock; two mutant survivors that the bench cannot tell apart at the
-ports; the hand-off views have not yet been read by a chip-level run. Hold at
-the fast corner has 36 ps to spare, on a history SRAM's data input. Our own
-path and clock reports use the kit's nominal RC, so they read long wires
-faster than sign-off, which times the slow corner with maximum RC (0.40 ns on
-the 2 mm address crossing, see Worst paths of the closure layout).
+Open: the ECO's update path is now the block's worst setup path (+0.165 ns), and
+its 24 new leaf clock buffers are not balanced against the tree (0.459 ns of
+clock skew in shift mode, within the limits); the boosts must suit the operating
+level, and 0xA4004 diverges about 6 dB above the reference level; the boosted
+coefficients reach their limits during the first 20,000 or so samples while the
+phase loops lock; the bench's fifth-order figure shows only the start of
+convergence (-1.57 dB), since a run the simulator can take is far shorter than
+the 300,000 samples of the model's figures; no bench run writes `STEP` in
+mid-stream with adaptation on; two mutant survivors that change nothing at the
+ports (NLIC releases, Release 1.1); the cell count, about twice the plan's
+estimate; the phase loops, which take 15,000 to 20,000 samples to lock; the
+hand-off views of neither release have been read by a chip-level run.
