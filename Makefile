@@ -46,7 +46,9 @@ FINAL_DIR := $(BUILD)/final
 
 include tools/tools.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's goals of one call run in order, since each reads the one before,
+# so its make takes no jobs from ours
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   NLIC_NETLIST=$(abspath $(SYNTH_NETLIST)) NLIC_FLOORPLAN=$(abspath $(FLOORPLAN_TCL)) \
   $(ORFS_TOOLS)
