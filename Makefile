@@ -239,6 +239,7 @@ clean-flow:
 	rm -rf $(BUILD) $(KIT)
 
 -include tb/bench.mk
+-include tools/mutants.mk
 
 # Release 1.1
 -include eco/eco.mk
