@@ -11,15 +11,24 @@ $(ECO_NETLIST): $(ECO_SRC)/patched $(SUMS)/synth $(SUMS)/kit
 # Equivalence of the two cut netlists
 # The checker runs in the real folder with its inputs one level below, as for
 # the placed netlist. It ends with exit 1 where registers changed, so its
-# verdict and points are read from the report.
+# verdict and points are read from the report. One run of six, on a loaded
+# machine, stopped after 224 of the 232 points with the rest undecided, so the
+# check runs once more when its report is refused, and a second refusal fails.
 ECO_CONES_DIR = $(realpath $(ECO))/cones
+ECO_CONES_RUN = (cd $(ECO_CONES_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" >> eqcheck.log; })
 
 $(ECO_CONES)/differ.txt: $(ECO_CUT) tools/eco_cones.yaml tools/eco_points.py
-	rm -f $@ $(ECO_CONES)/report.json
+	rm -f $@ $(ECO_CONES)/report.json $(ECO_CONES)/report.first.json $(ECO_CONES)/eqcheck.first.log
 	sed -e "s|@LIBS@|$(EQ_LIBS)|; s|@THREADS@|$(THREADS)|" tools/eco_cones.yaml > $(ECO_CONES)/job.yaml
-	cd $(ECO_CONES_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" >> eqcheck.log; }
+	$(ECO_CONES_RUN)
 	grep -m1 "Verdict" $(ECO_CONES)/eqcheck.log
-	python3 tools/eco_points.py $(ECO_CONES)/report.json > $@.new
+	python3 tools/eco_points.py $(ECO_CONES)/report.json > $@.new || { \
+	  echo "eco_points: asking the equivalence check once more"; \
+	  mv $(ECO_CONES)/eqcheck.log $(ECO_CONES)/eqcheck.first.log; \
+	  mv $(ECO_CONES)/report.json $(ECO_CONES)/report.first.json; \
+	  $(ECO_CONES_RUN); \
+	  grep -m1 "Verdict" $(ECO_CONES)/eqcheck.log; \
+	  python3 tools/eco_points.py $(ECO_CONES)/report.json > $@.new; }
 	mv $@.new $@
 
 # Layout steps, each a session of the layout tool on the scripts in eco/
