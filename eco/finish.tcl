@@ -26,6 +26,10 @@ source $::env(KIT)/setRC.tcl
 extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
 write_spef $out/final.spef
 
+# Extraction alone leaves the timer without wires, so the summary below read
+# +1.355 ns of setup and -0.261 ns of hold until the SPEF was read back
+read_spef $out/final.spef
+
 report_worst_slack -max -digits 3 > $reports/final_timing.rpt
 report_tns -max -digits 3 >> $reports/final_timing.rpt
 report_worst_slack -min -digits 3 >> $reports/final_timing.rpt

@@ -172,9 +172,11 @@ What failed or went unchecked
 * The new leaf clock buffers are not balanced against the tree, as above. No
   limit is broken, but release 1.0's skew of 0.104 ns is lost.
 * The timing summary that the ECO's last session writes
-  (``build/eco/reports/final_timing.rpt``) reads +1.355 ns of setup and
-  -0.261 ns of hold. That session times its extraction in place, made without
-  the timing option, while the worst paths above come from an extraction for
-  timing, and a timing of the SPEF that the same session writes reads +0.055 ns
-  of hold at the fast corner, as sign-off's +0.036 ns is close to. The cause
-  was not traced, and no figure here comes from that summary.
+  (``build/eco/reports/final_timing.rpt``) read +1.355 ns of setup and
+  -0.261 ns of hold in the runs above. A session on the release build's ECO
+  database gave the same two figures before and after ``extract_parasitics``,
+  and +0.362 ns and +0.055 ns once it had read back the SPEF that it wrote, so
+  the extraction alone had left the timer without wires. The session now reads
+  its SPEF back before it reports. That changes only the summary: the database,
+  DEF, netlist, SPEF and GDS are the same files. No figure here came from the
+  old summary.
