@@ -32,7 +32,9 @@ $(ECO)/views/stamp: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 # Release 1.0 and then the ECO; `make -j2 signoff` runs the two side by side
 signoff: signoff-1.0 signoff-eco
 
-signoff-eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_NETLIST) $(ECO)/views/stamp $(ECO_SRC)/patched
+# The [frozen] table starts from release 1.0's routed DEF, which only
+# signoff-1.0 asked for, so signoff-eco alone found it missing
+signoff-eco: $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_NETLIST) $(ECO)/views/stamp $(ECO_SRC)/patched
 	python3 flow/feed_points.py --def $(ECO_FINAL_DEF) --toml signoff/nlic_eco.toml --check
 	$(MAKE) --no-print-directory frozen-check
 	status=0; signoff run signoff/nlic_eco.toml $(SIGNOFF_ARGS) || status=1; \
