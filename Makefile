@@ -240,6 +240,7 @@ clean-flow:
 
 -include tb/bench.mk
 -include tools/mutants.mk
+-include tests/mutants/proof.mk
 
 # Release 1.1
 -include eco/eco.mk
