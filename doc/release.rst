@@ -7,10 +7,178 @@ the newest first. A release is named by its commit.
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on the routed block of release 1.0 that adds the step
-boosts of orders 3 and 5 (NLIC specification, Adaptation). Its release run, its
-views and its targets are recorded here once that run has been made from a
-clean checkout.
+Release 1.1 hands chip integration an ECO on release 1.0's routed block, as
+commit ``cb4a05b``. It adds the step boosts of orders 3 and 5 (NLIC
+specification, Adaptation), so that the fifth-order terms adapt from reset.
+Outline, pins, pin order, power grid, reserved Metal5 tracks and the place of
+every release 1.0 cell are unchanged. The change and its layout are described
+in Release 1.1 layout change (``runs/``).
+
+Two builds ran from a clean checkout with an empty build folder. One ran
+``make -j2 signoff`` on commit ``f2ab0e3``, which builds and signs off release
+1.0 and then the ECO, each with the kit's main and extra DRC rules and the
+project's own checks. The other ran ``make signoff-eco SIGNOFF_ARGS=--release``
+and then ``make views-eco`` on ``cb4a05b``, the sign-off command's release
+bars with nothing pending. The commits between the two change the mutant
+proofs, the ECO's own timing summary, a retry of the ECO's equivalence check and
+a prerequisite of ``signoff-eco``. Both builds gave byte-identical ECO
+databases, DEF, netlists and SPEF, and every view but the GDS (below).
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Whole sign-off, release 1.0    SIGNOFF PASS nlic, 31 passed, lock, frozen and levels
+                               not applicable, in 103 minutes
+Whole sign-off, release 1.1    SIGNOFF PASS nlic_eco, 32 passed, lock and levels
+                               not applicable, in 110 minutes
+Release sign-off, release 1.1  SIGNOFF PASS nlic_eco, 32 passed, lock and levels
+                               not applicable, in 15 minutes
+Own checks, each run           scan shift, four-state run, compliance and targets
+                               passed
+Views checks                   pin order PASS and views PASS
+=============================  ====================================================
+
+The two whole sign-offs ran side by side under ``make -j2``.
+
+Lock is not applicable in these runs, because a clean checkout elsewhere has no
+copy of the locked limits beside it. The lock check passed on both
+configurations in the working checkout. The runs plant the project's five
+faults and see the own checks fail on each, and hold the committed views in
+``views/1.1/`` equal to the ones just built.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-eco`` writes these into ``build/eco/views/``. They are made and
+checked as release 1.0's are (NLIC integration notes, Hand-off views, and
+Release 1.1). The files marked committed are also in ``views/1.1/``. Sizes are
+in bytes, and the checksums are SHA-256 of the release build.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         87,036,914  a3712287b5d0d4190caaa1c013ad9d1d4327a49eb5c0a6814db1228988146a9d
+nlic.lef        yes        215,477     fdb921e07419e5ea7be072dd6b98cfb10e96eb6f3b5abe9c1cc0b2a3143837ca
+nlic.v          no         8,572,305   372cb6b09e95d828b5b430ec2d44242736e1ac8534018abfe914e9186f3b947f
+nlic_pg.v       no         10,640,871  a9e7c1de5d562aeb0fc8f8f6e43686801c4a4203d03286e6baa8aebc36a99b2e
+nlic_slow.lib   yes        842,533     32496fb79126c46097337fe60145992e925b7c99ae163b4d2c26f2fafe2efa7d
+nlic_typ.lib    yes        854,235     84c9ccb07f5e3a752fb89d1b1ebd7b65ee8aff923e4ad468378659a839b350e0
+nlic_fast.lib   yes        857,430     dc9c7b7f1b88d33a4bc492cf25c280243cd26e7b7f59a0718e53d9a74e8cb46b
+nlic_slow.spef  no         88,835,850  27ae320df0c56cb1db15e1c2ce922b97e73e68ab22d0bb9a17fbea76cf00ae67
+nlic_typ.spef   no         88,835,847  c105aef795c307bc57f8180df30b67e029e984a2034173e992107e56ffaaf042
+nlic_fast.spef  no         88,835,849  23b6e0657a3a92181450d90b26305585198b0e48650ccda057432b892eb098ad
+nlic_func.sdc   yes        6,127       f0cfcbdb963d3a37c004e2c50b007b8d6ac2292b7e492dc39078d189f3701b62
+nlic_shift.sdc  yes        4,467       9e871bbcb53a508de534b973fd575d7f83fa87249a1420c0e0322f0b82f7f99f
+nlic_pins.csv   yes        12,015      56bd1cc071a30d21e443ee59f97b08221320cc4fc5f40d5dd4191d3204c55414
+==============  =========  ==========  ================================================================
+
+The GDS of the two builds differs only in its BGNLIB and BGNSTR records, which
+hold dates, so its checksum changes from build to build. Every other view is
+byte-identical between the two builds. The pin order file is release 1.0's, byte for byte.
+
+Targets
+~~~~~~~
+
+Figures of the release run, in its sign-off report and own checks, except the
+cancellation rows, which come from the bit-exact model
+(``tests/cases/1.1/cancellation.txt``).
+
+================================================  ==================================  =============================================
+Target                                            Specification                       Release run
+================================================  ==================================  =============================================
+Sustained throughput                              16.6 MS/s at least                  16.622 MS/s (bench workload run)
+Setup, func, slow corner, 5% OCV                  slack 0 or more at 7.519 ns         +0.165 ns
+Hold, func, every corner                          0 ns or more                        +0.208 (slow), +0.106 (typ), +0.036 ns (fast)
+Scan shift, both clocks 40 ns                     slack 0 or more                     setup +0.248, hold +0.052 ns
+Clock skew at the port registers                  0.5 ns at most                      0.048 ns (clk), 0.005 ns (hclk)
+Standard cells                                    about 31,000                        59,894 after synthesis
+Starting utilization                              50%                                 50.2% at the floorplan, 54.6% routed
+Outline                                           about 1.6:1, 2,333,500 um2 at most  1929.12 x 1209.6 um, unchanged
+Static IR drop, VDD and VSS                       3% at most                          0.34% and 0.47%
+Power, workload, typical corner                   no limit                            71.51 mW
+Clock wire above the leaves on Metal4 and Metal5  95% at least                        98.48%
+Padding on cells with five or more signal pins    every listed instance               14,054, none without a free site
+Block wiring on reserved Metal5 tracks            none                                0 of 43,344 shapes
+Cancellation from reset, 300,000 samples          order 5 15 dB, order 3 34 dB,       20.5, 39.3 and 22.0 dB
+                                                  all 21 dB, at least
+Cancellation from a preloaded kernel              each order within 0.5 dB of         39.1, 20.6 and 22.1 dB at STEP 0xA4004, against
+                                                  release 1.0 (38.8, 20.6, 22.7 dB)   38.8, 20.6 and 22.7 dB at STEP 0x004
+Order-5 coefficients after the convergence case   -1.0 dB at most                     -1.57 dB (bench workload run)
+DRC and LVS                                       clean                               0 markers (main rules; main and extra in the
+                                                                                      whole run), LVS pass
+Coverage and mutants                              sign-off's bars                     100% and 100%, 29 of 30 and 19 of 20
+================================================  ==================================  =============================================
+
+The preloaded kernel with the reference scenario's boosts misses release 1.0's
+"all" figure by 0.6 dB, more than the 0.5 dB allowed. With both boosts at 0,
+release 1.1 computes exactly as release 1.0 and meets it, so software that
+loads a kernel writes ``STEP`` without boosts (NLIC specification, Adaptation).
+
+What changed
+~~~~~~~~~~~~
+
+* ``STEP`` gains ``BOOST_3`` (bits 15:12) and ``BOOST_5`` (bits 19:16), both 0
+  at reset, and bits outside the fields read 0 (NLIC interface, Registers).
+  The shift of each order's update is 15 + MU - BOOST, and the update's step
+  and sum are 36 and 37 bits wide.
+* The RTL and bench change is ``eco/nlic-1.1.patch``, applied by make to a copy
+  of release 1.0's RTL and bench. The bench reads the cases in
+  ``tests/cases/1.1/`` and measures the order-5 coefficients after the
+  convergence case.
+* The layout adds 5,198 cells and removes 1,515, and moves or resizes none.
+  Sign-off counts 8,671 rerouted nets (Release 1.1 layout change).
+* The release 1.0 bench gained the runs ``stream_release`` and ``ahb_pulse``,
+  which pass on both releases. Release 1.0 has no erratum from them.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The update path of orders 3 and 5 is now the block's worst setup path, at
+  +0.165 ns against release 1.0's +0.638 ns.
+* The 24 leaf clock buffers of the new flip-flops are not balanced against
+  the tree. Clock skew rose to 0.459 ns and shift-mode port skew to 0.344 ns,
+  both within their limits.
+* The boosts must suit the operating level. ``STEP`` 0xA4004 diverges in the
+  model about 6 dB above the reference level, and 0xE004 diverges at it.
+* Boosted coefficients reach their limits while the phase loops lock (4,633
+  saturated values in the 24,000-sample reference case).
+* The preloaded "all" figure with boosts, as above.
+* The bench's order-5 figure shows only the start of convergence, since a run
+  that the simulator can take is far shorter than the model's 300,000 samples.
+* No bench run writes ``STEP`` in mid-stream with adaptation on.
+* The ``ahb_pulse`` run cannot reach the slave's wait-for-acknowledge state at
+  the specified clocks, so that state's outcome is not exercised.
+* The ECO copied whole cones, which added about 1,340 cells more than the two
+  syntheses differ by. Global route ends with 15 gcell edges over their
+  adjusted capacity (release 1.0: 3), and 30 new cells moved more than 12
+  rows, up to 150 um.
+* Two of the 50 mutants survive the bench, as in release 1.0 (29 of 30 and
+  19 of 20). Both now have a better check than the bench, and one is decided.
+
+  - ``rtl/nlic_mixer.sv``, the cosine register loaded in every cycle: decided,
+    equivalent at the ports. ``make cosine-proof`` proves with the open
+    property checker, on the sequencer and mixer from reset, that in every
+    frame cycle in which the register differs from the mutant's, the amplitude
+    that the rotation takes with it in the same cycle is zero. The rotation's
+    first stage is an AND array of its operands, so a zero amplitude gives the
+    same partial products whatever the cosine, and nothing differs downstream.
+    The NCO phase is cut to a free value for the proof, which only adds
+    behaviour. The proof took 8 minutes, and the same check on a register that
+    loads in the first half of a pair fails at step 5. The equivalence tool
+    gave no answer on this mutant at the top in 987 s.
+  - ``rtl/nlic_intake.sv``, ``!clear`` in the history pop held at 1: undecided.
+    ``make mutant-proofs`` runs the equivalence tool on ``nlic_intake`` from
+    reset, with the kit's functional model of the history SRAM and ``hold``
+    held low as in functional mode. It gave no answer in 1,118 s (exit 2), and
+    the target fails on it. The same job finds the bad mutant (``!clear`` held
+    at 1 in the history read) not equivalent in 17 s. With ``hold`` free the
+    tool finds a true difference in a test mode, where ``test_mode`` and
+    ``scan_en`` are both high. ``make mutant-proofs`` also gives no answer on
+    the cosine mutant, which the property check above decides.
+* Carried over from release 1.0: the cell count, about twice the plan's
+  estimate; the phase loops, which take 15,000 to 20,000 samples to lock; the
+  SRAMs, not tested inside the block; the views of neither release have been
+  read by a chip-level run.
 
 Release 1.0
 -----------

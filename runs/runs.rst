@@ -8,7 +8,11 @@ on extracted wires at the GDS, on global routes at global route. Overflow is
 global route's, in gcell edges short of tracks. DRC is the detailed router's
 count at the end of routing. Area is the flow's design area (cells and SRAMs)
 at the last stage reached. The flow's own checks were exercised on a bad input
-first (Flow checks on a bad input).
+first (Flow checks on a bad input). The rows marked ECO are release 1.1's
+layout change, timed by its own script on extracted wires, and their overflow
+counts the gcell edges over their adjusted capacity after its incremental global
+route, all with free tracks. Counted that way, release 1.0's final global route
+has 3.
 
 Placed timing, which CI reports after the flow's placement stages (electrical
 repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
@@ -143,3 +147,39 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,207,828
      - NLIC releases, Release 1.0
+   * - 14
+     - whole sign-off, ECO, ``25f0809``
+     - +0.362
+     - 0
+     - +0.055
+     - 15
+     - 0
+     - 1,247,291
+     - Release 1.1 layout change
+   * - 15
+     - whole sign-off, ``f2ab0e3``
+     - +0.693
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,207,828
+     - NLIC releases, Release 1.1
+   * - 16
+     - whole sign-off, ECO, ``f2ab0e3``
+     - +0.362
+     - 0
+     - +0.055
+     - 15
+     - 0
+     - 1,247,291
+     - NLIC releases, Release 1.1
+   * - 17
+     - release sign-off, ECO, ``cb4a05b``
+     - +0.362
+     - 0
+     - +0.055
+     - 15
+     - 0
+     - 1,247,291
+     - NLIC releases, Release 1.1

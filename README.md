@@ -19,9 +19,9 @@ release 1.0 cell are unchanged.
 ## Targets and results
 
 The targets are the specification's. The release 1.1 figures come from
-`make signoff-eco` on the ECO database built from a clean checkout (NLIC
-releases, Release 1.1), those of release 1.0 from its release build of commit
-`8a3e3bc` (NLIC releases, Release 1.0).
+`make signoff-eco SIGNOFF_ARGS=--release` on commit `cb4a05b`, built from a
+clean checkout (NLIC releases, Release 1.1), those of release 1.0 from its
+release build of commit `8a3e3bc` (NLIC releases, Release 1.0).
 
 | Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -53,9 +53,11 @@ ECO's in Release 1.1 layout change (`runs/`).
 
 ## Releases
 
-Release 1.1 is described in NLIC releases, Release 1.1 (in `doc/`):
-its sign-off runs, every view with its size and checksum, its targets against
-the release run and what stays open. Its views are committed in `views/1.1/`.
+Release 1.1 is commit `cb4a05b`. It is described in NLIC releases, Release
+1.1 (in `doc/`): its sign-off runs, every view with its size and checksum, its
+targets against the release run and what stays open. Its views are committed
+in `views/1.1/`. The commits after it change documents and checks, and leave
+the layout and the views as they were.
 
 Release 1.0 is commit `8a3e3bc`. Its RTL (`rtl/`), bench (`tb/`), cases
 (`tests/cases/`) and flow are unchanged in this repository apart from two bench
@@ -72,7 +74,9 @@ The project needs these installed tools:
   crossings, timing, the layout and the decks,
 * OpenROAD-flow-scripts with its IHP SG13G2 platform, and the IHP SG13G2 kit in
   `$PDK_ROOT`,
-* Python 3, GNU Make, GNU patch and KLayout.
+* Python 3, GNU Make, GNU patch and KLayout,
+* SymbiYosys with Yosys and ABC, for the property check of the mixer's cosine
+  register (`make cosine-proof`).
 
 The synthesis, placement and routing, simulation and equivalence tools, with
 their versions and the flow step that each one runs, are described in `tools/`.
@@ -118,6 +122,14 @@ the constraints of both modes and the pin order, and check them against each
 other. `make paths` and `make clock-tree` report the worst paths and the clock
 trees of release 1.0's routed block into `build/reports/`.
 
+    make cosine-proof
+    make mutant-proofs
+
+check the two mutants that the bench leaves alive (NLIC releases, Release
+1.1). The first proves the mixer's cosine mutant equivalent in about 8
+minutes. The second asks the equivalence tool about both and fails today,
+because it gives no answer on either.
+
 The specification (NLIC specification) and the ports and registers (NLIC
 interface) are in `doc/`, with the design review, the integration notes and
 the releases. The model and its cases are in `model/` and `tests/cases/`. The
@@ -132,7 +144,8 @@ round trip), which pass on both releases; the cause of the slow fifth-order
 adaptation, measured in the model and written into the specification
 (Adaptation); the step boosts of release 1.1, read against concrete cases
 before their RTL was integrated, and made as an ECO on the routed database with
-SIGNOFF PASS and every own check.
+SIGNOFF PASS and every own check; the mixer's cosine mutant, proved equivalent
+at the ports.
 
 Open: the ECO's update path is now the block's worst setup path (+0.165 ns), and
 its 24 new leaf clock buffers are not balanced against the tree (0.459 ns of
@@ -142,7 +155,8 @@ coefficients reach their limits during the first 20,000 or so samples while the
 phase loops lock; the bench's fifth-order figure shows only the start of
 convergence (-1.57 dB), since a run the simulator can take is far shorter than
 the 300,000 samples of the model's figures; no bench run writes `STEP` in
-mid-stream with adaptation on; two mutant survivors that change nothing at the
-ports (NLIC releases, Release 1.1); the cell count, about twice the plan's
+mid-stream with adaptation on; the history-pop mutant, which survives the bench
+and on which the equivalence tool gives no answer (the cosine mutant is proved
+equivalent); the cell count, about twice the plan's
 estimate; the phase loops, which take 15,000 to 20,000 samples to lock; the
 hand-off views of neither release have been read by a chip-level run.
