@@ -229,7 +229,7 @@ OWN_CHECKS :=
 # Worst paths and clock tree figures of the routed block
 -include scripts/reports.mk
 
-signoff-1.0: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PLACED_DEF) $(FLOORPLAN_DEF)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(PLACED_DEF) $(FLOORPLAN_DEF)
 	python3 flow/feed_points.py --def $(FINAL_DEF) --toml signoff/nlic.toml --check
 	status=0; signoff run signoff/nlic.toml $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1;) \
@@ -241,10 +241,6 @@ clean-flow:
 -include tb/bench.mk
 -include tools/mutants.mk
 -include tests/mutants/proof.mk
-
-# Release 1.1
--include eco/eco.mk
--include eco/signoff.mk
 
 # Hand-off views
 -include flow/views.mk

@@ -1,6 +1,5 @@
 # Hand-off views of the routed block
 
-# Release 1.1's views come from the same rules with the ECO's database
 VIEWS := build/views
 VIEW_DB := $(RESULTS)/6_final.odb
 VIEW_DEF := $(RESULTS)/6_final.def
@@ -121,7 +120,7 @@ views-check: $(VIEW_FILES)
 views: $(VIEW_FILES) views-check
 
 # Committed copies of the views, which sign-off holds equal to the build
-signoff-1.0: $(VIEW_FILES)
+signoff: $(VIEW_FILES)
 
 # Each check must fail on a bad input: two neighbouring pins swapped, a model
 # whose comp_valid is timed from hclk, an abstract whose clean_valid is an

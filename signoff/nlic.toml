@@ -79,6 +79,11 @@ from = ["u_regs.read_data"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the core holds the read data stable while the acknowledge is high, and the slave samples it only after the synchronized acknowledge has risen. It has no functional reset, so a core reset does not change it in flight"
 
+# Fifth-order convergence of the bench's case, from release 1.1
+[[goal]]
+figure = "bench_fifth_order_error_db"
+max = -1.0
+
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
 [routing]

@@ -53,18 +53,21 @@ ECO's in Release 1.1 layout change (`runs/`).
 
 ## Releases
 
-Release 1.1 is commit `cb4a05b`. It is described in NLIC releases, Release
-1.1 (in `doc/`): its sign-off runs, every view with its size and checksum, its
-targets against the release run and what stays open. Its views are committed
-in `views/1.1/`. The commits after it change documents and checks, and leave
-the layout and the views as they were.
+Release 1.1 is commit `cb4a05b` and release 1.0 is commit `8a3e3bc`. Each is
+rebuilt from a clean checkout of its own commit, with an empty `build/`:
 
-Release 1.0 is commit `8a3e3bc`. Its RTL (`rtl/`), bench (`tb/`), cases
-(`tests/cases/`) and flow are unchanged in this repository apart from two bench
-runs that it gained (`stream_release` and `ahb_pulse`), so the same checkout
-rebuilds it: `make gds` writes its routed database byte for byte into
-`build/flow/`, `make views` its views (committed in `views/`), and
-`make signoff-1.0` signs it off.
+    git clone <this repository> nlic-1.1 && cd nlic-1.1 && git checkout cb4a05b
+    make signoff-eco SIGNOFF_ARGS=--release   # release 1.1, built on 1.0's routed database
+    make views-eco                            # its views, equal to views/1.1/
+
+    git checkout 8a3e3bc
+    make signoff SIGNOFF_ARGS=--release       # release 1.0
+    make views                                # its views, equal to views/
+
+Their committed views stay in `views/1.1/` and `views/`. This tree holds the
+release 1.1 function folded into `rtl/` and `tb/` (the ECO's patch is applied,
+so the ECO build is gone from here), and its `make signoff` and CI build and
+check this tree's own design. NLIC releases (in `doc/`) describes each release.
 
 ## Tools
 
@@ -92,35 +95,24 @@ of that flow's last netlist with the RTL, the sign-off command's early checks
 on the placed design, and the check of the placed design and the flow's
 settings against the floorplan and scan targets. CI runs `bash .ci/run`,
 which installs what these steps need, runs the sign-off command's lock,
-design, bench, mutants and coverage checks of both releases, and then the
-steps of `make ci` one by one.
-
-    make eco
-
-applies `eco/nlic-1.1.patch` to a copy of the RTL and bench in `build/eco/src/`,
-synthesizes it, and makes the layout change on release 1.0's routed database:
-the ECO database, DEF, netlist, SPEF and GDS in `build/eco/`, and a summary of
-the change in `build/eco/reports/`. It builds release 1.0 first where needed.
+design, bench, mutants and coverage checks, and then the steps of `make ci`
+one by one.
 
     make signoff
 
-rebuilds both releases from a clean checkout to GDS, runs the whole sign-off of
-each (`signoff/nlic.toml` for release 1.0, `signoff/nlic_eco.toml` for 1.1)
-and then the project's own checks on each database (scan shift through every
-chain, the four-state run, rule compliance and targets). It runs outside CI.
-Each release takes about 80 to 90 minutes, most of it in DRC, and
-`make -j2 signoff` runs them side by side. Built files go to `build/`, and
-nothing built is committed.
+rebuilds the block from a clean checkout to GDS, runs the whole sign-off
+(`signoff/nlic.toml`) and then the project's own checks on the routed database
+(scan shift through every chain, the four-state run, rule compliance and
+targets). It runs outside CI. Built files go to `build/`, and nothing built is
+committed.
 
     make views
-    make views-eco
 
-write the hand-off views of release 1.0 into `build/views/` and those of
-release 1.1 into `build/eco/views/`: the GDS, the LEF abstract, the netlist
-with and without supplies, SPEF and a Liberty timing model for each corner,
-the constraints of both modes and the pin order, and check them against each
-other. `make paths` and `make clock-tree` report the worst paths and the clock
-trees of release 1.0's routed block into `build/reports/`.
+writes the hand-off views into `build/views/`: the GDS, the LEF abstract, the
+netlist with and without supplies, SPEF and a Liberty timing model for each
+corner, the constraints of both modes and the pin order, and checks them
+against each other. `make paths` and `make clock-tree` report the worst paths
+and the clock trees of the routed block into `build/reports/`.
 
     make cosine-proof
     make mutant-proofs
