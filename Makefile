@@ -56,7 +56,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing reports of a saved stage, by flow/stage_timing.tcl
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
-.PHONY: synth synth-units floorplan place cts grt route gds final equiv early check-flow \
+.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow \
   check-targets ci signoff pictures feed-points kit clean-flow FORCE
 
 # Content sums
@@ -98,6 +98,11 @@ kit: $(SUMS)/kit
 synth: $(SYNTH_NETLIST)
 
 synth-units: $(UNIT_COUNTS)
+
+# Cells and area by unit and by kind, flip-flops at the scan flip-flop's area
+size-table: $(UNIT_COUNTS) scripts/size_table.py
+	python3 scripts/size_table.py --netlist $(SYNTH_DIR)/units/nlic.v \
+	  --lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(SYNTH_DIR)/units/size.txt
 
 # Floorplan
 $(FLOORPLAN_TCL): $(SYNTH_NETLIST) $(SUMS)/floorplan

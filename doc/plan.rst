@@ -546,6 +546,80 @@ carry-save vectors. A third tap adds about 9,000 cells, so two taps come
 nearest the planned size, and no value of ``MEMORY_TAPS`` comes near 31,000.
 The function was neither padded nor cut to reach a size.
 
+Area recovery
+~~~~~~~~~~~~~
+
+Release 1.1 synthesizes to 59,894 cells. Release 2.0 keeps its function bit
+for bit and recovers area in the arithmetic and the registers. Before any RTL
+changed, the release 1.1 RTL (commit ``9d5978a``, the release 1.1 patch
+folded in) was synthesized with release 1.0's settings, once flat
+(``make synth``) and once with the modules kept apart (``make size-table``).
+The flat netlist has 59,894 cells, 6,548 of them flip-flops, and 811,720 um2
+of standard cells. Every flip-flop becomes a scan flip-flop (63.5 um2 in
+place of 49.0), so the standard-cell area that the layout starts from is
+about 906,800 um2. The build with modules apart has 561 more cells, because
+no logic is shared across a module's edge. Its figures, with every flip-flop
+counted at the scan flip-flop's area, are these.
+
+==========================  ======  ==========  ========  =====
+Unit                        Cells   Flip-flops  um2       Share
+==========================  ======  ==========  ========  =====
+Regenerators (4)            21,732  2,524       339,406   37.1%
+Kernel taps (2)             15,055  778         184,546   20.2%
+Mixer and NCO               11,364  1,079       162,069   17.7%
+Combiner and basis          4,519   624         75,185    8.2%
+Registers                   2,873   500         53,726    5.9%
+Intake (4)                  1,476   352         31,932    3.5%
+Output                      1,346   206         23,766    2.6%
+Composite delay             827     264         21,402    2.3%
+Sequencer                   771     131         14,463    1.6%
+AHB-Lite slave              306     88          7,426     0.8%
+Other                       186     2           1,698     0.2%
+Total                       60,455  6,548       915,618
+==========================  ======  ==========  ========  =====
+
+By kind, flip-flops are classed by their register's name and logic by the
+module that holds it. The taps write their products in line, so their
+multiplier logic falls under other logic.
+
+====================================  ======  ========  =====
+Kind                                  Cells   um2       Share
+====================================  ======  ========  =====
+Other logic (taps' multipliers too)   29,841  274,901   30.0%
+Multiplier arrays and reduction       21,625  203,355   22.2%
+Control and other registers           1,970   125,103   13.7%
+History and window registers          1,864   118,371   12.9%
+Carry-save registers                  1,184   75,189    8.2%
+Operand registers                     755     47,946    5.2%
+Multiplier result registers           559     35,499    3.9%
+ROMs                                  2,402   20,759    2.3%
+Coefficient registers                 216     13,717    1.5%
+Clock gates and ties                  39      778       0.1%
+====================================  ======  ========  =====
+
+Flip-flops are 46% of the area, and the multipliers with their registers
+about 45%. The options were estimated from these tables before the RTL
+changed.
+
+* One resolved product register in place of each carry-save pair. Of the
+  1,184 carry-save flip-flops about 600 go, 38,000 um2 (4%), and each
+  three-input final add becomes a two-input one. The product is then formed
+  in one cycle, which placed timing must allow.
+* Products written as products, so that synthesis builds its own recoded
+  and reduced arrays in place of the AND arrays and carry-save trees written
+  out in the RTL. The arrays are 203,000 um2, and radix-4 recoding halves
+  their rows, so 20 to 30% of them, 40,000 to 60,000 um2, was expected.
+* The taps' byte-split partial products (222 flip-flops and four partial
+  adds per component) as one product per component: about 80 flip-flops and
+  two carry-propagate adders a tap.
+* Shared tables (the mixer's sine and cosine tables), registers that copy
+  another or hold a constant, and pipeline stages removed where placed slack
+  allows: a few hundred cells at most.
+
+Together these come to about 15% of cells and of area, the target, with
+little to spare, so every option was tried. The options as tried, with
+their figures, are in the run record Release 2.0 area recovery (``runs/``).
+
 Floorplan
 ---------
 
