@@ -289,3 +289,72 @@ coefficient access against an update gave no fault.
      - The figure is gone, and the text says only why they are not the
        remedy.
      - Specification text
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0, area recovery of the release 1.1 function from RTL
+in a smaller outline, was read by one reader who had only the statement of
+work, the architecture plan and the change. The reader worked the landing
+order, the rebuild of the earlier releases, the targets and the size that the
+options can reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The locked bench expects ``STEP`` to read back 20 bits and the release
+       1.1 cases, so it fails on the release 1.0 RTL. Once release 1.1 is
+       folded into ``rtl/`` and ``tb/``, the ECO build, which patches a copy of
+       them, fails because the patch is already applied. Landing the lock and
+       the fold in either order breaks CI.
+     - Serious
+     - The lock, the fold and the removal of the ECO build from this tree's
+       ``make signoff`` and CI are one commit (``9d5978a``).
+     - CI on that commit's landing: the bench's sixteen items pass on the
+       folded RTL
+   * - A2
+     - This tree's targets for release 1.0 and 1.1 would judge release 2.0's
+       layout against release 1.0's committed views, and patch release 2.0's
+       RTL against a ``[frozen]`` table of release 1.0 cells.
+     - Serious
+     - Both releases are rebuilt from clean checkouts of their own commits,
+       which the README describes, and release 2.0's views go beside theirs
+       in ``views/2.0/``.
+     - The rebuild of release 1.1 from a clean checkout of ``cb4a05b`` (NLIC
+       releases, Release 2.0)
+   * - A3
+     - The locked size bar (1.5 times 62,000 cells) and die-area goal pass at
+       release 1.1's size, so the sign-off alone would not show a recovery.
+     - Serious
+     - The sign-off configuration carries goals on synthesized cells and on
+       routed standard-cell area, each 15% below release 1.1, release 1.1's
+       goal on fifth-order convergence, and a goal on the die area at release
+       2.0's RTL freeze. The locked limits stay as the specification gives
+       them.
+     - The goals of the release 2.0 release run
+   * - A4
+     - The locked open list has the one row ``*``, so any item could be
+       listed while the bench is locked.
+     - Minor
+     - No bench, lock, design or equivalence item is listed while the
+       function must stay bit-exact. The open list holds the project's own
+       items.
+     - The release 2.0 release run, which allows nothing pending
+   * - A5
+     - A 20% target is likely out of reach. Scan flip-flops are about 46% of
+       the area, recoding without full-adder cells saves about a third of each
+       array, and resolving the carry-save pairs saves at most about 640
+       flip-flops.
+     - Minor
+     - The target is 15% on cells and on area, set after the measurement by
+       unit and kind. Removing pipeline stages is among the options, and setup
+       is judged on placed timing.
+     - The tables of the specification's Size section and the run record
+       Release 2.0 area recovery

@@ -79,7 +79,18 @@ from = ["u_regs.read_data"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the core holds the read data stable while the acknowledge is high, and the slave samples it only after the synchronized acknowledge has risen. It has no functional reset, so a core reset does not change it in flight"
 
-# Fifth-order convergence of the bench's case, from release 1.1
+# Targets of release 2.0: 15% below release 1.1 in synthesized cells (59,894)
+# and in routed standard-cell area (993,083 um2 of cells less 254,208 um2 of
+# SRAMs), with release 1.1's fifth-order convergence
+[[goal]]
+figure = "synth_cells"
+max = 50910
+
+[[goal]]
+figure = "standard_cell_area_um2"
+value = "cell_area_um2 - macro_area_um2"
+max = 628043
+
 [[goal]]
 figure = "bench_fifth_order_error_db"
 max = -1.0
@@ -92,19 +103,19 @@ top_supply_layer = "TopMetal1"
 
 # Hand-off views, committed, and held equal to the ones just built
 [[rebuilt]]
-committed = "views/nlic.lef"
+committed = "views/2.0/nlic.lef"
 built = "build/views/nlic.lef"
 
 [[rebuilt]]
-committed = "views/nlic_*.lib"
+committed = "views/2.0/nlic_*.lib"
 built = "build/views/nlic_*.lib"
 
 [[rebuilt]]
-committed = "views/nlic_*.sdc"
+committed = "views/2.0/nlic_*.sdc"
 built = "build/views/nlic_*.sdc"
 
 [[rebuilt]]
-committed = "views/nlic_pins.csv"
+committed = "views/2.0/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
 
 # Faults of the project's own checks, each planted in a copy of the build
@@ -597,16 +608,4 @@ sources.VSS = [
   ["TopMetal1", 1796.88, 965.16],
   ["TopMetal1", 1796.88, 1065.96],
   ["TopMetal1", 1796.88, 1166.76],
-  ["TopMetal1", 1897.68, 57.96],
-  ["TopMetal1", 1897.68, 158.76],
-  ["TopMetal1", 1897.68, 259.56],
-  ["TopMetal1", 1897.68, 360.36],
-  ["TopMetal1", 1897.68, 461.16],
-  ["TopMetal1", 1897.68, 561.96],
-  ["TopMetal1", 1897.68, 662.76],
-  ["TopMetal1", 1897.68, 763.56],
-  ["TopMetal1", 1897.68, 864.36],
-  ["TopMetal1", 1897.68, 965.16],
-  ["TopMetal1", 1897.68, 1065.96],
-  ["TopMetal1", 1897.68, 1166.76],
 ]
