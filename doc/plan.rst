@@ -93,10 +93,14 @@ coefficient adder back to the register. Counted in samples it is always two
 frames. At the sustained rate a coefficient read in slot ``k`` is rewritten at
 the end of cycle ``15+k``, 16 cycles later, inside the specified limit of 24
 cycles. A period without a frame stretches the loop in cycles only.
-Every multiplier has a registered operand mux and two pipeline stages (partial
-products, then the final add). The step shift, rounding, coefficient add and
-saturation fit in the one cycle after the final-add register. No multicycle
-path is used.
+Every multiplier has a registered operand mux. In the taps, the cycle after
+the operand stage forms the complex product as three real products, the next
+adds them into the kernel term and into the update's shifted, rounded and
+clamped step, and the coefficient add and saturation take the cycle after
+that. Each multiply-add of the regenerators and the mixer registers its whole
+product one cycle after its operands and adds it in the next, and each basis
+multiplier registers its whole product one cycle after its operands. No
+multicycle path is used.
 
 Stream alignment and restart
 ----------------------------
@@ -530,8 +534,10 @@ Adaptation loop                16 cycles      Two frames at the sustained rate, 
 =============================  =============  ===========================================
 
 At the slow corner an unpipelined 16x18 product with its operand mux does not
-fit 7.29 ns, so every multiplier registers its operand mux and splits the product
-into partial products and a final add.
+fit 7.29 ns, so every multiplier registers its operand mux. A product alone,
+resolved, fits one cycle after its operand register once placed, which release
+2.0 uses in place of release 1.1's partial products and carry-save registers
+(Area recovery).
 
 Size
 ----

@@ -31,10 +31,12 @@ ROM_MODULES = r"nlic_rrc_rom|nlic_sine_rom|nlic_constellation_rom"
 # Register kinds, by the register's own name inside its module
 REGISTER_KINDS = [
     ("carry-save registers", r"^(partial_sum|partial_carry|low_partial|high_partial|partial_(re|im)_(low|high))$"),
-    ("multiplier result registers", r"^(result|product|product_(re|im)|product_low_(re|im))$"),
+    ("multiplier product and result registers", r"^(result|product|product_(re|im)|product_(low|high)_\w+|term_(re|im)|step_(re|im)|"
+                                                r"round_(re|im)|sum_(i|q)|timing_index)$"),
     ("operand registers", r"^(operand_\w+|re_low|re_high|ii_low|ii_high|ri_low|ri_high|amplitude_(b|amp)|rotation_\w+|"
                           r"detect_(s|second|d)|tap_(h|magnitude|negative|symbol|held)|point_(i|q)|"
-                          r"timing_(negative|symbol|held)|sine|cosine|phase|scaled|integral_step|proportional_step|partial_phase)$"),
+                          r"timing_(negative|symbol|held)|sine|cosine|phase|scaled|integral_step|proportional_step|partial_phase|"
+                          r"basis_(re|im)|conjugate|shape_(index|symbol))$"),
     ("coefficient registers", r"^(word_re|word_im)$"),
     ("history and window registers", r"^(history_re|history_im|position|symbol|result_re|result_im|s_i|s_q|eps|theta|integral|"
                                      r"prefetch_\w+|unwrap_\w+|predicted|held)$"),
@@ -162,9 +164,9 @@ def main():
         if row:
             print(f"{label:34} {row['cells']:7d} {row['registers']:6d} {row['area']:10.0f} {100 * row['area'] / total_area:5.1f}%")
     print()
-    print(f"{'Kind':34} {'cells':>7} {'area um2':>10} {'share':>6}")
+    print(f"{'Kind':40} {'cells':>7} {'area um2':>10} {'share':>6}")
     for kind in sorted((k for k in kinds if isinstance(k, str)), key=lambda k: -kinds[k]["area"]):
-        print(f"{kind:34} {kinds[kind]['cells']:7d} {kinds[kind]['area']:10.0f} {100 * kinds[kind]['area'] / total_area:5.1f}%")
+        print(f"{kind:40} {kinds[kind]['cells']:7d} {kinds[kind]['area']:10.0f} {100 * kinds[kind]['area'] / total_area:5.1f}%")
     print()
     print("Unit by kind (cells / um2)")
     for label in [u for u, _ in UNITS] + ["Wrappers and synchronizers", "Top-level glue"]:
