@@ -656,6 +656,30 @@ The starting utilization was measured by ``make check-targets`` on the
 floorplan of that commit. The placed design reads 52.6% once electrical repair
 has added its buffers.
 
+Release 2.0 is frozen at commit ``890bdb3``, once the area recovery had
+passed every bench run, the coverage and mutant bars and placed timing. Its
+outline is derived by the same script from that commit's netlist, 47,457
+cells with 5,357 flip-flops, 729,636 um2 of cells counted as scan flip-flops
+and 254,208 um2 of SRAM.
+
+=====================  ==========================
+Die                    1792.32 by 1122.66 um
+Die area               2,012,166 um2
+Core                   1776.96 by 1107.54 um
+Core area              1,968,054 um2
+Starting utilization   50.0% (floorplan with scan
+                       flip-flops, before repair)
+=====================  ==========================
+
+The SRAMs keep release 1.0's arrangement, placed again for the smaller core.
+The delay SRAMs stand side by side from the core's north-west corner and take
+1,197 um of the 1,777 um north edge, and the history column stands on the east
+edge with its 45 um channels and 610 um tall, so 497 um of core remain below
+it for the decisions' logic. The output stage still lies under the delay
+SRAMs' pins, and the data flow from the south-east inputs through the centre
+to the south-west output is unchanged. Global routing of the frozen netlist
+ends with no gcell edge short of tracks.
+
 Data flow sets the placement. Decisions enter on the south edge under the
 history column, which stands on the east edge from the north corner down, so
 the regenerators sit west of it. The combiner, basis and taps fill the centre,

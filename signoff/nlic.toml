@@ -95,6 +95,11 @@ max = 628043
 figure = "bench_fifth_order_error_db"
 max = -1.0
 
+# Outline frozen at release 2.0's RTL freeze: die 1792.32 by 1122.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 2012166
+
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
 [routing]
@@ -173,7 +178,6 @@ sources.VDD = [
   ["TopMetal1", 32.88, 864.36],
   ["TopMetal1", 32.88, 965.16],
   ["TopMetal1", 32.88, 1065.96],
-  ["TopMetal1", 32.88, 1166.76],
   ["TopMetal1", 133.68, 57.96],
   ["TopMetal1", 133.68, 158.76],
   ["TopMetal1", 133.68, 259.56],
@@ -185,7 +189,6 @@ sources.VDD = [
   ["TopMetal1", 133.68, 864.36],
   ["TopMetal1", 133.68, 965.16],
   ["TopMetal1", 133.68, 1065.96],
-  ["TopMetal1", 133.68, 1166.76],
   ["TopMetal1", 234.48, 57.96],
   ["TopMetal1", 234.48, 158.76],
   ["TopMetal1", 234.48, 259.56],
@@ -197,7 +200,6 @@ sources.VDD = [
   ["TopMetal1", 234.48, 864.36],
   ["TopMetal1", 234.48, 965.16],
   ["TopMetal1", 234.48, 1065.96],
-  ["TopMetal1", 234.48, 1166.76],
   ["TopMetal1", 335.28, 57.96],
   ["TopMetal1", 335.28, 158.76],
   ["TopMetal1", 335.28, 259.56],
@@ -209,7 +211,6 @@ sources.VDD = [
   ["TopMetal1", 335.28, 864.36],
   ["TopMetal1", 335.28, 965.16],
   ["TopMetal1", 335.28, 1065.96],
-  ["TopMetal1", 335.28, 1166.76],
   ["TopMetal1", 436.08, 57.96],
   ["TopMetal1", 436.08, 158.76],
   ["TopMetal1", 436.08, 259.56],
@@ -221,7 +222,6 @@ sources.VDD = [
   ["TopMetal1", 436.08, 864.36],
   ["TopMetal1", 436.08, 965.16],
   ["TopMetal1", 436.08, 1065.96],
-  ["TopMetal1", 436.08, 1166.76],
   ["TopMetal1", 536.88, 57.96],
   ["TopMetal1", 536.88, 158.76],
   ["TopMetal1", 536.88, 259.56],
@@ -233,7 +233,6 @@ sources.VDD = [
   ["TopMetal1", 536.88, 864.36],
   ["TopMetal1", 536.88, 965.16],
   ["TopMetal1", 536.88, 1065.96],
-  ["TopMetal1", 536.88, 1166.76],
   ["TopMetal1", 637.68, 57.96],
   ["TopMetal1", 637.68, 158.76],
   ["TopMetal1", 637.68, 259.56],
@@ -245,7 +244,6 @@ sources.VDD = [
   ["TopMetal1", 637.68, 864.36],
   ["TopMetal1", 637.68, 965.16],
   ["TopMetal1", 637.68, 1065.96],
-  ["TopMetal1", 637.68, 1166.76],
   ["TopMetal1", 738.48, 57.96],
   ["TopMetal1", 738.48, 158.76],
   ["TopMetal1", 738.48, 259.56],
@@ -257,7 +255,6 @@ sources.VDD = [
   ["TopMetal1", 738.48, 864.36],
   ["TopMetal1", 738.48, 965.16],
   ["TopMetal1", 738.48, 1065.96],
-  ["TopMetal1", 738.48, 1166.76],
   ["TopMetal1", 839.28, 57.96],
   ["TopMetal1", 839.28, 158.76],
   ["TopMetal1", 839.28, 259.56],
@@ -269,7 +266,6 @@ sources.VDD = [
   ["TopMetal1", 839.28, 864.36],
   ["TopMetal1", 839.28, 965.16],
   ["TopMetal1", 839.28, 1065.96],
-  ["TopMetal1", 839.28, 1166.76],
   ["TopMetal1", 940.08, 57.96],
   ["TopMetal1", 940.08, 158.76],
   ["TopMetal1", 940.08, 259.56],
@@ -281,7 +277,6 @@ sources.VDD = [
   ["TopMetal1", 940.08, 864.36],
   ["TopMetal1", 940.08, 965.16],
   ["TopMetal1", 940.08, 1065.96],
-  ["TopMetal1", 940.08, 1166.76],
   ["TopMetal1", 1040.88, 57.96],
   ["TopMetal1", 1040.88, 158.76],
   ["TopMetal1", 1040.88, 259.56],
@@ -293,7 +288,6 @@ sources.VDD = [
   ["TopMetal1", 1040.88, 864.36],
   ["TopMetal1", 1040.88, 965.16],
   ["TopMetal1", 1040.88, 1065.96],
-  ["TopMetal1", 1040.88, 1166.76],
   ["TopMetal1", 1141.68, 57.96],
   ["TopMetal1", 1141.68, 158.76],
   ["TopMetal1", 1141.68, 259.56],
@@ -305,7 +299,6 @@ sources.VDD = [
   ["TopMetal1", 1141.68, 864.36],
   ["TopMetal1", 1141.68, 965.16],
   ["TopMetal1", 1141.68, 1065.96],
-  ["TopMetal1", 1141.68, 1166.76],
   ["TopMetal1", 1242.48, 57.96],
   ["TopMetal1", 1242.48, 158.76],
   ["TopMetal1", 1242.48, 259.56],
@@ -317,7 +310,6 @@ sources.VDD = [
   ["TopMetal1", 1242.48, 864.36],
   ["TopMetal1", 1242.48, 965.16],
   ["TopMetal1", 1242.48, 1065.96],
-  ["TopMetal1", 1242.48, 1166.76],
   ["TopMetal1", 1343.28, 57.96],
   ["TopMetal1", 1343.28, 158.76],
   ["TopMetal1", 1343.28, 259.56],
@@ -329,7 +321,6 @@ sources.VDD = [
   ["TopMetal1", 1343.28, 864.36],
   ["TopMetal1", 1343.28, 965.16],
   ["TopMetal1", 1343.28, 1065.96],
-  ["TopMetal1", 1343.28, 1166.76],
   ["TopMetal1", 1444.08, 57.96],
   ["TopMetal1", 1444.08, 158.76],
   ["TopMetal1", 1444.08, 259.56],
@@ -341,7 +332,6 @@ sources.VDD = [
   ["TopMetal1", 1444.08, 864.36],
   ["TopMetal1", 1444.08, 965.16],
   ["TopMetal1", 1444.08, 1065.96],
-  ["TopMetal1", 1444.08, 1166.76],
   ["TopMetal1", 1544.88, 57.96],
   ["TopMetal1", 1544.88, 158.76],
   ["TopMetal1", 1544.88, 259.56],
@@ -353,7 +343,6 @@ sources.VDD = [
   ["TopMetal1", 1544.88, 864.36],
   ["TopMetal1", 1544.88, 965.16],
   ["TopMetal1", 1544.88, 1065.96],
-  ["TopMetal1", 1544.88, 1166.76],
   ["TopMetal1", 1645.68, 57.96],
   ["TopMetal1", 1645.68, 158.76],
   ["TopMetal1", 1645.68, 259.56],
@@ -365,7 +354,6 @@ sources.VDD = [
   ["TopMetal1", 1645.68, 864.36],
   ["TopMetal1", 1645.68, 965.16],
   ["TopMetal1", 1645.68, 1065.96],
-  ["TopMetal1", 1645.68, 1166.76],
   ["TopMetal1", 1746.48, 57.96],
   ["TopMetal1", 1746.48, 158.76],
   ["TopMetal1", 1746.48, 259.56],
@@ -377,19 +365,6 @@ sources.VDD = [
   ["TopMetal1", 1746.48, 864.36],
   ["TopMetal1", 1746.48, 965.16],
   ["TopMetal1", 1746.48, 1065.96],
-  ["TopMetal1", 1746.48, 1166.76],
-  ["TopMetal1", 1847.28, 57.96],
-  ["TopMetal1", 1847.28, 158.76],
-  ["TopMetal1", 1847.28, 259.56],
-  ["TopMetal1", 1847.28, 360.36],
-  ["TopMetal1", 1847.28, 461.16],
-  ["TopMetal1", 1847.28, 561.96],
-  ["TopMetal1", 1847.28, 662.76],
-  ["TopMetal1", 1847.28, 763.56],
-  ["TopMetal1", 1847.28, 864.36],
-  ["TopMetal1", 1847.28, 965.16],
-  ["TopMetal1", 1847.28, 1065.96],
-  ["TopMetal1", 1847.28, 1166.76],
 ]
 sources.VSS = [
   ["TopMetal1", 83.28, 57.96],
@@ -403,7 +378,6 @@ sources.VSS = [
   ["TopMetal1", 83.28, 864.36],
   ["TopMetal1", 83.28, 965.16],
   ["TopMetal1", 83.28, 1065.96],
-  ["TopMetal1", 83.28, 1166.76],
   ["TopMetal1", 184.08, 57.96],
   ["TopMetal1", 184.08, 158.76],
   ["TopMetal1", 184.08, 259.56],
@@ -415,7 +389,6 @@ sources.VSS = [
   ["TopMetal1", 184.08, 864.36],
   ["TopMetal1", 184.08, 965.16],
   ["TopMetal1", 184.08, 1065.96],
-  ["TopMetal1", 184.08, 1166.76],
   ["TopMetal1", 284.88, 57.96],
   ["TopMetal1", 284.88, 158.76],
   ["TopMetal1", 284.88, 259.56],
@@ -427,7 +400,6 @@ sources.VSS = [
   ["TopMetal1", 284.88, 864.36],
   ["TopMetal1", 284.88, 965.16],
   ["TopMetal1", 284.88, 1065.96],
-  ["TopMetal1", 284.88, 1166.76],
   ["TopMetal1", 385.68, 57.96],
   ["TopMetal1", 385.68, 158.76],
   ["TopMetal1", 385.68, 259.56],
@@ -439,7 +411,6 @@ sources.VSS = [
   ["TopMetal1", 385.68, 864.36],
   ["TopMetal1", 385.68, 965.16],
   ["TopMetal1", 385.68, 1065.96],
-  ["TopMetal1", 385.68, 1166.76],
   ["TopMetal1", 486.48, 57.96],
   ["TopMetal1", 486.48, 158.76],
   ["TopMetal1", 486.48, 259.56],
@@ -451,7 +422,6 @@ sources.VSS = [
   ["TopMetal1", 486.48, 864.36],
   ["TopMetal1", 486.48, 965.16],
   ["TopMetal1", 486.48, 1065.96],
-  ["TopMetal1", 486.48, 1166.76],
   ["TopMetal1", 587.28, 57.96],
   ["TopMetal1", 587.28, 158.76],
   ["TopMetal1", 587.28, 259.56],
@@ -463,7 +433,6 @@ sources.VSS = [
   ["TopMetal1", 587.28, 864.36],
   ["TopMetal1", 587.28, 965.16],
   ["TopMetal1", 587.28, 1065.96],
-  ["TopMetal1", 587.28, 1166.76],
   ["TopMetal1", 688.08, 57.96],
   ["TopMetal1", 688.08, 158.76],
   ["TopMetal1", 688.08, 259.56],
@@ -475,7 +444,6 @@ sources.VSS = [
   ["TopMetal1", 688.08, 864.36],
   ["TopMetal1", 688.08, 965.16],
   ["TopMetal1", 688.08, 1065.96],
-  ["TopMetal1", 688.08, 1166.76],
   ["TopMetal1", 788.88, 57.96],
   ["TopMetal1", 788.88, 158.76],
   ["TopMetal1", 788.88, 259.56],
@@ -487,7 +455,6 @@ sources.VSS = [
   ["TopMetal1", 788.88, 864.36],
   ["TopMetal1", 788.88, 965.16],
   ["TopMetal1", 788.88, 1065.96],
-  ["TopMetal1", 788.88, 1166.76],
   ["TopMetal1", 889.68, 57.96],
   ["TopMetal1", 889.68, 158.76],
   ["TopMetal1", 889.68, 259.56],
@@ -499,7 +466,6 @@ sources.VSS = [
   ["TopMetal1", 889.68, 864.36],
   ["TopMetal1", 889.68, 965.16],
   ["TopMetal1", 889.68, 1065.96],
-  ["TopMetal1", 889.68, 1166.76],
   ["TopMetal1", 990.48, 57.96],
   ["TopMetal1", 990.48, 158.76],
   ["TopMetal1", 990.48, 259.56],
@@ -511,7 +477,6 @@ sources.VSS = [
   ["TopMetal1", 990.48, 864.36],
   ["TopMetal1", 990.48, 965.16],
   ["TopMetal1", 990.48, 1065.96],
-  ["TopMetal1", 990.48, 1166.76],
   ["TopMetal1", 1091.28, 57.96],
   ["TopMetal1", 1091.28, 158.76],
   ["TopMetal1", 1091.28, 259.56],
@@ -523,7 +488,6 @@ sources.VSS = [
   ["TopMetal1", 1091.28, 864.36],
   ["TopMetal1", 1091.28, 965.16],
   ["TopMetal1", 1091.28, 1065.96],
-  ["TopMetal1", 1091.28, 1166.76],
   ["TopMetal1", 1192.08, 57.96],
   ["TopMetal1", 1192.08, 158.76],
   ["TopMetal1", 1192.08, 259.56],
@@ -535,7 +499,6 @@ sources.VSS = [
   ["TopMetal1", 1192.08, 864.36],
   ["TopMetal1", 1192.08, 965.16],
   ["TopMetal1", 1192.08, 1065.96],
-  ["TopMetal1", 1192.08, 1166.76],
   ["TopMetal1", 1292.88, 57.96],
   ["TopMetal1", 1292.88, 158.76],
   ["TopMetal1", 1292.88, 259.56],
@@ -547,7 +510,6 @@ sources.VSS = [
   ["TopMetal1", 1292.88, 864.36],
   ["TopMetal1", 1292.88, 965.16],
   ["TopMetal1", 1292.88, 1065.96],
-  ["TopMetal1", 1292.88, 1166.76],
   ["TopMetal1", 1393.68, 57.96],
   ["TopMetal1", 1393.68, 158.76],
   ["TopMetal1", 1393.68, 259.56],
@@ -559,7 +521,6 @@ sources.VSS = [
   ["TopMetal1", 1393.68, 864.36],
   ["TopMetal1", 1393.68, 965.16],
   ["TopMetal1", 1393.68, 1065.96],
-  ["TopMetal1", 1393.68, 1166.76],
   ["TopMetal1", 1494.48, 57.96],
   ["TopMetal1", 1494.48, 158.76],
   ["TopMetal1", 1494.48, 259.56],
@@ -571,7 +532,6 @@ sources.VSS = [
   ["TopMetal1", 1494.48, 864.36],
   ["TopMetal1", 1494.48, 965.16],
   ["TopMetal1", 1494.48, 1065.96],
-  ["TopMetal1", 1494.48, 1166.76],
   ["TopMetal1", 1595.28, 57.96],
   ["TopMetal1", 1595.28, 158.76],
   ["TopMetal1", 1595.28, 259.56],
@@ -583,7 +543,6 @@ sources.VSS = [
   ["TopMetal1", 1595.28, 864.36],
   ["TopMetal1", 1595.28, 965.16],
   ["TopMetal1", 1595.28, 1065.96],
-  ["TopMetal1", 1595.28, 1166.76],
   ["TopMetal1", 1696.08, 57.96],
   ["TopMetal1", 1696.08, 158.76],
   ["TopMetal1", 1696.08, 259.56],
@@ -595,17 +554,4 @@ sources.VSS = [
   ["TopMetal1", 1696.08, 864.36],
   ["TopMetal1", 1696.08, 965.16],
   ["TopMetal1", 1696.08, 1065.96],
-  ["TopMetal1", 1696.08, 1166.76],
-  ["TopMetal1", 1796.88, 57.96],
-  ["TopMetal1", 1796.88, 158.76],
-  ["TopMetal1", 1796.88, 259.56],
-  ["TopMetal1", 1796.88, 360.36],
-  ["TopMetal1", 1796.88, 461.16],
-  ["TopMetal1", 1796.88, 561.96],
-  ["TopMetal1", 1796.88, 662.76],
-  ["TopMetal1", 1796.88, 763.56],
-  ["TopMetal1", 1796.88, 864.36],
-  ["TopMetal1", 1796.88, 965.16],
-  ["TopMetal1", 1796.88, 1065.96],
-  ["TopMetal1", 1796.88, 1166.76],
 ]
