@@ -97,9 +97,11 @@ Every multiplier has a registered operand mux. In the taps, the cycle after
 the operand stage forms the complex product as three real products, the next
 adds them into the kernel term and into the update's shifted, rounded and
 clamped step, and the coefficient add and saturation take the cycle after
-that. Each multiply-add of the regenerators and the mixer registers its whole
-product one cycle after its operands and adds it in the next, and each basis
-multiplier registers its whole product one cycle after its operands. No
+that. Each multiply-add of the mixer registers its whole product one cycle
+after its operands and adds it in the next, and each basis multiplier
+registers its whole product one cycle after its operands. In the regenerators
+the timing product takes its rounding constant inside its own tree, and each
+shaping product is formed and added to its sum in the same cycle. No
 multicycle path is used.
 
 Stream alignment and restart
