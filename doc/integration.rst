@@ -4,25 +4,41 @@ NLIC integration notes
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
 use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The die's origin is its lower-left corner, and
-every figure below is taken from there.
+every figure below is taken from there. The figures are release 2.0's, and the
+last section gives those in which releases 1.0 and 1.1 differ.
 
 Outline
 -------
 
 ``flow/floorplan.py`` sizes the core from the synthesized netlist, so the
-outline follows the netlist until RTL freeze. The core holds the standard cells
-(every flip-flop counted as the scan flip-flop it becomes) and the six SRAMs at
-50% utilization, and is a whole number of 3.78 um rows and 0.48 um sites. The
-die adds two rows (7.56 um, and 7.68 um across) on each side for the pins and
-their first turns. The core's lower edge then lies on a multiple of 1.26 um,
-the period of the Metal5 tracks below, so the track pattern is the same whether
-it is counted from the die or from the rows.
+outline follows the netlist until RTL freeze. Release 2.0's outline was derived
+from the netlist of its RTL freeze (``890bdb3``) and is fixed from there. The
+core holds the standard cells (every flip-flop counted as the scan flip-flop it
+becomes) and the six SRAMs at 50% utilization, and is a whole number of 3.78 um
+rows and 0.48 um sites. The die adds two rows (7.56 um, and 7.68 um across) on
+each side for the pins and their first turns. The core's lower edge then lies on
+a multiple of 1.26 um, the period of the Metal5 tracks below, so the track
+pattern is the same whether it is counted from the die or from the rows.
+
+================================  ==============================================
+Item                              Release 2.0 (um)
+================================  ==============================================
+Die                               1792.32 by 1122.66 (2.012 mm2)
+Core                              1776.96 by 1107.54, lower-left corner at
+                                  (7.68, 7.56)
+Rows                              293 rows of 3702 sites
+Delay SRAMs 0 and 1               Lower-left corners at (7.68, 995.40) and
+                                  (611.72, 995.40)
+History SRAMs, carriers 0 to 3    Lower-left corners at x = 1547.84 and
+                                  y = 995.40, 831.60, 667.80 and 504.00
+================================  ==============================================
 
 The two delay SRAMs sit side by side in the north-west corner and the four
 history SRAMs in a column down the east edge with 45 um channels, all upright,
 so their pins on the lower edge face south into the logic and the channels.
-Each SRAM's origin lies on the 1.26 um period. A placement blockage keeps cells
-two rows away from each SRAM's pin edge and one row away from its other edges.
+Each SRAM's lower edge lies on the 1.26 um period. A placement blockage keeps
+cells two rows away from each SRAM's pin edge and one row away from its other
+edges.
 
 Pins
 ----
@@ -33,7 +49,18 @@ pins are on Metal4 and run west to east: ``clean_``, ``comp_``, ``clk`` and
 north: the AHB-Lite group from ``hclk``, then the scan group. All pins of an
 edge share one pitch, a multiple of 3.36 um so that they lie on both the
 0.42 um and the 0.48 um track grids, with three empty places between groups.
-The west pins stop below the keep-out of the delay SRAMs.
+The west pins stop below the keep-out of the delay SRAMs. Every pin centre lies
+0.36 um inside its edge. The positions below are those of ``nlic_pins.csv``
+(Pin order), written from the routed DEF.
+
+=====  ======  ====  ==========  =================================  ===================
+Edge   Layer   Pins  Pitch (um)  First and last pin centre (um)     Between groups (um)
+=====  ======  ====  ==========  =================================  ===================
+south  Metal4  151   10.08       x = 48.00 (``clean_valid``) to     40.32
+                                 1741.44 (``dec3_phase[16]``)
+west   Metal3  106   6.72        y = 131.88 (``hclk``) to 857.64    26.88
+                                 (``scan_out[7]``)
+=====  ======  ====  ==========  =================================  ===================
 
 Metal5 tracks
 -------------
@@ -41,14 +68,14 @@ Metal5 tracks
 Our Metal5 tracks are at the kit's 0.42 um pitch, offset 0.21 um from the row
 boundaries, so every rail lies midway between two of them. One track in three
 is the chip's. These reserved tracks run east-west at y = 0.63 + 1.26 k um for
-k = 0 to 959, that is from y = 0.63 to 1208.97 um, which puts one 0.63 um either
+k = 0 to 890, that is from y = 0.63 to 1122.03 um, which puts one 0.63 um either
 side of each rail and one through the middle of each row. The block has no
 wire, via or pad of its own on them, power included, and its router sees only
 the other two tracks of each three (y = 0.21 + 1.26 k and 1.05 + 1.26 k um).
 
 On each reserved track the chip may run one straight Metal5 wire, 0.20 um wide
 and centred on the track, across the whole width of the die (x = 0 to
-1929.12 um) and over the SRAMs. The abstract leaves exactly that room. Its
+1792.32 um) and over the SRAMs. The abstract leaves exactly that room. Its
 Metal5 blockage has a gap 0.62 um wide over every reserved track
 (y = 0.32 + 1.26 k to 0.94 + 1.26 k um) from the west edge of the die to the
 east edge, which holds the wire and the kit's Metal5 spacing of 0.21 um on
@@ -69,9 +96,9 @@ SRAM strap, 0.58 um wide, long             0.58    0.24      0.24
 
 The pad is under 1 um long, so the kit's wider spacing for wide metal does not
 apply to it. The strap width of 0.58 um is the widest that keeps 0.24 um to both
-of its reserved neighbours. On the routed database of the closure run the
-compliance report (Yield rule compliance) measured all 38,623 of our Metal5
-shapes against such a wire on every reserved track and found none too near.
+of its reserved neighbours. On release 2.0's routed DEF the compliance report of
+``make own-checks`` measured all 41,752 of our Metal5 shapes against such a wire
+on every reserved track and found none too near.
 
 Power grid
 ----------
@@ -80,9 +107,10 @@ Power grid
 Layer                  Width (um)  Where
 =====================  ==========  ==================================================
 Metal1 rails           0.44        Every row boundary, VDD and VSS alternating
-TopMetal1 stripes      16          Over the whole core; VDD at 25.2 + 100.8 i um and
-                                   VSS at 75.6 + 100.8 i um from the core's west
-                                   edge (centres)
+TopMetal1 stripes      16          The full height of the die; VDD at 25.2 +
+                                   100.8 i um (i = 0 to 17) and VSS at 75.6 +
+                                   100.8 i um (i = 0 to 16) from the core's west
+                                   edge (centres), 18 and 17 stripes
 Metal5 straps          0.58        Over the SRAMs only, one net every 7.56 um,
                                    centred on y = 1.26 k um
 =====================  ==========  ==================================================
@@ -108,13 +136,17 @@ to those points, adds to ours and has to be budgeted on top of it.
 The chip feeds the block where its TopMetal2 straps cross our TopMetal1
 stripes. For the ir check we take the chip's TopMetal2 straps to run east-west
 at a pitch of 100.8 um, centred on y = 50.4 + 100.8 j um from the core's south
-edge, so the feed points are the crossings of those lines with our stripe
-centres.
+edge (j = 0 to 10, so y = 57.96 to 1065.96 um from the die's origin), and the
+feed points are the crossings of those lines with our stripe centres. That
+gives 198 feed points on VDD and 187 on VSS, which ``flow/feed_points.py``
+writes from the routed DEF into ``signoff/nlic.toml``.
 
-For 100 mW at 1.2 V (83 mA on each net, some 40% over a first estimate of the
-logic and SRAMs) the drop on one net adds up as follows. A rail carries about
-0.44 uA per um, the stacks sit 100.8 um apart on it, and each stack is about
-84 ohm with the kit's cut resistances.
+When the grid was designed, on release 1.0's outline, we estimated the drop by
+hand, and the estimate has not been worked out again for release 2.0's smaller
+core. For 100 mW at 1.2 V (83 mA on each net, some 40% over a first estimate of
+the logic and SRAMs) the drop on one net adds up as follows. A rail carries
+about 0.44 uA per um, the stacks sit 100.8 um apart on it, and each stack is
+about 84 ohm with the kit's cut resistances.
 
 =============================================  ===========
 Part                                           Drop (mV)
@@ -128,50 +160,54 @@ Total                                          4.0
 That is 0.3% of the supply, a ninth of the limit, so the stripes could be
 spaced further apart for the drop alone.
 
-The ir check of the closure run (Runs, Closure run) replaces this estimate. It
-solved each net with the power of the bench's workload run at the typical
-corner, 68.15 mW at 1.2 V, and held a 16 um square of TopMetal1 at the ideal
-supply on each of the net's 228 feed points. The power leaves out glitches,
-because its activity comes from a simulation without cell delays.
+The ir check of release 2.0's sign-off run (Runs, Release 2.0 area recovery)
+replaces this estimate. It solved each net with the power of the bench's
+workload run at the typical corner, 54.71 mW at 1.2 V, and held a 16 um square
+of TopMetal1 at the ideal supply on each of the net's feed points. The power
+leaves out glitches, because its activity comes from a simulation without cell
+delays.
 
-=====  ==========  ============  =====
-Net    Worst drop  Of the 1.2 V  Limit
-=====  ==========  ============  =====
-VDD    3.96 mV     0.33%         3%
-VSS    5.62 mV     0.47%         3%
-=====  ==========  ============  =====
+=====  ===========  ==========  ============  =====
+Net    Feed points  Worst drop  Of the 1.2 V  Limit
+=====  ===========  ==========  ============  =====
+VDD    198          3.90 mV     0.32%         3%
+VSS    187          4.30 mV     0.36%         3%
+=====  ===========  ==========  ============  =====
 
-The check puts the worst points at clock buffers (``clkbuf_leaf_398_clk`` on
-VDD and ``clkbuf_8_16_0_clk`` on VSS). The estimate spreads the current evenly
-along the rails, and the check's VSS figure lies above it although the power is
-lower. The drop was computed at the typical corner only.
+The check puts the worst point on VDD at an inverter (``_045515_``) and on VSS
+at a clock buffer (``clkbuf_8_33_0_clk``). The estimate spreads the current
+evenly along the rails, and the check's VSS figure lies above it although the
+power is lower. The drop was computed at the typical corner only.
 
 Density
 -------
 
-The block holds no metal fill on any layer, and the sign-off DRC of the closure
-run did not check density. Every density rule of the kit is therefore left to
-the chip, which judges it on the merged layout: at least 35% of Metal1 to
-Metal5 and 25% of TopMetal1 and TopMetal2 over the chip, and at least 25% of
-Metal1 to Metal5 in every 800 by 800 um window, stepped by 400 um. The block is
-over 1,200 um on each side, so some of those windows lie wholly inside it
-wherever the chip puts it, and the chip's fill has to go into the block's own
-area as well as around it.
+The block holds no metal fill on any layer. The sign-off DRC of every release
+left density unchecked. Every
+density rule of the kit is therefore left to the chip, which judges it on the
+merged layout: at least 35% of Metal1 to Metal5 and 25% of TopMetal1 and
+TopMetal2 over the chip, and at least 25% of Metal1 to Metal5 in every 800 by
+800 um window, stepped by 400 um. The block is 1,792 um wide, so a column of
+those windows always lies within its width. It is only 1,123 um tall, so a
+window lies wholly inside it only where the chip puts a window row's lower edge
+in the block's lowest 322.66 um, and elsewhere some window still has more than
+722 um of its height over the block. Either way the chip's fill has to go into
+the block's own area as well as around it.
 
 We counted the density of each layer once with KLayout, not by a committed
-script, on the merged ``nlic.gds`` of the closure run's hand-off views, as the area of the merged shapes, the SRAMs'
-own included, over the die. These are averages over the whole block, not
-window figures.
+script, on the merged ``nlic.gds`` of release 2.0's hand-off views, as the area
+of the merged drawn shapes, the SRAMs' own included, over the die. These are
+averages over the whole block, not window figures.
 
 =========  =======  ==================================================
 Layer      Density  Note
 =========  =======  ==================================================
 Metal1     26.4%
-Metal2     10.0%
-Metal3     12.1%
-Metal4     10.5%
-Metal5     5.0%     Not filled, see below
-TopMetal1  31.5%    The grid's stripes, so no fill is needed
+Metal2     10.5%
+Metal3     12.7%
+Metal4     11.3%
+Metal5     5.7%     Not filled, see below
+TopMetal1  31.2%    The grid's stripes, so no fill is needed
 TopMetal2  0        The chip's, with no shape or blockage of ours
 =========  =======  ==================================================
 
@@ -192,54 +228,55 @@ the insertion delay below when it balances its own tree. The port budgets of
 both clocks are measured from the mean arrival at the port registers, so a chip
 that balances to the mean register insertion sees the budgets as specified.
 
-The figures come from ``make clock-tree`` on the routed database of the
-signed-off run (Runs, Closure run), timed one corner per session with
-parasitics extracted from the layout by the kit's nominal rules. Insertion
-delay is the arrival at a sink's clock pin after the port, without derates, in
-ns. Sign-off times the slow corner with maximum RC and puts the mean ``clk``
-arrival at the port registers at 1.463 ns there, so a chip that balances
-against the slow corner should take sign-off's figure.
+The figures come from the sessions of ``make clock-tree``
+(``scripts/clock_tree.tcl`` and its summary) on release 2.0's routed database,
+the one its sign-off run checked (Runs, Release 2.0 area recovery), timed one
+corner per session with parasitics extracted from the layout by the kit's
+nominal rules. Insertion delay is the arrival at a sink's clock pin after the
+port, without derates, in ns. Sign-off times the slow corner with maximum RC and
+puts the mean ``clk`` arrival at the port registers at 1.286 ns there, so a chip
+that balances against the slow corner should take sign-off's figure.
 
 =========================================  ======  ======  ======
 ``clk``                                    slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   1.320   0.850   0.589
-Registers, insertion mean                  1.376   0.888   0.614
-Registers, insertion max                   1.423   0.921   0.635
-Registers, skew                            0.103   0.071   0.047
-SRAM clock pins, insertion min             0.664   0.437   0.310
-SRAM clock pins, insertion mean            0.955   0.620   0.433
-SRAM clock pins, insertion max             1.194   0.770   0.533
+Registers, insertion min                   1.124   0.730   0.501
+Registers, insertion mean                  1.201   0.777   0.535
+Registers, insertion max                   1.282   0.824   0.565
+Registers, skew                            0.158   0.094   0.064
+SRAM clock pins, insertion min             0.464   0.307   0.218
+SRAM clock pins, insertion mean            0.819   0.533   0.373
+SRAM clock pins, insertion max             1.167   0.754   0.522
 =========================================  ======  ======  ======
 
 =========================================  ======  ======  ======
 ``hclk``                                   slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   0.581   0.378   0.262
-Registers, insertion mean                  0.584   0.380   0.264
-Registers, insertion max                   0.594   0.383   0.265
-Registers, skew                            0.013   0.006   0.003
+Registers, insertion min                   0.489   0.318   0.221
+Registers, insertion mean                  0.495   0.321   0.223
+Registers, insertion max                   0.498   0.323   0.225
+Registers, skew                            0.009   0.005   0.004
 =========================================  ======  ======  ======
 
-The ``clk`` tree reaches 6,362 registers and the six SRAM clock pins through
-597 buffers, 481 inverters and 21 clock gates, with 12 to 15 levels from the
-port to a register. The SRAMs are clocked early on purpose, 0.42 ns ahead of
+The ``clk`` tree reaches 5,269 registers and the six SRAM clock pins through
+562 buffers, 409 inverters and 21 clock gates, with 10 to 13 levels from the
+port to a register. The SRAMs are clocked early on purpose, 0.38 ns ahead of
 the registers' mean at the slow corner, which gives their read data time to
-reach the capture registers: the two delay SRAMs sit at level 7 and the four
-history SRAMs at levels 9 to 11. The ``hclk`` tree reaches 88 registers through
-7 buffers and 17 inverters, all at level 6.
+reach the capture registers: the two delay SRAMs sit at levels 6 and 7 and the
+four history SRAMs at levels 9 to 11. The ``hclk`` tree reaches 88 registers
+through 21 inverters and no buffer, all at level 6.
 
 Each clock gate is an ``sg13g2_slgcp_1`` whose scan enable is ``scan_en``, so
-that the gated registers shift, and drives one net to its registers. 2,753 of the ``clk``
-registers sit behind a gate.
+that the gated registers shift, and drives one net to its registers. 2,065 of
+the ``clk`` registers sit behind a gate.
 
 =============================================  =====  =========  ===============
 Gate                                           Count  Registers  Level
 =============================================  =====  =========  ===============
-Regenerator data path, one per carrier         4      368 each   8 or 9
-Regenerator symbol window, one per carrier     4      176 each   9 or 10
-Tap products, real and imaginary per order     12     18 each    11
-Register file                                  1      361        9
+Regenerator data path, one per carrier         4      194 each   7 or 8
+Regenerator symbol window, one per carrier     4      176 each   9
+Tap products, real and imaginary per order     12     18 each    9 or 10
+Register file                                  1      369        8
 =============================================  =====  =========  ===============
 
 Clock-domain crossings
@@ -270,11 +307,11 @@ Read data                       clk to hclk   Qualified. Held by the core while 
 Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period, from the
 launching register to the first synchronizer stage or to the register that takes
 the held data, with clock latency left out and no hold check. The same bounds
-stand in both modes. The sign-off crossings check of the closure run counted
-4,913 crossings, every one behind one of these schemes or the reset synchronizer,
-and none unlisted. That check judges structure only. The stability of the held
-data rests on the handshake, which the bench's ``ahb``, ``core_reset`` and
-``ahb_reset`` runs exercise in simulation.
+stand in both modes. The crossings check of release 2.0's sign-off run counted
+5,009 crossings, every one behind one of these schemes or the reset
+synchronizer, and none unlisted. That check judges structure only. The stability
+of the held data rests on the handshake, which the bench's ``ahb``,
+``core_reset`` and ``ahb_reset`` runs exercise in simulation.
 
 With the timing models the crossings are inside the block and need nothing from
 the chip. A chip that times the netlist flat must keep the crossing exceptions
@@ -341,24 +378,24 @@ Scan
 
 Scan is full. Every flip-flop except the eight synchronizer stages, four on each
 clock, is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where
-timing repair upsized it), 6,442 in all. They form eight chains, and no chain
+timing repair upsized it), 5,349 in all. They form eight chains, and no chain
 crosses between the clocks.
 
 =====  =========  ==========  ==============  ===============
 Chain  Clock      Flip-flops  Input           Output
 =====  =========  ==========  ==============  ===============
-0      ``clk``    908         ``scan_in[0]``  ``scan_out[0]``
-1      ``clk``    908         ``scan_in[1]``  ``scan_out[1]``
-2      ``clk``    908         ``scan_in[2]``  ``scan_out[2]``
-3      ``clk``    909         ``scan_in[3]``  ``scan_out[3]``
-4      ``clk``    908         ``scan_in[4]``  ``scan_out[4]``
-5      ``clk``    908         ``scan_in[5]``  ``scan_out[5]``
-6      ``clk``    909         ``scan_in[6]``  ``scan_out[6]``
+0      ``clk``    752         ``scan_in[0]``  ``scan_out[0]``
+1      ``clk``    752         ``scan_in[1]``  ``scan_out[1]``
+2      ``clk``    752         ``scan_in[2]``  ``scan_out[2]``
+3      ``clk``    752         ``scan_in[3]``  ``scan_out[3]``
+4      ``clk``    752         ``scan_in[4]``  ``scan_out[4]``
+5      ``clk``    752         ``scan_in[5]``  ``scan_out[5]``
+6      ``clk``    753         ``scan_in[6]``  ``scan_out[6]``
 7      ``hclk``   84          ``scan_in[7]``  ``scan_out[7]``
 =====  =========  ==========  ==============  ===============
 
-The lengths are those of the closure run's routed netlist, as its scan shift
-check reported them.
+The lengths are those of release 2.0's routed netlist, as the scan shift check
+of ``make own-checks`` reported them.
 
 ===========================  ==================  ==================
 Port                         ``func``            ``shift``
@@ -391,9 +428,10 @@ in the routed netlist from ``scan_out`` back to ``scan_in``, requires the
 ``test_mode`` gate, one clock on each chain and every scan flip-flop on exactly
 one chain, and then simulates a shift of 384 bits through all eight chains at
 once, comparing every bit that comes out. The simulation has no delays, and the
-shift timing is sign-off's ``shift`` mode. In the closure run (Runs, Closure
-run) the check passed, and the ``shift`` mode's worst slack over the three
-corners was +0.732 ns for setup and +0.069 ns for hold.
+shift timing is sign-off's ``shift`` mode. On release 2.0's routed netlist the
+check passed, and in its sign-off run (Runs, Release 2.0 area recovery) the
+``shift`` mode's worst slack over the three corners was +1.347 ns for setup and
++0.085 ns for hold.
 
 The block ships no test patterns, no test protocol and no constraints for a
 capture mode, and sign-off timed only ``func`` and ``shift``. Pattern
@@ -426,13 +464,14 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that the chip takes into ``build/views/``. All
-of them come from the routed database of the flow, and once the block is routed
-the views and their checks take about two minutes. A view is made again when the
+of them come from the routed database of the flow. A view is made again when the
 routed database, the constraints or the scripts that make it change in content.
-The command ends with two checks, and both must print PASS. The abstract, the
-three timing models, the two constraint files and the pin order are also
-committed in ``views/``, and the sign-off ``rebuilt`` check holds them equal to
-the ones just built.
+The command ends with two checks, and both must print PASS. On release 2.0's
+views the second prints FAIL, because two timing models are too pessimistic at
+one port (Checks). Release 2.0's abstract, three timing models, two constraint
+files and pin order are also committed in ``views/2.0/``, and the sign-off
+``rebuilt`` check holds them equal to the ones just built. Release 1.0's stay in
+``views/`` and release 1.1's in ``views/1.1/``.
 
 ================  ==========================================  ===============================  ==================
 File              Contents                                    Made by                          Corner
@@ -487,7 +526,7 @@ the model as to any cell.
 A model holds setup and hold arcs from ``clk`` or ``hclk`` on every timed input,
 clock-to-output arcs on every output, and the clock tree delay of both clock
 ports. The arcs count from the clock ports, so they include our clock tree
-(about 1.4 ns on ``clk`` at the slow corner, the model's ``max_clock_tree_path``),
+(about 1.2 ns on ``clk`` at the slow corner, the model's ``max_clock_tree_path``),
 and the chip's tree must allow for that latency. ``rst_n`` has a setup arc only,
 because the constraints give it no hold relation. Some ports have no arcs in
 functional mode: ``scan_en`` and ``test_mode`` are held by case analysis,
@@ -498,13 +537,14 @@ The models leave out the following.
 
 * They come from one routed database with one extraction, and contain no
   on-chip variation. Their setup and hold tables contain no clock uncertainty
-  either: when we wrote the slow model with and without it, only
+  either: when we wrote release 1.0's slow model with and without it, only
   ``minimum_period`` changed.
 * The model writer leaves out exceptions given with ``-through`` or ``-to``, and
   warns of it (LPN-0006). In our constraints these are the bounds of the clock
   crossings, which end at the synchronizers or start at the AHB holding
-  registers. We checked once on this database, with ``find_timing_paths`` from
-  every input, that no port path falls under them. The only port that reaches a
+  registers. We checked once on release 1.0's routed database, with
+  ``find_timing_paths`` from every input, that no port path falls under them,
+  and have not repeated the check on release 2.0's. The only port that reaches a
   synchronizer is ``hresetn``, at its reset pins, and that exception covers only
   paths launched by ``clk``.
 * There is no model of scan shift. The chip times shift with the netlist,
@@ -527,20 +567,30 @@ of the abstract's size. Last, each model is timed in OpenSTA inside a wrapper,
 and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
-more pessimistic than the flat netlist. The ``make views`` run of the release
-build (NLIC releases, Release 1.0), whose routed database is that of the closure run, gave
-these differences, with the SPEF of each RC corner:
+more pessimistic than the flat netlist. We ran the two checks of ``make views``
+on release 2.0's views in ``build/views/``, and the views check a second time
+with the limits widened so that it reports the whole range. With the SPEF of
+each RC corner they gave these differences:
 
-======  ===========  ======================
-Corner  Port checks  Model slack minus flat
-======  ===========  ======================
-slow    483          -8.7 to +0.6 ps
-typ     483          -4.5 to +0.5 ps
-fast    483          -3.0 to +0.3 ps
-======  ===========  ======================
+======  ===========  ======================  =======
+Corner  Port checks  Model slack minus flat  Verdict
+======  ===========  ======================  =======
+slow    483          -46.4 to +0.4 ps        FAIL
+typ     483          -30.1 to +0.5 ps        FAIL
+fast    483          -18.9 to +0.4 ps        pass
+======  ===========  ======================  =======
+
+The pin order check passed. The views check failed on one port. With every
+port delay at zero, the slow model gives ``dec1_valid`` a hold slack of
+-0.207 ns where the flat netlist gives -0.161 ns, and the typical model one of
+-0.155 ns where the flat netlist gives -0.124 ns. The error is pessimistic, so a
+chip timed with the models is safe at that port but sees less hold margin there
+than the block has, by up to 46 ps. Every other check of the views passed.
 
 ``make views-selftest`` feeds each check a bad input, and passes only when
-every check fails on it with a FAIL line:
+every check fails on it with a FAIL line. On release 2.0's release build it
+printed ``views-selftest: PASS, each check failed on its bad input``, each
+check failing as follows:
 
 =============================================  ======================================================
 Bad input                                      Verdict
@@ -551,8 +601,8 @@ Slow model with ``comp_valid`` timed from      views: FAIL, ``comp_valid`` has a
 ``hclk``                                       the SDC asks for ``clk``
 Abstract with ``clean_valid`` an input         views: FAIL, ``clean_valid`` is an input in the
                                                abstract and an output in the netlist
-Fast model against the slow flat netlist       views: FAIL, a setup slack 1.8 ns above and a hold
-                                               slack 1.3 ns below the flat netlist's
+Fast model against the slow flat netlist       views: FAIL, a setup slack 1.6 ns above and a hold
+                                               slack 1.5 ns below the flat netlist's
 =============================================  ======================================================
 
 Constraints
@@ -568,55 +618,97 @@ is a number against a named clock pin, and the file sources nothing. A file is
 handed over only when it gives exactly the report of the mode's own file: worst
 slack, total negative slack, ``check_setup`` and the 100 worst endpoints of each
 path group at the slow and fast corners (1,493 lines alike for func and 1,489
-for shift). The reference pins name the block's own registers, so the files time
-the block's netlist with its SPEF, not a model, and a chip that reads them
-flat must add the block's instance path to those names.
+for shift in release 2.0). The reference pins name the block's own registers, so
+the files time the block's netlist with its SPEF, not a model, and a chip that
+reads them flat must add the block's instance path to those names. Release 2.0's
+files, in both modes, count the ``clk`` budgets from
+``g_carrier[3].u_regen.sum_i[0]`` and the ``hclk`` budgets from
+``u_ahb.write_data[11]``, both registers of its netlist (``nlic.v``).
 
 Pin order
 ~~~~~~~~~
 
-``nlic_pins.csv`` (committed as ``views/nlic_pins.csv``) lists every signal pin with its direction, edge, layer and
-centre in um from the die's origin (columns ``pin``, ``direction``, ``edge``,
-``layer``, ``x_um``, ``y_um``). The south edge comes first from west to east,
-then the west edge from south to north. ``flow/pin_order.py`` writes it from the
-routed DEF and checks it against Pin order in the NLIC interface: the same bits
-as the port table with the same directions, the groups of each edge in their
-order, the port-list order inside each group with bus bits from 0 upwards,
-Metal4 on the south edge and Metal3 on the west edge. The routed block gives
-151 south and 106 west pins in that order, so the Pin order section of the NLIC
-interface matches the routed block. The supply pins are not in the file.
+``nlic_pins.csv`` (committed as ``views/2.0/nlic_pins.csv``) lists every signal
+pin with its direction, edge, layer and centre in um from the die's origin
+(columns ``pin``, ``direction``, ``edge``, ``layer``, ``x_um``, ``y_um``). The
+south edge comes first from west to east, then the west edge from south to
+north. ``flow/pin_order.py`` writes it from the routed DEF and checks it against
+Pin order in the NLIC interface: the same bits as the port table with the same
+directions, the groups of each edge in their order, the port-list order inside
+each group with bus bits from 0 upwards, Metal4 on the south edge and Metal3 on
+the west edge. Release 2.0's routed block gives 151 south and 106 west pins in
+that order, so the Pin order section of the NLIC interface matches the routed
+block. The supply pins are not in the file.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 No chip-level run has read these views yet. No router has tried the pins and
 reserved tracks of the abstract, no chip has been timed with the models, and
-the SPEF has not been compared with the sign-off extraction.
+the SPEF has not been compared with the sign-off extraction. The figures in
+these notes come from a sign-off run of the working build without the decks.
+The release run of the same layout, whose routed DEF and committed views are
+byte-identical to it, ran DRC and LVS and passed (NLIC releases, Release 2.0).
+``make views-selftest`` ran on the release build and saw each check fail on its
+bad input.
 
-Release 1.1
------------
+Releases 1.0 and 1.1
+--------------------
+
+Release 2.0 implements release 1.1's function again from RTL in a smaller
+outline (Runs, Release 2.0 area recovery). Its ports, pin order, pin pitches,
+layers, grid design and reserved-track rule are the same, but every position
+that follows from the outline has moved, so a chip planned around release 1.0
+or 1.1 has to take the new abstract. These are the figures that differ:
+
+==================================  ==========================  ==========================
+Figure                              Release 2.0                 Releases 1.0 and 1.1
+==================================  ==========================  ==========================
+Die (um)                            1792.32 by 1122.66          1929.12 by 1209.6
+Core rows                           293 rows of 3702 sites      316 rows of 3987 sites
+South pins, first and last centre   x = 48.00 to 1741.44 um     x = 115.20 to 1808.64 um
+West pins, first and last centre    y = 131.88 to 857.64 um     y = 175.56 to 901.32 um
+Reserved Metal5 tracks              k = 0 to 890,               k = 0 to 959,
+                                    y = 0.63 to 1122.03 um      y = 0.63 to 1208.97 um
+TopMetal1 stripes                   18 VDD, 17 VSS              19 VDD, 19 VSS
+Chip straps over the block          j = 0 to 10                 j = 0 to 11
+Feed points                         198 VDD, 187 VSS            228 on each net
+Committed views                     ``views/2.0/``              ``views/`` (1.0),
+                                                                ``views/1.1/`` (1.1)
+==================================  ==========================  ==========================
+
+The release 1.0 and 1.1 figures come from their committed abstract and pin
+order files, the rows of release 1.1's routed DEF and the feed points of
+``signoff/nlic.toml`` at ``cb4a05b``.
 
 Release 1.1 is an ECO on release 1.0's routed block (Release 1.1 layout change,
 in ``runs/``). For the chip it keeps the outline, the pins and their order, the
 power grid, the reserved Metal5 tracks and the place of every release 1.0 cell.
-It adds 5,198 cells and removes 1,515 inside the core. Its views are committed in
-``views/1.1/`` and built by ``make views-eco``. Against release 1.0's, the
-abstract differs only in the antenna areas of a few pins, the pin order file is
-the same, and the timing models, netlists and SPEF are new. The stand-alone
-constraints count the ``clk`` port budgets from another register,
-``g_tap[1].u_tap.product_low_im[9]``, the one nearest the mean arrival at both
-corners in the new tree.
+It adds 5,198 cells and removes 1,515 inside the core. Its views were built by
+``make views-eco`` at ``cb4a05b``, a target that release 2.0's tree no longer
+has. Against release 1.0's, the abstract differs only in the antenna areas of a
+few pins, the pin order file is the same, and the timing models, netlists and
+SPEF are new. Its stand-alone constraints count the ``clk`` port budgets from
+``g_tap[1].u_tap.product_low_im[9]``, the register nearest the mean arrival at
+both corners in its tree. A register of that name is still in release 2.0's
+netlist, but release 2.0's constraints count from the registers given under
+Constraints.
 
-Software sees two new ``STEP`` fields, ``BOOST_3`` and ``BOOST_5`` (NLIC
-interface, Registers). With both at their reset value 0 the block computes
-exactly as release 1.0 does. The specification (Adaptation) gives the values
-for the reference scenario and the bound that the operating level sets on them.
+Release 1.1 added two ``STEP`` fields, ``BOOST_3`` and ``BOOST_5`` (NLIC
+interface, Registers), which release 2.0 keeps. With both at their reset value 0
+the block computes exactly as release 1.0 does. The specification (Adaptation)
+gives the values for the reference scenario and the bound that the operating
+level sets on them.
 
-The 98 new flip-flops are on ``clk`` and join chains 0 to 3, which now hold 950,
-954, 909 and 918 flip-flops; chains 4 to 7 are unchanged. They hang on 24 new
-leaf clock buffers, which sit closer to the root than the tree's other leaves:
-the earliest of them is clocked 0.34 ns before the registers' mean at the slow
-corner. The clock figures above are release 1.0's. Sign-off's for release 1.1
-put the mean ``clk`` arrival at the port registers at 1.470 ns at the slow
-corner, and their skew at 0.048 ns. The static drop is 0.34% on VDD and 0.47%
-on VSS at 71.5 mW.
+The scan chains, the clock arrival and the static drop of the earlier releases
+were these, from their own sign-off and scan shift runs. The notes as they stand
+at ``cb4a05b`` describe the layout of releases 1.0 and 1.1 in full.
+
+============================================  ===========================  ===========================
+Figure                                        Release 1.0                  Release 1.1
+============================================  ===========================  ===========================
+Scan chains 0 to 7                            908, 908, 908, 909, 908,     950, 954, 909, 918, 908,
+                                              908, 909, 84                 908, 909, 84
+Mean ``clk`` arrival at port registers, slow  1.463 ns                     1.470 ns
+Static drop, VDD and VSS                      0.33% and 0.47% at 68.15 mW  0.34% and 0.47% at 71.5 mW
+============================================  ===========================  ===========================

@@ -183,3 +183,30 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,247,291
      - NLIC releases, Release 1.1
+   * - 18
+     - GDS, sign-off without the decks, ``d496e75``
+     - +0.304
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,040,112
+     - Release 2.0 area recovery
+   * - 19
+     - release sign-off, ``804c16f``
+     - +0.304
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,040,112
+     - Release 2.0 area recovery; NLIC releases, Release 2.0
+   * - 20
+     - whole sign-off, ``804c16f``
+     - +0.304
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,040,112
+     - NLIC releases, Release 2.0
