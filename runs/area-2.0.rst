@@ -133,6 +133,20 @@ Other                      186 / 1,698        181 / 1,773
 Total                      60,455 / 915,618   48,773 / 743,857   -18.8%
 =========================  =================  =================  ======
 
+==========================================  =================  =================
+Kind (modules apart)                        1.1 cells / um2    2.0 cells / um2
+==========================================  =================  =================
+Carry-save registers                        1,184 / 75,189     0 / 0
+Multiplier product and result registers     559 / 35,499       822 / 52,200
+Operand registers                           755 / 47,946       761 / 48,327
+Coefficient registers                       216 / 13,717       216 / 13,717
+History and window registers                1,864 / 118,371    1,730 / 109,862
+Control and other registers                 1,970 / 125,103    1,828 / 116,085
+ROMs                                        2,402 / 20,759     2,442 / 20,846
+Multiplier arrays and other logic           51,466 / 478,256   40,943 / 382,100
+Clock gates and ties                        39 / 778           31 / 720
+==========================================  =================  =================
+
 By kind the registers fell from 6,548 to 5,357: the 1,184 carry-save
 flip-flops are gone, product and result registers went from 559 to 822
 because resolved products now stand where partial sums stood, operand
@@ -148,7 +162,9 @@ The RTL was frozen at ``890bdb3`` and the outline derived from its netlist by
 ``flow/floorplan.py`` at 50% starting utilization: die 1792.32 by 1122.66 um
 (2.012 mm2, 1.60:1) in place of 1929.12 by 1209.6 um (2.333 mm2), with the
 same pin groups, edges and order and the same SRAM arrangement placed again
-(NLIC specification, RTL freeze). Global routing ends with two gcell edges
+(NLIC specification, RTL freeze). ``runs/layout-2.0.png`` and
+``runs/placement-2.0.png`` are drawn by ``make pictures`` from the routed and
+placed DEF of that layout. Global routing ends with two gcell edges
 over their adjusted capacity and none short of tracks, and the detailed router
 ends with no violation.
 
