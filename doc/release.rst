@@ -4,6 +4,171 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 2.0
+-----------
+
+Release 2.0 hands chip integration the release 1.1 function implemented again
+from RTL, as commit ``804c16f``. Its arithmetic and registers were rewritten
+to recover area, and it is laid out in a smaller outline derived from its own
+netlist (Release 2.0 area recovery, in ``runs/``). Pins, pin order, registers
+with their addresses, reset values and meaning, the frame and the adaptation
+loop are release 1.1's, and every run of release 1.1's bench, locked for this
+release, passes on it.
+
+Two builds ran from clean checkouts with empty build folders. One ran
+``make signoff``, the whole sign-off with the kit's main and extra DRC rules,
+followed by the project's own checks. The other ran
+``make signoff SIGNOFF_ARGS=--release``, the sign-off command's release bars
+with nothing pending, and then ``make views``. Release 1.1 was rebuilt once
+from a clean checkout of its own commit ``cb4a05b`` with
+``make signoff-eco SIGNOFF_ARGS=--release``.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Whole sign-off, release 2.0    SIGNOFF PASS nlic, 31 passed, lock, frozen and
+                               levels not applicable, with the kit's extra DRC
+                               rules, with the build in 66 minutes
+Release sign-off, release 2.0  SIGNOFF PASS nlic, 31 passed, lock, frozen and
+                               levels not applicable, with the build in 14 minutes
+Own checks, each run           scan shift, four-state run, compliance and targets
+                               passed
+Views checks, release build    pin order PASS; views FAIL on one port (below);
+                               views-selftest PASS
+Rebuild of release 1.1 from    SIGNOFF PASS nlic_eco, 32 passed, lock and levels
+``cb4a05b``                    not applicable, with the build in 26 minutes; its
+                               own checks passed, and its views equal
+                               ``views/1.1/``
+=============================  ====================================================
+
+The two builds of release 2.0 gave byte-identical routed DEF. A second
+release sign-off of the same release 1.1 build, with the project's own open
+items added to its pending list, passed as well (SIGNOFF PASS nlic_eco, 32
+passed), so those rows, which name no check of the sign-off command, do not
+hold a release back.
+
+Lock is not applicable in these runs, because a clean checkout elsewhere has no
+copy of the locked limits beside it. The lock check passed in the working
+checkout. The runs plant the project's five faults and see the own checks fail
+on each, and hold the committed views in ``views/2.0/`` equal to the ones just
+built.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes these into ``build/views/``, made and checked as
+release 1.0's are (NLIC integration notes, Hand-off views). The files marked
+committed are also in ``views/2.0/``. Sizes are in bytes, and the checksums
+are SHA-256 of the release build. The committed views and the routed DEF of
+the release build equal those of the working build byte for byte.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         72,024,374  6c442333b64dbf8cdcd68b8a3f226b5d58888bec82f2de2f8ac79e7234731f9d
+nlic.lef        yes        205,848     a4b6e7b87a3376af8124048f73ab5eb08fca04a52f6fd5c451a19fc57eafcc1c
+nlic.v          no         6,647,434   3b2869879b75ecfb52f16b930ec775502f99eb64bf5a81276f7cceaa7640785a
+nlic_pg.v       no         8,255,530   58bb2423e549786f856e291807823749d2e6583de56195b5e6c913db11eb8717
+nlic_slow.lib   yes        867,291     5b31c85db08c2bade33b5c2485460208fc5eeaeeff06ce6bb5d091dd0576b0ba
+nlic_typ.lib    yes        874,698     1838100ce4950a134433530125e1d85a79b7a76fb5c64900d80428581cd650c0
+nlic_fast.lib   yes        879,797     2e9bac3a7995cd97315e4164f0d52464aa8e8bf95c4eb20befaa69b4009885a8
+nlic_slow.spef  no         69,142,132  b81c80ee4eaba3525f457fce39738d76d244b87de0a9374b30451506b26d25b8
+nlic_typ.spef   no         69,142,130  1511a75d39104bf12cf6f746ec86b7b02b88d8c87c98657275488fa141ca3a31
+nlic_fast.spef  no         69,142,132  e0aa95b166813aa0c9e6d9250d308ea0449d683b45c929c29c9a219b045d185d
+nlic_func.sdc   yes        6,123       21f934a065766f51ebef0dd8d3ee780e0b1a43eea8aa3cbf9f90717f42ff82be
+nlic_shift.sdc  yes        4,463       9a0e51dff9714786ed8ce4d8782ad33605336c308441391b258bd12f51747bf4
+nlic_pins.csv   yes        12,005      f40a585d9cb7d0f3c56f115f3534ee3acdc5487db5eeb48935c20479b3ce4360
+==============  =========  ==========  ================================================================
+
+Of the checks of ``make views``, the pin order passed, and the views check
+passed on every comparison but one: the slow and typical timing models give
+``dec1_valid`` 46.4 and 30.1 ps less hold slack than the flat netlist with
+its parasitics, where the check allows 20 ps. The models are pessimistic
+there and never optimistic, so a chip-level run that reads them cannot miss a
+hold violation at that pin. The item is listed in ``tb/pending``.
+
+Targets
+~~~~~~~
+
+Figures of the release run, in its sign-off report and own checks, beside
+release 1.1's release run.
+
+=================================================  ===============================  ==============================  ==============================
+Target                                             Specification or goal            Release 2.0                     Release 1.1
+=================================================  ===============================  ==============================  ==============================
+Synthesized cells                                  50,910 at most                   47,457                          59,894
+Routed standard-cell area                          628,043 um2 at most              531,696 um2                     738,875 um2
+Die area                                           2,012,166 um2 at most            1792.32 x 1122.66 um            1929.12 x 1209.6 um
+                                                   (2,333,500 locked)               (2,012,166 um2)                 (2,333,464 um2)
+Starting utilization                               50%                              50.0% at the floorplan, 52.8%   50.2%, 54.6% routed
+                                                                                    routed
+Sustained throughput                               16.6 MS/s at least               16.622 MS/s                     16.622 MS/s
+Setup, func, slow corner, 5% OCV                   slack 0 or more at 7.519 ns      +0.219 ns                       +0.165 ns
+Hold, func, every corner                           0 ns or more                     +0.190 (slow), +0.103 (typ),    +0.208, +0.106, +0.036 ns
+                                                                                    +0.047 ns (fast)
+Scan shift, both clocks 40 ns                      slack 0 or more                  setup +1.347, hold +0.085 ns    setup +0.248, hold +0.052 ns
+Clock skew at the port registers, late arrivals    0.5 ns at most                   0.123 ns (clk), 0.009 ns        0.078 ns (clk), 0.013 ns
+                                                                                    (hclk)                          (hclk)
+Static IR drop, worst rail                         3% at most                       0.36%                           0.47%
+Power, workload, typical corner                    reported                         54.71 mW                        71.51 mW
+Clock wire above the leaves on Metal4 and Metal5   95% at least                     98.08%                          98.48%
+Padding on cells with five or more signal pins     every listed instance            13,272, none without a free     14,054, none without a free
+                                                                                    site                            site
+Block wiring on reserved Metal5 tracks             none                             0 of 41,752 shapes              0 of 43,344 shapes
+Order-5 coefficients after the convergence case    -1.0 dB at most                  -1.57 dB                        -1.57 dB
+DRC and LVS                                        clean                            0 markers (main rules; main     0 markers, LVS pass
+                                                                                    and extra in the whole run),
+                                                                                    LVS pass
+Coverage and mutants                               sign-off's bars                  100% and 100%, 29 of 30 and     the same
+                                                                                    19 of 20
+=================================================  ===============================  ==============================  ==============================
+
+The cancellation figures of the model are release 1.1's (Release 1.1,
+Targets), since the function is unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+* Release 1.1's patch is folded into ``rtl/`` and ``tb/``, and the bench and
+  cases are locked at their release 1.1 content. The ECO build is gone from
+  this tree, and releases 1.0 and 1.1 rebuild from their own commits (README).
+* Multipliers register resolved products in place of carry-save pairs and
+  byte-split partial sums, and are written as products. The taps form their
+  complex product from three real products. The mixer, regenerators, intake,
+  output and delay line lost registers that were copies, constants or
+  partial sums. Every unit keeps its ports cycle for cycle.
+* The outline is 1792.32 by 1122.66 um, derived from the frozen netlist, with
+  the same pin groups, edges and order, the same SRAM arrangement and the same
+  grid design. The integration notes give the new pin positions, reserved
+  track range and feed points.
+* The layout is a clean implementation from RTL, so release 1.1's unbalanced
+  leaf clock buffers are gone (clock skew over all registers 0.167 ns against
+  0.459 ns).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The timing models' hold pessimism at ``dec1_valid``, as above.
+* Two of the 50 mutants survive the bench, as in release 1.1 (29 of 30 and 19
+  of 20). ``make cosine-proof`` proves the mixer's cosine mutant equivalent
+  at the ports on release 2.0's RTL: in every frame cycle in which the
+  register differs from the mutant's, the amplitude that the rotation takes
+  with it is zero, and a zero operand gives a zero product whatever the
+  cosine. The intake's history-pop mutant stays undecided: the equivalence
+  tool gave no answer in 997 s.
+* No proof of equivalence of release 2.0's RTL with release 1.1's was
+  obtained. One was tried on the regenerator and gave no answer in 900 s.
+  Bit-exactness rests on every run of the locked bench and on unit checks run
+  outside the repository (Release 2.0 area recovery).
+* Carried over from release 1.1: the boosts must suit the operating level;
+  boosted coefficients reach their limits while the phase loops lock, which
+  take 15,000 to 20,000 samples; the bench's order-5 figure shows only the
+  start of convergence; no bench run writes ``STEP`` in mid-stream with
+  adaptation on; the SRAMs are not tested inside the block; no chip-level run
+  has read the views of any release; the ``ahb_pulse`` run cannot reach the
+  slave's wait-for-acknowledge state at the specified clocks.
+* The cell count is about one and a half times the plan's estimate.
+
 Release 1.1
 -----------
 
