@@ -64,7 +64,7 @@ cycle where both are high, and once valid is high the data and valid hold until
 the transfer. The block's ready does not depend on its valid in the same cycle.
 
 * Composite samples are accepted and discarded until the first marker after a
-  restart (core reset or a write to ``DELAY``). The first sample accepted with
+  restart (core reset, a write to ``DELAY`` or the end of a memory test). The first sample accepted with
   ``comp_mark`` high after a restart is block sample 0, the first one processed,
   and ``ALIGNED`` rises in the next cycle.
 * Decisions accepted in the cycle of that sample or earlier are discarded, and
@@ -97,44 +97,55 @@ transfer when
 * its address is not mapped, or lies in the coefficient range above tap ``M-1``,
 * its size is not a word,
 * core-ready is low (the core is in reset, or has not yet seen the request of an
-  earlier transfer fall).
+  earlier transfer fall),
+* it writes ``CONTROL`` or ``DELAY`` while a memory test runs. This ERROR comes
+  after the wait states, once the core has answered.
 
 Writes to read-only registers are ignored and complete with OKAY. Address bits
 1 and 0 are ignored. Bits outside a register's fields read as 0 and are to be
-written as 0. Release 1.1 keeps ``ID``, so software tells it from 1.0 by
-writing a boost field of ``STEP`` and reading it back.
+written as 0. Release 1.1 keeps release 1.0's ``ID``, so software tells
+them apart by writing a boost field of ``STEP`` and reading it back. Release
+2.1 has its own ``ID`` and the memory test registers.
 
 Registers
 ---------
 
-=========  =============  ====  ===========  ==========================================
-Address    Name           Type  Reset        Fields
-=========  =============  ====  ===========  ==========================================
-0x000      ``ID``         RO    0x4E4C0001   Block identifier
-0x004      ``CONFIG``     RO    M            [2:0] ``MEMORY_TAPS``
-0x008      ``CONTROL``    RW    0            [3:0] ``EN`` carrier enable,
-                                             [7:4] ``TRACK`` tracking enable,
-                                             [8] ``ADAPT`` adaptation on
-0x00C      ``STATUS``     RO    0            [3:0] ``WAIT``, [7:4] ``LOST``,
-                                             [11:8] ``FULL``, [12] ``ALIGNED``,
-                                             [13] ``FILLED``, [14] ``MARK_ERR``
-                                             (write 1 to clear)
-0x010      ``STEP``       RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
-                                             [11:8] ``MU_5``, [15:12] ``BOOST_3``,
-                                             [19:16] ``BOOST_5`` (release 1.1; 1.0
-                                             ignores and reads 0 in these bits)
-0x014      ``DELAY``      RW    600          [9:0] ``D``, composite delay in samples,
-                                             writes clamped to 16 to 1000
-0x018      ``TIMEOUT``    RW    0            [15:0] periods before a carrier is lost
-0x01C      ``LOOP``       RW    0x1810       [4:0] ``KP``, [12:8] ``KI``
-0x020      ``SAMPLES``    RO    0            Composite samples processed since restart
-0x024      ``CLEANED``    RO    0            Cleaned samples sent since restart
-0x040+16C  ``FREQ_C``     RW    0            [31:0] NCO increment per sample
-0x044+16C  ``RATE_C``     RW    0            [15:0] symbol rate over sample rate, times 2^16
-0x048+16C  ``PERIOD_C``   RW    0            [13:0] symbol period, 1/64 sample
-0x04C+16C  ``SHAPE_C``    RW    0x800        [11:0] ``AMP``, [13:12] ``MOD``
-0x100+     ``COEF``       RW    see below    Coefficient ``a(k,m)``, 18 bits, sign-extended
-=========  =============  ====  ===========  ==========================================
+=========  =================  ====  ===========  ==========================================
+Address    Name               Type  Reset        Fields
+=========  =================  ====  ===========  ==========================================
+0x000      ``ID``             RO    0x4E4C0002   Block identifier (0x4E4C0001
+                                                 before release 2.1)
+0x004      ``CONFIG``         RO    M            [2:0] ``MEMORY_TAPS``
+0x008      ``CONTROL``        RW    0            [3:0] ``EN`` carrier enable,
+                                                 [7:4] ``TRACK`` tracking enable,
+                                                 [8] ``ADAPT`` adaptation on
+0x00C      ``STATUS``         RO    0            [3:0] ``WAIT``, [7:4] ``LOST``,
+                                                 [11:8] ``FULL``, [12] ``ALIGNED``,
+                                                 [13] ``FILLED``, [14] ``MARK_ERR``
+                                                 (write 1 to clear)
+0x010      ``STEP``           RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
+                                                 [11:8] ``MU_5``, [15:12] ``BOOST_3``,
+                                                 [19:16] ``BOOST_5`` (release 1.1; 1.0
+                                                 ignores and reads 0 in these bits)
+0x014      ``DELAY``          RW    600          [9:0] ``D``, composite delay in samples,
+                                                 writes clamped to 16 to 1000
+0x018      ``TIMEOUT``        RW    0            [15:0] periods before a carrier is lost
+0x01C      ``LOOP``           RW    0x1810       [4:0] ``KP``, [12:8] ``KI``
+0x020      ``SAMPLES``        RO    0            Composite samples processed since restart
+0x024      ``CLEANED``        RO    0            Cleaned samples sent since restart
+0x028      ``MBIST_CONTROL``  RW    0            [0] ``START``, write 1 to start a
+                                                 memory test, reads 0
+0x02C      ``MBIST_STATUS``   RO    0            [0] ``BUSY``, [1] ``DONE``,
+                                                 [2] ``REFUSED``, [8:3] ``FAIL``
+                                                 per macro, [16:9] first failing
+                                                 address, [19:17] first failing
+                                                 macro
+0x040+16C  ``FREQ_C``         RW    0            [31:0] NCO increment per sample
+0x044+16C  ``RATE_C``         RW    0            [15:0] symbol rate over sample rate, times 2^16
+0x048+16C  ``PERIOD_C``       RW    0            [13:0] symbol period, 1/64 sample
+0x04C+16C  ``SHAPE_C``        RW    0x800        [11:0] ``AMP``, [13:12] ``MOD``
+0x100+     ``COEF``           RW    see below    Coefficient ``a(k,m)``, 18 bits, sign-extended
+=========  =================  ====  ===========  ==========================================
 
 The coefficient of order index ``o`` (0, 1, 2 for orders 1, 3, 5) and tap ``m``
 has its real part at ``0x100 + 32 m + 8 o`` and its imaginary part 4 bytes
@@ -149,6 +160,33 @@ Status bits
 * ``ALIGNED`` is high once the marker has been seen since the last restart.
 * ``FILLED`` is high once ``D`` samples have been written since the marker.
 * ``MARK_ERR`` is set by a marker on a sample whose index is not 0.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test checks the six SRAMs with March C- in about 39 us (NLIC
+specification, Memory built-in self-test). Software stops the block, starts
+the test, waits for it and restarts the stream:
+
+1. Write ``CONTROL`` to 0. Cleaned samples already in the output buffer can
+   still be taken.
+2. Write 1 to ``MBIST_CONTROL``.
+3. Read ``MBIST_STATUS`` until ``DONE`` is 1. ``FAIL`` 0 means every macro
+   passed.
+4. Write ``CONTROL`` back. The stream resumes at the next marker and the
+   output ``D`` samples after it, as after a ``DELAY`` write.
+
+* ``BUSY`` is high while a test runs, 5,125 to 5,133 ``clk`` cycles from the
+  start.
+* ``DONE`` is set when a test ends.
+* ``REFUSED`` is set by a start while ``CONTROL`` is not 0 or a test runs.
+  The start has no other effect.
+* ``FAIL`` has one bit per macro: bit 3 for the delay line's bank 0, bit 4 for
+  bank 1, bits 5 to 8 for the histories of carriers 0 to 3.
+* The first failing address and macro (code 0 to 5 in the order of ``FAIL``)
+  are those of the test's first failing compare, 0 while none has failed.
+* An accepted start clears ``DONE``, ``REFUSED`` and the fail fields, and so
+  does a core reset. Otherwise they hold.
 
 Where requests meet
 -------------------
@@ -176,6 +214,26 @@ Write to ``DELAY`` while streaming   A restart. Frames go on under the old delay
 Write to ``CONTROL.EN`` while        Takes effect at the next period boundary. A carrier's
 streaming                            contribution to sample ``n`` follows its enable in frame
                                      ``n + D``.
+Memory test start while ``CONTROL``  ``REFUSED`` is set, with no other effect. The write
+is not 0, or while a test runs       completes with OKAY.
+Write to ``CONTROL`` or ``DELAY``    ERROR, after the core has answered, and no effect.
+during a test
+Other register writes, register      Served as when no test runs. Coefficient accesses
+reads and coefficient accesses       still take slot 3 of a period.
+during a test
+Composite and decision transfers     Accepted and dropped. The readies stay high.
+during a test
+Output during a test                 No frame runs, so nothing new enters the output
+                                     buffer. A sample already offered on ``clean_valid``
+                                     holds until it is taken, and the rest of the buffer
+                                     follows as usual.
+End of a test                        The restart that a ``DELAY`` write makes, with every
+                                     carrier's history empty. ``SAMPLES`` and ``CLEANED``
+                                     read 0. The stream then waits for the next marker and
+                                     the output restarts ``D`` samples after it.
+                                     Coefficients and registers keep their values. A
+                                     transfer in the first cycle after ``BUSY`` falls is
+                                     taken as after any restart.
 Both resets together                 Both sides reset. The first transfer after ``hresetn`` waits
                                      for core-ready.
 ===================================  ============================================================
@@ -199,11 +257,14 @@ A core reset (``rst_n``) alone, with the AHB side running:
   has no reset.
 * The first access after ``rst_n`` is released gets ERROR until core-ready has
   crossed, which takes at most four ``hclk`` cycles after the core has left reset.
+* A memory test in progress ends at once. The SRAMs return to the datapath,
+  and ``MBIST_STATUS`` reads 0.
 
 An AHB reset (``hresetn``) alone, with the core streaming:
 
 * The core keeps streaming and its registers keep their values, except for the
-  effect of a write that was in flight. That write is made in full, with its own
+  effect of a write that was in flight. A memory test in progress runs on to
+  its end. That write is made in full, with its own
   address and data, or not at all, because the payload registers have no reset.
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A NONSEQ
   transfer in the first cycle after release is accepted, and held in wait states

@@ -112,8 +112,8 @@ gives the symbol centre against that count, modulo 2048 samples. The composite
 stream carries a marker bit, ``comp_mark``, which the demodulator sets on every
 sample whose index is a multiple of 2048.
 
-After a core reset, and after a write to the composite delay register (a
-*restart*), the block waits for a marker. Until it arrives, composite samples and
+After a core reset, after a write to the composite delay register and at the
+end of a memory test (a *restart*), the block waits for a marker. Until it arrives, composite samples and
 decisions are accepted and discarded. The marked sample is block sample ``j = 0``
 and gets index 0, and from then on the block's index is ``j`` modulo 2048. A
 later marker on a sample whose index is not 0 sets the sticky status bit
@@ -177,7 +177,10 @@ enabled, or after a restart, is the carrier's *anchor*, and its ``phase[16:11]``
 is kept in a register beside the SRAM.
 
 A disabled carrier, and any carrier before the marker, accepts and discards its
-decisions. Disabling a carrier empties its history and its window. When the
+decisions. Disabling a carrier empties its history and its window. The history
+SRAM is written only with decisions that the carrier keeps, so it takes no
+write while the carrier is disabled or in the cycle of a restart, even for a
+decision that was waiting in the skid buffer. When the
 history holds 256 entries the carrier's skid buffer fills and ``decC_ready``
 falls, so no decision is ever dropped once accepted.
 
@@ -429,6 +432,161 @@ Software re-anchors a lost carrier by disabling and enabling it, which clears th
 bit. ``TIMEOUT = 0`` waits for ever, and the bit-exact comparisons run that way,
 since a timeout depends on timing.
 
+Memory built-in self-test
+-------------------------
+
+Scan reaches the flip-flops around the six SRAMs, but neither their arrays nor
+the wires into them, so the block tests its SRAMs itself. Software starts the
+test and reads its result over AHB-Lite (``MBIST_CONTROL`` and
+``MBIST_STATUS`` in the NLIC interface). One controller, ``nlic_mbist``, runs
+March C- on all six macros at once, and a collar at each macro,
+``nlic_mbist_collar``, forms the write data and checks the read data. The
+controller broadcasts only the address, the operation and the data
+background, and each collar returns one fail bit.
+
+The test reaches each macro through its functional port. In each SRAM wrapper
+a 2:1 multiplexer sits ahead of ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`` and
+``A_REN`` and selects between the datapath and the collar. Its select is a
+register that changes only in a cycle in which neither side enables the macro.
+The wires and pins that operation uses are therefore the ones tested. The
+macro's BIST pins stay tied off as in release 2.0, so its internal clock and
+input select never switch. In ``shift`` the hold gate after the multiplexer
+keeps every macro enable low, whatever the select.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- twice, first over a solid background and then over a
+checkerboard, on every address of all six macros in lock step.
+
+=======  =========  ==========  ===========================
+Element  Order      Operations  Addresses
+=======  =========  ==========  ===========================
+M0       up         w0          0 to 255
+M1       up         r0, w1      0 to 255
+M2       up         r1, w0      0 to 255
+M3       down       r0, w1      255 to 0
+M4       down       r1, w0      255 to 0
+M5       up         r0          0 to 255
+=======  =========  ==========  ===========================
+
+M0 and M5 may run in either order in March C-, and here both run up. Each
+address takes 10 operations in a background, so one background is 2,560
+operations and the test 5,120, one in each cycle with no gap between
+elements or backgrounds. A read and the write after it at the same address
+come in consecutive cycles.
+
+``w0`` writes the background's word and ``w1`` its complement, and ``r0`` and
+``r1`` expect them. Every bit of a word has the same value.
+
+==============  =========  ============================================
+Background      ``w0`` at  Bit value
+                address A
+==============  =========  ============================================
+Solid           all 0      0
+Checkerboard    pattern    ``A[0] xor A[1]``
+==============  =========  ============================================
+
+The checkerboard follows the macros' physical map. Both macros have a column
+multiplexer of 2, so ``A_ADDR[0]`` picks one of each data bit's two adjacent
+columns and ``A_ADDR[7:1]`` one of 128 rows. The datasheet scrambles the row
+address by inversion, which keeps neighbouring rows neighbours, and mirrors the
+left and right sub-arrays, which keeps each bit's two columns side by side
+next to the columns of the neighbouring bits. A value of ``A[0] xor A[1]`` in
+every bit therefore differs from each of a cell's four neighbours. Words at
+addresses ``A`` and ``A xor 2`` share a column in neighbouring rows, so, for
+example, the words at 0x10 and 0x12 hold 0 and all ones after M0.
+The datasheet's text on the address map gives six row and two column address
+bits for every macro size, which fits neither macro, so we take the column
+multiplexer of 2 that its header states, as above.
+
+The test detects, in each macro, every stuck-at, transition and address
+decoder fault, and every inversion, idempotent and state coupling fault
+between two cells. The checkerboard adds the coupling between physical
+neighbours that a solid background leaves in one state. Through the
+functional port, a stuck or bridged address, data-in, enable or data-out line
+between the multiplexer and the read data register shows up as one of these.
+The test does not detect data retention faults, faults that need a pause or
+repeated reads, or faults of write-through, which the block never uses.
+
+Schedule
+~~~~~~~~
+
+Cycle 0 is the ``clk`` cycle in which the register file takes a write of 1 to
+``MBIST_CONTROL.START`` that it accepts (``CONTROL`` is 0 and no test runs).
+
+==================  ============================================================
+Cycle               Event
+==================  ============================================================
+1                   ``BUSY`` reads 1. No frame starts from here on, and
+                    composite and decision transfers are accepted and
+                    dropped.
+``R``               The restart, in slot 2 of the first period that starts
+                    no frame, as for a ``DELAY`` write. ``R`` is 2 to 10,
+                    as the slot counter and a frame in progress give it.
+                    The select registers take the test side at the end of
+                    this cycle.
+``R + 2``           First operation (M0 at address 0, solid background)
+``R + 5121``        Last operation (M5 at address 255, checkerboard)
+``R + 5123``        Last comparison, and a second restart. The select
+                    registers take the datapath side at the end of
+                    ``R + 5122``.
+``R + 5124``        ``BUSY`` reads 0 and ``DONE`` 1. Composite and decision
+                    transfers are taken as after any restart.
+==================  ============================================================
+
+``BUSY`` is therefore high for ``5123 + R`` cycles, 5,125 to 5,133, which
+is 38.6 us at most. Each collar compares the read data register, never the
+macro's output, two cycles after the read, when that register holds the
+word read. A frame in progress at cycle 0 runs to its end, and its output
+joins the output buffer as usual.
+
+Result
+~~~~~~
+
+Each compare that finds the read data register different from the expected
+word sets the macro's ``FAIL`` bit. The first failing compare of the test also
+records its address and its macro. Where several macros fail in the same
+compare, the lowest macro code is recorded.
+
+=====  ====================  =======================
+Code   Macro                 ``FAIL`` bit
+=====  ====================  =======================
+0      Delay line, bank 0    ``MBIST_STATUS[3]``
+1      Delay line, bank 1    ``MBIST_STATUS[4]``
+2      History, carrier 0    ``MBIST_STATUS[5]``
+3      History, carrier 1    ``MBIST_STATUS[6]``
+4      History, carrier 2    ``MBIST_STATUS[7]``
+5      History, carrier 3    ``MBIST_STATUS[8]``
+=====  ====================  =======================
+
+The test always runs to its end, so ``FAIL`` shows every macro that failed.
+``DONE``, ``REFUSED`` and the fail fields hold until the next accepted start
+or a core reset.
+
+Around the test
+~~~~~~~~~~~~~~~
+
+Only a test started with the block stopped is accepted: ``CONTROL`` must be 0
+(no carrier enabled, no tracking, no adaptation) and no test may be running.
+Any other start sets ``REFUSED`` and does nothing else. While the test runs,
+no frame runs, so nothing new enters the output buffer, and ``clean_valid``
+stays with the buffer: a sample already offered holds until it is taken, as
+after a ``DELAY`` write. Register reads and coefficient accesses are served
+as before, and writes to ``CONTROL`` and ``DELAY`` get the ERROR response and
+have no effect. The interface document gives each of these outcomes.
+
+The restarts at both ends clear what any restart clears, so every carrier's
+history is empty when the test ends, and ``SAMPLES`` and ``CLEANED`` read 0.
+Coefficients and registers keep their values. A core reset during the test
+ends it at once, returns the select registers to the datapath and clears the
+status. An AHB reset alone does not touch it.
+
+Neither scan nor the test reaches the datapath leg of each multiplexer, from
+the datapath's last flip-flop or gate to the multiplexer's input: scan
+captures nothing at a macro's inputs, and the test drives the other leg. The
+tied-off pins (``A_BM``, ``A_DLY`` and the BIST pins) are not tested either.
+
 Clocks, resets and modes
 ------------------------
 
@@ -495,10 +653,14 @@ Module                      Function
 ``nlic_regs``               Core register file, coefficient access, status,
                             counters, AHB handshake on the core side
 ``nlic_ahb``                AHB-Lite slave in the ``hclk`` domain
+``nlic_mbist``              Memory test controller: March C- sequence, status,
+                            the select of the SRAM multiplexers
+``nlic_mbist_collar`` (6)   Write data, expected word and compare at one SRAM
 ``nlic_rrc_rom``,           Fixed tables, written by ``model/tables.py``
 ``nlic_sine_rom``,
 ``nlic_constellation_rom``
-Wrappers                    ``nlic_sram_256x16``, ``nlic_sram_256x48``,
+Wrappers                    ``nlic_sram_256x16``, ``nlic_sram_256x48`` (with
+                            the test multiplexer),
                             ``nlic_clock_gate``, ``nlic_sync``,
                             ``nlic_reset_sync``
 ==========================  ====================================================
