@@ -172,13 +172,16 @@ Flow figures
 ------------
 
 The flow's own timer, slow and fast corners with 5% derates and the clocks'
-uncertainty, on commit ``d496e75``:
+uncertainty, on commit ``d496e75``. The placed figure after setup repair is
+``make place``'s report of that repair, which the release build of
+``804c16f`` gave the same, since the two commits differ only in documents and
+the open list:
 
 =========================================  ========  ========  =========
 Stage                                      WNS (ns)  TNS (ns)  Hold (ns)
 =========================================  ========  ========  =========
 Placed, ideal clocks, before repair        -1.028    -82.479   -0.632
-Placed, after setup repair (this session)  +0.558    0
+Placed, after setup repair                 +0.558    0
 Clock tree                                 +0.226    0         +0.100
 Global route                               +0.292    0         +0.100
 Routed, extracted                          +0.304    0         +0.053
