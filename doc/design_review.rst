@@ -358,3 +358,75 @@ options can reach.
        is judged on placed timing.
      - The tables of the specification's Size section and the run record
        Release 2.0 area recovery
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1, a memory built-in self-test and spare cells, was
+read by one reader who had only the statement of work, the specification and
+the change. The reader worked the test's access to the macros, the output
+stream around a test, the scan chains with spare flip-flops and the data
+background.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With ``CONTROL`` at 0 the block still streams the delayed composite.
+       A start taken while ``clean_valid`` is high and ``clean_ready`` low
+       forced ``clean_valid`` low, withdrawing the sample before its
+       transfer, and the restart does not clear the output buffer.
+     - Serious
+     - No frame runs during a test and ``clean_valid`` stays with the output
+       buffer, so an offered sample holds until it is taken, as after a
+       ``DELAY`` write.
+     - Bench run ``mbist_output``
+   * - B2
+     - Through the macro's BIST port the test never touches the functional
+       pins. ``A_BIST_EN`` switches address, data, enables and clock to the
+       BIST pins, so a stuck ``A_ADDR`` bit of a delay SRAM, or a fault in
+       the address logic that feeds only the SRAM, passes both the test and
+       scan, and the delay line reads wrong words.
+     - Serious
+     - The test drives each macro's functional port through a 2:1
+       multiplexer in its wrapper, and the BIST pins stay tied off. The
+       multiplexer's datapath leg, which neither reaches, is stated in the
+       specification.
+     - Bench run ``mbist_faults``, with a stuck functional address line in
+       each macro
+   * - B3
+     - A spare scan flip-flop with its clock and scan pins tied stops scan
+       stitching, or, added after it, fails the floorplan and scan check in
+       CI and the scan shift at sign-off.
+     - Serious
+     - Spare flip-flops go in before stitching, clocked from a ``clk`` leaf
+       with scan enable on ``scan_en`` and D tied, so they are on the
+       chains. Combinational spares go in after global placement.
+     - CI's floorplan and scan check, and the scan shift through every chain
+       in the sign-off's own checks
+   * - B4
+     - The second background was column stripes. With the column
+       multiplexer of 2, ``A_ADDR[0]`` picks the column, so inverting on odd
+       addresses gives every row of a column the same value and no vertical
+       neighbours differ.
+     - Minor
+     - The checkerboard is built from the row and column parity of the
+       datasheet's address map, ``A[0] xor A[1]``.
+     - The specification's background table and bench run
+       ``mbist_pattern``, which reads two vertically adjacent words
+   * - B5
+     - In BIST mode the macro runs on ``A_BIST_CLK``, but its timing model
+       times ``A_DOUT`` only from ``A_CLK``, a separate clock sink that the
+       tree builder may place 0.5 ns away, so no report would see the real
+       read.
+     - Minor
+     - Removed with B2: the BIST pins stay tied off, so every read is made
+       and timed on ``A_CLK``.
+     - Bench run ``mbist_faults`` and the clock tree report, where the
+       SRAMs' only clock sinks are ``A_CLK``
