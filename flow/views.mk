@@ -33,10 +33,17 @@ endef
 
 VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
 
+# The timer's delay settings for the models, which name its own commands
+VIEW_TIMING := tools/model_timing.tcl
+
+VIEW_SCRIPTS := flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk \
+  constraints/func.sdc constraints/shift.sdc $(VIEW_TIMING)
+VIEW_PIN_SCRIPTS := flow/pin_order.py doc/interface.rst
+
 .PHONY: views views-check views-selftest
 
-$(eval $(call view_sum,views,flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk constraints/func.sdc constraints/shift.sdc))
-$(eval $(call view_sum,views-pins,flow/pin_order.py doc/interface.rst))
+$(eval $(call view_sum,views,$(VIEW_SCRIPTS)))
+$(eval $(call view_sum,views-pins,$(VIEW_PIN_SCRIPTS)))
 $(eval $(call view_sum,views-database,$(VIEW_DB)))
 
 # The sum of the routed database is taken once the flow has written it
@@ -72,7 +79,7 @@ $(VIEWS)/model_func.sdc: constraints/func.sdc $(VIEW_SUMS)/views
 # gives the fast model the slow corner's clock-to-output times.
 $(VIEWS)/nlic_%.lib $(VIEWS)/nlic_%.spef: $(VIEWS)/model_func.sdc $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views
 	@test -n "$(VIEW_LIBS_$*)" || { echo "views: no libraries for the corner $*"; exit 1; }
-	VIEW_JOB=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$< $(VIEW_RUN) \
+	VIEW_JOB=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$< VIEW_TIMING=$(VIEW_TIMING) $(VIEW_RUN) \
 	  $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/model_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # Constraints

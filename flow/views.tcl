@@ -37,6 +37,15 @@ switch $job {
         # Parasitics and timing model of one corner
         set corner $::env(VIEW_CORNER)
         set ::clock_tree_built 1
+
+        # Delay settings of the timer
+        # An early-delay reduction of the timer's own, which sign-off's flat
+        # timing does not make, would otherwise go into the hold arcs.
+        if {![file isfile $::env(VIEW_TIMING)]} {
+            error "views: the delay settings $::env(VIEW_TIMING) are missing"
+        }
+        source $::env(VIEW_TIMING)
+
         read_sdc $::env(VIEW_SDC)
         extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules
         write_spef $dir/nlic_$corner.nominal.spef
