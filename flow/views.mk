@@ -40,7 +40,7 @@ VIEW_SCRIPTS := flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sd
   constraints/func.sdc constraints/shift.sdc $(VIEW_TIMING)
 VIEW_PIN_SCRIPTS := flow/pin_order.py doc/interface.rst
 
-.PHONY: views views-check views-selftest
+.PHONY: views views-check views-selftest handoff
 
 $(eval $(call view_sum,views,$(VIEW_SCRIPTS)))
 $(eval $(call view_sum,views-pins,$(VIEW_PIN_SCRIPTS)))
@@ -119,19 +119,43 @@ VIEW_CHECK = python3 scripts/check_views.py --verilog $(VIEWS)/nlic.v --verilog-
 
 # Each model is also timed at its ports against the flat netlist with the
 # same corner's libraries and SPEF.
+VIEW_PIN_CHECK = python3 flow/pin_order.py --csv $(VIEWS)/nlic_pins.csv --interface doc/interface.rst
+VIEW_ALL = --lef $(VIEWS)/nlic.lef $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS)/nlic_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),--flat $(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef $(VIEW_LIBS_$(corner)))
+
 views-check: $(VIEW_FILES)
-	python3 flow/pin_order.py --csv $(VIEWS)/nlic_pins.csv --interface doc/interface.rst
-	$(VIEW_CHECK) --lef $(VIEWS)/nlic.lef $(foreach corner,$(VIEW_CORNERS),--liberty $(VIEWS)/nlic_$(corner).lib) \
-	  $(foreach corner,$(VIEW_CORNERS),--flat $(VIEWS)/nlic_$(corner).lib $(VIEWS)/nlic_$(corner).spef $(VIEW_LIBS_$(corner)))
+	$(VIEW_PIN_CHECK)
+	$(VIEW_CHECK) $(VIEW_ALL)
 
 views: $(VIEW_FILES) views-check
+
+# Views at sign-off
+# make signoff builds the views ahead of the sign-off command, and this check
+# of its own judges them afterwards without building anything. A view that is
+# missing, or older than the last change to its routed database, constraints
+# or scripts, fails.
+VIEW_CURRENT = python3 scripts/views_current.py --sum $(VIEW_SUMS)/views-database $(VIEW_DB) \
+  --sum $(VIEW_SUMS)/views $(VIEW_SCRIPTS) --sum $(VIEW_SUMS)/views-pins $(VIEW_PIN_SCRIPTS) \
+  --view $(VIEWS)/nlic.gds $(VIEW_GDS) --view $(VIEWS)/nlic_pins.csv $(VIEW_DEF) $(VIEW_SUMS)/views-pins \
+  $(foreach view,$(filter-out %/nlic.gds %/nlic_pins.csv,$(VIEW_FILES)),--view $(view) $(VIEW_SUMS)/views-database $(VIEW_SUMS)/views)
+
+handoff:
+	@$(VIEW_CURRENT)
+	@status=0; \
+	$(VIEW_PIN_CHECK) || status=1; \
+	$(VIEW_CHECK) $(VIEW_ALL) || status=1; \
+	if [ $$status -eq 0 ]; then echo "handoff: PASS, the views in $(VIEWS) are current and pass the pin order and views checks"; \
+	else echo "handoff: FAIL, the views in $(VIEWS) fail the pin order or views check"; fi; \
+	exit $$status
 
 # Committed copies of the views, which sign-off holds equal to the build
 signoff: $(VIEW_FILES)
 
 # Each check must fail on a bad input: two neighbouring pins swapped, a model
 # whose comp_valid is timed from hclk, an abstract whose clean_valid is an
-# input, and the fast model compared with the slow corner's flat netlist.
+# input, the fast model compared with the slow corner's flat netlist, and at
+# sign-off a missing model, a model older than its inputs and a routed
+# database changed since the views were written.
 FAULTS := $(VIEWS)/faults
 
 views-selftest: $(VIEW_FILES)
@@ -146,6 +170,14 @@ views-selftest: $(VIEW_FILES)
 	@for fault in nlic_pins.csv nlic_slow.lib nlic.lef; do \
 	  cmp -s $(FAULTS)/$$fault $(VIEWS)/$$fault && { echo "views-selftest: FAIL, $$fault was not changed"; exit 1; }; \
 	done; true
+	@mkdir -p $(FAULTS)/missing $(FAULTS)/stale $(FAULTS)/sums
+	ln -s $(abspath $(filter-out %/nlic_fast.lib,$(VIEW_FILES))) $(FAULTS)/missing/
+	ln -s $(abspath $(filter-out %/nlic_typ.lib,$(VIEW_FILES))) $(FAULTS)/stale/
+	cp $(VIEWS)/nlic_typ.lib $(FAULTS)/stale/
+	touch -d '2000-01-01' $(FAULTS)/stale/nlic_typ.lib
+	cp -p $(VIEW_SUMS)/views $(VIEW_SUMS)/views-pins $(VIEW_SUMS)/views-database $(FAULTS)/sums/
+	sed -i -e '1 { s/^0/1/; t' -e 's/^./0/ }' $(FAULTS)/sums/views-database
+	@cmp -s $(FAULTS)/sums/views-database $(VIEW_SUMS)/views-database && { echo "views-selftest: FAIL, the database sum was not changed"; exit 1; }; true
 	@status=0; \
 	python3 flow/pin_order.py --csv $(FAULTS)/nlic_pins.csv --interface doc/interface.rst > $(FAULTS)/pins.log 2>&1 && status=1; \
 	cat $(FAULTS)/pins.log; grep -q '^pin order: FAIL' $(FAULTS)/pins.log || status=1; \
@@ -156,6 +188,12 @@ views-selftest: $(VIEW_FILES)
 	$(VIEW_CHECK) --lef $(VIEWS)/nlic.lef --liberty $(VIEWS)/nlic_fast.lib \
 	  --flat $(VIEWS)/nlic_fast.lib $(VIEWS)/nlic_slow.spef $(SLOW_LIBS) > $(FAULTS)/corner.log 2>&1 && status=1; \
 	cat $(FAULTS)/corner.log; grep -q '^views: FAIL' $(FAULTS)/corner.log || status=1; \
+	for fault in missing stale; do \
+	  $(MAKE) --no-print-directory handoff VIEWS=$(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 && status=1; \
+	  cat $(FAULTS)/$$fault.log; grep -q '^handoff: FAIL' $(FAULTS)/$$fault.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff VIEW_SUMS=$(FAULTS)/sums > $(FAULTS)/database.log 2>&1 && status=1; \
+	cat $(FAULTS)/database.log; grep -q '^handoff: FAIL' $(FAULTS)/database.log || status=1; \
 	if [ $$status -eq 0 ]; then echo "views-selftest: PASS, each check failed on its bad input"; \
 	else echo "views-selftest: FAIL, a check passed a bad input or gave no verdict"; fi; \
 	exit $$status

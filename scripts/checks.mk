@@ -1,4 +1,4 @@
-# Own checks: scan shift, four-state run, yield rules and targets
+# Own checks: scan shift, four-state run, yield rules, targets and hand-off views
 
 CHECKS := build/checks
 CHECK_THREADS := 8
@@ -29,7 +29,8 @@ FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 -include tools/fourstate.mk
 
-OWN_CHECKS += scan-shift fourstate compliance targets
+# The hand-off views' check, handoff, stands with their rules in flow/views.mk
+OWN_CHECKS += scan-shift fourstate compliance targets handoff
 
 .PHONY: scan-shift fourstate compliance targets own-checks
 
@@ -68,10 +69,10 @@ targets:
 	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
 	  --design $(CHECK_DESIGN) --work $(CHECKS)/targets
 
-# All four, each run whatever the others gave
+# All five, each run whatever the others gave
 own-checks:
 	@status=0; \
-	for check in scan-shift fourstate compliance targets; do \
+	for check in scan-shift fourstate compliance targets handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
