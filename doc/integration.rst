@@ -466,12 +466,18 @@ Hand-off views
 ``make views`` writes the views that the chip takes into ``build/views/``. All
 of them come from the routed database of the flow. A view is made again when the
 routed database, the constraints or the scripts that make it change in content.
-The command ends with two checks, and both must print PASS. On release 2.0's
-views the second prints FAIL, because two timing models are too pessimistic at
-one port (Checks). Release 2.0's abstract, three timing models, two constraint
-files and pin order are also committed in ``views/2.0/``, and the sign-off
-``rebuilt`` check holds them equal to the ones just built. Release 1.0's stay in
-``views/`` and release 1.1's in ``views/1.1/``.
+The command ends with two checks, and both must print PASS. ``make signoff``
+builds the views ahead of the sign-off command and runs both checks again after
+it (Checks). Release 2.0's abstract, three timing models, two constraint files
+and pin order are also committed in ``views/2.0/``, and the sign-off
+``rebuilt`` check holds them equal to the ones just built. The committed models
+were written before the models' delay setting changed (Timing models), so the
+models that this tree writes from release 2.0's layout differ from them in
+their hold arcs, and ``rebuilt`` fails on the three ``.lib`` files until the
+next release commits views of its own. The abstract, constraint files and pin
+order built from release 2.0's layout are still byte-identical to the committed
+ones. Release 1.0's views stay in ``views/`` and release 1.1's in
+``views/1.1/``.
 
 ================  ==========================================  ===============================  ==================
 File              Contents                                    Made by                          Corner
@@ -523,6 +529,20 @@ model. Two kinds of lines are left out of the constraints for the models:
 and ``set_timing_derate``, because the chip applies its own on-chip variation to
 the model as to any cell.
 
+The session also sets the router's timer to time every input of a gate on its
+own (``tools/model_timing.tcl``). By default that timer assumes that inputs of
+one gate which carry the same signal switch together, and shortens the gate's
+early delay for it. Sign-off's timer, and OpenSTA in the views check, make no
+such reduction, so a model written with it asks for more hold at a port than
+flat timing of the netlist does. On release 2.0's routed block the slow model
+asked for 46 ps more hold at ``dec1_valid``, 42 ps of it at one
+``sg13g2_a22oi_1`` whose ``A1``, ``B1`` and ``B2`` inputs all follow that port.
+The setting changes only the models' hold arcs. Against the models committed in
+``views/2.0/``, 145 of the 177 hold arcs of the slow model, 144 of the typical
+and 140 of the fast one ask for less hold at their first table entry, by at most
+46.7, 30.2 and 20.0 ps (``dec1_valid`` each time), and no arc asks for more.
+Setup, clock-to-output and clock tree figures are unchanged.
+
 A model holds setup and hold arcs from ``clk`` or ``hclk`` on every timed input,
 clock-to-output arcs on every output, and the clock tree delay of both clock
 ports. The arcs count from the clock ports, so they include our clock tree
@@ -549,6 +569,10 @@ The models leave out the following.
   paths launched by ``clk``.
 * There is no model of scan shift. The chip times shift with the netlist,
   ``nlic_shift.sdc`` and the SPEF.
+* They hold no reduction of early delay for gate inputs that switch together
+  (above). A chip whose timer makes that reduction when it times the block flat
+  will find up to 47 ps less hold slack at ``dec1_valid`` and 31 ps less at
+  ``dec2_valid`` (release 2.0, slow corner) than the models give.
 * The kit's extraction rules hold a single, nominal RC model. The slow
   corner's SPEF takes 12% more capacitance and the fast corner's 12% less,
   through the SPEF's capacitance unit, as the sign-off corners do, and each
@@ -567,29 +591,41 @@ of the abstract's size. Last, each model is timed in OpenSTA inside a wrapper,
 and so is the flat netlist with the same corner's libraries and SPEF. Every
 timed port gets a delay of zero to its clock, and the worst setup and hold slack
 of each port is compared. A model may be at most 2 ps more optimistic and 20 ps
-more pessimistic than the flat netlist. We ran the two checks of ``make views``
-on release 2.0's views in ``build/views/``, and the views check a second time
-with the limits widened so that it reports the whole range. With the SPEF of
-each RC corner they gave these differences:
+more pessimistic than the flat netlist.
 
-======  ===========  ======================  =======
-Corner  Port checks  Model slack minus flat  Verdict
-======  ===========  ======================  =======
-slow    483          -46.4 to +0.4 ps        FAIL
-typ     483          -30.1 to +0.5 ps        FAIL
-fast    483          -18.9 to +0.4 ps        pass
-======  ===========  ======================  =======
+We ran ``make views`` at ``df418b2`` on the routed block that this tree builds,
+whose views at ``1d2e3e8``, before the delay setting, were byte-identical to
+``views/2.0/``. Both checks passed. With the SPEF of each RC corner the views
+check gave the differences below, and the models committed in ``views/2.0/``,
+checked in the same way with the limits widened, gave those in the last two
+columns.
 
-The pin order check passed. The views check failed on one port. With every
-port delay at zero, the slow model gives ``dec1_valid`` a hold slack of
--0.207 ns where the flat netlist gives -0.161 ns, and the typical model one of
--0.155 ns where the flat netlist gives -0.124 ns. The error is pessimistic, so a
-chip timed with the models is safe at that port but sees less hold margin there
-than the block has, by up to 46 ps. Every other check of the views passed.
+======  ===========  ======================  =======  ======================  =========
+Corner  Port checks  Model slack minus flat  Verdict  ``views/2.0/`` models   Verdict
+======  ===========  ======================  =======  ======================  =========
+slow    483          -12.1 to +0.4 ps        pass     -46.4 to +0.4 ps        FAIL
+typ     483          -8.4 to +0.5 ps         pass     -30.1 to +0.5 ps        FAIL
+fast    483          -4.8 to +0.4 ps         pass     -18.9 to +0.4 ps        pass
+======  ===========  ======================  =======  ======================  =========
+
+The committed slow and typical models fail at ``dec1_valid``, whose hold slack
+they give as -0.207 and -0.155 ns where the flat netlist gives -0.161 and
+-0.124 ns. Every hold check of the new models lies within 3 ps of the flat
+netlist. The largest differences left are setup checks at AHB-Lite inputs, the
+worst ``ahb_haddr[7]`` at the slow corner (12.1 ps pessimistic). The timer's
+setting does not move them, and we have not traced them further.
+
+``make signoff`` runs the same two checks after the sign-off command, as the
+project's own check ``handoff``, and builds nothing there. It first fails when
+a view is missing, when the routed database, the constraints or the scripts of
+the views differ from the SHA-256 sums that ``make views`` kept in
+``build/flow/sums/``, or when a view is older than those sums or than the GDS
+and DEF it is copied or written from. It ends with ``handoff: PASS`` or
+``handoff: FAIL`` and the reason.
 
 ``make views-selftest`` feeds each check a bad input, and passes only when
-every check fails on it with a FAIL line. On release 2.0's release build it
-printed ``views-selftest: PASS, each check failed on its bad input``, each
+every check fails on it with a FAIL line. At ``df418b2`` on release 2.0's layout
+it printed ``views-selftest: PASS, each check failed on its bad input``, each
 check failing as follows:
 
 =============================================  ======================================================
@@ -603,6 +639,11 @@ Abstract with ``clean_valid`` an input         views: FAIL, ``clean_valid`` is a
                                                abstract and an output in the netlist
 Fast model against the slow flat netlist       views: FAIL, a setup slack 1.6 ns above and a hold
                                                slack 1.5 ns below the flat netlist's
+Views without ``nlic_fast.lib``                handoff: FAIL, ``nlic_fast.lib`` is missing
+Views with ``nlic_typ.lib`` dated 2000-01-01   handoff: FAIL, ``nlic_typ.lib`` is older than the
+                                               sum of the routed database, so it is stale
+Routed database sum with one digit changed     handoff: FAIL, ``6_final.odb`` changed since
+                                               ``make views`` wrote the sum, so the views are stale
 =============================================  ======================================================
 
 Constraints
@@ -649,8 +690,14 @@ the SPEF has not been compared with the sign-off extraction. The figures in
 these notes come from a sign-off run of the working build without the decks.
 The release run of the same layout, whose routed DEF and committed views are
 byte-identical to it, ran DRC and LVS and passed (NLIC releases, Release 2.0).
-``make views-selftest`` ran on the release build and saw each check fail on its
-bad input.
+The models' figures under Timing models and Checks come from ``make views`` at
+``df418b2``, where ``make views-selftest`` also passed. ``make signoff`` ran at
+``df418b2`` with the sign-off command limited to its ``rebuilt`` check
+(``SIGNOFF_ARGS="--only rebuilt"``). That check failed on the three models, as
+described above, and all five of the project's own checks passed after it,
+``handoff`` among them. No whole sign-off run has been made with the new
+models. The models have been timed only by OpenSTA, in the views check, and
+no timer that shortens delays for inputs that switch together has read them.
 
 Releases 1.0 and 1.1
 --------------------
