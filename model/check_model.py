@@ -101,6 +101,23 @@ check("restart: last update before it", first_segment[-1], 2000 - 40 - 8)
 check("restart: cleaned samples", len(clean), (2000 - 40 - 6) + (len(comp) - 2048 - 60 - 6))
 check("restart: first update after it", [n for segment, n in block.updates if segment == 1][0], 0)
 
+# Memory test at sample 2000, started with CONTROL at 0 and followed by CONTROL written back: the
+# same stream and coefficients as a DELAY write of the same delay there
+delay_restart = model.Block(3)
+expected = delay_restart.run(comp, decisions, config, [(2000, 0x014, 40, 0)], resume)
+block = model.Block(3)
+clean = block.run(comp, decisions, config, [(2000, 0x008, 0x000, model.NO_RESUME), (2000, 0x028, 1, model.NO_RESUME),
+                                            (2000, 0x008, 0x111, 0)], resume)
+check("memory test: cleaned samples", len(clean), len(expected))
+check("memory test: samples unlike a DELAY write's restart", sum(1 for a, b in zip(clean, expected) if a != b), 0)
+check("memory test: coefficients as after a DELAY write", block.registers.coef == delay_restart.registers.coef, True)
+
+# A start while CONTROL is not 0 is refused and changes nothing
+unchanged = model.Block(3).run(comp, decisions, config, [], [])
+clean = model.Block(3).run(comp, decisions, config, [(2000, 0x028, 1, model.NO_RESUME)], [])
+check("memory test refused: samples unlike the stream without it",
+      (len(clean), sum(1 for a, b in zip(clean, unchanged) if a != b)), (len(unchanged), 0))
+
 failed = results.count(False)
 print(f"{results.count(True)} passed, {failed} failed")
 sys.exit(1 if failed else 0)

@@ -16,6 +16,7 @@ ADDRESS_STEP = 0x010
 ADDRESS_DELAY = 0x014
 ADDRESS_TIMEOUT = 0x018
 ADDRESS_LOOP = 0x01C
+ADDRESS_MBIST_CONTROL = 0x028
 ADDRESS_CARRIER = 0x040
 ADDRESS_COEF = 0x100
 NO_RESUME = 0xFFFFFFFF
@@ -148,6 +149,9 @@ class Registers:
         self.coef = [[[0, 0] for _ in range(3)] for _ in range(memory_taps)]
         self.coef[0][0][0] = 32768
 
+    def control(self):
+        return self.enable | self.track << 4 | self.adapt << 8
+
     def write(self, address, data):
         address &= 0xFFC
         data &= 0xFFFFFFFF
@@ -270,30 +274,54 @@ class Block:
         for address, data in config:
             self.registers.write(address, data)
 
+        # Events of one sample keep their order, so a write just before a restart belongs to the
+        # segment that the restart ends
         events = sorted(events, key=lambda event: event[0])
-        restarts = [event for event in events if event[1] & 0xFFC == ADDRESS_DELAY]
-        changes = [event for event in events if event[1] & 0xFFC != ADDRESS_DELAY]
+        restarts = []
+        changes = []
+        control = self.registers.control()
+        for order, event in enumerate(events):
+            address = event[1] & 0xFFC
+            if address == ADDRESS_CONTROL:
+                control = event[2] & 0x1FF
+            if address == ADDRESS_DELAY:
+                restarts.append((order, event))
+            elif address == ADDRESS_MBIST_CONTROL:
+                # A memory test starts only while CONTROL is 0, and a refused start changes nothing
+                if event[2] & 1 and control == 0:
+                    restarts.append((order, event))
+            else:
+                changes.append((order, event))
         output = []
         starts = [0] * CARRIERS
         begin = 0
+        after = -1
         for segment in range(len(restarts) + 1):
-            end = restarts[segment][0] if segment < len(restarts) else len(comp)
+            if segment < len(restarts):
+                cut, (end, address, data, block) = restarts[segment]
+            else:
+                cut, end = len(events), len(comp)
+            pending = [event for order, event in changes if after < order < cut]
             marker = next((i for i in range(begin, end) if comp[i][0]), None)
-            early = [event for event in changes if begin <= event[0] <= (end if marker is None else marker)]
+            early = [event for event in pending if event[0] <= (end if marker is None else marker)]
             for event in early:
                 starts = self.enable_change(event, starts, resume)
             if marker is not None:
-                inside = [event for event in changes if marker < event[0] < end]
+                inside = [event for event in pending if marker < event[0] < end]
                 output += self.segment(segment, comp[marker:end], decisions, starts, inside, marker, resume)
+                for event in pending:
+                    if event[0] >= end:
+                        starts = self.enable_change(event, starts, resume)
             if segment < len(restarts):
-                _, address, data, block = restarts[segment]
-                self.registers.write(address, data)
+                if address & 0xFFC == ADDRESS_DELAY:
+                    self.registers.write(address, data)
                 for c in range(CARRIERS):
                     if self.registers.enable >> c & 1:
                         if block == NO_RESUME or resume[block][c] == NO_RESUME:
                             raise ValueError(f"carrier {c} has no resume index at the restart at sample {end}")
                         starts[c] = resume[block][c]
             begin = end
+            after = cut
         if self.trace:
             self.trace.close()
         return output
