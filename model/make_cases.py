@@ -237,15 +237,76 @@ def restart_case():
     return counts, saturations
 
 
+def step_case():
+    """STEP written four times while adapting, each between two frames, with boosts on, off and changed."""
+    frames = 8000
+    delay = scenario.REFERENCE_DELAY
+    scene = scenario.reference_scenario(frames, 13)
+    decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
+    steps = [(2000, 0x00004), (3500, 0x63102), (5000, 0xA4004), (6500, 0x00CA8)]
+    events = [(sample, model.ADDRESS_STEP, value, NO_RESUME) for sample, value in steps]
+
+    # Each write must reach the cleaned stream, or the case would pass with STEP writes ignored
+    clean, counts, saturations = write_case("step", scene.composite(), decisions, config, events)
+    unchanged = model.Block(MEMORY_TAPS, release=RELEASE).run(scene.composite(), decisions, config, [], [])
+    for index, (sample, value) in enumerate(steps):
+        before = sample - delay - 6
+        after = steps[index + 1][0] - delay - 6 if index + 1 < len(steps) else len(clean)
+        if not any(clean[n] != unchanged[n] for n in range(before, after)):
+            raise RuntimeError(f"the STEP write of 0x{value:05X} at sample {sample} changes no cleaned sample")
+    return counts, saturations
+
+
+def mbist_restart_case():
+    """Software stops the carriers, runs a memory test and enables them again, and the stream
+    restarts at the next marker as after a DELAY write, with the coefficients kept."""
+    frames = 9000
+    delay = scenario.REFERENCE_DELAY
+    stop, start = 3000, 3600
+    marker = 4096
+    scene = scenario.reference_scenario(frames, 17)
+    decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
+    resume = [[first_after(scene.decision_centres(c, -delay + 1, frames), marker - delay) for c in range(4)]]
+    control = 0x1FF
+    events = [(stop, model.ADDRESS_CONTROL, 0, NO_RESUME),
+              (start, model.ADDRESS_MBIST_CONTROL, 1, NO_RESUME),
+              (start, model.ADDRESS_CONTROL, control, 0)]
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP,
+                             control=control)
+    counts, saturations = write_case("mbist_restart", scene.composite(), decisions, config, events, resume)[1:]
+    expected = (start - delay - 6) + (frames - marker - delay - 6)
+    if counts[5] != expected:
+        raise RuntimeError(f"mbist_restart case has {counts[5]} cleaned samples, expected {expected}")
+    return counts, saturations
+
+
+# Cases that only releases after 1.0 have
+LATER_CASES = {"step": step_case, "mbist_restart": mbist_restart_case}
+
+
 def main():
     global MEMORY_TAPS, RELEASE
     parser = argparse.ArgumentParser(description="Write the vector folders and the cancellation report")
     parser.add_argument("--long", type=int, default=300000, help="cleaned samples of the long reference run")
     parser.add_argument("--taps", type=int, default=MEMORY_TAPS, help="MEMORY_TAPS of the block under test")
     parser.add_argument("--release", default="1.1", choices=model.RELEASES, help="release whose cases to write")
+    parser.add_argument("--only", nargs="+", choices=sorted(LATER_CASES),
+                        help="write only these cases, and leave the other folders and the report alone")
     arguments = parser.parse_args()
     MEMORY_TAPS = arguments.taps
     RELEASE = arguments.release
+    if RELEASE == "1.0" and arguments.only:
+        parser.error("release 1.0 has none of the cases that --only takes")
+
+    # The later cases stay out of the report, whose text earlier releases keep
+    if RELEASE != "1.0":
+        for name in arguments.only or sorted(LATER_CASES):
+            counts, _ = LATER_CASES[name]()
+            print(f"{name:<13}  {counts[0]:7d}  " + "  ".join(f"{v:4d}" for v in counts[1:5])
+                  + f"  {counts[5]:7d}  {counts[6]:6d}  {counts[7]:6d}")
+    if arguments.only:
+        return
 
     summary = ["case        samples  dec0  dec1  dec2  dec3  cleaned  writes  events  "
                "x sat  phi sat  e sat  clean sat  coef sat"]
