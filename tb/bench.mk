@@ -2,7 +2,9 @@
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
-BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv
+# The history probes reach inside the design, which the sign-off bench may not,
+# so only make bench compiles them
+BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_PERIOD_NS := 7.519
 BENCH_SECONDS := 120
@@ -29,7 +31,8 @@ BENCH_RUNS := \
   test=rates \
   test=history \
   test=reenable \
-  test=saturation
+  test=saturation \
+  test=history_pins
 
 .PHONY: bench bench-build
 
