@@ -247,13 +247,15 @@ def step_case():
     steps = [(2000, 0x00004), (3500, 0x63102), (5000, 0xA4004), (6500, 0x00CA8)]
     events = [(sample, model.ADDRESS_STEP, value, NO_RESUME) for sample, value in steps]
 
-    # Each write must reach the cleaned stream, or the case would pass with STEP writes ignored
+    # Each write must change the cleaned stream before the next one, against the same case without
+    # it and the later writes, or the case would pass with that write ignored
     clean, counts, saturations = write_case("step", scene.composite(), decisions, config, events)
-    unchanged = model.Block(MEMORY_TAPS, release=RELEASE).run(scene.composite(), decisions, config, [], [])
     for index, (sample, value) in enumerate(steps):
+        earlier = model.Block(MEMORY_TAPS, release=RELEASE).run(scene.composite(), decisions, config,
+                                                                 events[:index], [])
         before = sample - delay - 6
         after = steps[index + 1][0] - delay - 6 if index + 1 < len(steps) else len(clean)
-        if not any(clean[n] != unchanged[n] for n in range(before, after)):
+        if not any(clean[n] != earlier[n] for n in range(before, after)):
             raise RuntimeError(f"the STEP write of 0x{value:05X} at sample {sample} changes no cleaned sample")
     return counts, saturations
 
