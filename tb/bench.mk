@@ -32,7 +32,8 @@ BENCH_RUNS := \
   test=history \
   test=reenable \
   test=saturation \
-  test=history_pins
+  test=history_pins \
+  test=step
 
 .PHONY: bench bench-build
 
