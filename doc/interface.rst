@@ -208,8 +208,8 @@ Write to ``STEP`` while adapting     Orders 1, 3 and 5 take their step from ``ST
 Write to ``DELAY`` while streaming   A restart. Frames go on under the old delay until the
                                      first period without a frame, which takes at most the two
                                      samples in the composite skid buffer. The restart is made
-                                     in that period, and a sample still in the buffer is
-                                     dropped. The stream then waits for the next marker and the
+                                     in slot 2 of that period, and a sample still in the buffer
+                                     is dropped. The stream then waits for the next marker and the
                                      output restarts ``D`` samples after it. Coefficients stay.
 Write to ``CONTROL.EN`` while        Takes effect at the next period boundary. A carrier's
 streaming                            contribution to sample ``n`` follows its enable in frame
