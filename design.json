@@ -19,6 +19,8 @@
     "rtl/nlic_constellation_rom.sv",
     "rtl/nlic_sram_256x16.sv",
     "rtl/nlic_sram_256x48.sv",
+    "rtl/nlic_mbist.sv",
+    "rtl/nlic_mbist_collar.sv",
     "rtl/nlic_clock_gate.sv",
     "rtl/nlic_sync.sv",
     "rtl/nlic_reset_sync.sv"

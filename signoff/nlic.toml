@@ -79,6 +79,12 @@ from = ["u_regs.read_data"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the core holds the read data stable while the acknowledge is high, and the slave samples it only after the synchronized acknowledge has risen. It has no functional reset, so a core reset does not change it in flight"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write_refused"]
+gated_by = ["u_ahb.u_acknowledge_sync.*"]
+reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
+
 # Targets of release 2.0: 15% below release 1.1 in synthesized cells (59,894)
 # and in routed standard-cell area (993,083 um2 of cells less 254,208 um2 of
 # SRAMs), with release 1.1's fifth-order convergence
