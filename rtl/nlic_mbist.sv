@@ -2,8 +2,8 @@
 // sequencer's restart, then switches every SRAM to its collar and runs March C-
 // over a solid and a checkerboard background, one operation a cycle on all six
 // macros at once. Only the address, the operation and the background leave
-// here; each collar returns a fail bit two cycles after a read. The end of the
-// march switches the SRAMs back and asks for a second restart.
+// here, and each collar returns a fail bit two cycles after a read. The end of
+// the march switches the SRAMs back and asks for a second restart.
 module nlic_mbist (
   input  logic        clk,
   input  logic        rst_n,
