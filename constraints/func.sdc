@@ -116,3 +116,8 @@ set_false_path -hold -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_
 # reads it only after the synchronized acknowledge has risen.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
+
+# The flag that turns a write during a memory test into an ERROR is held with
+# the acknowledge in the same way.
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
