@@ -520,7 +520,8 @@ Cycle               Event
 ==================  ============================================================
 1                   ``BUSY`` reads 1. No frame starts from here on, and
                     composite and decision transfers are accepted and
-                    dropped.
+                    dropped. Composite samples that wait in the skid
+                    buffer at the end of cycle 0 are dropped too.
 ``R``               The restart, in slot 2 of the first period that starts
                     no frame, as for a ``DELAY`` write. ``R`` is 2 to 10,
                     as the slot counter and a frame in progress give it.
