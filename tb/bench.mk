@@ -43,6 +43,7 @@ $(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -DFUNCTIONAL --top-module nlic_tb -Mdir $(BENCH_DIR)/obj -o nlic_tb -j $(or $(THREADS),4) \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
