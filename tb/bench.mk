@@ -2,9 +2,9 @@
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
-# The history probes reach inside the design, which the sign-off bench may not,
+# The history and memory test probes reach inside the design, which the sign-off bench may not,
 # so only make bench compiles them
-BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv
+BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv tb/nlic_mbist_probe.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_PERIOD_NS := 7.519
 BENCH_SECONDS := 120
@@ -33,7 +33,16 @@ BENCH_RUNS := \
   test=reenable \
   test=saturation \
   test=history_pins \
-  test=step
+  test=step \
+  test=mbist_pass \
+  test=mbist_faults \
+  test=mbist_pattern \
+  test=mbist_refused \
+  test=mbist_writes \
+  test=mbist_output \
+  test=mbist_resets \
+  test=mbist_first \
+  test=mbist_restart
 
 .PHONY: bench bench-build
 
