@@ -48,7 +48,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Timing-driven placement stays off, the setting under which scan chains on
 # this kit have been seen to work with this flow. Synthesis builds buffer trees
 # for the flow to keep, so none are removed either. Padding lives only in the
-# session that sets it, so each stage that places cells sets it again.
+# session that sets it, so each stage that places cells sets it again. The
+# stitch script after global placement first adds the spare cells, so that
+# their flip-flops join the chains.
 export GPL_TIMING_DRIVEN = 0
 export REMOVE_ABC_BUFFERS = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NLIC_FLOW)/padding.tcl

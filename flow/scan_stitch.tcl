@@ -1,5 +1,8 @@
 # Scan chains stitched by location, and the scan enable's buffer tree
 
+# Spare cells go in first, so that their flip-flops join the chains
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_master [$db findMaster sg13g2_sdfrbpq_1]
