@@ -57,7 +57,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
 .PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow \
-  check-targets ci signoff pictures feed-points kit clean-flow FORCE
+  check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
 # Each sum file is rewritten only when the names or contents of its inputs
@@ -203,6 +203,10 @@ pictures: $(PICTURES)/placement.png $(PICTURES)/layout.png
 # Feed points of the static drop check, from the routed DEF
 feed-points: $(FINAL_DEF)
 	python3 flow/feed_points.py --def $< --toml signoff/nlic.toml
+
+# Spare cells of the routed block, written into the integration notes
+spare-table: $(FINAL_DEF) scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --notes doc/integration.rst
 
 # Checks on the placed design
 check-flow: $(PLACED_DEF)
