@@ -32,7 +32,7 @@ LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/nlic/base
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/nlic/base
 FLOORPLAN_TCL := $(BUILD)/floorplan.tcl
 HOOKS := flow/rules.tcl flow/padding.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/floorplan.py flow/flow.sdc
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/floorplan.py flow/flow.sdc
 
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/nlic.def
@@ -57,7 +57,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
 .PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow \
-  check-targets ci signoff pictures feed-points kit clean-flow FORCE
+  check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
 # Each sum file is rewritten only when the names or contents of its inputs
@@ -73,7 +73,7 @@ endef
 $(eval $(call content_sum,rtl,$(RTL)))
 $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc))
 $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/padding.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc))
+  flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py)))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
 $(eval $(call content_sum,grt,flow/global_route.tcl))
@@ -203,6 +203,10 @@ pictures: $(PICTURES)/placement.png $(PICTURES)/layout.png
 # Feed points of the static drop check, from the routed DEF
 feed-points: $(FINAL_DEF)
 	python3 flow/feed_points.py --def $< --toml signoff/nlic.toml
+
+# Spare cells of the routed block, written into the integration notes
+spare-table: $(FINAL_DEF) scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --notes doc/integration.rst
 
 # Checks on the placed design
 check-flow: $(PLACED_DEF)
