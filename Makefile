@@ -74,7 +74,7 @@ $(eval $(call content_sum,rtl,$(RTL)))
 $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc))
 $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/padding.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc constraints/shift.sdc))
-$(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py)))
+$(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
 $(eval $(call content_sum,grt,flow/global_route.tcl))
 
