@@ -85,17 +85,31 @@ from = ["u_regs.write_refused"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
 
-# Targets of release 2.0: 15% below release 1.1 in synthesized cells (59,894)
-# and in routed standard-cell area (993,083 um2 of cells less 254,208 um2 of
-# SRAMs), with release 1.1's fifth-order convergence
+# Targets of release 2.0, kept by release 2.1: 15% below release 1.1 in
+# synthesized cells (59,894) and in routed standard-cell area, with release
+# 1.1's fifth-order convergence
 [[goal]]
 figure = "synth_cells"
 max = 50910
 
+# The area goal as release 2.0 set it. cell_area_um2 already leaves the SRAMs
+# out, so this figure takes their 254,208 um2 off a second time, and its bar
+# is 11% below release 1.1, not 15%. It stays so that release 2.1 is judged
+# against the goal it was given; the next goal is the 15% one.
 [[goal]]
 figure = "standard_cell_area_um2"
 value = "cell_area_um2 - macro_area_um2"
 max = 628043
+
+# Routed standard-cell area 15% below release 1.1's 993,083 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 844120
+
+# Memory test length from the start to DONE, the specification's longest
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 5133
 
 [[goal]]
 figure = "bench_fifth_order_error_db"
