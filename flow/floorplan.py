@@ -34,6 +34,8 @@ PIN_STEP = 3360
 PIN_GAP_STEPS = 3
 HALO_PIN_ROWS = 2
 HALO_SIDE_ROWS = 1
+TEST_DEPTH = 30000
+CONTROLLER_DEPTH = 150000
 
 SOUTH_LAYER = "Metal4"
 WEST_LAYER = "Metal3"
@@ -316,6 +318,21 @@ def main():
                min(core[3], ceil_to(y + h + halo_side - core[1], row_h) + core[1]))
         blockages.append(box)
 
+    # Memory test: the controller between the delay SRAMs' pins and the history
+    # column, each collar and select register below its macro's pins
+    wrappers = [f"u_delay.g_bank[{index}].u_sram" for index in range(len(delays))] + \
+        [f"g_carrier[{index}].u_intake.u_history" for index in range(len(histories))]
+    guides = [("u_mbist", ["u_mbist."],
+               (ceil_to(delay_east + 2 * halo_side - core[0], site_w) + core[0],
+                floor_to(top_y - halo_pin - CONTROLLER_DEPTH - core[1], row_h) + core[1],
+                floor_to(history_x - 2 * halo_side - core[0], site_w) + core[0],
+                floor_to(top_y - halo_pin - core[1], row_h) + core[1]))]
+    for wrapper, (name, x, y, w, h) in zip(wrappers, places):
+        guides.append((wrapper.replace(".", "_").replace("[", "_").replace("]", ""),
+                       [f"{wrapper}.u_collar.", f"{wrapper}.test_side"],
+                       (x, floor_to(y - halo_pin - TEST_DEPTH - core[1], row_h) + core[1],
+                        x + w, floor_to(y - halo_pin - core[1], row_h) + core[1])))
+
     # Pins: south on the data flow's order, west from the edge's foot up to the
     # delay SRAMs' keep-out
     south, west = pin_groups(ports)
@@ -365,6 +382,32 @@ def main():
               "# SRAM keep-outs"]
     for box in blockages:
         lines.append(f"odb::dbBlockage_create $block {' '.join(str(v) for v in box)}")
+    lines += ["",
+              "# Memory test guides: regions that hold the named registers of the",
+              "# controller and of each collar, and any other cell as well",
+              "proc guide {block name prefixes box} {",
+              "    set region [odb::dbRegion_create $block $name]",
+              "    $region setRegionType INCLUSIVE",
+              "    odb::dbBox_create $region {*}$box",
+              "    set group [odb::dbGroup_create $region $name]",
+              "    set count 0",
+              "    foreach inst [$block getInsts] {",
+              "        regsub -all {\\\\} [$inst getName] {} plain",
+              "        foreach prefix $prefixes {",
+              "            if {[string first $prefix $plain] == 0} {",
+              "                $group addInst $inst",
+              "                incr count",
+              "                break",
+              "            }",
+              "        }",
+              "    }",
+              "    if {$count == 0} {",
+              "        error \"floorplan: no instance for the region $name\"",
+              "    }",
+              "    puts \"floorplan: region $name holds $count instances\"",
+              "}"]
+    for name, prefixes, box in guides:
+        lines.append(f"guide $block {name} {{{' '.join(prefixes)}}} {{{' '.join(str(v) for v in box)}}}")
     lines += ["", f"# South pins, pitch {fmt(south_pitch)} um"]
     for bit, x in south_places:
         lines.append(f"place_pin -pin_name {{{bit}}} -layer {SOUTH_LAYER} -location {{{fmt(x)} 0}} -force_to_die_boundary")

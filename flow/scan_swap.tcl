@@ -61,6 +61,13 @@ foreach inst [$block getInsts] {
         [$inv findITerm A] connect [$q getNet]
         [$inv findITerm Y] connect [$inverted getNet]
     }
+
+    # Placement guides of the floorplan stay with the register
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+        $group addInst $scan
+    }
     odb::dbInst_destroy $inst
     $scan rename $name
     incr swapped
