@@ -68,7 +68,7 @@
       "+test=core_reset",
       "+test=stream_release",
       "+test=ahb_reset",
-      "+test=ahb_pulse",
+      "+test=ahb_pulse:mbist_bus",
       "+test=restart",
       "+test=rates",
       "+test=history",

@@ -177,7 +177,8 @@ the test, waits for it and restarts the stream:
    output ``D`` samples after it, as after a ``DELAY`` write.
 
 * ``BUSY`` is high while a test runs, 5,125 to 5,133 ``clk`` cycles from the
-  start.
+  start. Software that reads ``MBIST_STATUS`` back to back sees ``DONE`` at
+  most 5,200 ``clk`` cycles (39.1 us) after its start write has completed.
 * ``DONE`` is set when a test ends.
 * ``REFUSED`` is set by a start while ``CONTROL`` is not 0 or a test runs.
   The start has no other effect.
