@@ -845,6 +845,29 @@ SRAMs' pins, and the data flow from the south-east inputs through the centre
 to the south-west output is unchanged. Global routing of the frozen netlist
 ends with no gcell edge short of tracks.
 
+Release 2.1 is frozen at commit ``1acb400``, the memory test's RTL, once every
+bench run passed on it and placed timing showed the new paths with slack to
+spare. Its netlist has 48,483 cells with 5,439 flip-flops, 743,381 um2 of
+cells counted as scan flip-flops and 254,208 um2 of SRAM. The outline counts
+the 45 spare groups that the flow adds for this netlist (8,165 um2,
+Floorplan).
+
+=====================  ==========================
+Die                    1807.2 by 1137.78 um
+Die area               2,056,196 um2
+Core                   1791.84 by 1122.66 um
+Core area              2,011,627 um2
+Starting utilization   50.0% (floorplan with scan
+                       flip-flops and spares,
+                       before repair)
+=====================  ==========================
+
+The SRAMs keep their places relative to the core's corners. The memory test
+controller is held in a region between the delay SRAMs' pins and the history
+column, and each collar's registers and its select register in a 30 um band
+below their macro's pins, so the read data registers, the compare and the
+multiplexers sit together at each macro.
+
 Data flow sets the placement. Decisions enter on the south edge under the
 history column, which stands on the east edge from the north corner down, so
 the regenerators sit west of it. The combiner, basis and taps fill the centre,

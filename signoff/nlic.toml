@@ -106,19 +106,22 @@ max = 628043
 figure = "cell_area_um2"
 max = 844120
 
-# Memory test length from the start to DONE, the specification's longest
+# Memory test length as software sees it, from the START write to the first
+# of back-to-back status reads that shows DONE (interface, Memory test). The
+# sign-off bench may not reach inside the design, so the BUSY count itself is
+# checked by make bench's probe run.
 [[goal]]
 figure = "bench_mbist_cycles"
-max = 5133
+max = 5200
 
 [[goal]]
 figure = "bench_fifth_order_error_db"
 max = -1.0
 
-# Outline frozen at release 2.0's RTL freeze: die 1792.32 by 1122.66 um
+# Outline frozen at release 2.1's RTL freeze: die 1807.2 by 1137.78 um
 [[goal]]
 figure = "die_area_um2"
-max = 2012166
+max = 2056197
 
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
@@ -128,19 +131,19 @@ top_supply_layer = "TopMetal1"
 
 # Hand-off views, committed, and held equal to the ones just built
 [[rebuilt]]
-committed = "views/2.0/nlic.lef"
+committed = "views/2.1/nlic.lef"
 built = "build/views/nlic.lef"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_*.lib"
+committed = "views/2.1/nlic_*.lib"
 built = "build/views/nlic_*.lib"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_*.sdc"
+committed = "views/2.1/nlic_*.sdc"
 built = "build/views/nlic_*.sdc"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_pins.csv"
+committed = "views/2.1/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
 
 # Faults of the project's own checks, each planted in a copy of the build
@@ -575,3 +578,11 @@ sources.VSS = [
   ["TopMetal1", 1696.08, 965.16],
   ["TopMetal1", 1696.08, 1065.96],
 ]
+
+# Runs that reach the SRAMs' pins through probes bound to the kit's model,
+# which the main bench may not do: the memory test with its planted faults and
+# operation log, the history pins, and the STEP case
+[[extra_bench]]
+top = "nlic_tb"
+files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
+plusargs = ["+test=mbist_pass", "+test=mbist_faults", "+test=mbist_pattern", "+test=mbist_refused", "+test=mbist_writes", "+test=mbist_output", "+test=mbist_resets", "+test=mbist_first", "+test=mbist_restart", "+test=history_pins", "+test=step"]
