@@ -186,6 +186,14 @@ needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
 # stripes: straps east-west every 100.8 um from 50.4 um above the core's south
 # edge, as the integration notes state. make feed-points writes the points from
 # the routed DEF, and make signoff checks that they still agree with it.
+# Runs that reach the SRAMs' pins through probes bound to the kit's model,
+# which the main bench may not do: the memory test with its planted faults and
+# operation log, the history pins, and the STEP case
+[[extra_bench]]
+top = "nlic_tb"
+files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
+plusargs = ["+test=mbist_pass", "+test=mbist_faults", "+test=mbist_pattern", "+test=mbist_refused", "+test=mbist_writes", "+test=mbist_output", "+test=mbist_resets", "+test=mbist_first", "+test=mbist_restart", "+test=history_pins", "+test=step"]
+
 [power]
 mode = "func"
 # Feed points, written by flow/feed_points.py from the routed DEF
@@ -577,12 +585,15 @@ sources.VSS = [
   ["TopMetal1", 1696.08, 864.36],
   ["TopMetal1", 1696.08, 965.16],
   ["TopMetal1", 1696.08, 1065.96],
+  ["TopMetal1", 1796.88, 57.96],
+  ["TopMetal1", 1796.88, 158.76],
+  ["TopMetal1", 1796.88, 259.56],
+  ["TopMetal1", 1796.88, 360.36],
+  ["TopMetal1", 1796.88, 461.16],
+  ["TopMetal1", 1796.88, 561.96],
+  ["TopMetal1", 1796.88, 662.76],
+  ["TopMetal1", 1796.88, 763.56],
+  ["TopMetal1", 1796.88, 864.36],
+  ["TopMetal1", 1796.88, 965.16],
+  ["TopMetal1", 1796.88, 1065.96],
 ]
-
-# Runs that reach the SRAMs' pins through probes bound to the kit's model,
-# which the main bench may not do: the memory test with its planted faults and
-# operation log, the history pins, and the STEP case
-[[extra_bench]]
-top = "nlic_tb"
-files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
-plusargs = ["+test=mbist_pass", "+test=mbist_faults", "+test=mbist_pattern", "+test=mbist_refused", "+test=mbist_writes", "+test=mbist_output", "+test=mbist_resets", "+test=mbist_first", "+test=mbist_restart", "+test=history_pins", "+test=step"]
