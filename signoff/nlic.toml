@@ -85,26 +85,43 @@ from = ["u_regs.write_refused"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
 
-# Targets of release 2.0: 15% below release 1.1 in synthesized cells (59,894)
-# and in routed standard-cell area (993,083 um2 of cells less 254,208 um2 of
-# SRAMs), with release 1.1's fifth-order convergence
+# Targets of release 2.0, kept by release 2.1: 15% below release 1.1 in
+# synthesized cells (59,894) and in routed standard-cell area, with release
+# 1.1's fifth-order convergence
 [[goal]]
 figure = "synth_cells"
 max = 50910
 
+# The area goal as release 2.0 set it. cell_area_um2 already leaves the SRAMs
+# out, so this figure takes their 254,208 um2 off a second time, and its bar
+# is 11% below release 1.1, not 15%. It stays so that release 2.1 is judged
+# against the goal it was given; the next goal is the 15% one.
 [[goal]]
 figure = "standard_cell_area_um2"
 value = "cell_area_um2 - macro_area_um2"
 max = 628043
 
+# Routed standard-cell area 15% below release 1.1's 993,083 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 844120
+
+# Memory test length as software sees it, from the START write to the first
+# of back-to-back status reads that shows DONE (interface, Memory test). The
+# sign-off bench may not reach inside the design, so the BUSY count itself is
+# checked by make bench's probe run.
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 5200
+
 [[goal]]
 figure = "bench_fifth_order_error_db"
 max = -1.0
 
-# Outline frozen at release 2.0's RTL freeze: die 1792.32 by 1122.66 um
+# Outline frozen at release 2.1's RTL freeze: die 1807.2 by 1137.78 um
 [[goal]]
 figure = "die_area_um2"
-max = 2012166
+max = 2056197
 
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
@@ -114,19 +131,19 @@ top_supply_layer = "TopMetal1"
 
 # Hand-off views, committed, and held equal to the ones just built
 [[rebuilt]]
-committed = "views/2.0/nlic.lef"
+committed = "views/2.1/nlic.lef"
 built = "build/views/nlic.lef"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_*.lib"
+committed = "views/2.1/nlic_*.lib"
 built = "build/views/nlic_*.lib"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_*.sdc"
+committed = "views/2.1/nlic_*.sdc"
 built = "build/views/nlic_*.sdc"
 
 [[rebuilt]]
-committed = "views/2.0/nlic_pins.csv"
+committed = "views/2.1/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
 
 # Faults of the project's own checks, each planted in a copy of the build
@@ -169,6 +186,14 @@ needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
 # stripes: straps east-west every 100.8 um from 50.4 um above the core's south
 # edge, as the integration notes state. make feed-points writes the points from
 # the routed DEF, and make signoff checks that they still agree with it.
+# Runs that reach the SRAMs' pins through probes bound to the kit's model,
+# which the main bench may not do: the memory test with its planted faults and
+# operation log, the history pins, and the STEP case
+[[extra_bench]]
+top = "nlic_tb"
+files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
+plusargs = ["+test=mbist_pass", "+test=mbist_faults", "+test=mbist_pattern", "+test=mbist_refused", "+test=mbist_writes", "+test=mbist_output", "+test=mbist_resets", "+test=mbist_first", "+test=mbist_restart", "+test=history_pins", "+test=step"]
+
 [power]
 mode = "func"
 # Feed points, written by flow/feed_points.py from the routed DEF
@@ -560,4 +585,15 @@ sources.VSS = [
   ["TopMetal1", 1696.08, 864.36],
   ["TopMetal1", 1696.08, 965.16],
   ["TopMetal1", 1696.08, 1065.96],
+  ["TopMetal1", 1796.88, 57.96],
+  ["TopMetal1", 1796.88, 158.76],
+  ["TopMetal1", 1796.88, 259.56],
+  ["TopMetal1", 1796.88, 360.36],
+  ["TopMetal1", 1796.88, 461.16],
+  ["TopMetal1", 1796.88, 561.96],
+  ["TopMetal1", 1796.88, 662.76],
+  ["TopMetal1", 1796.88, 763.56],
+  ["TopMetal1", 1796.88, 864.36],
+  ["TopMetal1", 1796.88, 965.16],
+  ["TopMetal1", 1796.88, 1065.96],
 ]
