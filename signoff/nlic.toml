@@ -188,11 +188,13 @@ needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
 # the routed DEF, and make signoff checks that they still agree with it.
 # Runs that reach the SRAMs' pins through probes bound to the kit's model,
 # which the main bench may not do: the memory test with its planted faults and
-# operation log, the history pins, and the STEP case
+# operation log, the history pins, and the STEP case. The mutant check runs
+# them on flattened RTL, which has no controller module for the probe of
+# BUSY, so those runs check all but BUSY's cycles there and say so.
 [[extra_bench]]
 top = "nlic_tb"
 files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
-plusargs = ["+test=mbist_pass", "+test=mbist_faults", "+test=mbist_pattern", "+test=mbist_refused", "+test=mbist_writes", "+test=mbist_output", "+test=mbist_resets", "+test=mbist_first", "+test=mbist_restart", "+test=history_pins", "+test=step"]
+plusargs = ["+test=mbist_pass +busy_probe_optional", "+test=mbist_faults +busy_probe_optional", "+test=mbist_pattern +busy_probe_optional", "+test=mbist_refused +busy_probe_optional", "+test=mbist_writes +busy_probe_optional", "+test=mbist_output +busy_probe_optional", "+test=mbist_resets +busy_probe_optional", "+test=mbist_first +busy_probe_optional", "+test=mbist_restart +busy_probe_optional", "+test=history_pins", "+test=step"]
 
 [power]
 mode = "func"
