@@ -92,7 +92,7 @@ set block [ord::get_db_block]
 foreach clock $clocks {
     set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
     set queue [list [list [$port getNet] 0 -]]
-    set counts [dict create buffer 0 inverter 0 gate 0 other 0]
+    set counts [dict create buffer 0 inverter 0 gate 0 diode 0 other 0]
     set sinks {}
     set below {}
     set others {}
@@ -111,6 +111,11 @@ foreach clock $clocks {
                 if {$gate ne "-"} {
                     dict incr below $gate
                 }
+                continue
+            }
+            # Antenna diodes on a clock net load it but pass nothing on
+            if {[string match sg13g2_antenna* $master]} {
+                dict incr counts diode
                 continue
             }
             if {$master in $gates} {
