@@ -8,59 +8,68 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-This README describes release 2.0, the release 1.1 function implemented
-again from RTL in a smaller outline. Its arithmetic and registers were
-rewritten to recover area, bit for bit at the ports and registers: 20.8% fewer
-cells and 19.5% less standard-cell area in synthesis than release 1.1, 28% less
-routed standard-cell area, and a die of 2.012 mm2 in place of 2.333 mm2. Pins,
-pin order, registers and their addresses are release 1.1's.
+This README describes release 2.1, which adds a memory built-in self-test of
+the six SRAMs, started and read over AHB-Lite, and spare cells in the base
+layers for metal-only changes, and hands over timing models that pass their
+own check. It is implemented again from RTL. With no test started the block
+behaves as release 2.0, whose function is release 1.1's. Pins and pin order
+are release 2.0's; the registers gain `MBIST_CONTROL` and `MBIST_STATUS`, and
+`ID` reads 0x4E4C0002.
 
-![Routed layout of nlic, release 2.0](runs/layout-2.0.png)
+![Routed layout of nlic, release 2.1](runs/layout-2.1.png)
 
 ## Targets and results
 
-The targets are the specification's, and those of the area recovery are
-release 2.0's own goals. The release 2.0 figures come from
-`make signoff SIGNOFF_ARGS=--release` on commit `804c16f`, built from a clean
-checkout (NLIC releases, Release 2.0), and those of release 1.1 from its
-release build of commit `cb4a05b` (NLIC releases, Release 1.1).
+The targets are the specification's, and the goals are those of the sign-off
+configuration. The release 2.1 figures come from the sign-off run that wrote
+`runs/signoff.csv` on the frozen layout and were repeated by
+`make signoff SIGNOFF_ARGS=--release` on commit `866a6ff` from a clean
+checkout (NLIC releases, Release 2.1). Release 2.0's come from its release
+build of commit `804c16f`.
 
-| Target | Specification or goal | Release 2.0 | Release 1.1 |
+| Target | Specification or goal | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Synthesized cells | 50,910 at most (15% below 1.1) | 47,457 | 59,894 |
-| Routed standard-cell area | 628,043 um2 at most (15% below 1.1) | 531,696 um2 | 738,875 um2 |
-| Standard-cell area after synthesis, scan flip-flops counted | 15% below 1.1 | 729,636 um2 (-19.5%) | 906,759 um2 |
-| Outline | about 1.6:1, frozen at RTL freeze | 1792.32 x 1122.66 um (2.012 mm2, 1.60:1) | 1929.12 x 1209.6 um (2.333 mm2) |
-| Starting utilization | 50% | 50.0% at the floorplan, 52.8% routed | 50.2%, 54.6% routed |
+| Memory test | March C-, two backgrounds, 5,120 operations | BUSY 5,130 cycles (38.6 us), every planted fault found | none |
+| Memory test seen from the bus | 5,200 cycles at most | 5,134 | none |
+| Synthesized cells | 50,910 at most | 48,477 | 47,457 |
+| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most (15% below 1.1) | 811,298 um2 | 785,904 um2 |
+| Release 2.0's area goal (`cell_area_um2` less the SRAMs) | 628,043 um2 at most | 557,090 um2 | 531,696 um2 |
+| Outline | about 1.6:1, frozen at RTL freeze | 1807.2 x 1137.78 um (2.056 mm2, 1.59:1) | 1792.32 x 1122.66 um (2.012 mm2) |
+| Starting utilization | 50%, spares counted | 50.0% at the floorplan | 50.0% |
+| Spare cells | about 1% of the placed cells | 495 in 45 groups, and 135 tie cells | none |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.219 ns | +0.165 ns |
-| Hold, every corner | 0 ns or more | +0.047 ns (fast) | +0.036 ns (fast) |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.347, hold +0.085 ns | setup +0.248, hold +0.052 ns |
-| Clock skew at the port registers, func | 0.5 ns at most | 0.123 ns (clk), 0.009 ns (hclk) | 0.078 ns (clk), 0.013 ns (hclk) |
-| Static IR drop, worst rail | 3% at most | 0.36% | 0.47% |
-| Power, workload at the typical corner | reported | 54.71 mW | 71.51 mW |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 98.08% | 98.48% |
-| Padding on cells with five or more signal pins | every listed instance | 13,272, none without a free site | 14,054, none without a free site |
-| Block wiring on reserved Metal5 tracks | none | 0 of 41,752 shapes | 0 of 43,344 shapes |
-| Adaptation loop | 24 cycles at most | 16 cycles, by design | 16 cycles, by design |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.219 ns |
+| Hold, every corner | 0 ns or more | +0.059 ns (fast) | +0.047 ns (fast) |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.465, hold +0.088 ns | setup +1.347, hold +0.085 ns |
+| Clock skew at the port registers, func | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk) |
+| Static IR drop, worst rail | 3% at most | 0.42% | 0.36% |
+| Power, workload at the typical corner | reported | 56.95 mW | 54.71 mW |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
-| Bench coverage and mutants | sign-off's bars | 100% lines and branches, 29 of 30 and 19 of 20 | the same |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS |
+| Hand-off views check | every port and corner within 20 ps | pass, within 4.9 ps | fails at `dec1_valid` (46.4 ps) |
+| Bench coverage and mutants | sign-off's bars | 99.7% lines, 99.8% branches; 27 of 30 and 19 of 20 by the sign-off bench, 30 of 30 and 19 of 20 with the probe bench | 100%, 29 of 30 and 19 of 20 |
+| Sign-off | SIGNOFF PASS | see NLIC releases, Release 2.1 | SIGNOFF PASS |
 
-The function is release 1.1's, so its cancellation figures from the model
-(NLIC releases, Release 1.1) hold unchanged. The port-register skew is the
-project's own measure (`make targets`), late arrivals at the slow corner. The
-area recovery, its options and its before-and-after tables by unit are in
-Release 2.0 area recovery (`runs/`).
+Release 2.0's documents gave its routed standard-cell area as 531,696 um2
+and a recovery of 28% against release 1.1. The sign-off's `cell_area_um2`
+already leaves the SRAMs out, so that figure took them off twice: release
+2.0 has 785,904 um2 of routed standard cells, 20.9% below release 1.1's
+993,083. The run record Release 2.1 memory test and spare cells (`runs/`)
+gives the test's cells by module, the spares by type, the outline, the worst
+paths and the clock tree.
 
 ## Releases
 
-Release 2.0 is commit `804c16f`, and this tree builds it: `make signoff` signs it
-off and `make views` writes its views, which are committed in `views/2.0/`.
+Release 2.1 is commit `866a6ff`, and this tree builds it: `make signoff` signs
+it off and `make views` writes its views, which are committed in
+`views/2.1/`.
 
-Releases 1.1 (commit `cb4a05b`) and 1.0 (commit `8a3e3bc`) are rebuilt from a
-clean checkout of their own commits, with an empty `build/`:
+Release 2.0 (commit `804c16f`), 1.1 (commit `cb4a05b`) and 1.0 (commit
+`8a3e3bc`) are rebuilt from a clean checkout of their own commits, with an
+empty `build/`:
+
+    git clone <this repository> nlic-2.0 && cd nlic-2.0 && git checkout 804c16f
+    make signoff SIGNOFF_ARGS=--release       # release 2.0
+    make views                                # its views, equal to views/2.0/
 
     git clone <this repository> nlic-1.1 && cd nlic-1.1 && git checkout cb4a05b
     make signoff-eco SIGNOFF_ARGS=--release   # release 1.1, built on 1.0's routed database
@@ -70,8 +79,10 @@ clean checkout of their own commits, with an empty `build/`:
     make signoff SIGNOFF_ARGS=--release       # release 1.0
     make views                                # its views, equal to views/
 
-Their committed views stay in `views/1.1/` and `views/`. NLIC releases (in
-`doc/`) describes each release.
+Release 2.0's `make views` writes models that fail its own views check at
+`dec1_valid`, as its release notes say. Their committed views stay in
+`views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
+each release.
 
 ## Tools
 
@@ -106,8 +117,8 @@ one by one.
 
 rebuilds the block from a clean checkout to GDS, runs the whole sign-off
 (`signoff/nlic.toml`) and then the project's own checks on the routed database
-(scan shift through every chain, the four-state run, rule compliance and
-targets). It runs outside CI. Built files go to `build/`, and nothing built is
+(scan shift through every chain, the four-state run, rule compliance, targets
+and the hand-off views check). It runs outside CI. Built files go to `build/`, and nothing built is
 committed.
 
     make views
@@ -118,6 +129,18 @@ corner, the constraints of both modes and the pin order, and checks them
 against each other. `make paths` and `make clock-tree` report the worst paths
 and the clock trees of the routed block into `build/reports/`.
 
+    make bench
+
+runs every bench run in the simulator: the sign-off bench's twelve and the
+runs that watch the SRAMs' pins through probes bound to the kit's SRAM model
+(the memory test with its planted faults, the history pins and the STEP case),
+which the sign-off configuration also runs as a second bench for coverage and
+mutants.
+
+    make spare-table
+
+writes the spare cells' table from the routed DEF into the integration notes.
+
     make size-table
 
 synthesizes the design with its modules kept apart and writes its cells and
@@ -126,7 +149,7 @@ standard-cell area by unit and by kind.
     make cosine-proof
     make mutant-proofs
 
-check the two mutants that the bench leaves alive. The first proves the mixer's
+check two mutants of the intake and the mixer. The first proves the mixer's
 cosine mutant equivalent at the ports in a few minutes. The second asks the
 equivalence tool about both and fails today, because it gives no answer on
 either.
@@ -138,25 +161,26 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed: the area recovery of release 2.0, with SIGNOFF PASS on its whole and
-release sign-off runs and every own check; the folding of release 1.1 into
-`rtl/` and `tb/`; the rebuild of release 1.1 from its own commit; the ECO
-layout of release 1.1 with its unbalanced leaf clock buffers, which release
-2.0 replaces with a clean implementation; the mixer's cosine mutant, proved
-equivalent at the ports.
+Closed in release 2.1: the memory built-in self-test, with every bench run
+for each of its outcomes in the NLIC interface passing and every planted fault found; the spare
+cells, on the scan chains and padded like every other cell; the hand-off
+views, whose timing models now pass their check at every port and corner, and
+that check runs in `make signoff`; a bench run that writes `STEP` in
+mid-stream with adaptation on; the history-pop mutant, killed by a run that
+watches the history SRAMs' pins; the rebuild of release 2.0 from its own
+commit.
 
-Open, each listed in `tb/pending`: the timing models give `dec1_valid` 46 ps
-(slow) and 30 ps (typical) less hold slack than the flat netlist, more than
-the 20 ps that the views check allows, so `make views` reports a failure
-there, although the models err on the safe side; the history-pop mutant, which
-survives the bench and on which the equivalence tool gives no answer; the
-step boosts must suit the operating level (0xA4004 diverges about 6 dB above
-the reference level); the boosted coefficients reach their limits while the
-phase loops lock, which take 15,000 to 20,000 samples; the bench's fifth-order
-figure shows only the start of convergence, and no bench run writes `STEP` in
-mid-stream with adaptation on, both waiting for the bench's lock to be lifted;
-the SRAMs are not tested inside the block; no chip-level run has read the
-hand-off views of any release. No proof of equivalence between release 2.0's
-RTL and release 1.1's was obtained: bit-exactness rests on every run of the
-locked bench. The cell count is still about one and a half times the plan's
-estimate.
+Open, each listed in `tb/pending`: the sign-off bench may not reach inside the
+design, so it times the memory test from the bus, and the mutants that only
+the pin probes kill (the history pop, a collar's fail bit, a test enable)
+survive it, which its bars allow; the mixer's cosine mutant, proved equivalent
+by `make cosine-proof`; the checkerboard rests on the SRAM datasheet's header
+and scrambling note, whose address-map text fits neither macro; neither scan
+nor the test reaches the datapath leg of each test multiplexer; the step
+boosts must suit the operating level (0xA4004 diverges about 6 dB above the
+reference level); the boosted coefficients reach their limits while the
+phase loops lock, which take 15,000 to 20,000 samples; the bench's
+fifth-order figure shows only the start of convergence; no chip-level run has
+read the hand-off views of any release; no proof of equivalence between
+release 2.0's RTL and release 1.1's; the cell count, about 1.6 times the
+plan's estimate.
