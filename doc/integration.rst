@@ -4,33 +4,38 @@ NLIC integration notes
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
 use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The die's origin is its lower-left corner, and
-every figure below is taken from there. The figures are release 2.0's, and the
-last section gives those in which releases 1.0 and 1.1 differ.
+every figure below is taken from there. The outline, pins, Metal5 tracks,
+spare cells and hand-off views are release 2.1's. Sections that name release
+2.0 give figures measured on its layout and not taken again on release 2.1's;
+release 2.1's sign-off figures are in the run record Release 2.1 memory test
+and spare cells. The last section gives the figures in which releases 1.0 and
+1.1 differ.
 
 Outline
 -------
 
 ``flow/floorplan.py`` sizes the core from the synthesized netlist, so the
-outline follows the netlist until RTL freeze. Release 2.0's outline was derived
-from the netlist of its RTL freeze (``890bdb3``) and is fixed from there. The
+outline follows the netlist until RTL freeze. Release 2.1's outline was derived
+from the netlist of its RTL freeze (``1acb400``) and is fixed from there. The
 core holds the standard cells (every flip-flop counted as the scan flip-flop it
-becomes) and the six SRAMs at 50% utilization, and is a whole number of 3.78 um
+becomes), the spare cells that the flow adds (Spare cells) and the six SRAMs
+at 50% utilization, and is a whole number of 3.78 um
 rows and 0.48 um sites. The die adds two rows (7.56 um, and 7.68 um across) on
 each side for the pins and their first turns. The core's lower edge then lies on
 a multiple of 1.26 um, the period of the Metal5 tracks below, so the track
 pattern is the same whether it is counted from the die or from the rows.
 
 ================================  ==============================================
-Item                              Release 2.0 (um)
+Item                              Release 2.1 (um)
 ================================  ==============================================
-Die                               1792.32 by 1122.66 (2.012 mm2)
-Core                              1776.96 by 1107.54, lower-left corner at
+Die                               1807.2 by 1137.78 (2.056 mm2)
+Core                              1791.84 by 1122.66, lower-left corner at
                                   (7.68, 7.56)
-Rows                              293 rows of 3702 sites
-Delay SRAMs 0 and 1               Lower-left corners at (7.68, 995.40) and
-                                  (611.72, 995.40)
-History SRAMs, carriers 0 to 3    Lower-left corners at x = 1547.84 and
-                                  y = 995.40, 831.60, 667.80 and 504.00
+Rows                              297 rows of 3733 sites
+Delay SRAMs 0 and 1               Lower-left corners at (7.68, 1010.52) and
+                                  (611.72, 1010.52)
+History SRAMs, carriers 0 to 3    Lower-left corners at x = 1562.72 and
+                                  y = 1010.52, 846.72, 682.92 and 519.12
 ================================  ==============================================
 
 The two delay SRAMs sit side by side in the north-west corner and the four
@@ -56,9 +61,9 @@ The west pins stop below the keep-out of the delay SRAMs. Every pin centre lies
 =====  ======  ====  ==========  =================================  ===================
 Edge   Layer   Pins  Pitch (um)  First and last pin centre (um)     Between groups (um)
 =====  ======  ====  ==========  =================================  ===================
-south  Metal4  151   10.08       x = 48.00 (``clean_valid``) to     40.32
-                                 1741.44 (``dec3_phase[16]``)
-west   Metal3  106   6.72        y = 131.88 (``hclk``) to 857.64    26.88
+south  Metal4  151   10.08       x = 54.72 (``clean_valid``) to     40.32
+                                 1748.16 (``dec3_phase[16]``)
+west   Metal3  106   6.72        y = 138.60 (``hclk``) to 864.36    26.88
                                  (``scan_out[7]``)
 =====  ======  ====  ==========  =================================  ===================
 
@@ -68,14 +73,14 @@ Metal5 tracks
 Our Metal5 tracks are at the kit's 0.42 um pitch, offset 0.21 um from the row
 boundaries, so every rail lies midway between two of them. One track in three
 is the chip's. These reserved tracks run east-west at y = 0.63 + 1.26 k um for
-k = 0 to 890, that is from y = 0.63 to 1122.03 um, which puts one 0.63 um either
+k = 0 to 902, that is from y = 0.63 to 1137.15 um, which puts one 0.63 um either
 side of each rail and one through the middle of each row. The block has no
 wire, via or pad of its own on them, power included, and its router sees only
 the other two tracks of each three (y = 0.21 + 1.26 k and 1.05 + 1.26 k um).
 
 On each reserved track the chip may run one straight Metal5 wire, 0.20 um wide
 and centred on the track, across the whole width of the die (x = 0 to
-1792.32 um) and over the SRAMs. The abstract leaves exactly that room. Its
+1807.2 um) and over the SRAMs. The abstract leaves exactly that room. Its
 Metal5 blockage has a gap 0.62 um wide over every reserved track
 (y = 0.32 + 1.26 k to 0.94 + 1.26 k um) from the west edge of the die to the
 east edge, which holds the wire and the kit's Metal5 spacing of 0.21 um on
@@ -730,7 +735,12 @@ typ     483          -8.4 to +0.5 ps         pass     -30.1 to +0.5 ps        FA
 fast    483          -4.8 to +0.4 ps         pass     -18.9 to +0.4 ps        pass
 ======  ===========  ======================  =======  ======================  =========
 
-The committed slow and typical models fail at ``dec1_valid``, whose hold slack
+On release 2.1's routed block, ``make views`` at its freeze (``d2c9bdd``) gave
+483 port checks at each corner within -4.7 to +0.8 ps (slow), -4.9 to +0.4 ps
+(typical) and -3.9 to +0.3 ps (fast) of flat timing, and those views are
+committed in ``views/2.1/``.
+
+The release 2.0 slow and typical models fail at ``dec1_valid``, whose hold slack
 they give as -0.207 and -0.155 ns where the flat netlist gives -0.161 and
 -0.124 ns. Every hold check of the new models lies within 3 ps of the flat
 netlist. The largest differences left are setup checks at AHB-Lite inputs, the
