@@ -210,3 +210,21 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,040,112
      - NLIC releases, Release 2.0
+   * - 21
+     - global route, memory test registers held by regions, ``3127668``
+     - +0.594
+     - 0
+     - +0.100
+     - 0
+     - n/a
+     - n/a
+     - Release 2.1 memory test and spare cells
+   * - 22
+     - GDS, sign-off without the decks, frozen layout of ``d2c9bdd``
+     - +0.245
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,065,506
+     - Release 2.1 memory test and spare cells
