@@ -4,6 +4,167 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 2.1
+-----------
+
+Release 2.1 adds a memory built-in self-test of the six SRAMs, started and
+read over AHB-Lite, and spare cells in the base layers, as commit
+``866a6ff``. It is implemented again from RTL, frozen at ``1acb400``, in an
+outline derived from its own netlist with the spares counted (Release 2.1
+memory test and spare cells, in ``runs/``). Ports, pin order, clocks and
+modes are release 2.0's. The registers gain ``MBIST_CONTROL`` (0x028) and
+``MBIST_STATUS`` (0x02C), ``ID`` reads 0x4E4C0002, and with no test started
+the block behaves as release 2.0 at every port.
+
+Two builds ran from clean checkouts of ``866a6ff`` with empty build folders.
+One ran ``make signoff``, the whole sign-off with the kit's main and extra DRC
+rules, followed by the project's own checks. The other ran
+``make signoff SIGNOFF_ARGS=--release``, the release bars with nothing
+pending. Both build the hand-off views first, and the own checks now include
+their check. Release 2.0 was rebuilt once from a clean checkout of its own
+commit ``804c16f`` with ``make signoff SIGNOFF_ARGS=--release``.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Release sign-off, release 2.1  SIGNOFF PASS nlic, 31 passed, lock, frozen and
+                               levels not applicable, with the build in 18 minutes
+Whole sign-off, release 2.1    SIGNOFF PASS nlic, 31 passed, lock, frozen and
+                               levels not applicable, with the kit's extra DRC
+                               rules (DRC in 4,760 s), with the build in 84
+                               minutes; its own checks passed
+Own checks, release build      scan shift through eight chains (770 or 771
+                               flip-flops on each ``clk`` chain, 84 on ``hclk``),
+                               four-state run, compliance, targets and hand-off
+                               views passed
+Rebuild of release 2.0 from    SIGNOFF PASS nlic, 31 passed, lock, frozen and
+``804c16f``                    levels not applicable, with the build in 10
+                               minutes; its own checks passed, its routed DEF is
+                               byte-identical to its release build's, and its
+                               views equal ``views/2.0/``
+CI, ``.ci/run`` on a clean     6 passed, 0 failed
+clone of ``9fa6e32``
+=============================  ====================================================
+
+The two builds' routed DEF are byte-identical, and equal that of the working
+build whose sign-off run recorded ``runs/signoff.csv``.
+
+The sign-off bench is design.json's twelve runs, one of which times the
+memory test from the bus. The runs that reach the SRAMs' pins through probes
+(the memory test's planted faults and operation log, the history pins and the
+STEP case) form a second bench that counts for coverage and mutants in the
+whole run but not at a release. At the release, the sign-off bench alone gave
+99.7% of lines, 99.8% of branches and 27 of 30 and 19 of 20 mutants; with the
+second bench, 30 of 30 and 19 of 20. Lock is not applicable in these runs,
+because a clean checkout elsewhere has no copy of the locked limits beside
+it; the lock check passed in the working checkout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes these into ``build/views/``, made and checked as
+release 2.0's are, with the timing models written as the integration notes
+say (Hand-off views, Timing models). The files marked committed are in
+``views/2.1/``. Sizes are in bytes, and the checksums are SHA-256 of the
+release build.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         74,019,570  41f880bccb62e231eb8180a174c2a6c27a5821ec05d4631b183ceaca61f91f8f
+nlic.lef        yes           212,299  2d245e09e482c6ba5aa0d74c70b86ced84af2bfcaa455855130624d774b215c0
+nlic.v          no          6,874,906  d16fdf979d61ea8dee93bd2d868f69d4b17b6a667661b3e4b800e797a75ea246
+nlic_pg.v       no          8,526,772  3b0ae3e772347414c7e6d68bb22a9698ac38032455d3a9ef8df81da3993b9194
+nlic_slow.lib   yes           847,768  dde9712c7631d2db513ca689fc83f53077a56947dc6c05d66f690ae0c2fdc373
+nlic_typ.lib    yes           850,783  c58ee6e2e92408b9b9ec1328bc32b1383d0ad84715630f33d92fe2801d52cd71
+nlic_fast.lib   yes           858,386  f6ef06756c4576cf25cb7c13ea1b5f44efff3a7ce398bed9f6cb3282a48ea91e
+nlic_slow.spef  no         71,563,956  f6acf780d7f4f6a3b4015f07db90d2dc0f6d391bda97e06f051176b71fba29f0
+nlic_typ.spef   no         71,563,948  2c207da6a43862a188a8f48e8ef8473c7367fa0edd8b02e51a8d3e67601dd9a0
+nlic_fast.spef  no         71,563,950  c68cdf5b03df4955f6ea2e1c431dfb8dae1860ea2df6bb37be1fabab49dbe876
+nlic_func.sdc   yes             6,421  daaa484693bd120cbb5d0307a99e6ecf7fb01b1a461fa3c925a83a8dd93ab28a
+nlic_shift.sdc  yes             4,761  503affa83b730389334e066064fdc4792e0256933993075ca6362532c4adb273
+nlic_pins.csv   yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+==============  =========  ==========  ================================================================
+
+The views check passed at every port and corner: the 483 port checks of each
+model lie within -4.7 to +0.8 ps (slow), -4.9 to +0.4 ps (typical) and -3.9
+to +0.3 ps (fast) of flat timing, against the 20 ps allowed. The pin order
+check passed.
+
+Targets
+~~~~~~~
+
+Figures are the release run's, beside release 2.0's release run.
+
+==================================================  ================================  ===========================  ===========================
+Target                                              Specification or goal             Release 2.1                  Release 2.0
+==================================================  ================================  ===========================  ===========================
+Memory test, BUSY (``make bench``, ``mbist_pass``)  5,125 to 5,133 cycles             5,130                        none
+Memory test seen from the bus                       5,200 cycles at most              5,134                        none
+Synthesized cells                                   50,910 at most                    48,477                       47,457
+Routed standard-cell area (``cell_area_um2``)       844,120 um2 at most               811,298 um2                  785,904 um2
+Release 2.0's area goal (less the SRAMs again)      628,043 um2 at most               557,090 um2                  531,696 um2
+Die area                                            goal at RTL freeze                2,056,196 um2                2,012,166 um2
+Setup, func, slow                                   0 or more                         +0.378 ns                    +0.219 ns
+Hold, func, fast                                    0 or more                         +0.059 ns                    +0.047 ns
+Scan shift, setup and hold                          0 or more                         +1.465 and +0.088 ns         +1.347 and +0.085 ns
+Static drop, worst rail                             3% at most                        0.42%                        0.36%
+Power, workload, typical corner                     reported                          56.95 mW                     54.71 mW
+Order-5 coefficients, convergence case              -1.0 dB at most                   -1.57 dB                     -1.57 dB
+Sustained throughput                                16.6 MS/s at least                16.622 MS/s                  16.622 MS/s
+==================================================  ================================  ===========================  ===========================
+
+The own checks of the release build measured the yield rules and the
+remaining targets: padding on 13,489 instances of the 19 masters with five
+or more signal pins, none without a free site; none of 43,198 Metal5 shapes
+of the block too near a reserved track; 97.90% of the clock wire above the
+leaves on Metal4 and Metal5; port-register skew 0.085 ns on ``clk`` and 0.006
+ns on ``hclk``; utilization 49.8% on the floorplan, before the spares go in,
+and 53.0% routed. The floorplan script counts the spares in and sizes the
+core for 50.0%.
+
+What changed
+~~~~~~~~~~~~
+
+* ``nlic_mbist`` runs March C- over a solid and a physical checkerboard
+  background on all six SRAMs at once, through a 2:1 multiplexer ahead of each
+  macro's functional pins, with a collar at each macro (NLIC specification,
+  Memory built-in self-test). The test adds 1,194 cells and 13,826 um2.
+* 45 groups of spare cells, 495 cells and 135 tie cells, stand on a 9 by 6
+  grid over the core; the spare flip-flops are on the scan chains (NLIC
+  integration notes, Spare cells).
+* The timing models are written with every gate input timed on its own, as
+  flat timing does, and ``make signoff`` checks the hand-off views.
+* The outline is 1807.2 by 1137.78 um; the controller's registers are held
+  between the delay SRAMs' pins and the history column, and each collar's
+  below its macro's pins.
+* New bench runs: the memory test's outcomes and faults, the history SRAMs'
+  pins (which kill the history-pop mutant), and a ``STEP`` write in
+  mid-stream with adaptation on. The model makes the restart after a test.
+* Release 2.0's routed standard-cell area was recorded as 531,696 um2, which
+  takes the SRAMs off ``cell_area_um2`` a second time. It is 785,904 um2,
+  20.9% below release 1.1's 993,083 um2.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The sign-off bench may not reach inside the design, so it times the memory
+  test from the bus, and three mutants (the history pop, a collar's fail bit
+  and a history's test enable) survive it; the probe bench kills all three.
+* The mixer's cosine mutant, proved equivalent at the ports by
+  ``make cosine-proof``.
+* The checkerboard rests on the SRAM datasheet's header and scrambling note;
+  its address-map text fits neither macro, and no bit-cell layout was read.
+* Neither scan nor the test reaches the datapath leg of each test
+  multiplexer, and no gate-level run planted a memory fault.
+* Carried over: the boosts' operating level; saturation while the phase loops
+  lock, which take 15,000 to 20,000 samples; the bench's short convergence
+  figure; no chip-level run has read the views of any release; no proof of
+  equivalence between release 2.0's RTL and release 1.1's; the ``ahb_pulse``
+  run cannot reach the slave's wait-for-acknowledge state; the history rule's
+  carrier-disable leg is not checked at the pins; the cell count, about 1.6
+  times the plan's estimate.
+
 Release 2.0
 -----------
 

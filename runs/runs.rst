@@ -228,3 +228,21 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,065,506
      - Release 2.1 memory test and spare cells
+   * - 23
+     - release sign-off, ``866a6ff``
+     - +0.245
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,065,506
+     - NLIC releases, Release 2.1
+   * - 24
+     - whole sign-off, ``866a6ff``
+     - +0.245
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,065,506
+     - NLIC releases, Release 2.1

@@ -35,19 +35,23 @@ build of commit `804c16f`.
 | Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most (15% below 1.1) | 811,298 um2 | 785,904 um2 |
 | Release 2.0's area goal (`cell_area_um2` less the SRAMs) | 628,043 um2 at most | 557,090 um2 | 531,696 um2 |
 | Outline | about 1.6:1, frozen at RTL freeze | 1807.2 x 1137.78 um (2.056 mm2, 1.59:1) | 1792.32 x 1122.66 um (2.012 mm2) |
-| Starting utilization | 50%, spares counted | 50.0% at the floorplan | 50.0% |
+| Starting utilization | 50%, spares counted | 50.0% by the floorplan's count, 49.8% measured before the spares go in, 53.0% routed | 50.0%, 52.8% routed |
 | Spare cells | about 1% of the placed cells | 495 in 45 groups, and 135 tie cells | none |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
 | Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.219 ns |
 | Hold, every corner | 0 ns or more | +0.059 ns (fast) | +0.047 ns (fast) |
 | Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.465, hold +0.088 ns | setup +1.347, hold +0.085 ns |
-| Clock skew at the port registers, func | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk) |
+| Clock skew at the port registers, func | 0.5 ns at most | 0.085 ns (clk), 0.006 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk) |
 | Static IR drop, worst rail | 3% at most | 0.42% | 0.36% |
 | Power, workload at the typical corner | reported | 56.95 mW | 54.71 mW |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
 | Hand-off views check | every port and corner within 20 ps | pass, within 4.9 ps | fails at `dec1_valid` (46.4 ps) |
 | Bench coverage and mutants | sign-off's bars | 99.7% lines, 99.8% branches; 27 of 30 and 19 of 20 by the sign-off bench, 30 of 30 and 19 of 20 with the probe bench | 100%, 29 of 30 and 19 of 20 |
-| Sign-off | SIGNOFF PASS | see NLIC releases, Release 2.1 | SIGNOFF PASS |
+| Padding on cells with five or more signal pins | every listed instance | 13,489, none without a free site | 13,272, none without a free site |
+| Block wiring on reserved Metal5 tracks | none | 0 of 43,198 shapes | 0 of 41,752 shapes |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 98.08% |
+| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
 
 Release 2.0's documents gave its routed standard-cell area as 531,696 um2
 and a recovery of 28% against release 1.1. The sign-off's `cell_area_um2`
