@@ -105,7 +105,8 @@ Writes to read-only registers are ignored and complete with OKAY. Address bits
 1 and 0 are ignored. Bits outside a register's fields read as 0 and are to be
 written as 0. Release 1.1 keeps release 1.0's ``ID``, so software tells
 them apart by writing a boost field of ``STEP`` and reading it back. Release
-2.1 has its own ``ID`` and the memory test registers.
+2.1 has its own ``ID`` and the memory test registers, and release 2.2 its own
+``ID`` and ``SAT``.
 
 Registers
 ---------
@@ -113,8 +114,8 @@ Registers
 =========  =================  ====  ===========  ==========================================
 Address    Name               Type  Reset        Fields
 =========  =================  ====  ===========  ==========================================
-0x000      ``ID``             RO    0x4E4C0002   Block identifier (0x4E4C0001
-                                                 before release 2.1)
+0x000      ``ID``             RO    0x4E4C0003   Block identifier (0x4E4C0002 in
+                                                 release 2.1, 0x4E4C0001 before)
 0x004      ``CONFIG``         RO    M            [2:0] ``MEMORY_TAPS``
 0x008      ``CONTROL``        RW    0            [3:0] ``EN`` carrier enable,
                                                  [7:4] ``TRACK`` tracking enable,
@@ -122,7 +123,8 @@ Address    Name               Type  Reset        Fields
 0x00C      ``STATUS``         RO    0            [3:0] ``WAIT``, [7:4] ``LOST``,
                                                  [11:8] ``FULL``, [12] ``ALIGNED``,
                                                  [13] ``FILLED``, [14] ``MARK_ERR``
-                                                 (write 1 to clear)
+                                                 (write 1 to clear), [15] ``SAT``
+                                                 (write 1 to clear, release 2.2)
 0x010      ``STEP``           RW    0x0CA8       [3:0] ``MU_1``, [7:4] ``MU_3``,
                                                  [11:8] ``MU_5``, [15:12] ``BOOST_3``,
                                                  [19:16] ``BOOST_5`` (release 1.1; 1.0
@@ -160,6 +162,11 @@ Status bits
 * ``ALIGNED`` is high once the marker has been seen since the last restart.
 * ``FILLED`` is high once ``D`` samples have been written since the marker.
 * ``MARK_ERR`` is set by a marker on a sample whose index is not 0.
+* ``SAT`` is set by a coefficient update whose add saturates the real or
+  imaginary part of any coefficient (NLIC specification, Saturation flag). It
+  reads 1 from the second ``clk`` cycle after that add. Writing 1 to bit 15
+  clears it, whatever bit 14 holds, and writing 0 there leaves it. It holds
+  through restarts.
 
 Memory test
 ~~~~~~~~~~~
@@ -235,6 +242,14 @@ End of a test                        The restart that a ``DELAY`` write makes, w
                                      Coefficients and registers keep their values. A
                                      transfer in the first cycle after ``BUSY`` falls is
                                      taken as after any restart.
+Saturation and a ``SAT`` clear in    ``SAT`` stays set, and the clear has no effect on it
+the same cycle                       in that cycle.
+Coefficient write over the bus       Never sets ``SAT``, even at a limit. An update that
+                                     later saturates the written value sets it.
+``STATUS`` write of 0x8000, 0x4000   0x8000 clears ``SAT`` alone, 0x4000 ``MARK_ERR``
+or 0xC000                            alone, 0xC000 both. Bits 0 to 13 are ignored.
+Restart (``DELAY`` write or the end  ``SAT`` keeps its value.
+of a memory test)
 Both resets together                 Both sides reset. The first transfer after ``hresetn`` waits
                                      for core-ready.
 ===================================  ============================================================
@@ -249,8 +264,8 @@ A core reset (``rst_n``) alone, with the AHB side running:
   clear of a ``clk`` edge, the core leaves reset at the second ``clk`` edge
   after it and the readies rise at the third, so a transfer offered through
   the release is taken at the fourth. Registers, coefficients,
-  counters and the pipeline return to their reset values, and the block then waits
-  for a marker.
+  counters and the pipeline return to their reset values (``SAT`` to 0), and the
+  block then waits for a marker.
 * Core-ready falls. A NONSEQ or SEQ transfer whose acknowledge has not been seen
   by the slave ends with ERROR and no effect, and so does every transfer until
   core-ready is high again. A transfer whose acknowledge was seen ends with OKAY,
@@ -263,8 +278,8 @@ A core reset (``rst_n``) alone, with the AHB side running:
 
 An AHB reset (``hresetn``) alone, with the core streaming:
 
-* The core keeps streaming and its registers keep their values, except for the
-  effect of a write that was in flight. A memory test in progress runs on to
+* The core keeps streaming and its registers, ``SAT`` included, keep their
+  values, except for the effect of a write that was in flight. A memory test in progress runs on to
   its end. That write is made in full, with its own
   address and data, or not at all, because the payload registers have no reset.
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. A NONSEQ

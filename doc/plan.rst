@@ -421,6 +421,50 @@ tenth power of the level, so 0xA4004 rings from about 5 dB above the reference
 level and diverges from about 6 dB. Release 1.0's largest steps reached ``g =
 1`` only 12 dB or more above it.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Release 2.2 adds ``SAT`` (``STATUS[15]``), a sticky flag that is set when an
+update drives a coefficient into its 18-bit limit. The boosts above make this
+happen while the phase loops lock, and the flag tells software when to lower
+them. It shows the saturation and does not prevent it.
+
+The flag follows the coefficient add as the taps build it. With
+``v = (2u) >>> s``, the rounded step is ``(v >>> 1) + v[0]``. The taps clamp
+``v >>> 1`` to 19 bits, giving ``t`` in -262144 to 262143, and bring ``r =
+v[0]`` in as the add's carry::
+
+    sum = a + t + r                      (20 bits, real and imaginary alike)
+    a   = sat18(sum)
+    SAT is set if sum < -131072 or sum > 131071
+
+The coefficient written is the one that the formulas under Adaptation give, in
+every case, because a step that needs more than 19 bits takes the sum past a
+limit whatever ``a`` is. The flag can differ from a compare on the unclamped
+step in one case only. When a step is clamped and the sum lands exactly on the
+other limit, as with ``a = -131072``, ``t = 262143`` and ``r = 0`` (sum
+131071), or ``a = 131071``, ``t = -262144`` and ``r = 1`` (sum -131072), the
+coefficient jumps from one limit to the other, the add does not saturate, and
+``SAT`` stays clear.
+
+Any update of any order and tap, real or imaginary part, sets the flag. The
+add of an update issued in slot ``4+k`` takes cycle ``7+k``, a flag register
+beside each tap takes the compare at the end of that cycle, and ``SAT`` takes
+the OR of the two taps' flags at the end of the next. ``SAT`` therefore reads
+1 from cycle ``9+k``, the second cycle after the add, which is slot 1, 2 or 3
+of the next period. Counted in samples: once ``J`` frames have run and the
+period after the last of them has reached slot 4, ``SAT`` holds the OR over the
+updates of samples up to ``J - D - 8``, and no later update has been made.
+
+``SAT`` is cleared by a register write of ``STATUS`` with bit 15 set, in the
+cycle in which the core serves the write, and by a core reset. Bit 14 clears
+``MARK_ERR`` on its own, so 0x8000 clears ``SAT`` alone and 0x4000
+``MARK_ERR`` alone. A set and a clear in the same cycle leave ``SAT`` set, so
+that no saturation goes unseen. A restart (a ``DELAY`` write or the end of a
+memory test) and an AHB reset leave it as it is. Coefficient writes over the
+bus never set it, since they do not pass through the add, although an update
+that starts from a written value can.
+
 Carrier loss
 ------------
 
