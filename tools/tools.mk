@@ -7,6 +7,7 @@ POPPY := poppy
 
 # The layout tool runs every OpenROAD step of the flow and the project's scripts
 PNR := $(LAYPNR) -no_init -threads $(THREADS) -exit
+PNR_ROUTE := $(LAYPNR) -no_init -threads $(ROUTE_THREADS) -exit
 ORFS_TOOLS := OPENROAD_EXE=$(LAYPNR)
 
 # Synthesis
