@@ -44,10 +44,17 @@ Rebuild of release 2.0 from    SIGNOFF PASS nlic, 31 passed, lock, frozen and
                                views equal ``views/2.0/``
 CI, ``.ci/run`` on a clean     6 passed, 0 failed
 clone of ``9fa6e32``
+Second release sign-off, 2.1   SIGNOFF PASS nlic, 31 passed, lock, frozen and
+                               levels not applicable, with the build in 13
+                               minutes, and its own checks passed
 =============================  ====================================================
 
 The two builds' routed DEF are byte-identical, and equal that of the working
-build whose sign-off run recorded ``runs/signoff.csv``.
+build whose sign-off run recorded ``runs/signoff.csv``. The second release
+sign-off ran later from another clean checkout of ``866a6ff`` and gave the same
+routed DEF (SHA-256 ``f309fa58a2fef8ed30a844403ec3e12e44b5edac9cd8ac36b35e98394f34035a``).
+The endpoints of hold and port-register skew under Targets come from its
+sign-off report.
 
 The sign-off bench is design.json's twelve runs, one of which times the
 memory test from the bus. The runs that reach the SRAMs' pins through probes
@@ -106,7 +113,9 @@ Routed standard-cell area (``cell_area_um2``)       844,120 um2 at most         
 Release 2.0's area goal (less the SRAMs again)      628,043 um2 at most               557,090 um2                  531,696 um2
 Die area                                            goal at RTL freeze                2,056,196 um2                2,012,166 um2
 Setup, func, slow                                   0 or more                         +0.378 ns                    +0.219 ns
+Hold and removal, worst (``hold_slack_ns``)         0 or more                         +0.052 ns                    +0.047 ns
 Hold, func, fast                                    0 or more                         +0.059 ns                    +0.047 ns
+Port-register skew, func, slow (sign-off)           0.5 ns at most                    0.055 ns (clk)               not recorded
 Scan shift, setup and hold                          0 or more                         +1.465 and +0.088 ns         +1.347 and +0.085 ns
 Static drop, worst rail                             3% at most                        0.42%                        0.36%
 Power, workload, typical corner                     reported                          56.95 mW                     54.71 mW
@@ -118,10 +127,27 @@ The own checks of the release build measured the yield rules and the
 remaining targets: padding on 13,489 instances of the 19 masters with five
 or more signal pins, none without a free site; none of 43,198 Metal5 shapes
 of the block too near a reserved track; 97.90% of the clock wire above the
-leaves on Metal4 and Metal5; port-register skew 0.085 ns on ``clk`` and 0.006
-ns on ``hclk``; utilization 49.8% on the floorplan, before the spares go in,
-and 53.0% routed. The floorplan script counts the spares in and sizes the
-core for 50.0%.
+leaves on Metal4 and Metal5; a spread of late clock arrivals at the port
+registers of 0.085 ns on ``clk`` and 0.006 ns on ``hclk``; utilization 49.8%
+on the floorplan, before the spares go in, and 53.0% routed. The floorplan
+script counts the spares in and sizes the core for 50.0%.
+
+The sign-off's hold figure, +0.052 ns, is a removal check in shift mode at the
+fast corner, from ``rst_n`` into ``u_reset_sync.released``. The worst hold
+check alone is +0.059 ns in func mode at the fast corner, from
+``g_carrier[2].u_intake.write_pointer[0]`` into ``A_ADDR[0]`` of that
+carrier's history SRAM. The flow's timer gives +0.062 and +0.065 ns on the same
+two paths (``make paths`` on the routed database). Release 2.0's +0.047 ns is a
+hold check in func mode at the fast corner.
+
+The port-register skew target is judged on the sign-off's figure, the largest
+distance of a port register's clock arrival from their mean. It is 0.055 ns on
+``clk`` over 296 registers, worst at ``g_carrier[0].u_intake.skid_symbol[0][1]``,
+and 0.002 ns on ``hclk``, in func mode at the slow corner. The 0.085 ns of
+the targets check above is the spread between the earliest and the latest late
+arrival over its own 292 registers, and is the measure of release 2.0's 0.123
+ns. In shift mode, where the scan chains make 5,318 port registers, the
+sign-off gives 0.065 ns against 1.2 ns allowed.
 
 What changed
 ~~~~~~~~~~~~
@@ -283,6 +309,11 @@ DRC and LVS                                        clean                        
 Coverage and mutants                               sign-off's bars                  100% and 100%, 29 of 30 and     the same
                                                                                     19 of 20
 =================================================  ===============================  ==============================  ==============================
+
+The two routed standard-cell areas above take the SRAMs off ``cell_area_um2``,
+which already leaves them out. Corrected, they are 785,904 um2 for release 2.0
+and 993,083 um2 for release 1.1, a recovery of 20.9% and not 28% (Release 2.1,
+What changed).
 
 The cancellation figures of the model are release 1.1's (Release 1.1,
 Targets), since the function is unchanged.

@@ -112,7 +112,11 @@ Routed, extracted                  +0.245    0         +0.057
 Sign-off's worst paths are release 2.0's kinds. Setup at the slow corner is
 +0.378 ns, in the tap's product (``basis_re[0]`` to ``product_high_re[13]``).
 Hold at the fast corner is +0.059 ns, from a history's write pointer through
-its test multiplexer into ``A_ADDR[0]``. The memory test's own paths, timed on
+its test multiplexer into ``A_ADDR[0]``. The sign-off's hold figure
+(``hold_slack_ns``, +0.052 ns) is lower because it counts removal checks too.
+It is the removal check from ``rst_n`` into ``u_reset_sync.released`` in shift
+mode at the fast corner. The flow's timer puts these two paths at +0.065
+and +0.062 ns (``make paths``). The memory test's own paths, timed on
 the routed database with extracted parasitics (``make paths`` and a session of
 the same setup restricted to them):
 
@@ -137,8 +141,10 @@ Sign-off
 
 Release 2.1's figures come from the sign-off run that wrote
 ``runs/signoff.csv`` on the frozen layout; the release runs from clean
-checkouts are in NLIC releases, Release 2.1. Release 2.0's come from its
-release run of ``804c16f``.
+checkouts are in NLIC releases, Release 2.1. Hold by mode and corner,
+port-register skew and their endpoints are not in that file, and come from
+the sign-off report of the second release run, whose routed DEF is the same.
+Release 2.0's come from its release run of ``804c16f``.
 
 ==============================================  ============  ============
 Figure                                          Release 2.1   Release 2.0
@@ -152,12 +158,23 @@ Hold, func, slow / typ / fast                   +0.220 /      +0.190 /
                                                 +0.059 ns     +0.047 ns
 Shift mode, setup / hold                        +1.465 /      +1.347 /
                                                 +0.088 ns     +0.085 ns
-Port-register skew, clk, slow                   0.055 ns      0.123 ns
+Hold and removal, worst (``hold_slack_ns``)     +0.052 ns     +0.047 ns
+Port-register skew, clk, slow                   0.055 ns      not recorded
+Spread of late arrivals, clk (targets check)    0.085 ns      0.123 ns
 Static drop, VDD / VSS                          0.33% /       0.36%
                                                 0.42%         (worst)
 Power, workload, typical corner                 56.95 mW      54.71 mW
 Memory test seen from the bus                   5,134 cycles
 ==============================================  ============  ============
+
+The sign-off judges port-register skew as the largest distance of a port
+register's clock arrival from their mean. On ``clk`` it is 0.055 ns over 296
+registers in func mode at the slow corner, worst at
+``g_carrier[0].u_intake.skid_symbol[0][1]``, and that is the figure the
+target is held to. The project's targets check times the same layout at the
+slow corner with the flow's parasitics and gives the spread between the
+earliest and the latest late arrival over its 292 registers, 0.085 ns. Release
+2.0's 0.123 ns is that spread, and its sign-off figure was not recorded.
 
 Release 2.0's records gave its routed standard-cell area as 531,696 um2,
 which is ``cell_area_um2`` less the SRAMs. The sign-off's ``cell_area_um2``

@@ -39,9 +39,9 @@ build of commit `804c16f`.
 | Spare cells | about 1% of the placed cells | 495 in 45 groups, and 135 tie cells | none |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
 | Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.219 ns |
-| Hold, every corner | 0 ns or more | +0.059 ns (fast) | +0.047 ns (fast) |
+| Hold and removal, every mode and corner | 0 ns or more | +0.052 ns (removal, shift, fast), hold alone +0.059 ns (func, fast) | +0.047 ns (hold, func, fast) |
 | Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.465, hold +0.088 ns | setup +1.347, hold +0.085 ns |
-| Clock skew at the port registers, func | 0.5 ns at most | 0.085 ns (clk), 0.006 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk) |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk), as a spread (below) |
 | Static IR drop, worst rail | 3% at most | 0.42% | 0.36% |
 | Power, workload at the typical corner | reported | 56.95 mW | 54.71 mW |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
@@ -52,6 +52,20 @@ build of commit `804c16f`.
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 98.08% |
 | DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
+
+Hold and port-register skew are the sign-off's figures, and their endpoints
+come from the sign-off report of a release run of `866a6ff` (NLIC releases,
+Release 2.1). The hold
+figure (`hold_slack_ns`, +0.052 ns) is a removal check in shift mode at the
+fast corner, from `rst_n` into `u_reset_sync.released`. The worst hold check
+alone is +0.059 ns in func mode at the fast corner, from
+`g_carrier[2].u_intake.write_pointer[0]` into `A_ADDR[0]` of that carrier's
+history SRAM. The sign-off measures port-register skew as the largest distance
+of a port register's clock arrival from their mean, over 296 registers on
+`clk`, and the worst is `g_carrier[0].u_intake.skid_symbol[0][1]`. The
+project's targets check gives the spread of late arrivals over its 292
+registers instead, 0.085 ns on `clk` and 0.006 ns on `hclk` for release 2.1.
+Release 2.0's 0.123 and 0.009 ns are that spread.
 
 Release 2.0's documents gave its routed standard-cell area as 531,696 um2
 and a recovery of 28% against release 1.1. The sign-off's `cell_area_um2`
