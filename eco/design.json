@@ -62,18 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1 +passes=2",
-      "+test=ahb",
-      "+test=core_reset",
-      "+test=stream_release",
-      "+test=ahb_reset",
-      "+test=ahb_pulse:mbist_bus",
-      "+test=restart",
-      "+test=rates",
-      "+test=history",
-      "+test=reenable",
-      "+test=saturation"
+      "+test=workload +cases=build/eco/src/tests/cases/",
+      "+test=stalls +seed=1 +passes=2 +cases=build/eco/src/tests/cases/",
+      "+test=ahb +cases=build/eco/src/tests/cases/",
+      "+test=core_reset +cases=build/eco/src/tests/cases/",
+      "+test=stream_release +cases=build/eco/src/tests/cases/",
+      "+test=ahb_reset +cases=build/eco/src/tests/cases/",
+      "+test=ahb_pulse:mbist_bus +cases=build/eco/src/tests/cases/",
+      "+test=restart +cases=build/eco/src/tests/cases/",
+      "+test=rates +cases=build/eco/src/tests/cases/",
+      "+test=history +cases=build/eco/src/tests/cases/",
+      "+test=reenable +cases=build/eco/src/tests/cases/",
+      "+test=saturation +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",
