@@ -430,3 +430,79 @@ background.
        and timed on ``A_CLK``.
      - Bench run ``mbist_faults`` and the clock tree report, where the
        SRAMs' only clock sinks are ``A_CLK``
+
+Release 2.2 plan
+----------------
+
+The plan for release 2.2, a saturation flag and a new ``ID`` made in metal
+only with the spare cells of release 2.1, was read by one reader who had only
+the statement of work, the specification and the change. The reader worked
+the clear of the flag through the register file, the incremental route
+against the reserved tracks, the bench runs the flag can go into, the antenna
+rule on long new nets and the flag's compare at the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Software writes 0x00008000 to ``STATUS`` to clear ``SAT``. The only
+       existing strobe is the registered ``mark_err_clear``, already ANDed
+       with write data bit 14, so a clear built on it works only when bits 14
+       and 15 are both 1, and the patched logic no longer equals the 2.2 RTL.
+       No existing net selects ``ID`` alone either.
+     - Serious
+     - The clear is built from spares as the register load AND the
+       ``STATUS`` address decode AND the write direction AND write data bit
+       15, under the write data's existing qualified crossing. ``ID`` bit 0
+       comes from the address decode and the register load.
+     - The ``equiv`` and ``rtl`` checks of the release 2.2 sign-off, and
+       bench run ``stalls``, in which 0x8000 clears ``SAT`` while
+       ``MARK_ERR`` stays
+   * - C2
+     - The incremental route moves neighbouring wires too, and its
+       north-south Metal5 jogs cross reserved tracks, because the blockages
+       exist only in the global route session and the routed DEF is written
+       without them.
+     - Serious
+     - The ECO stage removes the routed database's blockages, sources the
+       global route stage's own settings (layers, clock layers, blockages)
+       before it routes, and writes its DEF without the blockages.
+     - The rule compliance report on the ECO's routed DEF, in the own checks
+       of the release 2.2 sign-off
+   * - C3
+     - The sign-off bench already has its twelve runs, the model works per
+       sample and cannot name a cycle, and the bus cannot show a set and a
+       clear in one cycle, so a mutant in which the clear wins would survive.
+     - Serious
+     - The ``SAT`` and ``ID`` checks go into existing sign-off runs, read
+       per sample from the bus with the streams held. The set cycle and a
+       set and a clear in one cycle go into the probe run ``sat_probe`` of
+       make bench, which the sign-off's probe bench also runs.
+     - Bench runs ``stalls``, ``ahb_pulse:mbist_bus``, ``core_reset``,
+       ``restart``, ``ahb_reset`` and ``sat_probe``, and the release 2.2
+       mutant check with the probe bench
+   * - C4
+     - A new net a few hundred um long into a ``sg13g2_nand2_1`` input can
+       exceed the cumulative antenna ratio, and the flow's repair inserts
+       diodes, which are new base-layer cells and fail the frozen check.
+     - Serious
+     - The ECO's detailed route cures antennas with metal bridges alone, and
+       the stage checks antennas and the base layers before it writes the
+       database.
+     - The ``antenna`` and ``frozen`` checks of the release 2.2 sign-off
+   * - C5
+     - With a coefficient at -131072, an overflowing step clamps to +262143
+       and the sum is exactly 131071, so the add's compare does not fire,
+       while a model written from the formula's ``sat18`` would set
+       ``SAT``.
+     - Minor
+     - The specification defines ``SAT`` by the coefficient add as built and
+       states the case. The model computes it the same way.
+     - The model's own check (``model/check_model.py``), and the boosted
+       bench run ``stalls`` against the model
