@@ -103,3 +103,6 @@ $(ECO)/summary.txt: $(FINAL_DEF) $(ECO)/final.def
 	    $(ECO)/summary/before.txt $(ECO)/summary/after.txt $(ECO)/summary/differ.txt; } | tee $@
 
 eco: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds $(ECO)/summary.txt
+
+# Testbench runs of make bench on the patched copy
+-include eco/bench.mk

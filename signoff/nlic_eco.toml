@@ -203,7 +203,7 @@ needs = ["build/eco/final.v"]
 [[extra_bench]]
 top = "nlic_tb"
 files = ["build/eco/src/tb/nlic_tb.sv", "build/eco/src/tb/nlic_ahb_checker.sv", "build/eco/src/tb/nlic_history_probe.sv", "build/eco/src/tb/nlic_mbist_probe.sv", "build/eco/src/tb/nlic_sat_probe.sv"]
-plusargs = ["+test=mbist_pass +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_faults +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_pattern +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_refused +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_writes +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_output +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_resets +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_first +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_restart +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=history_pins +cases=build/eco/src/tests/cases/", "+test=step +cases=build/eco/src/tests/cases/", "+test=sat_probe +cases=build/eco/src/tests/cases/"]
+plusargs = ["+test=mbist_pass +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_faults +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_pattern +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_refused +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_writes +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_output +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_resets +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_first +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=mbist_restart +busy_probe_optional +cases=build/eco/src/tests/cases/", "+test=history_pins +cases=build/eco/src/tests/cases/", "+test=step +cases=build/eco/src/tests/cases/", "+test=sat_probe +sat_probe_optional +cases=build/eco/src/tests/cases/"]
 
 # Static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1
 # stripes, as for release 2.1. make feed-points-eco writes the points from the
