@@ -2,14 +2,15 @@ NLIC integration notes
 ======================
 
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
-use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and
-TopMetal2 is left to the chip. The die's origin is its lower-left corner, and
-every figure below is taken from there. The outline, pins, Metal5 tracks,
-spare cells and hand-off views are release 2.1's. Sections that name release
-2.0 give figures measured on its layout and not taken again on release 2.1's;
-release 2.1's sign-off figures are in the run record Release 2.1 memory test
-and spare cells. The last section gives the figures in which releases 1.0 and
-1.1 differ.
+use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and TopMetal2
+is left to the chip. The die's origin is its lower-left corner, and every figure
+below is taken from there. The outline, pins, Metal5 tracks, spare cells and
+abstract are release 2.1's, which release 2.2 changes in metal only (Spares used
+by release 2.2), with timing models of its own. Sections that name release 2.0
+give figures measured on its layout and not taken again on release 2.1's;
+release 2.1's sign-off figures are in the run record Release 2.1 memory test and
+spare cells. The last section gives the figures in which releases 1.0 and 1.1
+differ.
 
 Outline
 -------
@@ -586,6 +587,34 @@ Group          Row  Column  x (um)   y (um)
 =============  ===  ======  =======  =======
 
 .. End of the generated spare cell tables.
+
+Spares used by release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 takes 24 of the 495 spares into use in metal only, in four groups
+(run record Release 2.2 metal-only ECO). Every other spare stays tied as
+release 2.1 left it. ``eco/patch.py`` chooses the groups nearest to the nets
+that each part taps and writes the list into ``build/eco/reports/patch.txt``.
+
+==============  =========================================  ==================  =====================
+Group           Cells used                                 Place of the flop   Function
+==============  =========================================  ==================  =====================
+``spare_1_1``   NAND2, AND-OR, 2 NOR2, inverter (1),       297.12, 291.06      Tap 0's saturation
+                scan flip-flop                                                 flag
+``spare_1_2``   NAND2, AND-OR, 2 NOR2, inverter (1),       492.96, 283.50      Tap 1's saturation
+                scan flip-flop                                                 flag
+``spare_1_3``   2 NAND2, NOR2, inverter (1), MUX2,         695.04, 283.50      ``SAT``, its set and
+                AND-OR, scan flip-flop                                         its clear
+``spare_2_3``   2 NAND2, inverter (1), inverter (2),       694.08, 472.50      Read data bits 0 and
+                AND-OR                                                         15
+==============  =========================================  ==================  =====================
+
+The three flip-flops keep their clock leaf and their place on the scan chain.
+Their D pins take the new logic and their RESET_B pins the core reset net of
+their nearest neighbour in place of the tie. After release 2.2 the spares left
+are 85 NOR2, 84 NAND2, 45 XOR2, 45 buffers, 44 MUX2, 44 ``sg13g2_inv_2``, 41
+``sg13g2_inv_1``, 41 AND-OR and 42 scan flip-flops. The tables above give
+release 2.1's places of every group.
 
 Hand-off views
 --------------

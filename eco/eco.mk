@@ -106,3 +106,8 @@ eco: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/f
 
 # Testbench runs of make bench on the patched copy
 -include eco/bench.mk
+
+# Mutants of release 2.2's new logic, each against the runs that must catch it
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/patched eco/sat_mutants.py
+	python3 eco/sat_mutants.py --source $(ECO_SRC) --work $(ECO)/mutants --threads $(THREADS)
