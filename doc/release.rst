@@ -4,6 +4,88 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only change of release 2.1's routed database, as commit
+RELEASE22. It adds ``SAT`` in bit 15 of ``STATUS``, set after a coefficient
+update whose add saturates and cleared by writing 1 to that bit or by a core
+reset, and ``ID`` reads 0x4E4C0003 (NLIC specification, Saturation flag). The
+logic is built from 24 of release 2.1's spare cells. Every base-layer cell,
+fill, taps and antenna diodes included, keeps its master, place and
+orientation, and pins, pin order, outline and abstract are release 2.1's
+(Release 2.2 metal-only ECO, in ``runs/``). Release 2.1's RTL, bench and
+scripts are unchanged in the tree, and ``eco/nlic-2.2.patch`` holds the 2.2
+RTL, model, bench and cases, which make applies to a copy.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+VERDICTS22
+=============================  ====================================================
+
+Release 2.2's sign-off configuration (``signoff/nlic_eco.toml``) has release
+2.1's limits, exceptions and goals, compares the routed netlist with the 2.2
+RTL's synthesis (``equiv``) and the 2.2 RTL (``rtl``), and freezes the base
+layers, clock tree, pins, pin order, outline, TopMetal1 and TopVia1 against
+release 2.1's routed DEF. Its frozen check gives 0 cells added, removed,
+resized or moved and 59 nets rerouted.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views/2.2/`` holds the views that the ``rebuilt`` check holds equal to each
+build's. The abstract and the pin list are byte for byte release 2.1's; the
+timing models and constraints are rebuilt from the ECO's database.
+
+VIEWS22
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 and every goal of release 2.1 holds, with release
+2.1's outline and die area. The figures are those of the release run.
+
+==============================================  ===========================  ==============
+Target                                          Release 2.2                  Release 2.1
+==============================================  ===========================  ==============
+Synthesized cells (at most 50,910)              48,507                       48,477
+Routed standard-cell area (at most 844,120)     811,298 um2                  811,298 um2
+Die area (at most 2,056,197)                    2,056,196 um2                2,056,196 um2
+Power, workload, typical                        56.96 mW                     56.95 mW
+Setup, func, slow                               +0.378 ns                    +0.378 ns
+Hold and removal (``hold_slack_ns``)            +0.051 ns                    +0.052 ns
+Hold alone, func, fast                          +0.059 ns                    +0.059 ns
+Shift setup, slow                               +1.459 ns                    +1.465 ns
+Port-register skew, func, slow, ``clk``         0.055 ns                     0.055 ns
+Static IR drop                                  0.42%                        0.42%
+New nets, setup and hold (flow timer)           +0.724 ns, +0.280 ns (fast)  none
+Throughput                                      16.622 MS/s                  16.622 MS/s
+Padding, reserved tracks, clock wire            pass, 0 of 43,270, 97.90%    pass, 0 of 43,198, 97.90%
+Antennas, DRC, LVS                              0, 0, pass                   0, 0, pass
+==============================================  ===========================  ==============
+
+What changed
+~~~~~~~~~~~~
+
+* ``SAT`` and ``ID`` 0x4E4C0003, from spares in four groups: a flag register
+  beside each tap, ``SAT`` with its set and clear, and the read data's bits 0
+  and 15.
+* The model sets and clears ``SAT`` per sample, and its check covers the jump
+  from one limit exactly to the other.
+* The bench checks ``SAT`` and ``ID`` in existing sign-off runs and in the
+  probe run ``sat_probe`` of make bench.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open list (``tb/pending``) carries release 2.1's items and adds release
+2.2's: the set cycle and a set meeting a clear are checked by the probe run
+alone, the sign-off's mutant draw holds no mutant of the new logic and two of
+the ten planted by ``make eco-mutants`` survive, and ``make eco-equiv`` ends
+undecided. ``SAT`` shows saturation and does not prevent it
+(``boost_saturation``).
+
 Release 2.1
 -----------
 

@@ -148,7 +148,7 @@ Setup, func, slow                               +0.378 ns       +0.378 ns
 Hold and removal (``hold_slack_ns``)            +0.051 ns       +0.052 ns
 Hold alone, func, fast                          +0.059 ns       +0.059 ns
 Shift setup, slow                               +1.459 ns       +1.465 ns
-Port-register skew (``port_skew_ns``)           0.065 ns        0.065 ns
+Port-register skew, func, slow, ``clk``         0.055 ns        0.055 ns
 Static IR drop                                  0.42%           0.42%
 DRC, LVS                                        0, pass         0, pass
 Bench throughput                                16.622 MS/s     16.622 MS/s

@@ -12,7 +12,8 @@ first (Flow checks on a bad input). The rows marked ECO are release 1.1's
 layout change, timed by its own script on extracted wires, and their overflow
 counts the gcell edges over their adjusted capacity after its incremental global
 route, all with free tracks. Counted that way, release 1.0's final global route
-has 3.
+has 3. Release 2.2's ECO rows are timed by ``eco/finish.tcl`` on extracted
+wires; its incremental route reports no overflow count.
 
 Placed timing, which CI reports after the flow's placement stages (electrical
 repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
@@ -246,3 +247,22 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,065,506
      - NLIC releases, Release 2.1
+   * - 25
+     - ECO (release 2.2): patch and incremental route on release 2.1's routed
+       database, GDS
+     - +0.440
+     - 0
+     - +0.065
+     - n/a
+     - 0
+     - 1,065,506
+     - Release 2.2 metal-only ECO
+   * - 26
+     - release sign-off of releases 2.1 and 2.2, ``ec5f8b8``, clean checkout
+     - +0.440
+     - 0
+     - +0.065
+     - n/a
+     - 0
+     - 1,065,506
+     - Release 2.2 metal-only ECO

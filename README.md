@@ -8,78 +8,84 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-This README describes release 2.1, which adds a memory built-in self-test of
-the six SRAMs, started and read over AHB-Lite, and spare cells in the base
-layers for metal-only changes, and hands over timing models that pass their
-own check. It is implemented again from RTL. With no test started the block
-behaves as release 2.0, whose function is release 1.1's. Pins and pin order
-are release 2.0's; the registers gain `MBIST_CONTROL` and `MBIST_STATUS`, and
-`ID` reads 0x4E4C0002.
+This README describes release 2.2, a metal-only change of release 2.1. It
+adds `SAT` in bit 15 of `STATUS`, a sticky flag that tells software when a
+coefficient update has saturated (for example with the step boosts raised
+while the phase loops lock), and `ID` reads 0x4E4C0003. Both are built from
+the spare cells that release 2.1 placed: every base-layer cell of release 2.1
+keeps its master, place and orientation, and only Metal1 to Metal5 and their
+vias change. Pins, pin order, outline and abstract are release 2.1's, which
+adds a memory built-in self-test of the six SRAMs and the spare cells to
+release 2.0.
 
-![Routed layout of nlic, release 2.1](runs/layout-2.1.png)
+![Routed layout of nlic, release 2.2](runs/layout-2.2.png)
 
 ## Targets and results
 
 The targets are the specification's, and the goals are those of the sign-off
-configuration. The release 2.1 figures come from the sign-off run that wrote
-`runs/signoff.csv` on the frozen layout and were repeated by
-`make signoff SIGNOFF_ARGS=--release` on commit `866a6ff` from a clean
-checkout (NLIC releases, Release 2.1). Release 2.0's come from its release
-build of commit `804c16f`.
+configurations. Release 2.2's figures come from its release run on commit
+`ec5f8b8` from a clean checkout, which also signed off release 2.1 again, and
+equal those that `runs/signoff.csv` records (NLIC releases, Release 2.2).
+Release 2.1's come from its release build of commit `866a6ff`.
 
-| Target | Specification or goal | Release 2.1 | Release 2.0 |
+| Target | Specification or goal | Release 2.2 | Release 2.1 |
 |---|---|---|---|
-| Memory test | March C-, two backgrounds, 5,120 operations | BUSY 5,130 cycles (38.6 us), every planted fault found | none |
-| Memory test seen from the bus | 5,200 cycles at most | 5,134 | none |
-| Synthesized cells | 50,910 at most | 48,477 | 47,457 |
-| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most (15% below 1.1) | 811,298 um2 | 785,904 um2 |
-| Release 2.0's area goal (`cell_area_um2` less the SRAMs) | 628,043 um2 at most | 557,090 um2 | 531,696 um2 |
-| Outline | about 1.6:1, frozen at RTL freeze | 1807.2 x 1137.78 um (2.056 mm2, 1.59:1) | 1792.32 x 1122.66 um (2.012 mm2) |
-| Starting utilization | 50%, spares counted | 50.0% by the floorplan's count, 49.8% measured before the spares go in, 53.0% routed | 50.0%, 52.8% routed |
-| Spare cells | about 1% of the placed cells | 495 in 45 groups, and 135 tie cells | none |
+| Change in the base layers | none (metal only) | 0 cells added, removed, resized or moved; 59 nets rerouted | new implementation |
+| Spare cells | listed by type and place | 24 used in 4 groups, 471 left | 495 in 45 groups, and 135 tie cells |
+| Memory test | March C-, two backgrounds, 5,120 operations | as release 2.1 | BUSY 5,130 cycles (38.6 us), every planted fault found |
+| Memory test seen from the bus | 5,200 cycles at most | 5,134 | 5,134 |
+| Synthesized cells | 50,910 at most | 48,507 (2.2 RTL) | 48,477 |
+| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 811,298 um2 | 811,298 um2 |
+| Release 2.0's area goal (`cell_area_um2` less the SRAMs) | 628,043 um2 at most | 557,090 um2 | 557,090 um2 |
+| Outline | about 1.6:1, frozen at RTL freeze | 1807.2 x 1137.78 um (2.056 mm2), release 2.1's | 1807.2 x 1137.78 um (2.056 mm2, 1.59:1) |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.219 ns |
-| Hold and removal, every mode and corner | 0 ns or more | +0.052 ns (removal, shift, fast), hold alone +0.059 ns (func, fast) | +0.047 ns (hold, func, fast) |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.465, hold +0.088 ns | setup +1.347, hold +0.085 ns |
-| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.123 ns (clk), 0.009 ns (hclk), as a spread (below) |
-| Static IR drop, worst rail | 3% at most | 0.42% | 0.36% |
-| Power, workload at the typical corner | reported | 56.95 mW | 54.71 mW |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.378 ns |
+| New nets, worst setup and hold (flow timer) | slack 0 or more | setup +0.724 ns, hold +0.280 ns (fast) | none |
+| Hold and removal, every mode and corner | 0 ns or more | +0.051 ns (removal, shift, fast), hold alone +0.059 ns (func, fast) | +0.052 ns, hold alone +0.059 ns |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.459 ns | setup +1.465, hold +0.088 ns |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.055 ns (clk), 0.002 ns (hclk) |
+| Static IR drop, worst rail | 3% at most | 0.42% | 0.42% |
+| Power, workload at the typical corner | reported | 56.96 mW | 56.95 mW |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
-| Hand-off views check | every port and corner within 20 ps | pass, within 4.9 ps | fails at `dec1_valid` (46.4 ps) |
-| Bench coverage and mutants | sign-off's bars | 99.7% lines, 99.8% branches; 27 of 30 and 19 of 20 by the sign-off bench, 30 of 30 and 19 of 20 with the probe bench | 100%, 29 of 30 and 19 of 20 |
-| Padding on cells with five or more signal pins | every listed instance | 13,489, none without a free site | 13,272, none without a free site |
-| Block wiring on reserved Metal5 tracks | none | 0 of 43,198 shapes | 0 of 41,752 shapes |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 98.08% |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
+| Hand-off views check | every port and corner within 20 ps | pass, within 5.0 ps | pass, within 4.9 ps |
+| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.8% branches; 90% and 95% | 99.7%, 99.8%; 27 of 30 and 19 of 20 |
+| Padding on cells with five or more signal pins | every listed instance | 13,489, none without a free site | 13,489, none without a free site |
+| Block wiring on reserved Metal5 tracks | none | 0 of 43,270 shapes | 0 of 43,198 shapes |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 97.90% |
+| Antennas, DRC and LVS | clean | 0 antenna violations, 0 DRC markers, LVS pass | 0 markers (main and extra rules), LVS pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS (whole and release runs) |
 
-Hold and port-register skew are the sign-off's figures, and their endpoints
-come from the sign-off report of a release run of `866a6ff` (NLIC releases,
-Release 2.1). The hold
-figure (`hold_slack_ns`, +0.052 ns) is a removal check in shift mode at the
-fast corner, from `rst_n` into `u_reset_sync.released`. The worst hold check
-alone is +0.059 ns in func mode at the fast corner, from
-`g_carrier[2].u_intake.write_pointer[0]` into `A_ADDR[0]` of that carrier's
-history SRAM. The sign-off measures port-register skew as the largest distance
-of a port register's clock arrival from their mean, over 296 registers on
-`clk`, and the worst is `g_carrier[0].u_intake.skid_symbol[0][1]`. The
-project's targets check gives the spread of late arrivals over its 292
-registers instead, 0.085 ns on `clk` and 0.006 ns on `hclk` for release 2.1.
-Release 2.0's 0.123 and 0.009 ns are that spread.
+Hold and port-register skew are the sign-off's figures. The hold figure
+(`hold_slack_ns`) is a removal check in shift mode at the fast corner, from
+`rst_n` into `u_reset_sync.released`; the three new loads on the core reset
+tree move it by 0.2 ps. The worst hold check alone is in func mode at the fast
+corner, from `g_carrier[2].u_intake.write_pointer[0]` into `A_ADDR[0]` of that
+carrier's history SRAM. The sign-off measures port-register skew as the
+largest distance of a port register's clock arrival from their mean. The
+project's targets check gives the spread of late arrivals instead, 0.085 ns on
+`clk` and 0.006 ns on `hclk` for both releases.
 
 Release 2.0's documents gave its routed standard-cell area as 531,696 um2
 and a recovery of 28% against release 1.1. The sign-off's `cell_area_um2`
 already leaves the SRAMs out, so that figure took them off twice: release
 2.0 has 785,904 um2 of routed standard cells, 20.9% below release 1.1's
-993,083. The run record Release 2.1 memory test and spare cells (`runs/`)
-gives the test's cells by module, the spares by type, the outline, the worst
-paths and the clock tree.
+993,083. The run records Release 2.2 metal-only ECO and Release 2.1 memory
+test and spare cells (`runs/`) give the patch, the spares, the outline, the
+worst paths and the clock tree.
 
 ## Releases
 
-Release 2.1 is commit `866a6ff`, and this tree builds it: `make signoff` signs
-it off and `make views` writes its views, which are committed in
-`views/2.1/`.
+This tree builds releases 2.1 and 2.2. Release 2.1 is commit `866a6ff`; its
+RTL, bench and scripts are unchanged here, so `make` rebuilds its routed
+database byte for byte, and `make views` writes its views, committed in
+`views/2.1/`. Release 2.2 is commit RELEASE22 and a change of that database:
+`eco/nlic-2.2.patch` holds its RTL, model, bench and case change, which make
+applies to a copy in `build/eco/src`, and `eco/` holds the scripts of the
+layout change. From a clean checkout:
+
+    make signoff SIGNOFF_ARGS=--release       # release 2.1 (signoff/nlic.toml), then 2.2 (signoff/nlic_eco.toml)
+    make signoff-eco SIGNOFF_ARGS=--release   # release 2.2 alone, with what it needs of 2.1
+    make views-eco                            # release 2.2's views, equal to views/2.2/
 
 Release 2.0 (commit `804c16f`), 1.1 (commit `cb4a05b`) and 1.0 (commit
 `8a3e3bc`) are rebuilt from a clean checkout of their own commits, with an
@@ -128,16 +134,17 @@ of that flow's last netlist with the RTL, the sign-off command's early checks
 on the placed design, and the check of the placed design and the flow's
 settings against the floorplan and scan targets. CI runs `bash .ci/run`,
 which installs what these steps need, runs the sign-off command's lock,
-design, bench, mutants and coverage checks, and then the steps of `make ci`
-one by one.
+design, bench, mutants and coverage checks for both releases (release 2.2's
+on its patched copy), and then the steps of `make ci` one by one.
 
     make signoff
 
 rebuilds the block from a clean checkout to GDS, runs the whole sign-off
 (`signoff/nlic.toml`) and then the project's own checks on the routed database
 (scan shift through every chain, the four-state run, rule compliance, targets
-and the hand-off views check). It runs outside CI. Built files go to `build/`, and nothing built is
-committed.
+and the hand-off views check), and then does the same for release 2.2
+(`signoff/nlic_eco.toml`) on its ECO database. It runs outside CI. Built files
+go to `build/`, and nothing built is committed.
 
     make views
 
@@ -153,7 +160,17 @@ runs every bench run in the simulator: the sign-off bench's twelve and the
 runs that watch the SRAMs' pins through probes bound to the kit's SRAM model
 (the memory test with its planted faults, the history pins and the STEP case),
 which the sign-off configuration also runs as a second bench for coverage and
-mutants.
+mutants. `make bench-eco` runs the same on release 2.2's patched copy, with
+its probe run `sat_probe`, and `make eco-mutants` plants the mutants of
+release 2.2's new logic one by one against the runs that must catch them.
+
+    make eco
+    make eco-synth
+    make eco-equiv
+
+build release 2.2's database, GDS and change summary from release 2.1's routed
+database, synthesize the 2.2 RTL with a table of cells by unit beside release
+2.1's, and run the project's own equivalence check of the routed netlist.
 
     make spare-table
 
@@ -179,26 +196,25 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed in release 2.1: the memory built-in self-test, with every bench run
-for each of its outcomes in the NLIC interface passing and every planted fault found; the spare
-cells, on the scan chains and padded like every other cell; the hand-off
-views, whose timing models now pass their check at every port and corner, and
-that check runs in `make signoff`; a bench run that writes `STEP` in
-mid-stream with adaptation on; the history-pop mutant, killed by a run that
-watches the history SRAMs' pins; the rebuild of release 2.0 from its own
-commit.
+Closed in release 2.2: the saturation flag and `ID` as the NLIC interface
+specifies them, made in metal only from spares, with the sign-off's frozen
+check showing no change to the base layers, clock tree, pins, pin order,
+outline, TopMetal1 and TopVia1 against release 2.1, and the equivalence and
+RTL checks proving the routed netlist equal to the 2.2 synthesis and RTL; every
+target of release 1.0 and every goal of release 2.1 holds on the patched
+layout. The corrections of release 2.1's hold and skew figures and of release
+2.0's area figure are in NLIC releases.
 
-Open, each listed in `tb/pending`: the sign-off bench may not reach inside the
-design, so it times the memory test from the bus, and the mutants that only
-the pin probes kill (the history pop, a collar's fail bit, a test enable)
-survive it, which its bars allow; the mixer's cosine mutant, proved equivalent
-by `make cosine-proof`; the checkerboard rests on the SRAM datasheet's header
-and scrambling note, whose address-map text fits neither macro; neither scan
-nor the test reaches the datapath leg of each test multiplexer; the step
-boosts must suit the operating level (0xA4004 diverges about 6 dB above the
-reference level); the boosted coefficients reach their limits while the
-phase loops lock, which take 15,000 to 20,000 samples; the bench's
-fifth-order figure shows only the start of convergence; no chip-level run has
-read the hand-off views of any release; no proof of equivalence between
-release 2.0's RTL and release 1.1's; the cell count, about 1.6 times the
-plan's estimate.
+Open, each listed in `tb/pending`: `SAT` shows saturation but does not prevent
+it; the cycle of a set and a set meeting a clear are checked only by make
+bench's probe run, since the sign-off bench may not reach inside the design and
+its mutant check runs on flattened RTL; the sign-off's mutant draw holds no
+mutant of the new logic, so `make eco-mutants` plants ten, of which two
+survive the runs listed for them; the project's own equivalence run of the
+routed netlist (`make eco-equiv`) ends undecided; and release 2.1's open items,
+all carried over: the mutants that only the pin probes kill, the mixer's
+cosine mutant (proved equivalent by `make cosine-proof`), the checkerboard's
+reliance on the SRAM datasheet, the test multiplexers' datapath leg, the
+boosts' operating level, phase-lock time, the bench's short convergence
+figure, no chip-level run of the views, no equivalence proof between releases
+2.0 and 1.1, and the cell count, about 1.6 times the plan's estimate.
