@@ -81,8 +81,8 @@ What stays open
 
 The open list (``tb/pending``) carries release 2.1's items and adds release
 2.2's: the set cycle and a set meeting a clear are checked by the probe run
-alone, the sign-off's mutant draw holds no mutant of the new logic and two of
-the ten planted by ``make eco-mutants`` survive, and ``make eco-equiv`` ends
+alone, the sign-off's mutant draw holds no mutant of the new logic (the ten
+planted by ``make eco-mutants`` are all caught), and ``make eco-equiv`` ends
 undecided. ``SAT`` shows saturation and does not prevent it
 (``boost_saturation``).
 

@@ -35,9 +35,9 @@ MUTANTS = [
     ('set_a_cycle_late', REGS, 'end else if (saturation) begin',
      'end else if (saturation_late) begin', ['test=sat_probe']),
     ('update_unqualified', TAP, 'saturation <= step_update & !access_write &',
-     'saturation <= !access_write &', ['test=ahb_pulse:mbist_bus']),
+     'saturation <= !access_write &', ['test=rates']),
     ('compare_at_limit', TAP, 'return (sum > 20\'sd131071) | (sum < -20\'sd131072);',
-     'return (sum >= 20\'sd131071) | (sum < -20\'sd131072);', ['test=stalls,seed=1,passes=2', 'test=saturation']),
+     'return (sum >= 20\'sd131071) | (sum < -20\'sd131072);', ['test=ahb']),
 ]
 
 # The late set needs a register of its own

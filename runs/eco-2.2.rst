@@ -170,11 +170,15 @@ of 0 clears nothing while 0x8000, 0x4000 and 0xC000 clear what they name with
 ``MARK_ERR`` set. ``ahb_pulse:mbist_bus`` streams release 1.0's unboosted
 reference case with ``SAT`` 0 at seven points and at its end. ``core_reset``,
 ``restart`` and ``ahb_reset`` check the reset, the restart and the AHB reset.
-``ahb`` reads ``ID``. make bench's probe run ``sat_probe`` checks ``SAT``
-against a cycle-exact reference in every cycle and drives clears until one
-meets a set. ``make eco-mutants`` plants ten mutants of the new logic; eight
-are caught, and two (the flag without the update strobe, and the compare at
-the limit itself) survive the runs listed for them and are in the open list.
+``ahb`` reads ``ID`` and, after updates of step 0 on coefficients written at
+the limits, reads ``SAT`` 0. ``rates`` streams its last rounds with adaptation
+off and ``BOOST_5`` at 15 and reads ``SAT`` 0 after them. make bench's probe run
+``sat_probe`` checks ``SAT`` against a cycle-exact reference in every cycle
+and drives clears until one meets a set. ``make eco-mutants`` plants ten
+mutants of the new logic, each against the runs that must catch it, and all
+ten are caught. The first draft of the bench let two of them through (the flag
+without the update strobe, and the compare made at the limit itself), and the
+checks in ``rates`` and ``ahb`` were added for them.
 At the release the sign-off bench alone gives 90% of all mutants and 95% of
 the control mutants, and 99.7% of lines and 99.8% of branches. The sign-off's
 draw holds no mutant of the new lines (open list, ``sat_mutant_draw``).

@@ -209,8 +209,8 @@ Open, each listed in `tb/pending`: `SAT` shows saturation but does not prevent
 it; the cycle of a set and a set meeting a clear are checked only by make
 bench's probe run, since the sign-off bench may not reach inside the design and
 its mutant check runs on flattened RTL; the sign-off's mutant draw holds no
-mutant of the new logic, so `make eco-mutants` plants ten, of which two
-survive the runs listed for them; the project's own equivalence run of the
+mutant of the new logic, so `make eco-mutants` plants ten, each caught by
+the sign-off or probe run listed for it; the project's own equivalence run of the
 routed netlist (`make eco-equiv`) ends undecided; and release 2.1's open items,
 all carried over: the mutants that only the pin probes kill, the mixer's
 cosine mutant (proved equivalent by `make cosine-proof`), the checkerboard's
