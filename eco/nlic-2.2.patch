@@ -1093,26 +1093,6 @@ index 9adb1a3..89d823c 100644
      report();
      if (failures == 0)
        $display("BENCH PASS");
-diff --git a/tb/pending b/tb/pending
-index 8761c1a..8b6cb78 100644
---- a/tb/pending
-+++ b/tb/pending
-@@ -5,7 +5,7 @@ mbist_cycles_bus     the sign-off bench times the memory test from the bus (5,13
- datasheet_map        the checkerboard rests on the SRAM datasheet's header (column multiplexer of 2) and its scrambling note; the datasheet's address map text fits neither macro, and no bit-cell layout was read to confirm the physical neighbours
- mux_leg              the datapath leg of each SRAM's test multiplexer is reached by neither scan nor the memory test
- boost_level          the step boosts must suit the operating level: 0xA4004 diverges about 6 dB above the reference level (model)
--boost_saturation     boosted coefficients reach their limits during the first 20,000 or so samples while the phase loops lock (model); release 2.2's SAT shows software that this happened but does not prevent it
-+boost_saturation     boosted coefficients reach their limits during the first 20,000 or so samples while the phase loops lock (model)
- phase_lock           the phase loops take 15,000 to 20,000 samples to lock (model)
- chip_level_views     no chip-level run has read the hand-off views
- equivalence_2_0      no formal proof that release 2.0's RTL equals release 1.1's; an equivalence run on the regenerator gave no answer in 900 s, and bit-exactness rests on the bench and on unit checks run outside the repository
-@@ -13,6 +13,3 @@ cell_count           the block has about 48,500 cells, about 1.6 times the plan'
- bench_convergence    the bench's fifth-order figure (-1.57 dB) shows only the start of convergence; the model's 300,000-sample figures are longer than a bench run
- history_disable_leg  the history-pin run checks the restart leg of the no-write rule only; the carrier-disable leg clears in the cycle after the CONTROL write, which neither the ports nor the pins show
- ahb_pulse_state      the ahb_pulse run cannot reach the AHB slave's wait-for-acknowledge state at the specified clocks, so that state's outcome is not exercised
--sat_probe_mutants    release 2.2: the sign-off bench cannot see SAT's set cycle or a set and a clear in one cycle; make bench's sat_probe run checks both with probes at the taps and the register file, but the sign-off's mutant check runs on flattened RTL, where the probes have nothing to bind to, so its sat_probe run checks only what the bus shows (+sat_probe_optional) and a mutant of SAT's timing or priority would survive there; make eco-mutants plants both and make bench's sat_probe catches them
--sat_mutant_draw      release 2.2: the sign-off's mutant draw holds no mutant of the new logic (the taps' compare and flag, SAT, its clear, read bit 15, ID); review draws with seeds 3 to 8 held one (u_regs.saturation stuck at 1, seed 4, caught), so the new logic's mutants are planted one by one by make eco-mutants against the runs that must catch them
--eco_equivalence_own  release 2.2: make eco-equiv, the own equivalence run of the routed netlist against the 2.2 RTL, ends undecided (eqcheck exit 2, budget of 1,800 s spent, 127 compare points left open), so the second run against the 2.2 synthesis is not reached; the sign-off's equiv check (against the 2.2 synthesis) and rtl check (against the 2.2 RTL, 542 of 17,186 points on random runs) of nlic_eco pass
 diff --git a/tests/cases/1.1/convergence/sat.hex b/tests/cases/1.1/convergence/sat.hex
 new file mode 100644
 index 0000000..5140c67
