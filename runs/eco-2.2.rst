@@ -183,6 +183,21 @@ At the release the sign-off bench alone gives 90% of all mutants and 95% of
 the control mutants, and 99.7% of lines and 99.8% of branches. The sign-off's
 draw holds no mutant of the new lines (open list, ``sat_mutant_draw``).
 
+Runs that failed on the way
+---------------------------
+
+The whole sign-off of release 2.2 on the working build, with the kit's extra
+DRC rules (5,808 s, clean), failed two checks. ``mutants`` stopped because the
+probe run ``sat_probe`` aborted on the flattened RTL that the mutant check
+simulates, where its probes have nothing to bind to; the run now checks only
+what the bus shows there (``+sat_probe_optional``) and says so. ``rebuilt``
+failed because ``views/2.2/`` was not yet committed. The first release run, on
+``ec5f8b8``, failed only ``record``, because ``runs/signoff.csv`` had no row for
+release 2.2; the row was recorded from the ECO's database and committed. A
+later clean checkout failed to patch its sources, because the patch still
+carried an old copy of the open list; the patch now leaves ``tb/pending`` to
+the tree.
+
 What was not done
 -----------------
 
