@@ -771,7 +771,7 @@ committed in ``views/2.1/``. Release 2.2's views come from its ECO database by
 ``make views-eco``. Its abstract and pin list equal release 2.1's, and its
 models gave 483 port checks at each corner within -4.7 to +0.8 ps (slow), -5.0
 to +0.4 ps (typical) and -3.9 to +0.3 ps (fast) of flat timing in the release
-run of commit ``ec5f8b8``. They are committed in ``views/2.2/``.
+run of commit ``ee2b5ec``. They are committed in ``views/2.2/``.
 
 The release 2.0 slow and typical models fail at ``dec1_valid``, whose hold slack
 they give as -0.207 and -0.155 ns where the flat netlist gives -0.161 and

@@ -8,7 +8,7 @@ Release 2.2
 -----------
 
 Release 2.2 is a metal-only change of release 2.1's routed database, as commit
-RELEASE22. It adds ``SAT`` in bit 15 of ``STATUS``, set after a coefficient
+``ee2b5ec``. It adds ``SAT`` in bit 15 of ``STATUS``, set after a coefficient
 update whose add saturates and cleared by writing 1 to that bit or by a core
 reset, and ``ID`` reads 0x4E4C0003 (NLIC specification, Saturation flag). The
 logic is built from 24 of release 2.1's spare cells. Every base-layer cell,
@@ -21,7 +21,23 @@ RTL, model, bench and cases, which make applies to a copy.
 =============================  ====================================================
 Run                            Verdict
 =============================  ====================================================
-VERDICTS22
+Release sign-off, releases     SIGNOFF PASS nlic, 31 passed, lock, frozen and
+2.1 and 2.2, clean checkout    levels not applicable; then SIGNOFF PASS nlic_eco,
+of ``ee2b5ec``                 32 passed, lock and levels not applicable, with
+                               frozen 7 of 7, equiv 6 of 6, rebuilt 7 of 7,
+                               faults 5 of 5 and record 19 of 19; both builds and
+                               both sign-offs in 32 minutes
+Own checks of release 2.2,     scan shift through eight chains (770 or 771
+same run                       flip-flops on each ``clk`` chain), four-state run
+                               (135 checks), compliance, targets and hand-off
+                               views passed on the ECO's database
+Rebuild of release 2.1 from    SIGNOFF PASS nlic, 31 passed, own checks passed,
+``866a6ff``                    routed DEF byte-identical to its release build's,
+                               in 13 minutes
+``make eco-mutants`` in the    10 of 10 mutants of the new logic caught, in 17
+same checkout                  minutes at four threads
+CI, ``.ci/run`` on a clean     8 passed, 0 failed, in 8 minutes 26 seconds
+clone of ``ee2b5ec``
 =============================  ====================================================
 
 Release 2.2's sign-off configuration (``signoff/nlic_eco.toml``) has release
@@ -38,7 +54,36 @@ Hand-off views
 build's. The abstract and the pin list are byte for byte release 2.1's; the
 timing models and constraints are rebuilt from the ECO's database.
 
-VIEWS22
+``make views-eco`` writes these into ``build/eco/views/``, made and checked as
+release 2.1's are. The files marked committed are in ``views/2.2/``. Sizes are
+in bytes, and the checksums are SHA-256 of the release build of ``ee2b5ec``.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         74,038,652  ed6163919b75bf5ba9773850fc0ff724f6d2f5122263610906d7decb588cc293
+nlic.lef        yes           212,299  2d245e09e482c6ba5aa0d74c70b86ced84af2bfcaa455855130624d774b215c0
+nlic.v          no          6,875,890  145af80ef6857d8ef89699aa6d5df0c0601776c9d0442edf0385db9e62e85e9f
+nlic_pg.v       no          8,527,756  da320dc2d49798de098b39252aa674d2b367c4fa0496d74dc6f262aabd2e9d1a
+nlic_slow.lib   yes           847,690  2e5642ddc55381715421d4918131dfc29718ae634e89aaf22b8c055174baf871
+nlic_typ.lib    yes           850,878  a910ea7c1b97abaf9c7a6a570fac7d4d56573a9eec22b0eb8f7dad5fb7ee608c
+nlic_fast.lib   yes           858,287  e6ff6e91eea25298546a397317ea147d35ee1c563aaa866f42d150ef456edbaa
+nlic_slow.spef  no         71,619,039  fb4697a6b4c0f54e569b433d0760d7a5fd9df2cf2205d8e1d7f62e6fd3422bbd
+nlic_typ.spef   no         71,619,031  b69d5bb8332eee1509619f9960e9f8ef2f20d1ceaa486be441a64adfcbc59b4c
+nlic_fast.spef  no         71,619,033  d9a39dddeb91c52394bace94405781e25492ba82e043394f49ae4573f8a9a031
+nlic_func.sdc   yes             6,421  daaa484693bd120cbb5d0307a99e6ecf7fb01b1a461fa3c925a83a8dd93ab28a
+nlic_shift.sdc  yes             4,761  503affa83b730389334e066064fdc4792e0256933993075ca6362532c4adb273
+nlic_pins.csv   yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+==============  =========  ==========  ================================================================
+
+The views check passed at every port and corner: the 483 port checks of each
+model lie within -4.7 to +0.8 ps (slow), -5.0 to +0.4 ps (typical) and -3.9
+to +0.3 ps (fast) of flat timing, against the 20 ps allowed, and the pin order
+check passed on 151 south and 106 west pins. The ECO's routed DEF
+(``build/eco/final.def``) has SHA-256
+``4ea1e9e63eab0f61e65400f1d66c44d0992c81653d4b4d29e8417b33b202153e``, and the
+release 2.1 database under it was byte-identical to release 2.1's
+(``f309fa58a2fef8ed30a844403ec3e12e44b5edac9cd8ac36b35e98394f34035a``).
 
 Targets
 ~~~~~~~

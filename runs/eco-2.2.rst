@@ -12,7 +12,7 @@ scripts are unchanged, so make still rebuilds its database; the RTL, model,
 bench and case change is ``eco/nlic-2.2.patch``, which make applies to a copy
 under ``build/eco/src``.
 
-The figures below come from the release run of commit ``ec5f8b8`` from a clean
+The figures below come from the release run of commit ``ee2b5ec`` from a clean
 checkout (``make signoff SIGNOFF_ARGS=--release``, which runs release 2.1's
 sign-off and then release 2.2's) unless a line names another run. The flow
 timer's figures come from ``build/eco/reports/`` of the same layout, which is

@@ -258,7 +258,7 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 1,065,506
      - Release 2.2 metal-only ECO
    * - 26
-     - release sign-off of releases 2.1 and 2.2, ``ec5f8b8``, clean checkout
+     - release sign-off of releases 2.1 and 2.2, ``ee2b5ec``, clean checkout
      - +0.440
      - 0
      - +0.065

@@ -24,7 +24,7 @@ release 2.0.
 
 The targets are the specification's, and the goals are those of the sign-off
 configurations. Release 2.2's figures come from its release run on commit
-`ec5f8b8` from a clean checkout, which also signed off release 2.1 again, and
+`ee2b5ec` from a clean checkout, which also signed off release 2.1 again, and
 equal those that `runs/signoff.csv` records (NLIC releases, Release 2.2).
 Release 2.1's come from its release build of commit `866a6ff`.
 
@@ -78,7 +78,7 @@ worst paths and the clock tree.
 This tree builds releases 2.1 and 2.2. Release 2.1 is commit `866a6ff`; its
 RTL, bench and scripts are unchanged here, so `make` rebuilds its routed
 database byte for byte, and `make views` writes its views, committed in
-`views/2.1/`. Release 2.2 is commit RELEASE22 and a change of that database:
+`views/2.1/`. Release 2.2 is commit `ee2b5ec` and a change of that database:
 `eco/nlic-2.2.patch` holds its RTL, model, bench and case change, which make
 applies to a copy in `build/eco/src`, and `eco/` holds the scripts of the
 layout change. From a clean checkout:
@@ -199,8 +199,10 @@ runs that decided something are recorded in `runs/`.
 Closed in release 2.2: the saturation flag and `ID` as the NLIC interface
 specifies them, made in metal only from spares, with the sign-off's frozen
 check showing no change to the base layers, clock tree, pins, pin order,
-outline, TopMetal1 and TopVia1 against release 2.1, and the equivalence and
-RTL checks proving the routed netlist equal to the 2.2 synthesis and RTL; every
+outline, TopMetal1 and TopVia1 against release 2.1, the equivalence check
+proving the routed netlist equal to the 2.2 synthesis, and the RTL check
+comparing it with the 2.2 RTL (542 of 17,186 points rest on 20,000 random
+cycles, as its note says); every
 target of release 1.0 and every goal of release 2.1 holds on the patched
 layout. The corrections of release 2.1's hold and skew figures and of release
 2.0's area figure are in NLIC releases.
@@ -212,7 +214,9 @@ its mutant check runs on flattened RTL; the sign-off's mutant draw holds no
 mutant of the new logic, so `make eco-mutants` plants ten, each caught by
 the sign-off or probe run listed for it; the project's own equivalence run of the
 routed netlist (`make eco-equiv`) ends undecided; and release 2.1's open items,
-all carried over: the mutants that only the pin probes kill, the mixer's
+all carried over: the mutants that only the pin probes kill, the memory test's exact cycle count
+checked only by a probe run, the carrier-disable leg of the history pins'
+no-write rule, the AHB slave's wait-for-acknowledge state, the mixer's
 cosine mutant (proved equivalent by `make cosine-proof`), the checkerboard's
 reliance on the SRAM datasheet, the test multiplexers' datapath leg, the
 boosts' operating level, phase-lock time, the bench's short convergence
