@@ -31,6 +31,11 @@ Own checks of release 2.2,     scan shift through eight chains (770 or 771
 same run                       flip-flops on each ``clk`` chain), four-state run
                                (135 checks), compliance, targets and hand-off
                                views passed on the ECO's database
+Whole sign-off, release 2.2,   SIGNOFF PASS nlic_eco, 32 passed, lock and levels
+``make signoff-eco`` on        not applicable, with the kit's extra DRC rules (DRC
+another clean checkout of      in 6,467 s), with the builds in 113 minutes; its
+``ee2b5ec``                    own checks passed, and its routed DEF equals the
+                               release run's
 Rebuild of release 2.1 from    SIGNOFF PASS nlic, 31 passed, own checks passed,
 ``866a6ff``                    routed DEF byte-identical to its release build's,
                                in 13 minutes

@@ -18,6 +18,12 @@ sign-off and then release 2.2's) unless a line names another run. The flow
 timer's figures come from ``build/eco/reports/`` of the same layout, which is
 the same in every build.
 
+A whole sign-off of release 2.2 (``make signoff-eco``, with the kit's extra DRC
+rules) ran on another clean checkout of ``ee2b5ec`` and gave SIGNOFF PASS
+nlic_eco, 32 passed, with DRC clean in 6,467 s and its own checks passed. Its
+routed DEF of release 2.1 (SHA-256 ``f309fa58...035a``) and of the ECO
+(``4ea1e9e6...153e``) equal the release run's byte for byte.
+
 RTL and its synthesis
 ---------------------
 

@@ -266,3 +266,13 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,065,506
      - Release 2.2 metal-only ECO
+   * - 27
+     - whole sign-off of release 2.2 (``make signoff-eco``, extra DRC rules),
+       ``ee2b5ec``, clean checkout
+     - +0.440
+     - 0
+     - +0.065
+     - n/a
+     - 0
+     - 1,065,506
+     - NLIC releases, Release 2.2

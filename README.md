@@ -52,8 +52,8 @@ Release 2.1's come from its release build of commit `866a6ff`.
 | Padding on cells with five or more signal pins | every listed instance | 13,489, none without a free site | 13,489, none without a free site |
 | Block wiring on reserved Metal5 tracks | none | 0 of 43,270 shapes | 0 of 43,198 shapes |
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 97.90% |
-| Antennas, DRC and LVS | clean | 0 antenna violations, 0 DRC markers, LVS pass | 0 markers (main and extra rules), LVS pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS (whole and release runs) |
+| Antennas, DRC and LVS | clean | 0 antenna violations, 0 DRC markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
 
 Hold and port-register skew are the sign-off's figures. The hold figure
 (`hold_slack_ns`) is a removal check in shift mode at the fast corner, from
