@@ -251,9 +251,5 @@ clean-flow:
 -include tools/mutants.mk
 -include tests/mutants/proof.mk
 
-# Release 2.2
--include eco/eco.mk
--include eco/signoff.mk
-
 # Hand-off views
 -include flow/views.mk

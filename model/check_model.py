@@ -53,6 +53,35 @@ check("update step, boost 2 on MU 2", model.update_step((1000, -200), (3000, 500
 check("update step, s = 1", model.update_step((1000, -200), (3000, 500), 0, 14), (1450000, -550000))
 check("update step, s = 0 takes the product whole", model.update_step((1000, -200), (3000, 500), 0, 15),
       (2900000, -1100000))
+# Coefficient add and SAT: the step is u >>> s clamped to 19 bits, the rounding bit comes in as
+# the carry, and SAT compares the 20-bit sum. With s = 1, u = 524288 clamps to 262143 with r = 0,
+# and u = -524289 to -262144 with r = 1, so each lands exactly on the other limit.
+check("add, plain step", model.coefficient_add(1000, -300 << 15, 15), (700, False))
+check("add, step rounded up by the carry", model.coefficient_add(5, 3 << 14, 15), (7, False))
+check("add, sum on the upper limit", model.coefficient_add(131070, 1 << 15, 15), (131071, False))
+check("add, sum one past the upper limit", model.coefficient_add(131071, 1 << 14, 15), (131071, True))
+check("add, saturating", model.coefficient_add(131000, 200 << 15, 15), (131071, True))
+check("add, saturating below", model.coefficient_add(-131000, -200 << 15, 15), (-131072, True))
+check("add, clamped step from the lower limit to the upper", model.coefficient_add(-131072, 524288, 1),
+      (131071, False))
+check("add, clamped step from the upper limit to the lower", model.coefficient_add(131071, -524289, 1),
+      (-131072, False))
+check("add, clamped step past the upper limit", model.coefficient_add(-131071, 524288, 1), (131071, True))
+
+# The add gives the Adaptation formulas' coefficient in every case
+generator = random.Random(3)
+differ = 0
+for _ in range(20000):
+    a = generator.randint(-131072, 131071)
+    e = (generator.randint(-131072, 131071), generator.randint(-131072, 131071))
+    p = (generator.randint(-32768, 32767), generator.randint(-32768, 32767))
+    mu, boost = generator.randint(0, 15), generator.randint(0, 15)
+    for part in range(2):
+        written, _ = model.coefficient_add(a, model.update_product(e, p)[part], 15 + mu - boost)
+        if written != model.sat(a + model.update_step(e, p, mu, boost)[part], 18):
+            differ += 1
+check("add against sat18(a + step), random updates", differ, 0)
+
 registers = model.Registers(2, "1.0")
 registers.write(model.ADDRESS_STEP, 0xFF40F)
 check("release 1.0 ignores the boosts", (registers.mu, registers.boost), ([15, 0, 4], [0, 0, 0]))
@@ -117,6 +146,26 @@ unchanged = model.Block(3).run(comp, decisions, config, [], [])
 clean = model.Block(3).run(comp, decisions, config, [(2000, 0x028, 1, model.NO_RESUME)], [])
 check("memory test refused: samples unlike the stream without it",
       (len(clean), sum(1 for a, b in zip(clean, unchanged) if a != b)), (len(unchanged), 0))
+
+# SAT on the delay line with a(3,0) written at its upper limit, whose updates saturate from sample 1
+# to sample 331. A write of 0x4000 to STATUS and a restart leave it, and 0x8000 clears it.
+comp, decisions, config = line_case(0x111)
+config = config[:-1] + [(0x108, 131071)] + config[-1:]
+events = [(1000, 0x00C, 0x4000, model.NO_RESUME), (2000, 0x014, 60, 0), (2500, 0x00C, 0x8000, model.NO_RESUME)]
+block = model.Block(3)
+block.run(comp, decisions, config, events, resume)
+sat_after = {(segment, n): value for segment, n, value in block.status}
+check("SAT: saturating updates", (block.saturations[0], block.saturations[-1], len(block.saturations)),
+      ((0, 1), (0, 331), 15))
+check("SAT after the updates of samples 0 and 1", (sat_after[(0, 0)], sat_after[(0, 1)]), (False, True))
+check("SAT after a write of 0x4000", sat_after[(0, 1000 - 40 - 7)], True)
+check("SAT after the restart", sat_after[(1, 0)], True)
+check("SAT before and after a write of 0x8000",
+      (sat_after[(1, 2500 - 2048 - 60 - 8)], sat_after[(1, 2500 - 2048 - 60 - 7)], block.registers.saturated),
+      (True, False, False))
+block = model.Block(3)
+block.run(comp, decisions, config[:-1] + [(0x008, 0x011)], [], [])
+check("SAT after a coefficient write at the limit with adaptation off", block.registers.saturated, False)
 
 failed = results.count(False)
 print(f"{results.count(True)} passed, {failed} failed")

@@ -12,6 +12,7 @@ CARRIERS = 4
 WINDOW = 8
 POSITIONS = 2048
 ADDRESS_CONTROL = 0x008
+ADDRESS_STATUS = 0x00C
 ADDRESS_STEP = 0x010
 ADDRESS_DELAY = 0x014
 ADDRESS_TIMEOUT = 0x018
@@ -101,14 +102,25 @@ def kernel_term(a, p):
     return ((a[0] * p[0] - a[1] * p[1]) >> 15, (a[0] * p[1] + a[1] * p[0]) >> 15)
 
 
+def update_product(e, p):
+    return (e[0] * p[0] + e[1] * p[1], e[1] * p[0] - e[0] * p[1])
+
+
 def update_step(e, p, mu, boost=0):
     shift = 15 + mu - boost
-    u_re = e[0] * p[0] + e[1] * p[1]
-    u_im = e[1] * p[0] - e[0] * p[1]
+    u_re, u_im = update_product(e, p)
     if shift == 0:
         return (u_re, u_im)
     half = 1 << (shift - 1)
     return ((u_re + half) >> shift, (u_im + half) >> shift)
+
+
+def coefficient_add(a, u, shift):
+    """The taps' add of one part: the step u >>> s clamped to 19 bits, plus the rounding bit as the
+    carry. Returns the new coefficient and whether the add saturated."""
+    v = (2 * u) >> shift
+    total = a + sat(v >> 1, 19) + (v & 1)
+    return sat(total, 18), not -(1 << 17) <= total < (1 << 17)
 
 
 def phase_detector(d, s):
@@ -148,6 +160,7 @@ class Registers:
         self.modulation = [0] * CARRIERS
         self.coef = [[[0, 0] for _ in range(3)] for _ in range(memory_taps)]
         self.coef[0][0][0] = 32768
+        self.saturated = False
 
     def control(self):
         return self.enable | self.track << 4 | self.adapt << 8
@@ -155,7 +168,10 @@ class Registers:
     def write(self, address, data):
         address &= 0xFFC
         data &= 0xFFFFFFFF
-        if address == ADDRESS_CONTROL:
+        if address == ADDRESS_STATUS:
+            if data >> 15 & 1:
+                self.saturated = False
+        elif address == ADDRESS_CONTROL:
             self.enable = data & 0xF
             self.track = (data >> 4) & 0xF
             self.adapt = (data >> 8) & 1
@@ -268,6 +284,10 @@ class Block:
         self.trace = Trace(trace_path) if trace_path else None
         self.observer = None
         self.updates = []
+
+        # Samples whose update saturated a coefficient, and SAT after each sample's update slot
+        self.saturations = []
+        self.status = []
 
     def run(self, comp, decisions, config, events, resume):
         """Play a case as the testbench does and return the cleaned samples in order."""
@@ -475,14 +495,21 @@ class Block:
             if n >= 0:
                 e = error.pop(n)
                 if registers.adapt:
+                    saturated = False
                     for m in range(taps):
                         p_row = phi[n - m] if n - m >= -delay else ZERO_BASIS
                         for order in range(3):
-                            step = update_step(e, p_row[order], registers.mu[order], registers.boost[order])
+                            shift = 15 + registers.mu[order] - registers.boost[order]
+                            u = update_product(e, p_row[order])
                             a = registers.coef[m][order]
-                            a[0] = sat(a[0] + step[0], 18)
-                            a[1] = sat(a[1] + step[1], 18)
+                            for part in range(2):
+                                a[part], flag = coefficient_add(a[part], u[part], shift)
+                                saturated |= flag
                     self.updates.append((segment, n))
+                    if saturated:
+                        registers.saturated = True
+                        self.saturations.append((segment, n))
+                self.status.append((segment, n, registers.saturated))
         return output
 
 

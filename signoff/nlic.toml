@@ -188,13 +188,15 @@ needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
 # the routed DEF, and make signoff checks that they still agree with it.
 # Runs that reach the SRAMs' pins through probes bound to the kit's model,
 # which the main bench may not do: the memory test with its planted faults and
-# operation log, the history pins, and the STEP case. The mutant check runs
-# them on flattened RTL, which has no controller module for the probe of
-# BUSY, so those runs check all but BUSY's cycles there and say so.
+# operation log, the history pins, the STEP case, and the cycle in which SAT
+# is set, with a set and a clear in the same cycle, which the ports alone do
+# not show. The mutant check runs them on flattened RTL, which has no
+# controller module for the probe of BUSY and no taps for the probe of SAT, so
+# those runs check what they can there and say so.
 [[extra_bench]]
 top = "nlic_tb"
-files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv"]
-plusargs = ["+test=mbist_pass +busy_probe_optional", "+test=mbist_faults +busy_probe_optional", "+test=mbist_pattern +busy_probe_optional", "+test=mbist_refused +busy_probe_optional", "+test=mbist_writes +busy_probe_optional", "+test=mbist_output +busy_probe_optional", "+test=mbist_resets +busy_probe_optional", "+test=mbist_first +busy_probe_optional", "+test=mbist_restart +busy_probe_optional", "+test=history_pins", "+test=step"]
+files = ["tb/nlic_tb.sv", "tb/nlic_ahb_checker.sv", "tb/nlic_history_probe.sv", "tb/nlic_mbist_probe.sv", "tb/nlic_sat_probe.sv"]
+plusargs = ["+test=mbist_pass +busy_probe_optional", "+test=mbist_faults +busy_probe_optional", "+test=mbist_pattern +busy_probe_optional", "+test=mbist_refused +busy_probe_optional", "+test=mbist_writes +busy_probe_optional", "+test=mbist_output +busy_probe_optional", "+test=mbist_resets +busy_probe_optional", "+test=mbist_first +busy_probe_optional", "+test=mbist_restart +busy_probe_optional", "+test=history_pins", "+test=step", "+test=sat_probe +sat_probe_optional"]
 
 [power]
 mode = "func"

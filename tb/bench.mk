@@ -2,9 +2,10 @@
 
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
-# The history and memory test probes reach inside the design, which the sign-off bench may not,
+# The history, memory test and SAT probes reach inside the design, which the sign-off bench may not,
 # so only make bench compiles them
-BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv tb/nlic_mbist_probe.sv
+BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv tb/nlic_mbist_probe.sv \
+  tb/nlic_sat_probe.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_PERIOD_NS := 7.519
 BENCH_SECONDS := 120
@@ -34,6 +35,7 @@ BENCH_RUNS := \
   test=saturation \
   test=history_pins \
   test=step \
+  test=sat_probe \
   test=mbist_pass \
   test=mbist_faults \
   test=mbist_pattern \
@@ -76,3 +78,8 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Mutants of the saturation flag and ID, each against the runs that must catch it
+.PHONY: sat-mutants
+sat-mutants: scripts/sat_mutants.py
+	python3 scripts/sat_mutants.py --work build/sat_mutants --threads $(or $(THREADS),4)

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Mutants of release 2.2's new logic, each run against the bench runs that
+"""Mutants of the saturation flag and ID, each run against the bench runs that
 must catch it.
 
-Each mutant is one edit of the patched copy's RTL. A copy of the patched
-sources gets the edit, the copy's own make bench runs the listed runs, and
-the mutant counts as caught when one of them fails. The sign-off's mutant
-draw seldom falls on these few lines, so they are listed here one by one.
+Each mutant is one edit of the RTL in a copy of the sources. The copy's own
+make bench runs the listed runs, and the mutant counts as caught when one of
+them fails. The sign-off's mutant draw seldom falls on these few lines, so
+they are listed here one by one.
 """
 
 import argparse
@@ -13,6 +13,8 @@ import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+COPIED = ['rtl', 'tb', 'model', 'tests']
 
 TAP = 'rtl/nlic_tap.sv'
 REGS = 'rtl/nlic_regs.sv'
@@ -48,7 +50,7 @@ LATE = ('  logic        saturated;\n',
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--source', required=True, help='patched copy')
+    parser.add_argument('--source', default='.', help='root of the sources')
     parser.add_argument('--work', required=True)
     parser.add_argument('--threads', default='4')
     parser.add_argument('--only', nargs='*', help='names of the mutants to run')
@@ -62,7 +64,9 @@ def main():
             continue
         copy = work / name
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(source, copy)
+        copy.mkdir(parents=True)
+        for folder in COPIED:
+            shutil.copytree(source / folder, copy / folder)
         path = copy / file
         code = path.read_text()
         if code.count(text) != 1:

@@ -75,21 +75,20 @@ worst paths and the clock tree.
 
 ## Releases
 
-This tree builds releases 2.1 and 2.2. Release 2.1 is commit `866a6ff`; its
-RTL, bench and scripts are unchanged here, so `make` rebuilds its routed
-database byte for byte, and `make views` writes its views, committed in
-`views/2.1/`. Release 2.2 is commit `ee2b5ec` and a change of that database:
-`eco/nlic-2.2.patch` holds its RTL, model, bench and case change, which make
-applies to a copy in `build/eco/src`, and `eco/` holds the scripts of the
-layout change. From a clean checkout:
+This tree holds the RTL of release 2.2, folded in from release 2.2's ECO
+patch, and is where release 3.0, a power recovery of that function from RTL
+in release 2.1's outline, is being built. Its `make signoff` builds and
+signs off this tree's own design. The earlier releases are rebuilt from clean
+checkouts of their own commits with an empty `build/`, where each commit's
+README and bench apply:
 
+    git clone <this repository> nlic-2.2 && cd nlic-2.2 && git checkout ee2b5ec
     make signoff SIGNOFF_ARGS=--release       # release 2.1 (signoff/nlic.toml), then 2.2 (signoff/nlic_eco.toml)
-    make signoff-eco SIGNOFF_ARGS=--release   # release 2.2 alone, with what it needs of 2.1
     make views-eco                            # release 2.2's views, equal to views/2.2/
 
-Release 2.0 (commit `804c16f`), 1.1 (commit `cb4a05b`) and 1.0 (commit
-`8a3e3bc`) are rebuilt from a clean checkout of their own commits, with an
-empty `build/`:
+    git clone <this repository> nlic-2.1 && cd nlic-2.1 && git checkout 866a6ff
+    make signoff SIGNOFF_ARGS=--release       # release 2.1
+    make views                                # its views, equal to views/2.1/
 
     git clone <this repository> nlic-2.0 && cd nlic-2.0 && git checkout 804c16f
     make signoff SIGNOFF_ARGS=--release       # release 2.0
@@ -103,8 +102,10 @@ empty `build/`:
     make signoff SIGNOFF_ARGS=--release       # release 1.0
     make views                                # its views, equal to views/
 
-Release 2.0's `make views` writes models that fail its own views check at
-`dec1_valid`, as its release notes say. Their committed views stay in
+Release 2.2 is a metal-only change of release 2.1's routed database, so its
+commit builds release 2.1 first. Release 2.0's `make views` writes models
+that fail its own views check at `dec1_valid`, as its release notes say.
+Every release's committed views stay in `views/2.2/`, `views/2.1/`,
 `views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
 each release.
 
@@ -134,17 +135,16 @@ of that flow's last netlist with the RTL, the sign-off command's early checks
 on the placed design, and the check of the placed design and the flow's
 settings against the floorplan and scan targets. CI runs `bash .ci/run`,
 which installs what these steps need, runs the sign-off command's lock,
-design, bench, mutants and coverage checks for both releases (release 2.2's
-on its patched copy), and then the steps of `make ci` one by one.
+design, bench, mutants and coverage checks, and then the steps of `make ci`
+one by one.
 
     make signoff
 
 rebuilds the block from a clean checkout to GDS, runs the whole sign-off
 (`signoff/nlic.toml`) and then the project's own checks on the routed database
 (scan shift through every chain, the four-state run, rule compliance, targets
-and the hand-off views check), and then does the same for release 2.2
-(`signoff/nlic_eco.toml`) on its ECO database. It runs outside CI. Built files
-go to `build/`, and nothing built is committed.
+and the hand-off views check). It runs outside CI. Built files go to
+`build/`, and nothing built is committed.
 
     make views
 
@@ -160,17 +160,9 @@ runs every bench run in the simulator: the sign-off bench's twelve and the
 runs that watch the SRAMs' pins through probes bound to the kit's SRAM model
 (the memory test with its planted faults, the history pins and the STEP case),
 which the sign-off configuration also runs as a second bench for coverage and
-mutants. `make bench-eco` runs the same on release 2.2's patched copy, with
-its probe run `sat_probe`, and `make eco-mutants` plants the mutants of
-release 2.2's new logic one by one against the runs that must catch them.
-
-    make eco
-    make eco-synth
-    make eco-equiv
-
-build release 2.2's database, GDS and change summary from release 2.1's routed
-database, synthesize the 2.2 RTL with a table of cells by unit beside release
-2.1's, and run the project's own equivalence check of the routed netlist.
+mutants. Its probe run `sat_probe` checks the cycle in which `SAT` is set
+and a set meeting a clear. `make sat-mutants` plants ten mutants of the
+saturation flag and `ID` one by one against the runs that must catch them.
 
     make spare-table
 
