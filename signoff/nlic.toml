@@ -85,7 +85,7 @@ from = ["u_regs.write_refused"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
 
-# Targets of release 2.0, kept by release 2.1: 15% below release 1.1 in
+# Targets of release 2.0, kept by releases 2.1 and 3.0: 15% below release 1.1 in
 # synthesized cells (59,894) and in routed standard-cell area, with release
 # 1.1's fifth-order convergence
 [[goal]]
@@ -94,8 +94,9 @@ max = 50910
 
 # The area goal as release 2.0 set it. cell_area_um2 already leaves the SRAMs
 # out, so this figure takes their 254,208 um2 off a second time, and its bar
-# is 11% below release 1.1, not 15%. It stays so that release 2.1 is judged
-# against the goal it was given; the next goal is the 15% one.
+# is 11% below release 1.1, not 15%. It stays so that later releases are
+# judged against the goal that release 2.0 was given; the next goal is the 15%
+# one.
 [[goal]]
 figure = "standard_cell_area_um2"
 value = "cell_area_um2 - macro_area_um2"
@@ -122,6 +123,13 @@ max = -1.0
 [[goal]]
 figure = "die_area_um2"
 max = 2056197
+
+# Release 3.0: power of the workload run at the typical corner 15% below
+# release 2.2's 56.96 mW, measured as release 2.2's was (the whole run, func
+# mode, clk at 7.519 ns); workload_energy_nj is reported beside it
+[[goal]]
+figure = "power_mw"
+max = 48.41
 
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
