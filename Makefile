@@ -253,3 +253,4 @@ clean-flow:
 
 # Hand-off views
 -include flow/views.mk
+-include scripts/power.mk

@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+"""Sign-off power of nlic summed by unit and by kind, from the per-instance power and the routed netlist."""
+
+import argparse
+import json
+import re
+import statistics
+import sys
+from collections import defaultdict
+
+import netlist_graph
+from register_activity import INDEX, SUFFIX
+
+MEMORY_TEST = "u_mbist and collars"
+CLOCK_TREE = "clock tree"
+SPARES = "spares"
+PHYSICAL = "fill and antenna cells"
+TOP_LEVEL = "top level, port to port"
+
+KIND_CLOCK = "clock buffers and clock wire"
+KIND_GATES = "clock gates"
+KIND_PIN_FREE = "flip-flop clock pins, not gated"
+KIND_PIN_GATED = "flip-flop clock pins, gated"
+KIND_FLOP_REST = "flip-flops, data and output"
+KIND_ARRAYS = "multiplier arrays"
+KIND_OPERANDS = "operand multiplexers"
+KIND_ADDERS = "adders and accumulators"
+KIND_ROMS = "ROMs"
+KIND_SRAMS = "SRAMs"
+KIND_MEMORY_TEST = "memory test"
+KIND_SCAN_RESET = "scan enable and reset trees"
+KIND_CONTROL = "control and other logic"
+KIND_SPARES = "spares"
+KIND_PHYSICAL = "fill and antenna cells"
+TOP_LEVEL = "top level, port to port"
+
+KINDS = [KIND_CLOCK, KIND_GATES, KIND_PIN_FREE, KIND_PIN_GATED, KIND_FLOP_REST, KIND_ARRAYS, KIND_OPERANDS,
+         KIND_ADDERS, KIND_ROMS, KIND_CONTROL, KIND_SCAN_RESET, KIND_SRAMS, KIND_MEMORY_TEST, KIND_SPARES,
+         KIND_PHYSICAL]
+
+# Register groups by what the logic in front of them does
+GROUP_KINDS = [
+    (KIND_ARRAYS, r"u_tap\.product_(high|low)_|u_basis\.u_multiplier_[ab]\.product|u_mixer\.u_\w+\.product"
+                  r"|u_regen\.sum_[iq]$"),
+    (KIND_OPERANDS, r"u_tap\.(operand_\w+|basis_(re|im)|conjugate)$|u_basis\.operand_"
+                    r"|u_mixer\.(amplitude_(b|amp)|rotation_\w+|detect_[sd]|x_[iq])$"),
+    (KIND_ADDERS, r"u_tap\.(term_|step_|round_)|u_tap\.g_order\[\d+\]\.word_|u_mixer\.u_\w+\.result"
+                  r"|u_basis\.result_|u_output\.(error_|e_|clean_(re|im))|u_mixer\.(theta|integral|partial_phase|phase)$"),
+    (KIND_ROMS, r"u_regen\.(tap_h|point_[iq])$|u_mixer\.(sine|cosine)$"),
+]
+
+
+def unit_of(name):
+    if name.startswith("spare_"):
+        return SPARES
+    if ".u_collar." in name or re.search(r"\.test_side(\$|$)", name) or name.startswith("u_mbist."):
+        return MEMORY_TEST
+    match = re.match(r"(g_carrier\[\d+\]\.u_(intake|regen)|g_tap\[\d+\]|u_\w+)\.", name)
+    return match.group(1) if match else None
+
+
+def group_of(name):
+    return INDEX.sub("", SUFFIX.sub("", name))
+
+
+def group_kind(group):
+    for kind, pattern in GROUP_KINDS:
+        if re.search(pattern, group):
+            return kind
+    return KIND_CONTROL
+
+
+def read_power(path):
+    rows = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        expected = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+        if header != expected:
+            raise SystemExit(f"{path}: header is not {' '.join(expected)}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise SystemExit(f"{path}:{number}: unparsed line")
+            try:
+                internal, switching, leakage, total = (float(value) for value in fields[2:])
+            except ValueError:
+                raise SystemExit(f"{path}:{number}: unparsed line")
+            rows.append((fields[0], fields[1], internal, switching, leakage, total))
+    return rows
+
+
+def read_activity(path):
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    rates = {}
+    with open(path) as activity:
+        for number, line in enumerate(activity, 1):
+            # The data ends where the code that applies it begins
+            if line.startswith("foreach "):
+                break
+            match = pattern.match(line.strip())
+            if not match:
+                raise SystemExit(f"{path}:{number}: unparsed line")
+            rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    if not rates:
+        raise SystemExit(f"{path}: no activity")
+    return rates
+
+
+class Attribution:
+    """Unit and kind of every combinational cell from the registers around it."""
+
+    def __init__(self, netlist, combinational, clock_nets):
+        self.netlist = netlist
+        self.combinational = combinational
+        self.clock_nets = clock_nets
+        self.units = []
+        self.unit_bits = {}
+        self.kind_bits = {}
+        self.forward = {}
+        self.backward = {}
+        self.nearest_sink = {}
+        self.nearest_source = {}
+
+    def bit(self, table, name):
+        if name not in table:
+            table[name] = 1 << len(table)
+        return table[name]
+
+    def endpoint(self, instance_name, pin_name):
+        """(unit, kind) of a register, macro or gate pin that ends a combinational path."""
+        instance = self.netlist.instances[instance_name]
+        cell = self.netlist.liberty.get(instance.cell)
+        unit = unit_of(instance_name)
+        if unit is None:
+            raise SystemExit(f"no unit for {instance_name}")
+        if cell.sequential:
+            if pin_name in ("SCD", "SCE", "RESET_B"):
+                return unit, KIND_SCAN_RESET
+            return unit, group_kind(group_of(instance_name))
+        return unit, KIND_CONTROL
+
+    def sinks(self, net):
+        for load, pin_name in self.netlist.loads.get(net, []):
+            if load in self.combinational:
+                yield load, None
+            elif self.netlist.cell_of(load).outputs:
+                yield None, self.endpoint(load, pin_name)
+
+    def sources(self, instance_name):
+        for net in self.netlist.input_nets(instance_name):
+            if net in self.clock_nets:
+                continue
+            driver, _pin = self.netlist.drivers.get(net, ("", ""))
+            if not driver:
+                continue
+            if driver in self.combinational:
+                yield driver, None
+            else:
+                yield None, unit_of(driver)
+
+    def walk(self, start, neighbours, visit):
+        """Post-order over the combinational graph, so every neighbour is done first."""
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in visit.done:
+                continue
+            if expanded:
+                for neighbour, _label in neighbours(name):
+                    if neighbour is not None and neighbour not in visit.done:
+                        raise SystemExit(f"combinational loop through {name} and {neighbour}")
+                visit(name)
+                continue
+            if name in visit.started:
+                continue
+            visit.started.add(name)
+            stack.append((name, True))
+            for neighbour, _label in neighbours(name):
+                if neighbour is not None and neighbour not in visit.started:
+                    stack.append((neighbour, False))
+
+    def solve(self):
+        netlist = self.netlist
+
+        def forward_neighbours(name):
+            for net in netlist.output_nets(name):
+                yield from self.sinks(net)
+
+        def forward_visit(name):
+            units = kinds = 0
+            best = None
+            for neighbour, label in forward_neighbours(name):
+                if neighbour is None:
+                    units |= self.bit(self.unit_bits, label[0])
+                    kinds |= self.bit(self.kind_bits, label[1])
+                    candidate = (1, label[0], label[1])
+                else:
+                    units |= self.forward[neighbour][0]
+                    kinds |= self.forward[neighbour][1]
+                    near = self.nearest_sink[neighbour]
+                    candidate = (near[0] + 1, near[1], near[2]) if near else None
+                if candidate and (best is None or candidate < best):
+                    best = candidate
+            self.forward[name] = (units, kinds)
+            self.nearest_sink[name] = best
+            forward_visit.done.add(name)
+
+        def backward_visit(name):
+            units = 0
+            best = None
+            for neighbour, unit in self.sources(name):
+                if neighbour is None:
+                    units |= self.bit(self.unit_bits, unit)
+                    candidate = (1, unit)
+                else:
+                    units |= self.backward[neighbour]
+                    near = self.nearest_source[neighbour]
+                    candidate = (near[0] + 1, near[1]) if near else None
+                if candidate and (best is None or candidate < best):
+                    best = candidate
+            self.backward[name] = units
+            self.nearest_source[name] = best
+            backward_visit.done.add(name)
+
+        forward_visit.done = set()
+        forward_visit.started = set()
+        backward_visit.done = set()
+        backward_visit.started = set()
+        for name in self.combinational:
+            self.walk(name, forward_neighbours, forward_visit)
+            self.walk(name, self.sources, backward_visit)
+
+    def names(self, table, bits):
+        return [name for name, bit in table.items() if bits & bit]
+
+    def assign(self, name):
+        forward_units, forward_kinds = self.forward[name]
+        units = self.names(self.unit_bits, forward_units)
+        kinds = self.names(self.kind_bits, forward_kinds)
+        backward = self.names(self.unit_bits, self.backward[name])
+        common = [unit for unit in units if unit in backward]
+        if len(units) == 1:
+            unit, rule = units[0], "one unit reached"
+        elif len(common) == 1:
+            unit, rule = common[0], "one unit reached and feeding"
+        elif units:
+            unit, rule = self.nearest_sink[name][1], "nearest register reached"
+        elif len(backward) == 1:
+            unit, rule = backward[0], "one unit feeding"
+        elif backward:
+            unit, rule = self.nearest_source[name][1], "nearest register feeding"
+        elif any(net in self.netlist.outputs or self.netlist.loads.get(net) for net in self.netlist.output_nets(name)):
+            unit, rule = TOP_LEVEL, "ports only"
+        else:
+            return None, None, None
+        if len(kinds) == 1:
+            kind = kinds[0]
+        elif kinds:
+            kind = self.nearest_sink[name][2]
+        else:
+            kind = KIND_CONTROL
+        return unit, kind, rule
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--power", required=True, help="per-instance power of the sign-off")
+    parser.add_argument("--report", required=True, help="sign-off report.json of the same run")
+    parser.add_argument("--netlist", required=True, help="routed netlist the power belongs to")
+    parser.add_argument("--activity", required=True, help="per-net activity the power was computed with")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--output", required=True, help="unit by kind table, tab separated")
+    parser.add_argument("--flops", help="flip-flop power by unit, gating and data activity, tab separated")
+    parser.add_argument("--clock", help="clock tree power by the unit of each buffer's sinks, tab separated")
+    arguments = parser.parse_args()
+
+    with open(arguments.report) as report:
+        power_mw = json.load(report)["figures"]["power_mw"]
+    rows = read_power(arguments.power)
+    rates = read_activity(arguments.activity)
+    liberty = netlist_graph.read_liberty(arguments.liberty)
+    netlist = netlist_graph.Netlist(arguments.netlist, liberty)
+    clock_buffers, clock_nets, clock_sources = netlist.clock_tree()
+
+    def rate(instance_name, pin_name):
+        key = f"{instance_name}.{pin_name}"
+        if key not in rates:
+            raise SystemExit(f"{arguments.activity}: no activity for pin {key}")
+        return rates[key]
+
+    # Cells by role
+    combinational = set()
+    role = {}
+    for name, cell_name, *_figures in rows:
+        cell = liberty.get(cell_name)
+        if cell is None:
+            raise SystemExit(f"no Liberty cell {cell_name} for {name}")
+        if name.startswith("spare_"):
+            role[name] = "spare"
+        elif not cell.inputs and not cell.outputs:
+            role[name] = "physical"
+        elif name not in netlist.instances:
+            raise SystemExit(f"{name} is in the power table but not in the netlist")
+        elif not cell.outputs:
+            role[name] = "antenna"
+        elif name in clock_buffers:
+            role[name] = "clock buffer"
+        elif cell.clock_gate:
+            role[name] = "clock gate"
+        elif cell.sequential:
+            role[name] = "flop"
+        elif cell_name.startswith("RM_"):
+            role[name] = "macro"
+        else:
+            role[name] = "logic"
+            combinational.add(name)
+    missing = set(netlist.instances) - set(role)
+    if missing:
+        raise SystemExit(f"{len(missing)} netlist instances have no power, for example {sorted(missing)[0]}")
+
+    attribution = Attribution(netlist, combinational, clock_nets)
+    attribution.solve()
+
+    # Clock pin energy per clock transition, from flip-flops whose D, Q and scan data never toggle
+    flops = {name: figures for name, _cell, *figures in rows if role[name] == "flop"}
+    idle = defaultdict(list)
+    flop_data = {}
+    for name in flops:
+        instance = netlist.instances[name]
+        clock_rate = rate(name, "CLK")
+        data_rates = [rate(name, pin_name) for pin_name in ("D", "Q", "SCD") if pin_name in instance.pins]
+        root, gate = clock_sources[instance.pins["CLK"][0]]
+        flop_data[name] = (instance.cell, clock_rate, max(data_rates), bool(gate), rate(name, "Q"))
+        if max(data_rates) == 0 and clock_rate > 0:
+            idle[instance.cell].append(flops[name][0] / clock_rate)
+    clock_pin_energy = {}
+    for cell_name in {data[0] for data in flop_data.values()}:
+        samples = idle.get(cell_name) or idle["sg13g2_sdfrbpq_1"]
+        clock_pin_energy[cell_name] = statistics.median(samples)
+
+    # Leaf clock buffers by the unit of their sinks
+    clock_rows = defaultdict(float)
+
+    def buffer_class(name):
+        sink_units = set()
+        for net in netlist.output_nets(name):
+            for load, _pin in netlist.loads.get(net, []):
+                if load in clock_buffers:
+                    return "trunk"
+                unit = unit_of(load)
+                sink_units.add(unit if unit else "top")
+        return sink_units.pop() if len(sink_units) == 1 else "leaf, shared"
+
+    table = defaultdict(float)
+    rules = defaultdict(lambda: [0, 0.0])
+    flop_table = defaultdict(float)
+    counted = 0.0
+    unattributed = []
+    for name, cell_name, internal, switching, leakage, total in rows:
+        counted += total
+        kind_of = role[name]
+        parts = []
+        if kind_of == "spare":
+            parts = [(SPARES, KIND_SPARES, total)]
+        elif kind_of == "physical":
+            parts = [(PHYSICAL, KIND_PHYSICAL, total)]
+        elif kind_of == "antenna":
+            parts = [(PHYSICAL, KIND_PHYSICAL, total)]
+        elif kind_of == "clock buffer":
+            parts = [(CLOCK_TREE, KIND_CLOCK, total)]
+            clock_rows[buffer_class(name)] += total
+        elif kind_of == "clock gate":
+            unit = unit_of(name)
+            parts = [(unit, KIND_GATES, internal + leakage), (unit, KIND_CLOCK, switching)]
+        elif kind_of == "macro":
+            parts = [(unit_of(name), KIND_SRAMS, total)]
+        elif kind_of == "flop":
+            unit = unit_of(name)
+            cell, clock_rate, data_rate, gated, _q_rate = flop_data[name]
+            if unit == MEMORY_TEST:
+                parts = [(unit, KIND_MEMORY_TEST, total)]
+            else:
+                clock_pin = min(clock_pin_energy[cell] * clock_rate, internal)
+                parts = [(unit, KIND_PIN_GATED if gated else KIND_PIN_FREE, clock_pin),
+                         (unit, KIND_FLOP_REST, total - clock_pin)]
+            flop_table[(unit, "gated" if gated else "not gated", "toggling" if data_rate > 0 else "idle")] += total
+            flop_table[(unit, "gated" if gated else "not gated", "count")] += 1
+        else:
+            unit, kind, rule = attribution.assign(name)
+            rules[rule or "none"][0] += 1
+            rules[rule or "none"][1] += total
+            if unit is None:
+                unattributed.append(name)
+                continue
+            if unit == MEMORY_TEST:
+                kind = KIND_MEMORY_TEST
+            elif unit == SPARES:
+                kind = KIND_SPARES
+            parts = [(unit, kind, total)]
+        for unit, kind, watts in parts:
+            if unit is None:
+                unattributed.append(name)
+            table[(unit, kind)] += watts
+
+    if unattributed:
+        raise SystemExit(f"{len(unattributed)} cells have no unit, for example {unattributed[0]}")
+    total_mw = sum(table.values()) * 1e3
+    if abs(total_mw - power_mw) > 1e-3 * power_mw:
+        raise SystemExit(f"table total {total_mw:.3f} mW differs from the sign-off's {power_mw:.3f} mW by more than 0.1%")
+
+    units = sorted({unit for unit, _kind in table}, key=lambda unit: -sum(
+        watts for (other, _kind), watts in table.items() if other == unit))
+    with open(arguments.output, "w") as output:
+        output.write("# Generated by scripts/power_table.py; figures in mW\n")
+        output.write("unit\t" + "\t".join(KINDS) + "\ttotal\n")
+        for unit in units + ["total"]:
+            values = [sum(watts for (other, kind_name), watts in table.items()
+                          if kind_name == kind and (unit == "total" or other == unit)) * 1e3 for kind in KINDS]
+            output.write(unit + "\t" + "\t".join(f"{value:.3f}" for value in values) + f"\t{sum(values):.3f}\n")
+
+    if arguments.flops:
+        with open(arguments.flops, "w") as output:
+            output.write("# Generated by scripts/power_table.py; flip-flop power in mW, data idle means D, Q and\n")
+            output.write("# scan data never toggle in the activity\n")
+            output.write("unit\tgating\tflops\tdata_idle_mw\tdata_toggling_mw\n")
+            for unit, gating in sorted({(unit, gating) for unit, gating, _what in flop_table}):
+                output.write(f"{unit}\t{gating}\t{flop_table[(unit, gating, 'count')]:.0f}\t"
+                             f"{flop_table[(unit, gating, 'idle')] * 1e3:.3f}\t"
+                             f"{flop_table[(unit, gating, 'toggling')] * 1e3:.3f}\n")
+            for cell_name, energy in sorted(clock_pin_energy.items()):
+                samples = idle.get(cell_name, [])
+                output.write(f"# clock pin energy {cell_name}: {energy * 1e12:.4f} pJ per clock transition, "
+                             f"median of {len(samples)} idle flip-flops"
+                             f"{'' if samples else ' (none idle: sg13g2_sdfrbpq_1 taken)'}\n")
+
+    if arguments.clock:
+        with open(arguments.clock, "w") as output:
+            output.write("# Generated by scripts/power_table.py; clock buffer power in mW by the unit of its sinks\n")
+            output.write("buffers\tmw\n")
+            for name, watts in sorted(clock_rows.items(), key=lambda item: -item[1]):
+                output.write(f"{name}\t{watts * 1e3:.3f}\n")
+
+    for rule, (cells, watts) in sorted(rules.items(), key=lambda item: -item[1][1]):
+        print(f"{cells:6d} combinational cells, {watts * 1e3:7.3f} mW: {rule}")
+    print(f"table total {total_mw:.3f} mW, sign-off power_mw {power_mw:.3f} mW, {len(rows)} instances")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
