@@ -4,12 +4,15 @@
 import argparse
 import json
 import re
-import statistics
 import sys
 from collections import defaultdict
 
+import numpy
+
 import netlist_graph
-from register_activity import INDEX, SUFFIX
+
+SUFFIX = re.compile(r"\$.*$")
+INDEX = re.compile(r"(\[\d+\])+$")
 
 MEMORY_TEST = "u_mbist and collars"
 CLOCK_TREE = "clock tree"
@@ -19,9 +22,10 @@ TOP_LEVEL = "top level, port to port"
 
 KIND_CLOCK = "clock buffers and clock wire"
 KIND_GATES = "clock gates"
-KIND_PIN_FREE = "flip-flop clock pins, not gated"
-KIND_PIN_GATED = "flip-flop clock pins, gated"
-KIND_FLOP_REST = "flip-flops, data and output"
+KIND_FREE_IDLE = "flip-flops not gated, data idle"
+KIND_FREE_TOGGLING = "flip-flops not gated, data toggling"
+KIND_GATED_IDLE = "flip-flops gated, data idle"
+KIND_GATED_TOGGLING = "flip-flops gated, data toggling"
 KIND_ARRAYS = "multiplier arrays"
 KIND_OPERANDS = "operand multiplexers"
 KIND_ADDERS = "adders and accumulators"
@@ -32,11 +36,10 @@ KIND_SCAN_RESET = "scan enable and reset trees"
 KIND_CONTROL = "control and other logic"
 KIND_SPARES = "spares"
 KIND_PHYSICAL = "fill and antenna cells"
-TOP_LEVEL = "top level, port to port"
 
-KINDS = [KIND_CLOCK, KIND_GATES, KIND_PIN_FREE, KIND_PIN_GATED, KIND_FLOP_REST, KIND_ARRAYS, KIND_OPERANDS,
-         KIND_ADDERS, KIND_ROMS, KIND_CONTROL, KIND_SCAN_RESET, KIND_SRAMS, KIND_MEMORY_TEST, KIND_SPARES,
-         KIND_PHYSICAL]
+KINDS = [KIND_CLOCK, KIND_GATES, KIND_FREE_IDLE, KIND_FREE_TOGGLING, KIND_GATED_IDLE, KIND_GATED_TOGGLING,
+         KIND_ARRAYS, KIND_OPERANDS, KIND_ADDERS, KIND_ROMS, KIND_CONTROL, KIND_SCAN_RESET, KIND_SRAMS,
+         KIND_MEMORY_TEST, KIND_SPARES, KIND_PHYSICAL]
 
 # Register groups by what the logic in front of them does
 GROUP_KINDS = [
@@ -91,19 +94,46 @@ def read_power(path):
 
 def read_activity(path):
     pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
-    rates = {}
-    with open(path) as activity:
-        for number, line in enumerate(activity, 1):
+    activity = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
             # The data ends where the code that applies it begins
             if line.startswith("foreach "):
                 break
             match = pattern.match(line.strip())
             if not match:
                 raise SystemExit(f"{path}:{number}: unparsed line")
-            rates[match.group(1).replace("\\", "")] = float(match.group(2))
-    if not rates:
+            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
         raise SystemExit(f"{path}: no activity")
-    return rates
+    return activity
+
+
+def flop_fit(flop_data):
+    """Least-squares fit of ungated flip-flops' internal power against their pins' activity."""
+    lines = []
+    by_cell = defaultdict(list)
+    for cell_name, gated, _data_rate, pins, internal in flop_data.values():
+        if not gated and "SCD" in pins:
+            by_cell[(cell_name, pins["CLK"][0])].append((pins, internal))
+    for (cell_name, clock_rate), samples in sorted(by_cell.items()):
+        if len(samples) < 500:
+            continue
+        matrix = []
+        for pins in (sample[0] for sample in samples):
+            d_duty, q_duty = pins["D"][1], pins["Q"][1]
+            matrix.append([1.0, d_duty * q_duty + (1 - d_duty) * (1 - q_duty), pins["Q"][0], pins["SCD"][0]])
+        matrix = numpy.array(matrix)
+        measured = numpy.array([sample[1] for sample in samples])
+        coefficients, *_ = numpy.linalg.lstsq(matrix, measured, rcond=None)
+        error = numpy.sqrt(numpy.mean((matrix @ coefficients - measured) ** 2))
+        constant, agreement, q_energy, scan_energy = coefficients
+        lines.append(f"# {cell_name}, {len(samples)} flip-flops not gated at {clock_rate:.4g} clock transitions/s:")
+        lines.append(f"#   internal = {constant * 1e6:.3f} uW + {agreement * 1e6:.3f} uW x P(D = Q) "
+                     f"+ {q_energy * 1e12:.3f} pJ per Q transition + {scan_energy * 1e12:.3f} pJ per scan data "
+                     f"transition, rms error {error * 1e6:.3f} uW,")
+        lines.append("#   with P(D = Q) from the duty of D and Q taken as independent")
+    return lines
 
 
 class Attribution:
@@ -113,7 +143,6 @@ class Attribution:
         self.netlist = netlist
         self.combinational = combinational
         self.clock_nets = clock_nets
-        self.units = []
         self.unit_bits = {}
         self.kind_bits = {}
         self.forward = {}
@@ -155,6 +184,8 @@ class Attribution:
                 continue
             if driver in self.combinational:
                 yield driver, None
+            elif unit_of(driver) is None:
+                raise SystemExit(f"no unit for {driver}")
             else:
                 yield None, unit_of(driver)
 
@@ -272,17 +303,21 @@ def main():
     parser.add_argument("--output", required=True, help="unit by kind table, tab separated")
     parser.add_argument("--flops", help="flip-flop power by unit, gating and data activity, tab separated")
     parser.add_argument("--clock", help="clock tree power by the unit of each buffer's sinks, tab separated")
+    parser.add_argument("--label", default="", help="run that made the inputs, for the tables' headers")
     arguments = parser.parse_args()
 
     with open(arguments.report) as report:
-        power_mw = json.load(report)["figures"]["power_mw"]
+        figures = json.load(report).get("figures", {})
+    if "power_mw" not in figures:
+        raise SystemExit(f"{arguments.report}: no power_mw")
+    power_mw = figures["power_mw"]
     rows = read_power(arguments.power)
     rates = read_activity(arguments.activity)
     liberty = netlist_graph.read_liberty(arguments.liberty)
     netlist = netlist_graph.Netlist(arguments.netlist, liberty)
     clock_buffers, clock_nets, clock_sources = netlist.clock_tree()
 
-    def rate(instance_name, pin_name):
+    def activity(instance_name, pin_name):
         key = f"{instance_name}.{pin_name}"
         if key not in rates:
             raise SystemExit(f"{arguments.activity}: no activity for pin {key}")
@@ -321,22 +356,16 @@ def main():
     attribution = Attribution(netlist, combinational, clock_nets)
     attribution.solve()
 
-    # Clock pin energy per clock transition, from flip-flops whose D, Q and scan data never toggle
-    flops = {name: figures for name, _cell, *figures in rows if role[name] == "flop"}
-    idle = defaultdict(list)
+    # Flip-flops by gating and data activity
     flop_data = {}
-    for name in flops:
+    for name, cell_name, internal, *_rest in rows:
+        if role[name] != "flop":
+            continue
         instance = netlist.instances[name]
-        clock_rate = rate(name, "CLK")
-        data_rates = [rate(name, pin_name) for pin_name in ("D", "Q", "SCD") if pin_name in instance.pins]
-        root, gate = clock_sources[instance.pins["CLK"][0]]
-        flop_data[name] = (instance.cell, clock_rate, max(data_rates), bool(gate), rate(name, "Q"))
-        if max(data_rates) == 0 and clock_rate > 0:
-            idle[instance.cell].append(flops[name][0] / clock_rate)
-    clock_pin_energy = {}
-    for cell_name in {data[0] for data in flop_data.values()}:
-        samples = idle.get(cell_name) or idle["sg13g2_sdfrbpq_1"]
-        clock_pin_energy[cell_name] = statistics.median(samples)
+        pins = {pin_name: activity(name, pin_name) for pin_name in ("CLK", "D", "Q", "SCD") if pin_name in instance.pins}
+        _root, gate = clock_sources[instance.pins["CLK"][0]]
+        flop_data[name] = (cell_name, bool(gate), max(pins[pin_name][0] for pin_name in ("D", "Q", "SCD")
+                                                       if pin_name in pins), pins, internal)
 
     # Leaf clock buffers by the unit of their sinks
     clock_rows = defaultdict(float)
@@ -376,13 +405,14 @@ def main():
             parts = [(unit_of(name), KIND_SRAMS, total)]
         elif kind_of == "flop":
             unit = unit_of(name)
-            cell, clock_rate, data_rate, gated, _q_rate = flop_data[name]
+            _cell, gated, data_rate, _pins, _internal = flop_data[name]
             if unit == MEMORY_TEST:
-                parts = [(unit, KIND_MEMORY_TEST, total)]
+                kind = KIND_MEMORY_TEST
+            elif gated:
+                kind = KIND_GATED_TOGGLING if data_rate > 0 else KIND_GATED_IDLE
             else:
-                clock_pin = min(clock_pin_energy[cell] * clock_rate, internal)
-                parts = [(unit, KIND_PIN_GATED if gated else KIND_PIN_FREE, clock_pin),
-                         (unit, KIND_FLOP_REST, total - clock_pin)]
+                kind = KIND_FREE_TOGGLING if data_rate > 0 else KIND_FREE_IDLE
+            parts = [(unit, kind, total)]
             flop_table[(unit, "gated" if gated else "not gated", "toggling" if data_rate > 0 else "idle")] += total
             flop_table[(unit, "gated" if gated else "not gated", "count")] += 1
         else:
@@ -412,6 +442,7 @@ def main():
         watts for (other, _kind), watts in table.items() if other == unit))
     with open(arguments.output, "w") as output:
         output.write("# Generated by scripts/power_table.py; figures in mW\n")
+        output.write(f"# {arguments.label}\n" if arguments.label else "")
         output.write("unit\t" + "\t".join(KINDS) + "\ttotal\n")
         for unit in units + ["total"]:
             values = [sum(watts for (other, kind_name), watts in table.items()
@@ -422,20 +453,19 @@ def main():
         with open(arguments.flops, "w") as output:
             output.write("# Generated by scripts/power_table.py; flip-flop power in mW, data idle means D, Q and\n")
             output.write("# scan data never toggle in the activity\n")
+            output.write(f"# {arguments.label}\n" if arguments.label else "")
             output.write("unit\tgating\tflops\tdata_idle_mw\tdata_toggling_mw\n")
             for unit, gating in sorted({(unit, gating) for unit, gating, _what in flop_table}):
                 output.write(f"{unit}\t{gating}\t{flop_table[(unit, gating, 'count')]:.0f}\t"
                              f"{flop_table[(unit, gating, 'idle')] * 1e3:.3f}\t"
                              f"{flop_table[(unit, gating, 'toggling')] * 1e3:.3f}\n")
-            for cell_name, energy in sorted(clock_pin_energy.items()):
-                samples = idle.get(cell_name, [])
-                output.write(f"# clock pin energy {cell_name}: {energy * 1e12:.4f} pJ per clock transition, "
-                             f"median of {len(samples)} idle flip-flops"
-                             f"{'' if samples else ' (none idle: sg13g2_sdfrbpq_1 taken)'}\n")
+            for line in flop_fit(flop_data):
+                output.write(line + "\n")
 
     if arguments.clock:
         with open(arguments.clock, "w") as output:
             output.write("# Generated by scripts/power_table.py; clock buffer power in mW by the unit of its sinks\n")
+            output.write(f"# {arguments.label}\n" if arguments.label else "")
             output.write("buffers\tmw\n")
             for name, watts in sorted(clock_rows.items(), key=lambda item: -item[1]):
                 output.write(f"{name}\t{watts * 1e3:.3f}\n")
