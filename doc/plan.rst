@@ -835,6 +835,284 @@ Together these come to about 15% of cells and of area, the target, with
 little to spare, so every option was tried. The options as tried, with
 their figures, are in the run record Release 2.0 area recovery (``runs/``).
 
+Power
+-----
+
+Power is the sign-off's ``power_mw`` on the ``workload`` bench run, which
+streams the convergence case at the full rate with adaptation on. It covers
+the whole run (193,217 ``clk`` cycles, 1.453 ms) in ``func`` mode at the
+typical corner, with ``clk`` at 7.519 ns. The sign-off takes the activity of
+every pin from a simulation of the routed netlist without cell delays, so
+glitches are not in the figure, and a change that only removes glitches is
+neither counted nor claimed. ``workload_energy_nj``, the power over the run's
+length, is reported beside it.
+
+The figures for release 2.2 below come from its release run: commit
+``ee2b5ec`` built from a clean checkout with an empty build folder by
+``make signoff SIGNOFF_ARGS=--release``, sign-off ``nlic_eco``.
+
+======================  ==========  =====
+Release 2.2             mW          Share
+======================  ==========  =====
+Internal                37.955      66.6%
+Switching               18.991      33.3%
+Leakage                 0.011       0.0%
+Clock network           10.889      19.1%
+Sequential              26.938      47.3%
+Combinational           18.110      31.8%
+Macros (SRAMs)          1.021       1.8%
+``power_mw``            56.957
+``workload_energy_nj``  82,758 nJ
+======================  ==========  =====
+
+The sign-off's clock network is the 974 clock buffers and the 21 clock gates,
+with the clock wire. Sequential power is that of the 5,484 flip-flops, the
+internal power of their clock pins included.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` sums the sign-off's per-instance power
+(``power/instances.tsv`` of the sign-off folder) by unit and by kind, reading
+the routed netlist that the sign-off wrote from the same database
+(``layout/final.v``), its activity file and the Liberty files. It fails when
+an instance of the netlist has no power, a row of the power file is not
+parsed, a cell cannot be given a unit, or the table's total differs from
+``power_mw`` by more than 0.1%. It reads this tree's sign-off folder
+(``build/signoff/nlic``) unless ``POWER_SIGNOFF`` names another, such as
+``build/signoff/nlic_eco`` of a release 2.2 build. The tables of release 2.2
+are committed in ``runs/power-2.2/``.
+
+Cells are given a unit and a kind by these rules.
+
+* Flip-flops, clock gates and SRAMs carry hierarchical names, and their unit
+  is the top-level instance in the name (``g_carrier[c].u_intake``,
+  ``g_carrier[c].u_regen``, ``g_tap[m]``, ``u_mixer`` and so on). The memory
+  test controller, the collars and the SRAM wrappers' ``test_side`` flip-flops
+  form the memory test unit. Spare cells are the spares unit.
+* Clock buffers are found by tracing from ``clk`` and ``hclk`` through
+  buffers and clock gates, and form the clock tree. Each flip-flop's clock pin
+  is traced back the same way to a gate or to the root, which tells gated
+  flip-flops from the rest.
+* A combinational cell, named ``_NNNN_`` in the flat netlist, is traced forward
+  through logic to the flip-flop, SRAM and gate-enable pins that its output
+  reaches. When these belong to one unit, the cell is that unit's. When they
+  belong to several, it is the unit among them that also feeds the cell, if
+  exactly one does, and otherwise the unit of the nearest register reached,
+  counted in cells. Logic that reaches only output ports takes the unit of
+  the registers feeding it by the same rule. In release 2.2 the first rule
+  decides 45,026 cells and 17.12 of the 18.11 mW of combinational power.
+* The kind of a combinational cell comes from the registers that it reaches,
+  by their names: product registers (multiplier arrays, the regenerators'
+  shaping accumulators included), operand registers (operand multiplexers),
+  term, step, coefficient, error and accumulator registers (adders),
+  shaping-tap, constellation-point, sine and cosine registers (ROMs), scan
+  data, scan enable and reset pins (scan enable and reset trees), and
+  everything else (control). Where a cell reaches several kinds, the nearest
+  register decides.
+* Flip-flop power is split by gating and by whether the flip-flop's D, Q and
+  scan data toggle at all in the run. A clock gate's internal power counts as
+  clock gates and the switching of its output net as clock wire.
+
+=============================  ==========  ======  =====
+Unit, release 2.2              Flip-flops  mW      Share
+=============================  ==========  ======  =====
+Regenerators (4)               1,756       13.54   23.8%
+Kernel taps (2)                750         11.36   20.0%
+Clock tree                                 10.81   19.0%
+Mixer and NCO                  892         9.29    16.3%
+Combiner and basis             500         3.83    6.7%
+Composite delay                216         1.93    3.4%
+Intake (4)                     320         1.86    3.3%
+Output                         202         1.66    2.9%
+Sequencer                      131         0.91    1.6%
+Registers                      501         0.75    1.3%
+Memory test and collars        81          0.47    0.8%
+Spares                         45          0.28    0.5%
+AHB-Lite slave                 88          0.23    0.4%
+Reset synchronizer             2           0.02    0.0%
+Total                          5,484       56.96
+=============================  ==========  ======  =====
+
+The regenerators range from 3.29 to 3.50 mW each, the taps are 5.75 and
+5.61 mW, and each intake is 0.45 to 0.48 mW.
+
+=====================================  ======  =====
+Kind, release 2.2                      mW      Share
+=====================================  ======  =====
+Flip-flops not gated, data toggling    17.90   31.4%
+Clock buffers and clock wire           10.82   19.0%
+Multiplier arrays                      9.39    16.5%
+Flip-flops gated, data toggling        6.25    11.0%
+Control and other logic                3.35    5.9%
+Adders and accumulators                2.84    5.0%
+Flip-flops not gated, data idle        2.00    3.5%
+ROMs                                   1.16    2.0%
+Operand multiplexers                   1.09    1.9%
+SRAMs                                  1.02    1.8%
+Memory test                            0.47    0.8%
+Spares                                 0.28    0.5%
+Scan enable and reset trees            0.28    0.5%
+Clock gates                            0.07    0.1%
+Flip-flops gated, data idle            0.05    0.1%
+=====================================  ======  =====
+
+Of the 5,484 flip-flops, 2,065 sit behind the 21 gates: the regenerators'
+window and datapath (1,480, whose datapath gates are open in 99.75% of
+cycles), the coefficient words (216, open in 12.1%) and the register file
+(369, almost never open). The other 3,419, the memory test and the spares
+included, are clocked in every cycle.
+
+The clock tree's 10.81 mW is 3.49 mW in the 208 buffers of the trunk and
+7.32 mW in the 766 leaf buffers, which drive 5,498 sinks, 1.33 uW a sink on
+average. Leaves whose sinks all lie in one unit draw 1.20 mW in the mixer,
+0.60 mW in the basis, 1.51 mW in the regenerators and 0.52 mW in the taps,
+and 2.41 mW is in leaves shared between units. Leaves of units without gates
+draw 1.5 to 2.0 uW a sink (1.67 uW in the mixer), and the register file's
+leaves, behind a gate that is almost never open, 0.3 uW.
+
+The sign-off's power model charges a flip-flop's clock by the state of D and Q,
+not by how often they toggle. Over the 3,210 ungated ``sg13g2_sdfrbpq_1`` on
+``clk``, the internal power fits 2.91 uW + 2.82 uW x P(D = Q) + 0.045 pJ per Q
+transition with an rms error of 0.02 uW, where P(D = Q) is formed from the
+duties of D and Q as if they were independent. A flip-flop held at 0 costs
+5.73 uW, and one whose D and Q are each high half the time about 4.3 uW,
+whether it loads a new value once a frame or in every cycle. The per-instance
+file therefore gives no honest split of a flip-flop's power into clock pin
+and data, and the table gives flip-flops by gating and data activity instead.
+Because nearly all of a flip-flop's power is clock power, a closed gate saves
+about the flip-flop's whole internal power.
+
+Register activity
+~~~~~~~~~~~~~~~~~
+
+``make register-activity`` measures how often each register group changes in
+the same run. A register group is an RTL register vector or array, named as
+in the flip-flop instance names without the bit index. The script writes a
+counter module from the routed netlist's flip-flop names, the simulator
+compiles it with the locked bench and the tree's RTL, and the bench runs its
+``+test=workload`` run (``BENCH PASS``). In every cycle of its own clock the
+module notes whether any bit of each group differs from the cycle before, by
+slot for the ``clk`` groups, and for each clock gate whether its enable is
+high. The figures below come from the RTL of commit ``7b04193``, whose
+function is release 2.2's, with the flip-flop power of release 2.2's release
+run.
+
+The run has 193,217 ``clk`` and 72,650 ``hclk`` cycles. A frame runs in 99.37%
+of periods, an update in 96.86%, and each tap sees its coefficient accessed
+in 6 cycles. A gated group loads only when its gate is open, and for these
+the clocked share is the share of cycles with the enable high. An ungated
+flip-flop loads in every cycle, so for it a new value is loaded exactly when
+the value changes. As a cross-check, the largest toggle rate of any one bit
+in the sign-off's activity never exceeds its group's change share.
+
+=========================================================  ==========  ====  ==============  ==============
+Group, release 2.2                                         Flip-flops  mW    Changes         Clocked
+=========================================================  ==========  ====  ==============  ==============
+``g_carrier[c].u_regen.sum_i``, ``sum_q``                  192         1.56  0.76 to 0.99    0.998
+``u_mixer.integral``                                       128         0.74  0               1
+``u_basis.history_re``, ``history_im``                     288         1.39  0.124           1
+``u_mixer.theta``                                          128         0.64  0.497           1
+``g_carrier[c].u_regen.tap_magnitude``                     68          0.56  0.996           0.998
+``g_carrier[c].u_regen.tap_h``                             48          0.48  0.986           0.998
+``g_carrier[c].u_intake.skid_phase``                       88          0.41  0.003 to 0.022  1
+``u_sequencer.wait_count``                                 64          0.37  0               1
+``g_tap[m].u_tap.term_re``, ``term_im``                    80          0.68  0.78 to 0.82    1
+``g_tap[m].u_tap.product_high_*``                          114         0.99  0.72 to 0.77    1
+``g_tap[m].u_tap.step_re``, ``step_im``                    76          0.64  0.88 to 0.90    1
+``g_tap[m].u_tap.operand_*``                               110         0.93  0.737           1
+``u_mixer.eps``                                            54          0.31  0               1
+``u_mixer.s_i``, ``s_q``                                   120         0.61  0.496           1
+``g_carrier[c].u_regen`` ``b_*``, ``pending_*``            224         1.08  0.07 to 0.12    1
+``g_carrier[c].u_regen.predicted``, ``prefetch_position``  136         0.60  0.002 to 0.011  0.998
+``g_carrier[c].u_intake.u_history.read_data``              64          0.29  0.002 to 0.011  1
+``u_delay.g_bank[b].u_sram.read_data``                     96          0.44  0.030           1
+``u_delay`` ``head``, ``tail``, ``previous``, ``d_*``      96          0.48  0.12 to 0.13    1
+``u_output`` ``tail``, ``copy_*``, ``e_*``                 84          0.42  0.12            1
+``u_regs.read_data``                                       32          0.18  0.0002          1
+``u_regs.cleaned``, ``samples``                            64          0.33  0.12            1
+``g_carrier[c].u_regen.position``                          544         0.04  0.002 to 0.011  0.002 to 0.011
+``g_tap[m].u_tap.g_order[o].word_*``                       216         0.66  0.05 to 0.09    0.121
+=========================================================  ==========  ====  ==============  ==============
+
+Changes and Clocked are shares of the group's own clock cycles. The phase
+loop's registers (``integral``, ``eps``, the step and detector registers)
+do not change in this run, since the workload leaves phase tracking off. Per
+slot, the taps' operand registers take a new value in slots 0 to 5 and hold
+through slots 6 and 7, and the basis history loads only in slot 0. The full
+lists, sorted by flip-flop power, are ``registers.tsv`` and ``slots.tsv`` in
+``runs/power-2.2/``.
+
+Options
+~~~~~~~
+
+Release 3.0 must remove 8.55 mW. Each option below was estimated from these
+tables before any RTL change. A gate on a group saves the group's flip-flop
+internal power times the share of cycles in which the gate is closed, and
+the leaf buffers behind it stop too if the group gets leaf buffers of its own,
+taken at the average 1.33 uW a sink, which is low for ungated units. The closed share is taken as one minus the
+change share, since a gate must open at least whenever the value changes, so
+each gating figure is an upper bound. The gates themselves (2 to 7 uW each,
+as measured on the existing ones) and their enable logic are not subtracted.
+
+=====================================  =====  ====================================
+Option                                 mW     Basis
+=====================================  =====  ====================================
+Gate the basis history                 1.5    288 flip-flops, 1.37 mW, closed
+                                              87.6%, plus leaves
+Gate the phase loop (``integral``,     2.1    302 flip-flops, 1.75 mW, closed
+``eps``, step and detector                    always in this run, plus leaves
+registers)
+Gate the mixer's ``x_i``, ``x_q``      0.2    32 flip-flops, closed 87.6%
+Gate the output stage's tail, copy     0.5    85 flip-flops, 0.41 mW, closed 88%
+and error copies
+Gate the delay-line packer and the     1.2    215 flip-flops, 0.99 mW, closed 87
+SRAM read capture                             to 97% (one flag 75%)
+Gate the intake pointers, skid         2.0    320 flip-flops, 1.56 mW, closed
+buffers and history read capture              98% or more
+Gate the sequencer counters other      0.9    128 flip-flops, 0.72 mW, closed
+than the slot counter                         88% or more
+Gate the memory test controller and    0.6    81 flip-flops, 0.46 mW, closed
+collars                                       always in this run
+Sum of the gating candidates above     8.9    upper bound
+Tap operand hold in slot 3 and in      1.0    one of six operand changes a
+periods without a frame (rough)               frame, times the taps' arrays,
+                                              operand multiplexers and adders
+                                              (6.0 mW); periods without a frame
+                                              are 0.63% and add under 0.05 mW
+Regenerator and mixer operand hold     0.05   no idle slot in this run, so only
+in idle slots                                 the 0.63% of periods without a
+                                              frame count, times their arrays,
+                                              ROMs and operands (7.4 mW)
+Leaf clock buffer sizing (rough)       1.0    194 ``buf_8`` and 18 ``buf_16``
+                                              leaves drive 7 to 8 sinks, as the
+                                              514 ``buf_4`` leaves do, at 8.1
+                                              and 12.0 against 3.5 uW each
+Post-route downsizing (rough)          0.3    cells above drive 1 draw 1.28 mW,
+                                              0.32 mW of it internal, and the
+                                              repair buffers 2.1 mW
+=====================================  =====  ====================================
+
+The measurement also shows groups outside the plan's list that change in
+fewer than one cycle in four and are clocked in nearly every cycle. These are
+the regenerators' output registers ``b_*`` and ``pending_*`` (224
+flip-flops, 1.2 mW by the same basis), the regenerators' prediction
+registers, whose datapath gate is open in 99.75% of cycles while they change
+in 0.2 to 1.1% (136 flip-flops, about 0.6 mW), and the register file's
+counters and read data (114 flip-flops, 0.7 mW). The mixer's NCO phase and results
+(``theta``, ``s_i``, ``s_q``, ``partial_phase``, ``phase``, ``sine``,
+``cosine``) load in every second slot, so a gate on them would be closed half
+the time and save about 1.1 mW. The SRAMs draw 1.02 mW in all (0.77 mW in
+the delay line), and which reads go unused was not measured, so no saving is
+claimed for them.
+
+The gating figures rest on measured flip-flop power and change shares and are
+upper bounds. The operand hold assumes that switching in the arrays follows
+the number of operand changes, and leaf sizing and downsizing depend on the
+transition, skew and timing budgets, so those three are rough. With the plan's
+gates near their bound, the operand hold and leaf sizing, the estimates reach
+about 11 mW against the 8.55 mW needed.
+
 Floorplan
 ---------
 
