@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -305,6 +306,9 @@ def main():
     parser.add_argument("--clock", help="clock tree power by the unit of each buffer's sinks, tab separated")
     parser.add_argument("--label", default="", help="run that made the inputs, for the tables' headers")
     arguments = parser.parse_args()
+    for path in [arguments.power, arguments.report, arguments.netlist, arguments.activity] + arguments.liberty:
+        if not os.path.isfile(path):
+            raise SystemExit(f"{path}: no such file")
 
     with open(arguments.report) as report:
         figures = json.load(report).get("figures", {})

@@ -2,6 +2,7 @@
 """Per register group, the share of clock cycles in which its value changes, from an RTL bench run."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -240,6 +241,12 @@ def main():
     table.add_argument("--slots", help="change share by slot of every clk group, tab separated")
     table.add_argument("--label", default="", help="run that made the inputs, for the tables' headers")
     arguments = parser.parse_args()
+    inputs = [arguments.netlist] + arguments.liberty
+    if arguments.command == "table":
+        inputs += [arguments.counts, arguments.power, arguments.activity]
+    for path in inputs:
+        if not os.path.isfile(path):
+            raise SystemExit(f"{path}: no such file")
 
     netlist = netlist_graph.Netlist(arguments.netlist, netlist_graph.read_liberty(arguments.liberty))
     groups = flop_groups(netlist)
