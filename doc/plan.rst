@@ -1010,38 +1010,38 @@ in the sign-off's activity never exceeds its group's change share.
 Group, release 2.2                                         Flip-flops  mW    Changes         Clocked
 =========================================================  ==========  ====  ==============  ==============
 ``g_carrier[c].u_regen.sum_i``, ``sum_q``                  192         1.56  0.76 to 0.99    0.998
-``u_mixer.integral``                                       128         0.74  0               1
 ``u_basis.history_re``, ``history_im``                     288         1.39  0.124           1
+``g_carrier[c].u_regen`` ``b_*``, ``pending_*``            224         1.08  0.07 to 0.12    1
+``g_tap[m].u_tap.product_high_*``                          114         0.99  0.72 to 0.77    1
+``g_tap[m].u_tap.operand_*``                               110         0.93  0.737           1
+``u_mixer.integral``                                       128         0.74  0               1
+``g_tap[m].u_tap.term_re``, ``term_im``                    80          0.68  0.78 to 0.82    1
+``g_tap[m].u_tap.g_order[o].word_*``                       216         0.66  0.05 to 0.09    0.121
 ``u_mixer.theta``                                          128         0.64  0.497           1
+``g_tap[m].u_tap.step_re``, ``step_im``                    76          0.64  0.88 to 0.90    1
+``u_mixer.s_i``, ``s_q``                                   120         0.61  0.496           1
+``g_carrier[c].u_regen.predicted``, ``prefetch_position``  136         0.60  0.002 to 0.011  0.998
 ``g_carrier[c].u_regen.tap_magnitude``                     68          0.56  0.996           0.998
 ``g_carrier[c].u_regen.tap_h``                             48          0.48  0.986           0.998
+``u_delay`` ``head``, ``tail``, ``previous``, ``d_*``      96          0.48  0.12 to 0.13    1
+``u_delay.g_bank[b].u_sram.read_data``                     96          0.44  0.030           1
+``u_output`` ``tail``, ``copy_*``, ``e_*``                 84          0.42  0.12            1
 ``g_carrier[c].u_intake.skid_phase``                       88          0.41  0.003 to 0.022  1
 ``u_sequencer.wait_count``                                 64          0.37  0               1
-``g_tap[m].u_tap.term_re``, ``term_im``                    80          0.68  0.78 to 0.82    1
-``g_tap[m].u_tap.product_high_*``                          114         0.99  0.72 to 0.77    1
-``g_tap[m].u_tap.step_re``, ``step_im``                    76          0.64  0.88 to 0.90    1
-``g_tap[m].u_tap.operand_*``                               110         0.93  0.737           1
-``u_mixer.eps``                                            54          0.31  0               1
-``u_mixer.s_i``, ``s_q``                                   120         0.61  0.496           1
-``g_carrier[c].u_regen`` ``b_*``, ``pending_*``            224         1.08  0.07 to 0.12    1
-``g_carrier[c].u_regen.predicted``, ``prefetch_position``  136         0.60  0.002 to 0.011  0.998
-``g_carrier[c].u_intake.u_history.read_data``              64          0.29  0.002 to 0.011  1
-``u_delay.g_bank[b].u_sram.read_data``                     96          0.44  0.030           1
-``u_delay`` ``head``, ``tail``, ``previous``, ``d_*``      96          0.48  0.12 to 0.13    1
-``u_output`` ``tail``, ``copy_*``, ``e_*``                 84          0.42  0.12            1
-``u_regs.read_data``                                       32          0.18  0.0002          1
 ``u_regs.cleaned``, ``samples``                            64          0.33  0.12            1
+``u_mixer.eps``                                            54          0.31  0               1
+``g_carrier[c].u_intake.u_history.read_data``              64          0.29  0.002 to 0.011  1
+``u_regs.read_data``                                       32          0.18  0.0002          1
 ``g_carrier[c].u_regen.position``                          544         0.04  0.002 to 0.011  0.002 to 0.011
-``g_tap[m].u_tap.g_order[o].word_*``                       216         0.66  0.05 to 0.09    0.121
 =========================================================  ==========  ====  ==============  ==============
 
-Changes and Clocked are shares of the group's own clock cycles. The phase
-loop's registers (``integral``, ``eps``, the step and detector registers)
-do not change in this run, since the workload leaves phase tracking off. Per
-slot, the taps' operand registers take a new value in slots 0 to 5 and hold
-through slots 6 and 7, and the basis history loads only in slot 0. The full
-lists, sorted by flip-flop power, are ``registers.tsv`` and ``slots.tsv`` in
-``runs/power-2.2/``.
+The table is sorted by flip-flop power. Changes and Clocked are shares of the
+group's own clock cycles. The phase loop's registers (``integral``, ``eps``,
+the step and detector registers) do not change in this run, because the
+workload leaves ``track_enable`` at 0. Per slot, the taps' operand registers
+take a new value in slots 0 to 5 and hold through slots 6 and 7, and the basis
+history loads only in slot 0. The full lists are ``registers.tsv`` and
+``slots.tsv`` in ``runs/power-2.2/``.
 
 Options
 ~~~~~~~
