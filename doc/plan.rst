@@ -881,7 +881,9 @@ parsed, a cell cannot be given a unit, or the table's total differs from
 ``power_mw`` by more than 0.1%. It reads this tree's sign-off folder
 (``build/signoff/nlic``) unless ``POWER_SIGNOFF`` names another, such as
 ``build/signoff/nlic_eco`` of a release 2.2 build. The tables of release 2.2
-are committed in ``runs/power-2.2/``.
+are committed in ``runs/power-2.2/``: by unit and kind (``units.tsv``),
+flip-flops by unit and gating (``flops.tsv``), clock buffers by the unit of
+their sinks (``clock.tsv``) and power by role and cell (``cells.tsv``).
 
 Cells are given a unit and a kind by these rules.
 
@@ -1084,10 +1086,11 @@ Regenerator and mixer operand hold     0.05   no idle slot in this run, so only
 in idle slots                                 the 0.63% of periods without a
                                               frame count, times their arrays,
                                               ROMs and operands (7.4 mW)
-Leaf clock buffer sizing (rough)       1.0    194 ``buf_8`` and 18 ``buf_16``
+Leaf clock buffer sizing (rough)       1.0    195 ``buf_8`` and 18 ``buf_16``
                                               leaves drive 7 to 8 sinks, as the
-                                              514 ``buf_4`` leaves do, at 8.1
-                                              and 12.0 against 3.5 uW each
+                                              514 ``buf_4`` leaves do, at 8.2
+                                              and 12.0 against 3.5 uW of
+                                              internal power each
 Post-route downsizing (rough)          0.3    cells above drive 1 draw 1.28 mW,
                                               0.32 mW of it internal, and the
                                               repair buffers 2.1 mW

@@ -16,6 +16,7 @@ power-table:
 	  --report $(POWER_SIGNOFF)/report.json --netlist $(POWER_NETLIST) \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_LIB_ARGS) \
 	  --output $(POWER_DIR)/units.tsv --flops $(POWER_DIR)/flops.tsv --clock $(POWER_DIR)/clock.tsv \
+	  --cells $(POWER_DIR)/cells.tsv \
 	  --label "$(POWER_LABEL)"
 
 # The counter module names every flip-flop group of the routed netlist by its
