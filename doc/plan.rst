@@ -1052,10 +1052,13 @@ Release 3.0 must remove 8.55 mW. Each option below was estimated from these
 tables before any RTL change. A gate on a group saves the group's flip-flop
 internal power times the share of cycles in which the gate is closed, and
 the leaf buffers behind it stop too if the group gets leaf buffers of its own,
-taken at the average 1.33 uW a sink, which is low for ungated units. The closed share is taken as one minus the
-change share, since a gate must open at least whenever the value changes, so
-each gating figure is an upper bound. The gates themselves (2 to 7 uW each,
-as measured on the existing ones) and their enable logic are not subtracted.
+taken at the average 1.33 uW a sink, which is low for ungated units. The
+closed share is taken as one minus the change share, since a gate must open
+at least whenever the value changes, so each gating figure is an upper bound.
+For each group of ``registers.tsv`` this is ``flop_internal_uw`` x (1 -
+``change_share``) + ``flops`` x 1.33 uW x (1 - ``change_share``), summed over
+the groups of the option. The gates themselves (2 to 7 uW each, as measured
+on the existing ones) and their enable logic are not subtracted.
 
 =====================================  =====  ====================================
 Option                                 mW     Basis

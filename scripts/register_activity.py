@@ -45,7 +45,9 @@ def write_counter(groups, signals, slot_signal, path, bench_instance, dut_instan
         "",
     ]
     counted = [(name, group) for name, group in sorted(groups.items()) if not name.startswith("spare_")]
-    gates = sorted({gate for _name, group in counted for gate in group["gates"] if gate})
+    gate_roots = {gate: root for _name, group in counted for gate in group["gates"] if gate
+                  for root in group["roots"]}
+    gates = sorted(gate_roots)
     prefix = f"{bench_instance}.{dut_instance}."
     lines.append("  longint unsigned cycles [2];")
     lines.append(f"  longint unsigned changes [{len(counted)}];")
@@ -73,11 +75,12 @@ def write_counter(groups, signals, slot_signal, path, bench_instance, dut_instan
                 lines.append(f"      slot_changes[{index}][slot] <= slot_changes[{index}][slot] + 1;")
             lines.append("    end")
             lines.append(f"    previous_{index} <= value_{index};")
-        if root == "clk":
-            lines.append("    slot_cycles[slot] <= slot_cycles[slot] + 1;")
-            for index, gate in enumerate(gates):
+        for index, gate in enumerate(gates):
+            if gate_roots[gate] == root:
                 enable = prefix + re.sub(r"\.u_cell$", ".enable", gate)
                 lines.append(f"    if ({enable} === 1'b1) opened[{index}] <= opened[{index}] + 1;")
+        if root == "clk":
+            lines.append("    slot_cycles[slot] <= slot_cycles[slot] + 1;")
             for index, signal in enumerate(signals):
                 lines.append(f"    if ({prefix}{signal} === 1'b1) high[{index}] <= high[{index}] + 1;")
         lines.append("  end")
@@ -137,13 +140,14 @@ def read_flop_power(path):
     power = {}
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+        if header[:2] != ["instance", "cell"] or "total_w" not in header or "internal_w" not in header:
             raise SystemExit(f"{path}: not a per-instance power table")
         total = header.index("total_w")
+        internal = header.index("internal_w")
         for number, line in enumerate(table, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                power[fields[0]] = float(fields[total])
+                power[fields[0]] = (float(fields[total]), float(fields[internal]))
             except (IndexError, ValueError):
                 raise SystemExit(f"{path}:{number}: unparsed line")
     return power
@@ -156,24 +160,27 @@ def write_table(groups, counts, power_path, activity_path, path, label):
     rows = []
     for name, group in groups.items():
         (root,) = group["roots"]
-        watts = 0.0
+        watts = internal = 0.0
         for instance in group["instances"]:
             if instance not in power:
                 raise SystemExit(f"{power_path}: no power for flip-flop {instance}")
-            watts += power[instance]
+            watts += power[instance][0]
+            internal += power[instance][1]
         if name.startswith("spare_"):
             change_share = "tied"
         elif name not in changes:
             raise SystemExit(f"no change count for register group {name}")
         else:
             change_share = f"{changes[name] / cycles[root]:.4f}"
+        # A group spread over several gates, or partly ungated, is clocked as often as its busiest part
         gates = sorted(gate for gate in group["gates"] if gate)
-        if not gates:
+        for gate in gates:
+            if gate not in opened:
+                raise SystemExit(f"no open count for gate {gate} of register group {name}")
+        if "" in group["gates"]:
             load_share = "1.0000"
-        elif len(gates) == 1 and gates[0] in opened:
-            load_share = f"{opened[gates[0]] / cycles['clk']:.4f}"
         else:
-            raise SystemExit(f"register group {name} sits behind {len(gates)} gates or an uncounted one")
+            load_share = f"{max(opened[gate] for gate in gates) / cycles[root]:.4f}"
         # A bit that toggles in a share of cycles bounds the group's change share from below
         clock_rate = rates.get(root, (0, 0))[0]
         if not clock_rate:
@@ -184,8 +191,8 @@ def write_table(groups, counts, power_path, activity_path, path, label):
                 raise SystemExit(f"{activity_path}: no activity for {instance}.Q")
             bit_rates.append(rates[f"{instance}.Q"][0])
         bit_share = f"{max(bit_rates) / (clock_rate / 2):.4f}"
-        rows.append((watts, name, len(group["bits"]), root, ",".join(gates) or "-", change_share, load_share,
-                     bit_share))
+        rows.append((watts, name, len(group["bits"]), root, ",".join(gates) or "-", internal, change_share,
+                     load_share, bit_share))
     rows.sort(key=lambda row: (-row[0], row[1]))
     with open(path, "w") as table:
         table.write("# Generated by scripts/register_activity.py from the routed netlist, its sign-off power\n")
@@ -195,10 +202,11 @@ def write_table(groups, counts, power_path, activity_path, path, label):
             table.write(f"# {root}: {cycles[root]} cycles\n")
         for signal, count in sorted(counts["high"].items()):
             table.write(f"# {signal} high in {count} clk cycles ({count / cycles['clk']:.4f})\n")
-        table.write("group\tflops\tclock\tgate\tflop_power_uw\tchange_share\tclocked_share\tbit_toggle_share\n")
-        for watts, name, flops, root, gates, change_share, load_share, bit_share in rows:
-            table.write(f"{name}\t{flops}\t{root}\t{gates}\t{watts * 1e6:.1f}\t{change_share}\t{load_share}"
-                        f"\t{bit_share}\n")
+        table.write("group\tflops\tclock\tgate\tflop_power_uw\tflop_internal_uw\tchange_share\tclocked_share"
+                    "\tbit_toggle_share\n")
+        for watts, name, flops, root, gates, internal, change_share, load_share, bit_share in rows:
+            table.write(f"{name}\t{flops}\t{root}\t{gates}\t{watts * 1e6:.1f}\t{internal * 1e6:.1f}\t{change_share}"
+                        f"\t{load_share}\t{bit_share}\n")
 
 
 def write_slots(groups, counts, path, label):
