@@ -1096,7 +1096,8 @@ Leaf clock buffer sizing (rough)       1.0    195 ``buf_8`` and 18 ``buf_16``
                                               internal power each
 Post-route downsizing (rough)          0.3    cells above drive 1 draw 1.28 mW,
                                               0.32 mW of it internal, and the
-                                              repair buffers 2.1 mW
+                                              ``fanout`` and ``rebuffer`` cells
+                                              of timing repair 2.1 mW
 =====================================  =====  ====================================
 
 The measurement also shows groups outside the plan's list that change in
@@ -1105,10 +1106,10 @@ the regenerators' output registers ``b_*`` and ``pending_*`` (224
 flip-flops, 1.2 mW by the same basis), the regenerators' prediction
 registers, whose datapath gate is open in 99.75% of cycles while they change
 in 0.2 to 1.1% (136 flip-flops, about 0.6 mW), and the register file's
-counters and read data (114 flip-flops, 0.7 mW). The mixer's NCO phase and results
-(``theta``, ``s_i``, ``s_q``, ``partial_phase``, ``phase``, ``sine``,
-``cosine``) load in every second slot, so a gate on them would be closed half
-the time and save about 1.1 mW. The SRAMs draw 1.02 mW in all (0.77 mW in
+counters and read data (114 flip-flops, 0.7 mW). The mixer's NCO phase and
+results (``theta``, ``s_i``, ``s_q``, ``partial_phase``, ``phase``,
+``sine``, ``cosine``) load in every second slot, so a gate on them would be
+closed half the time and save about 1.1 mW. The SRAMs draw 1.02 mW in all (0.77 mW in
 the delay line), and which reads go unused was not measured, so no saving is
 claimed for them.
 
