@@ -849,7 +849,10 @@ length, is reported beside it.
 
 The figures for release 2.2 below come from its release run: commit
 ``ee2b5ec`` built from a clean checkout with an empty build folder by
-``make signoff SIGNOFF_ARGS=--release``, sign-off ``nlic_eco``.
+``make signoff SIGNOFF_ARGS=--release``, sign-off ``nlic_eco`` (SIGNOFF
+PASS). A second release run of ``ee2b5ec`` from another clean checkout gave
+the same ``power_mw`` and a byte-identical per-instance power file, and
+``make power-table`` gives identical tables from both.
 
 ======================  ==========  =====
 Release 2.2             mW          Share
