@@ -3,10 +3,13 @@
 // over a solid and a checkerboard background, one operation a cycle on all six
 // macros at once. Only the address, the operation and the background leave
 // here, and each collar returns a fail bit two cycles after a read. The end of
-// the march switches the SRAMs back and asks for a second restart.
+// the march switches the SRAMs back and asks for a second restart. The
+// controller is clocked only while BUSY is high and in the cycle of a start
+// write, refused or not.
 module nlic_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Start from the register file
   input  logic        start,
@@ -57,6 +60,7 @@ module nlic_mbist (
   logic [7:0]  first_address;
   logic [2:0]  first_macro;
   logic [2:0]  fail_code;
+  logic        test_clk;
 
   assign starting = start & stopped & (state == IDLE);
   assign busy = (state != IDLE);
@@ -64,12 +68,25 @@ module nlic_mbist (
   assign restart_request = (state == RELEASE);
   assign enable = (state == MARCH);
 
+  // Controller clock
+  // Outside a test every register holds. A start write must still reach the
+  // controller, because a refused start sets REFUSED. Collars report a fail
+  // two cycles after a read, and the last read is two cycles before IDLE. The
+  // gate also opens during reset so that the reset reaches the gated flops in
+  // simulation even when the reset never has a falling edge.
+  nlic_clock_gate u_test_gate (
+    .clk       (clk),
+    .enable    (start | busy | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (test_clk)
+  );
+
   // Select registers follow this a cycle later, so the SRAMs change sides at
   // the end of the restart cycle and at the end of the cycle after the march.
   assign select = (quiet & restart) | (state == SETTLE) | (state == MARCH);
 
   // Control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -113,7 +130,7 @@ module nlic_mbist (
   assign address_step = down ? address - 8'd1 : address + 8'd1;
   assign last_operation = advance & last_address & (element == 3'd5) & background;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       second <= 1'b0;
@@ -157,7 +174,7 @@ module nlic_mbist (
   end
 
   // Address of each compare, two cycles after its read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address[0] <= 8'd0;
       read_address[1] <= 8'd0;
@@ -177,7 +194,7 @@ module nlic_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       refused <= 1'b0;
