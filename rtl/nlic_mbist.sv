@@ -70,10 +70,10 @@ module nlic_mbist (
 
   // Controller clock
   // Outside a test every register holds. A start write must still reach the
-  // controller, because a refused start sets REFUSED. Collars report a fail
-  // two cycles after a read, and the last read is two cycles before IDLE. The
-  // gate also opens during reset so that the reset reaches the gated flops in
-  // simulation even when the reset never has a falling edge.
+  // controller, because a refused start sets REFUSED. A collar reports a fail
+  // two cycles after its read, so the last one arrives in FINISH, while BUSY is
+  // still high. The gate also opens during reset so that the reset reaches the
+  // gated flops in simulation even when the reset never has a falling edge.
   nlic_clock_gate u_test_gate (
     .clk       (clk),
     .enable    (start | busy | !rst_n),
