@@ -18,6 +18,9 @@ module cosine_check (
   input  logic [9:0]  delay,
   input  logic        delay_write,
   input  logic        mark_err_clear,
+  input  logic        mbist_busy,
+  input  logic        mbist_quiet,
+  input  logic        mbist_restart,
 
   // Mixer inputs other than the frame signals
   input  logic        restart,
@@ -56,6 +59,9 @@ module cosine_check (
     .delay          (delay),
     .delay_write    (delay_write),
     .mark_err_clear (mark_err_clear),
+    .mbist_busy     (mbist_busy),
+    .mbist_quiet    (mbist_quiet),
+    .mbist_restart  (mbist_restart),
     .slot           (slot),
     .frame_run      (frame_run),
     .frame_start    (),
