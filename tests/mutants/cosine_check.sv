@@ -80,6 +80,7 @@ module cosine_check (
   nlic_mixer u_mixer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .slot         (slot),
     .frame_run    (frame_run),
     .restart      (restart),

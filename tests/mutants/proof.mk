@@ -5,7 +5,7 @@
 
 COSINE_CHECK := build/mutants/cosine_check
 COSINE_CHECK_FILES := rtl/nlic_sine_rom.sv rtl/nlic_multiply_add.sv rtl/nlic_sequencer.sv rtl/nlic_mixer.sv \
-  tests/mutants/cosine_check.sv tests/mutants/cosine_check.sby
+  tests/mutants/cosine_clock_gate.sv tests/mutants/cosine_check.sv tests/mutants/cosine_check.sby
 
 # The proof must pass, and the same check on a register that loads in the
 # first half of a pair must fail
