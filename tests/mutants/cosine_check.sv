@@ -46,6 +46,7 @@ module cosine_check (
   nlic_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .aligned        (aligned),
     .comp_have      (comp_have),
     .out_room       (out_room),
