@@ -142,7 +142,21 @@ $(CTS_DIR)/timing.rpt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl
 	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_DIR=$(CTS_DIR) STAGE_PARASITICS=placement $(STAGE_TIMING) \
 	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(CTS_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
 
-cts: $(CTS_DIR)/timing.rpt
+# The tree's cells by level, and the clock-layer rule estimated on it, so that
+# a tree that would break the rule stops here rather than after routing
+TYPICAL_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+TREE_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(CTS_DIR)/clock_layers.txt: $(RESULTS)/4_cts.odb scripts/cts_tree.tcl scripts/clock_layers.py
+	@mkdir -p $(CTS_DIR)
+	NLIC_ROOT=$(CURDIR) TREE_DB=$(RESULTS)/4_cts.odb TREE_DIR=$(CTS_DIR) TREE_LIBS="$(TYPICAL_LIBS)" TREE_SDC=flow/flow.sdc KIT=$(KIT) \
+	  $(PNR) scripts/cts_tree.tcl > $(CTS_DIR)/tree.log 2>&1 || { tail -5 $(CTS_DIR)/tree.log; exit 1; }
+	cat $(CTS_DIR)/tree.txt
+	python3 scripts/clock_layers.py --def $(CTS_DIR)/nlic.def $(addprefix --lef ,$(TREE_LEFS)) --design design.json \
+	  --report $@.new
+	mv $@.new $@
+
+cts: $(CTS_DIR)/timing.rpt $(CTS_DIR)/clock_layers.txt
 
 # Global route, its repairs and antenna repair
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SUMS)/grt

@@ -68,6 +68,8 @@ export PRE_DETAIL_PLACE_TCL = $(NLIC_FLOW)/padding.tcl
 # their inputs hold; runs/ records how far ahead. Port budgets follow the
 # tree's mean arrival, so the constraints are read again once the tree is
 # built, before timing repair.
+# The tree's leaf buffers and slew are set in its hook, since the flow has no
+# variables for them.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(NLIC_FLOW)/cts.tcl

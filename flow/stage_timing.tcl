@@ -36,3 +36,31 @@ report_checks -path_delay min -corner slow -group_path_count 20 -digits 3 > $dir
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $dir/hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
 report_design_area > $dir/area.rpt
+
+# Clock gate enables
+# The enable of an integrated gate is checked against the gate's own clock pin,
+# which the tree reaches early, so these paths get less than a period.
+set enables {}
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend enables $pin
+        }
+    }
+}
+set out [open $dir/gating.rpt w]
+if {[llength $enables]} {
+    set setup [lindex [lsort -real [lmap pin $enables {get_property $pin slack_max}]] 0]
+    set hold [lindex [lsort -real [lmap pin $enables {get_property $pin slack_min}]] 0]
+    puts $out "clock gate enables: [llength $enables] pins, worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns"
+} else {
+    puts $out "clock gate enables: none found"
+}
+close $out
+if {[llength $enables]} {
+    report_checks -path_delay max -corner slow -to $enables -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $dir/gating.rpt
+    report_checks -path_delay min -corner fast -to $enables -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $dir/gating.rpt
+}
