@@ -76,7 +76,7 @@ $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
-$(eval $(call content_sum,grt,flow/global_route.tcl))
+$(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
 
 $(SUMS)/platform: FORCE
 	@mkdir -p $(@D)

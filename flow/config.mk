@@ -82,7 +82,13 @@ export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
+# After the flow's own repairs on global routes, the power recovery sizes down
+# cells off the critical paths. It stops 0.1 ns short of zero slack at the slow
+# corner, because the slack on global routes is a few tenths of a nanosecond
+# from the extracted one in either direction.
 export PRE_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/recover_power.tcl
+export RECOVER_SETUP_MARGIN = 0.1
 
 # Detailed route
 # Antenna repair after the route places diodes, so padding is set here too.
