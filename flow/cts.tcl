@@ -51,6 +51,38 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "clock gates: $moved of the masters $gate_masters moved to the centre of their sinks"
+
+# Buffers on SRAM outputs beside their pins
+# The history SRAMs abut in a column, so the buffer that the placement repair
+# puts on a read output can land below the next SRAM, and the wire across it
+# breaks the output's capacitance limit once it is routed. Each such buffer
+# is moved onto its pin, and legalization takes it to the nearest free site.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![get_property [get_lib_cells -of_objects [get_cells [$buffer getName]]] is_buffer] || [$buffer isFixed]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr pulled
+        }
+    }
+}
+puts "sram outputs: $pulled buffers moved onto their pins"
 detailed_placement
 
 # Tree settings
