@@ -83,12 +83,12 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
 # After the flow's own repairs on global routes, the power recovery sizes down
-# cells off the critical paths. It stops 0.1 ns short of zero slack at the slow
-# corner, because the slack on global routes is a few tenths of a nanosecond
-# from the extracted one in either direction.
+# cells off the critical paths. It stops 0.3 ns short of zero slack at the slow
+# corner: with 0.1 ns a tap multiplier path came out 0.042 ns short at
+# sign-off, whose extraction and derates are not the flow's.
 export PRE_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/recover_power.tcl
-export RECOVER_SETUP_MARGIN = 0.1
+export RECOVER_SETUP_MARGIN = 0.3
 
 # Detailed route
 # Antenna repair after the route places diodes, so padding is set here too.
