@@ -56,7 +56,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing reports of a saved stage, by flow/stage_timing.tcl
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
-.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow \
+.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power \
   check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
@@ -144,7 +144,6 @@ $(CTS_DIR)/timing.rpt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl
 
 # The tree's cells by level, and the clock-layer rule estimated on it, so that
 # a tree that would break the rule stops here rather than after routing
-TYPICAL_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
 TREE_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 $(CTS_DIR)/clock_layers.txt: $(RESULTS)/4_cts.odb scripts/cts_tree.tcl scripts/clock_layers.py
@@ -198,6 +197,38 @@ $(FINAL_DIR)/timing.rpt: $(RESULTS)/6_final.def flow/stage_timing.tcl
 	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(FINAL_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
 
 final: gds $(FINAL_DIR)/timing.rpt
+
+# Power of the placed design on the workload's activity
+# The testbench's workload run on the placed netlist gives each net's toggles
+# and high time as SAIF, which the power script reads at the typical corner
+# with placement parasitics. POWER_REFERENCE can name a sign-off instance
+# table (power/instances.tsv) to compare with, by kind and by unit.
+POWER_DIR := $(BUILD)/power
+ACTIVITY_DIR := $(POWER_DIR)/activity
+ACTIVITY_NETLIST := $(PLACED_NETLIST)
+ACTIVITY_BENCH := tb/nlic_tb.sv tb/nlic_ahb_checker.sv
+ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_CELL_LIB := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYPICAL_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+
+include tools/activity.mk
+
+# The power tool reads activity onto pins, so each net's figures go to the
+# cell pins on it.
+$(POWER_DIR)/placed.saif: $(ACTIVITY_SAIF) scripts/saif_pins.py
+	python3 scripts/saif_pins.py --netlist $(ACTIVITY_NETLIST) --saif $(ACTIVITY_SAIF) --out $@
+
+$(POWER_DIR)/placed.rpt: $(POWER_DIR)/placed.saif $(RESULTS)/3_place.odb scripts/power.tcl scripts/power_summary.py
+	POWER_DB=$(RESULTS)/3_place.odb POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=placed \
+	  TYPICAL_LIBS="$(TYPICAL_LIBS)" KIT=$(KIT) SDC=constraints/func.sdc \
+	  $(PNR) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/power_summary.py --instances $(POWER_DIR)/placed_instances.tsv \
+	  --report $(POWER_DIR)/placed_power.rpt --annotation $(POWER_DIR)/placed_annotation.rpt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new
+	mv $@.new $@
+	cat $@
+
+placed-power: $(POWER_DIR)/placed.rpt
 
 # Pictures of the placed and the routed layout
 PICTURES := $(BUILD)/pictures
