@@ -276,3 +276,34 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,065,506
      - NLIC releases, Release 2.2
+   * - 28
+     - GDS, release 2.2's function in ``rtl/``, leaf buffers of sizes 1 and
+       2, power recovery to 0.1 ns; sign-off slack, electrical, clocks and
+       power only
+     - +0.173
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1,057,813
+     - Release 3.0 flow
+   * - 29
+     - GDS, as run 28 with the SRAM read buffers on their pins; sign-off
+       slack, electrical, clocks and power only
+     - +0.052
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - not kept
+     - Release 3.0 flow
+   * - 30
+     - GDS, as run 29 with power recovery to 0.3 ns; sign-off slack,
+       electrical, clocks and power only
+     - +0.258
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 1,060,582
+     - Release 3.0 flow
