@@ -154,6 +154,15 @@ corner, the constraints of both modes and the pin order, and checks them
 against each other. `make paths` and `make clock-tree` report the worst paths
 and the clock trees of the routed block into `build/reports/`.
 
+    make placed-power
+
+simulates the testbench's `workload` run on the placed netlist and reports its
+power at the typical corner with placement parasitics, split by group, kind of
+cell and unit, into `build/flow/power/`. It has no clock tree, so it judges
+RTL changes against each other rather than against the sign-off figure. `make
+cts` also writes the tree's cells by level and the clock-layer share estimated
+before routing, and fails under 95%.
+
     make bench
 
 runs every bench run in the simulator: the sign-off bench's twelve and the
