@@ -56,7 +56,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing reports of a saved stage, by flow/stage_timing.tcl
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
-.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power \
+.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power cts-power \
   check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
@@ -229,6 +229,21 @@ $(POWER_DIR)/placed.rpt: $(POWER_DIR)/placed.saif $(RESULTS)/3_place.odb scripts
 	cat $@
 
 placed-power: $(POWER_DIR)/placed.rpt
+
+# The same activity on the clock tree's database, for the tree's own power.
+# The tree's new cells are not in the simulated netlist and take their
+# drivers' activity.
+$(POWER_DIR)/cts.rpt: $(POWER_DIR)/placed.saif $(RESULTS)/4_cts.odb scripts/power.tcl scripts/power_summary.py
+	POWER_DB=$(RESULTS)/4_cts.odb POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=cts POWER_TREE=1 \
+	  NLIC_ROOT=$(CURDIR) TYPICAL_LIBS="$(TYPICAL_LIBS)" KIT=$(KIT) SDC=constraints/func.sdc \
+	  $(PNR) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/power_summary.py --instances $(POWER_DIR)/cts_instances.tsv \
+	  --report $(POWER_DIR)/cts_power.rpt --annotation $(POWER_DIR)/cts_annotation.rpt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new
+	mv $@.new $@
+	cat $@
+
+cts-power: $(POWER_DIR)/cts.rpt
 
 # Pictures of the placed and the routed layout
 PICTURES := $(BUILD)/pictures

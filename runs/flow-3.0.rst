@@ -99,6 +99,14 @@ reached the pins with 0.525 um of Metal2 and Metal3 each rather than 0.916 um.
 It has not been checked on a tree of short hops, where more of the wire is pin
 access.
 
+``make cts-power`` reads the same activity onto the tree's database, with the
+clocks propagated. The tree's own cells are not in the simulated netlist and
+take their drivers' activity (97.31% of the pins annotated). It gives the
+1,049 clock buffers 9.117 mW and the clock group 9.188 mW, against 8.644 mW
+for the clock group at sign-off on run 30's routed database. The flip-flops
+still read 18.125 mW there, so their gap to sign-off does not come from the
+missing tree either.
+
 The clock gates' enables are reported in each stage's ``gating.rpt``. On the
 routed database the 42 enable pins (``GATE`` and ``SCE`` of the 21 gates) have
 0.769 ns of setup and 0.409 ns of hold slack at their worst.

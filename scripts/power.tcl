@@ -6,6 +6,11 @@ foreach lib $::env(TYPICAL_LIBS) {
     read_liberty $lib
 }
 read_db $::env(POWER_DB)
+
+# Once the tree is built the clocks are propagated, so clock pins see its slews
+if {[info exists ::env(POWER_TREE)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(KIT)/setRC.tcl
 

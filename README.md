@@ -161,7 +161,8 @@ power at the typical corner with placement parasitics, split by group, kind of
 cell and unit, into `build/flow/power/`. It has no clock tree, so it judges
 RTL changes against each other rather than against the sign-off figure. `make
 cts` also writes the tree's cells by level and the clock-layer share estimated
-before routing, and fails under 95%.
+before routing, and fails under 95%. `make cts-power` gives the same power
+report on the clock tree's database.
 
     make bench
 
