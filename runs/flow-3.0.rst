@@ -53,8 +53,15 @@ with the same toggle counts has 25 to 30% less internal power here
 (``u_basis.u_multiplier_a.product[18]``: 5.61 uW against 7.31 uW at sign-off),
 and a 0.09 ns clock transition in place of the ideal edge lowers the
 sequential figure further, to 18.06 mW, so the clock slew is not the cause.
-Until that is found, the placed figure can rank RTL changes against each other
-but not against the 48.41 mW target. By unit the largest are the mixer
+The activity itself agrees with the sign-off's: for that register the
+sign-off's run gives ``Q`` 5.36e7 transitions a second at a duty of 0.367,
+which is the 77,902 transitions over the run and the duty that our counters
+wrote. Read onto run 30's routed database with placement estimates and with
+or without the constraints, the register still has 5.5 uW of internal power
+against the sign-off's 7.8 uW, so the gap lies in the power calculation on the
+same activity, which at sign-off reads extracted parasitics. Until that is
+found, the placed figure can rank RTL changes against each other but not
+against the 48.41 mW target. By unit the largest are the mixer
 (3.90 mW), the two taps (2.01 and 1.96 mW), the basis generator (1.94 mW), the
 delay line (1.52 mW) and each regenerator (1.30 to 1.38 mW).
 
