@@ -218,10 +218,13 @@ include tools/activity.mk
 $(POWER_DIR)/placed.saif: $(ACTIVITY_SAIF) scripts/saif_pins.py
 	python3 scripts/saif_pins.py --netlist $(ACTIVITY_NETLIST) --saif $(ACTIVITY_SAIF) --out $@
 
-$(POWER_DIR)/placed.rpt: $(POWER_DIR)/placed.saif $(RESULTS)/3_place.odb scripts/power.tcl scripts/power_summary.py
-	POWER_DB=$(RESULTS)/3_place.odb POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=placed \
-	  TYPICAL_LIBS="$(TYPICAL_LIBS)" KIT=$(KIT) SDC=constraints/func.sdc \
-	  $(PNR) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
+POWER_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+POWER = NLIC_ROOT=$(CURDIR) TYPICAL_LIBS="$(TYPICAL_LIBS)" POWER_LEFS="$(POWER_LEFS)" KIT=$(KIT) SDC=constraints/func.sdc \
+  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power.tcl
+
+$(POWER_DIR)/placed.rpt: $(POWER_DIR)/placed.saif $(PLACED_DEF) scripts/power.tcl scripts/power_summary.py
+	POWER_DEF=$(PLACED_DEF) POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=placed \
+	  $(POWER) 2>&1 | tee $(POWER_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/power_summary.py --instances $(POWER_DIR)/placed_instances.tsv \
 	  --report $(POWER_DIR)/placed_power.rpt --annotation $(POWER_DIR)/placed_annotation.rpt \
 	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new
@@ -233,10 +236,9 @@ placed-power: $(POWER_DIR)/placed.rpt
 # The same activity on the clock tree's database, for the tree's own power.
 # The tree's new cells are not in the simulated netlist and take their
 # drivers' activity.
-$(POWER_DIR)/cts.rpt: $(POWER_DIR)/placed.saif $(RESULTS)/4_cts.odb scripts/power.tcl scripts/power_summary.py
-	POWER_DB=$(RESULTS)/4_cts.odb POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=cts POWER_TREE=1 \
-	  NLIC_ROOT=$(CURDIR) TYPICAL_LIBS="$(TYPICAL_LIBS)" KIT=$(KIT) SDC=constraints/func.sdc \
-	  $(PNR) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+$(POWER_DIR)/cts.rpt: $(POWER_DIR)/placed.saif $(CTS_DIR)/clock_layers.txt scripts/power.tcl scripts/power_summary.py
+	POWER_DEF=$(CTS_DIR)/nlic.def POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=cts POWER_TREE=1 \
+	  $(POWER) 2>&1 | tee $(POWER_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/power_summary.py --instances $(POWER_DIR)/cts_instances.tsv \
 	  --report $(POWER_DIR)/cts_power.rpt --annotation $(POWER_DIR)/cts_annotation.rpt \
 	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new

@@ -31,37 +31,35 @@ counting takes 37 s, so the counters are the next thing to speed up if the
 figure is to judge each RTL step quickly. The power script itself takes about
 10 s.
 
-On this tree 191,718 pins were annotated and 896 were not (99.53%):
+On this tree 191,718 pins were annotated and 1,346 were not (99.30%):
 
 =============  ===========  ===========  =========  ==========  ==================
 Group          Internal     Switching    Leakage    Total       Release 2.2
                (mW)         (mW)         (mW)       (mW)        sign-off (mW)
 =============  ===========  ===========  =========  ==========  ==================
-Clock          0.060        0.459        0.000      0.519       10.89
-Sequential     16.830       1.664        0.004      18.498      26.94
-Combinational  5.978        13.180       0.006      19.164      18.11
+Clock          0.064        0.459        0.000      0.523       10.89
+Sequential     25.835       1.664        0.004      27.503      26.94
+Combinational  6.107        13.180       0.006      19.293      18.11
 Macro          1.019        0.000        0.001      1.019       1.02
-Total          23.887       15.303       0.011      39.201      56.96
+Total          33.024       15.303       0.011      48.338      56.96
 =============  ===========  ===========  =========  ==========  ==================
 
-The placed figure is 17.8 mW below release 2.2's routed one. The placed
-design has no clock tree, so the 10.8 mW of clock buffers are missing (the
-clock group holds only the 21 gates). Combinational power is 1.05 mW higher,
-on placement parasitics and with the placed netlist's repair buffers. The
-flip-flops read 8.4 mW lower, and we have not found why. The same register
-with the same toggle counts has 25 to 30% less internal power here
-(``u_basis.u_multiplier_a.product[18]``: 5.61 uW against 7.31 uW at sign-off),
-and a 0.09 ns clock transition in place of the ideal edge lowers the
-sequential figure further, to 18.06 mW, so the clock slew is not the cause.
-The activity itself agrees with the sign-off's: for that register the
-sign-off's run gives ``Q`` 5.36e7 transitions a second at a duty of 0.367,
-which is the 77,902 transitions over the run and the duty that our counters
-wrote. Read onto run 30's routed database with placement estimates and with
-or without the constraints, the register still has 5.5 uW of internal power
-against the sign-off's 7.8 uW, so the gap lies in the power calculation on the
-same activity, which at sign-off reads extracted parasitics. Until that is
-found, the placed figure can rank RTL changes against each other but not
-against the 48.41 mW target. By unit the largest are the mixer
+The placed figure is 8.6 mW below release 2.2's routed one. The placed design
+has no clock tree, so the 10.8 mW of clock buffers are missing (the clock
+group holds only the 21 gates). The flip-flops read 0.56 mW and the
+combinational cells 1.18 mW higher, on placement parasitics and with the
+placed netlist's own repair buffers. By unit the largest are the mixer, the
+two taps, the basis generator, the delay line and the four regenerators.
+
+The power script runs in openroad on the stage's DEF. Its first version ran in
+the layout tool on the stage's database and gave the flip-flops 18.50 mW, a
+third less internal power than the sign-off's on the same activity (for
+``u_basis.u_multiplier_a.product[18]``, 5.5 uW against 7.8 uW). The activity
+itself agrees with the sign-off's: for that register the sign-off's run gives
+``Q`` 5.36e7 transitions a second at a duty of 0.367, which is the 77,902
+transitions over the run and the duty that our counters wrote. With the same
+SAIF and the placed DEF, openroad gives 7.9 uW for that register and the
+figures above. By unit the largest are the mixer
 (3.90 mW), the two taps (2.01 and 1.96 mW), the basis generator (1.94 mW), the
 delay line (1.52 mW) and each regenerator (1.30 to 1.38 mW).
 
@@ -106,13 +104,12 @@ reached the pins with 0.525 um of Metal2 and Metal3 each rather than 0.916 um.
 It has not been checked on a tree of short hops, where more of the wire is pin
 access.
 
-``make cts-power`` reads the same activity onto the tree's database, with the
+``make cts-power`` reads the same activity onto the tree's DEF, with the
 clocks propagated. The tree's own cells are not in the simulated netlist and
-take their drivers' activity (97.31% of the pins annotated). It gives the
-1,049 clock buffers 9.117 mW and the clock group 9.188 mW, against 8.644 mW
-for the clock group at sign-off on run 30's routed database. The flip-flops
-still read 18.125 mW there, so their gap to sign-off does not come from the
-missing tree either.
+take their drivers' activity (97.09% of the pins annotated). It gives 56.503
+mW in all: the 1,049 clock buffers 9.415 mW and the clock group 9.490 mW,
+sequential 26.892 mW, combinational 19.102 mW and macro 1.019 mW. Run 30's
+routed database read 54.492 mW at sign-off, with 8.644 mW in the clock group.
 
 The clock gates' enables are reported in each stage's ``gating.rpt``. On the
 routed database the 42 enable pins (``GATE`` and ``SCE`` of the 21 gates) have
@@ -204,7 +201,7 @@ clock gates was not ready, so neither the gate placement nor the leaf buffers
 have been seen on a tree with 30 to 60 gates. None of these databases went
 through a whole sign-off; only the checks named above ran. The power recovery
 and hold repair run only on global routes, so nothing is sized after detailed
-routing, and at its present margin it resizes nothing. The placed power figure's 8.4 mW gap in the flip-flops is not
-explained, and its simulation takes 13.5 minutes rather than about one. The
+routing, and at its present margin it resizes nothing. The placed power
+figure's simulation takes 13.5 minutes rather than about one. The
 clock-layer estimate has been compared with routed wires on two DEFs only,
 both of long-hop trees.

@@ -1,11 +1,17 @@
 # Power of a saved stage at the typical corner, on the workload's activity
+# This runs in openroad on the stage's DEF. The layout tool's own power
+# calculation gave the flip-flops a third less internal power than the
+# sign-off's on the same activity and layout.
 set dir $::env(POWER_DIR)
 set name $::env(POWER_NAME)
 
 foreach lib $::env(TYPICAL_LIBS) {
     read_liberty $lib
 }
-read_db $::env(POWER_DB)
+foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+}
+read_def $::env(POWER_DEF)
 
 # Once the tree is built the clocks are propagated, so clock pins see its slews
 if {[info exists ::env(POWER_TREE)]} {
@@ -27,9 +33,8 @@ if {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "global
 read_saif -scope nlic_tb/dut $::env(POWER_SAIF)
 report_activity_annotation > $dir/${name}_annotation.rpt
 
-# Groups and top instances
+# Groups
 report_power -digits 4 > $dir/${name}_power.rpt
-report_power -highest_power_instances 25 -digits 4 > $dir/${name}_top.rpt
 
 # Every instance, with its master and whether it drives a clock net
 set out [open $dir/${name}_instances.tsv w]
@@ -45,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
             set net_type CLOCK
         }
     }
-    set power [sta::instance_power [get_cells -quiet [$inst getName]]]
+    set power [sta::instance_power [get_cells -quiet [$inst getName]] [sta::cmd_scene]]
     puts $out [join [list [$inst getName] [$master getName] $net_type {*}$power] "\t"]
 }
 close $out
