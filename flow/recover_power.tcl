@@ -9,9 +9,9 @@ report_power -corner slow -digits 4 > $reports/5_1_power_before_recovery.rpt
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
 
-# The timing repairs on global routes can load an SRAM output beyond its
-# capacitance limit (seen at a history SRAM's A_DOUT[14]), and none of them
-# checks it, so the electrical repair runs once more.
+# The timing repairs on global routes and the recovery itself can leave slew
+# and capacitance misses, which only the electrical repair mends, so it runs
+# once more.
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -verbose
 detailed_placement
