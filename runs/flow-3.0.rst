@@ -25,7 +25,9 @@ result by group, by kind of cell and by unit, with the top instances. It fails
 when under 95% of the pins have simulated activity. ``POWER_REFERENCE`` names
 a sign-off instance table to compare with.
 
-The run took 13.5 minutes on a loaded machine. The simulator's own SAIF
+The run took 13.5 minutes on a loaded machine, and 12.0 minutes once the
+counters took each word as it is (two-state), with a byte-identical SAIF. The
+simulator's own SAIF
 tracing had not finished after half an hour, and the same run without any
 counting takes 37 s, so the counters are the next thing to speed up if the
 figure is to judge each RTL step quickly. The power script itself takes about
@@ -202,6 +204,6 @@ have been seen on a tree with 30 to 60 gates. None of these databases went
 through a whole sign-off; only the checks named above ran. The power recovery
 and hold repair run only on global routes, so nothing is sized after detailed
 routing, and at its present margin it resizes nothing. The placed power
-figure's simulation takes 13.5 minutes rather than about one. The
+figure's simulation takes 12 minutes rather than about one. The
 clock-layer estimate has been compared with routed wires on two DEFs only,
 both of long-hop trees.

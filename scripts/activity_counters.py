@@ -85,11 +85,11 @@ def main():
         "    settled[word] = latest[word];",
         "  endfunction",
         "",
-        "  function automatic void note(int word, logic [63:0] value);",
+        "  // The simulator runs two-state, so a word is taken as it is.",
+        "  function automatic void note(int word, bit [63:0] value);",
         "    if ($realtime != stamp[word])",
         "      settle(word);",
-        "    for (int bit_index = 0; bit_index < 64; bit_index++)",
-        "      latest[word][bit_index] = value[bit_index] === 1'b1;",
+        "    latest[word] = value;",
         "    stamp[word] = $realtime;",
         "  endfunction",
         "",
@@ -111,7 +111,7 @@ def main():
         "    #0;",
     ]
     for word in range(words):
-        lines.append(f"    for (int bit_index = 0; bit_index < 64; bit_index++) settled[{word}][bit_index] = word_{word}[bit_index] === 1'b1;")
+        lines.append(f"    settled[{word}] = word_{word};")
         lines.append(f"    latest[{word}] = settled[{word}];")
     lines += [
         "    for (int index = 0; index < NETS; index++)",
