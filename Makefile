@@ -56,7 +56,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing reports of a saved stage, by flow/stage_timing.tcl
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
-.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow \
+.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power cts-power \
   check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
@@ -76,7 +76,7 @@ $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
-$(eval $(call content_sum,grt,flow/global_route.tcl))
+$(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
 
 $(SUMS)/platform: FORCE
 	@mkdir -p $(@D)
@@ -142,7 +142,20 @@ $(CTS_DIR)/timing.rpt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl
 	STAGE_DB=$(RESULTS)/4_cts.odb STAGE_DIR=$(CTS_DIR) STAGE_PARASITICS=placement $(STAGE_TIMING) \
 	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(CTS_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
 
-cts: $(CTS_DIR)/timing.rpt
+# The tree's cells by level, and the clock-layer rule estimated on it, so that
+# a tree that would break the rule stops here rather than after routing
+TREE_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+$(CTS_DIR)/clock_layers.txt: $(RESULTS)/4_cts.odb scripts/cts_tree.tcl scripts/clock_layers.py
+	@mkdir -p $(CTS_DIR)
+	NLIC_ROOT=$(CURDIR) TREE_DB=$(RESULTS)/4_cts.odb TREE_DIR=$(CTS_DIR) TREE_LIBS="$(TYPICAL_LIBS)" TREE_SDC=flow/flow.sdc KIT=$(KIT) \
+	  $(PNR) scripts/cts_tree.tcl > $(CTS_DIR)/tree.log 2>&1 || { tail -5 $(CTS_DIR)/tree.log; exit 1; }
+	cat $(CTS_DIR)/tree.txt
+	python3 scripts/clock_layers.py --def $(CTS_DIR)/nlic.def $(addprefix --lef ,$(TREE_LEFS)) --design design.json \
+	  --report $@.new
+	mv $@.new $@
+
+cts: $(CTS_DIR)/timing.rpt $(CTS_DIR)/clock_layers.txt
 
 # Global route, its repairs and antenna repair
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(SUMS)/grt
@@ -184,6 +197,55 @@ $(FINAL_DIR)/timing.rpt: $(RESULTS)/6_final.def flow/stage_timing.tcl
 	  $(PNR) flow/stage_timing.tcl 2>&1 | tee $(FINAL_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
 
 final: gds $(FINAL_DIR)/timing.rpt
+
+# Power of the placed design on the workload's activity
+# The testbench's workload run on the placed netlist gives each net's toggles
+# and high time as SAIF, which the power script reads at the typical corner
+# with placement parasitics. POWER_REFERENCE can name a sign-off instance
+# table (power/instances.tsv) to compare with, by kind and by unit.
+POWER_DIR := $(BUILD)/power
+ACTIVITY_DIR := $(POWER_DIR)/activity
+ACTIVITY_NETLIST := $(PLACED_NETLIST)
+ACTIVITY_BENCH := tb/nlic_tb.sv tb/nlic_ahb_checker.sv
+ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_CELL_LIB := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYPICAL_LIBS := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+
+include tools/activity.mk
+
+# The power tool reads activity onto pins, so each net's figures go to the
+# cell pins on it.
+$(POWER_DIR)/placed.saif: $(ACTIVITY_SAIF) scripts/saif_pins.py
+	python3 scripts/saif_pins.py --netlist $(ACTIVITY_NETLIST) --saif $(ACTIVITY_SAIF) --out $@
+
+POWER_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+POWER = NLIC_ROOT=$(CURDIR) TYPICAL_LIBS="$(TYPICAL_LIBS)" POWER_LEFS="$(POWER_LEFS)" KIT=$(KIT) SDC=constraints/func.sdc \
+  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power.tcl
+
+$(POWER_DIR)/placed.rpt: $(POWER_DIR)/placed.saif $(PLACED_DEF) scripts/power.tcl scripts/power_summary.py
+	POWER_DEF=$(PLACED_DEF) POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=placed \
+	  $(POWER) 2>&1 | tee $(POWER_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/power_summary.py --instances $(POWER_DIR)/placed_instances.tsv \
+	  --report $(POWER_DIR)/placed_power.rpt --annotation $(POWER_DIR)/placed_annotation.rpt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new
+	mv $@.new $@
+	cat $@
+
+placed-power: $(POWER_DIR)/placed.rpt
+
+# The same activity on the clock tree's database, for the tree's own power.
+# The tree's new cells are not in the simulated netlist and take their
+# drivers' activity.
+$(POWER_DIR)/cts.rpt: $(POWER_DIR)/placed.saif $(CTS_DIR)/clock_layers.txt scripts/power.tcl scripts/power_summary.py
+	POWER_DEF=$(CTS_DIR)/nlic.def POWER_SAIF=$(POWER_DIR)/placed.saif POWER_DIR=$(POWER_DIR) POWER_NAME=cts POWER_TREE=1 \
+	  $(POWER) 2>&1 | tee $(POWER_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/power_summary.py --instances $(POWER_DIR)/cts_instances.tsv \
+	  --report $(POWER_DIR)/cts_power.rpt --annotation $(POWER_DIR)/cts_annotation.rpt \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) > $@.new
+	mv $@.new $@
+	cat $@
+
+cts-power: $(POWER_DIR)/cts.rpt
 
 # Pictures of the placed and the routed layout
 PICTURES := $(BUILD)/pictures

@@ -68,6 +68,8 @@ export PRE_DETAIL_PLACE_TCL = $(NLIC_FLOW)/padding.tcl
 # their inputs hold; runs/ records how far ahead. Port budgets follow the
 # tree's mean arrival, so the constraints are read again once the tree is
 # built, before timing repair.
+# The tree's leaf buffers and slew are set in its hook, since the flow has no
+# variables for them.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(NLIC_FLOW)/cts.tcl
@@ -80,7 +82,13 @@ export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
+# After the flow's own repairs on global routes, the power recovery sizes down
+# cells off the critical paths. It stops 0.3 ns short of zero slack at the slow
+# corner: with 0.1 ns a tap multiplier path came out 0.042 ns short at
+# sign-off, whose extraction and derates are not the flow's.
 export PRE_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NLIC_FLOW)/recover_power.tcl
+export RECOVER_SETUP_MARGIN = 0.3
 
 # Detailed route
 # Antenna repair after the route places diodes, so padding is set here too.
