@@ -52,11 +52,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $moved of the masters $gate_masters moved to the centre of their sinks"
 
-# Buffers on SRAM outputs beside their pins
-# The history SRAMs abut in a column, so the buffer that the placement repair
-# puts on a read output can land below the next SRAM, and the wire across it
-# breaks the output's capacitance limit once it is routed. Each such buffer
-# is moved onto its pin, and legalization takes it to the nearest free site.
+# Loads of SRAM outputs beside their pins
+# The history SRAMs abut in a column, so a buffer that the placement repair
+# puts on a read output, or the register that captures it, can land below the
+# next SRAM, and the wire across it breaks the output's capacitance limit once
+# it is routed. From each output we follow single loads through buffers to the
+# capturing register and move each of them onto the pin; legalization takes
+# them to the nearest free sites. The register then drives its own loads over
+# the longer wire, which the repairs after the tree buffer as they need.
 set pulled 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -66,23 +69,32 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-        if {[llength $loads] != 1} {
-            continue
-        }
-        set buffer [[lindex $loads 0] getInst]
-        if {![get_property [get_lib_cells -of_objects [get_cells [$buffer getName]]] is_buffer] || [$buffer isFixed]} {
-            continue
-        }
         lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
+        if {!$found} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set load [[lindex $loads 0] getInst]
+            set cell [get_lib_cells -of_objects [get_cells [$load getName]]]
+            if {[$load isFixed] || !([get_property $cell is_buffer] || [get_property $cell is_sequential])} {
+                break
+            }
+            $load setLocation $x $y
+            $load setPlacementStatus PLACED
             incr pulled
+            if {[get_property $cell is_sequential]} {
+                break
+            }
+            set net [[lindex [lmap pin [$load getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
         }
     }
 }
-puts "sram outputs: $pulled buffers moved onto their pins"
+puts "sram outputs: $pulled buffers and registers moved onto their pins"
 detailed_placement
 
 # Tree settings
