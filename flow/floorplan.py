@@ -25,6 +25,13 @@ SYNC_MODULES = ("nlic_sync", "nlic_reset_sync")
 UTILIZATION = 0.50
 ASPECT = 1.6
 
+# Release 2.1's core, frozen at its RTL freeze (1791.84 x 1122.66 um in a die
+# of 1807.2 x 1137.78 um). Later releases keep its outline, pins and abstract,
+# so the core is no longer sized from the netlist, which only sets the
+# utilization reported below.
+CORE_ROWS = 297
+CORE_SITES = 3733
+
 # Lengths in nanometres, the database unit
 NM = 1000
 MARGIN_ROWS = 2
@@ -89,18 +96,17 @@ def input_pins(path):
     return pins
 
 
-def spare_area(masters, cells):
+def spare_area(masters):
     """Area of the spare cells that the flow adds after global placement.
 
-    The group and the share are read from the flow's spare cell script, so the
-    outline counts the groups that the flow will need for this netlist. Tie
-    cells serve eight inputs each, as in the script."""
+    The group, the number of groups and the tie fanout are read from the flow's
+    spare cell script. Tie cells serve eight inputs each, as in the script."""
     text = SPARES.read_text()
     group = re.search(r"^set group \{\n(.*?)^\}", text, re.M | re.S)
-    share = re.search(r"expr \{int\(ceil\(([0-9.]+) \* \$cells / \$per_group\)\)\}", text)
+    needed = re.search(r"^set needed (\d+)$", text, re.M)
     fanout = re.search(r"^set fanout (\d+)", text, re.M)
-    if not group or not share or not fanout:
-        sys.exit(f"floorplan: cannot read the spare group, share or fanout from {SPARES}")
+    if not group or not needed or not fanout:
+        sys.exit(f"floorplan: cannot read the spare group, group count or fanout from {SPARES}")
     entries = [line.split() for line in group.group(1).splitlines() if line.split()]
     pins = input_pins(CELL_LEF)
     group_area, tied = 0, {"low": 0, "high": 0}
@@ -117,7 +123,7 @@ def spare_area(masters, cells):
     for level, count in tied.items():
         tie = masters[f"sg13g2_tie{'lo' if level == 'low' else 'hi'}"]
         group_area += math.ceil(count / int(fanout.group(1))) * tie[0] * tie[1]
-    groups = math.ceil(float(share.group(1)) * cells / len(entries))
+    groups = int(needed.group(1))
     return groups, groups * group_area
 
 
@@ -270,18 +276,15 @@ def main():
             continue
         scanned = master in flops and not is_sync_stage(name, syncs)
         cell_area += area(SCAN_FLOP if scanned else master)
-    spare_groups, spares = spare_area(masters, len(insts) - len(macros))
+    spare_groups, spares = spare_area(masters)
     cell_area += spares
     delays = sorted(name for master, name in macros if master == DELAY_SRAM)
     histories = sorted(name for master, name in macros if master == HISTORY_SRAM)
     if len(delays) != 2 or len(histories) != 4:
         sys.exit(f"floorplan: expected two {DELAY_SRAM} and four {HISTORY_SRAM}, found {delays} {histories}")
 
-    # Core of the starting utilization, long edge south, on the row and site grid
-    core_area = (cell_area + macro_area) / UTILIZATION
-    rows = round(math.sqrt(core_area / ASPECT) / row_h)
-    sites = math.ceil(core_area / (rows * row_h) / site_w)
-    core_w, core_h = sites * site_w, rows * row_h
+    # Frozen core, long edge south, on the row and site grid
+    core_w, core_h = CORE_SITES * site_w, CORE_ROWS * row_h
     margin_y = MARGIN_ROWS * row_h
     margin_x = ceil_to(margin_y, site_w)
     core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
@@ -416,7 +419,7 @@ def main():
         lines.append(f"place_pin -pin_name {{{bit}}} -layer {WEST_LAYER} -location {{0 {fmt(y)}}} -force_to_die_boundary")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"floorplan: core {fmt(core_w)} x {fmt(core_h)} um ({rows} rows of {sites} sites), "
+    print(f"floorplan: core {fmt(core_w)} x {fmt(core_h)} um ({CORE_ROWS} rows of {CORE_SITES} sites), "
           f"die {fmt(die[2])} x {fmt(die[3])} um, cells {cell_area / 1e6:.0f} um2 "
           f"({spare_groups} spare groups, {spares / 1e6:.0f} um2), "
           f"SRAMs {macro_area / 1e6:.0f} um2, utilization {100 * utilization:.2f}%, "

@@ -24,14 +24,11 @@ set group {
 set per_group [expr {[llength $group] / 3}]
 set fanout 8
 
-# Groups for 1% of the cells placed so far, macros aside
-set cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
-        incr cells
-    }
-}
-set needed [expr {int(ceil(0.01 * $cells / $per_group))}]
+# Groups
+# Release 2.1 placed 45 groups, 1% of its cells. Later releases keep that
+# count and its grid, so that the spare list in the integration notes and any
+# metal-only change planned on it stay valid.
+set needed 45
 
 # Keep-outs
 # A group's box must stay this far from every SRAM and placement blockage,
@@ -88,7 +85,7 @@ for {set columns 2} {$columns < 64} {incr columns} {
 if {[llength $points] < $needed} {
     error "spare_cells: no grid has room for $needed groups"
 }
-puts "spare_cells: $cells cells, $needed groups needed, grid $columns x $rows at\
+puts "spare_cells: $needed groups needed, grid $columns x $rows at\
     [format %.1f [expr {double($core_w) / $columns / $micron}]] x\
     [format %.1f [expr {double($core_h) / $rows / $micron}]] um, [llength $points] groups"
 
