@@ -506,3 +506,65 @@ rule on long new nets and the flag's compare at the limits.
        states the case. The model computes it the same way.
      - The model's own check (``model/check_model.py``), and the boosted
        bench run ``stalls`` against the model
+
+Release 3.0 plan
+----------------
+
+The plan for release 3.0, a power recovery of release 2.2's function from RTL
+in release 2.1's outline, was read by one reader who had only the statement
+of work, the specification and the change. The reader worked coefficient
+reads through the held operands, the new enables through the mutant check,
+a power-driven clock tree through the clock-layer rule, and a refused memory
+test start through a gated controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The bus reads a coefficient from the tap's operand register, which the
+       slot-3 access loads. With the operands held in every period without a
+       frame, the workload run's closing read of all twelve coefficients
+       (after the stream stops), a read before the marker, during a memory
+       test or with ``clean_ready`` low would return the last update operand.
+     - Serious
+     - An access loads the operand registers in slot 3 whether a frame runs
+       or not. The operand gate's enable holds the access term beside the
+       frame's slots.
+     - Bench runs ``workload`` (its closing coefficient check), ``ahb`` and
+       ``ahb_pulse:mbist_bus``, and make bench's memory test runs
+   * - D2
+     - Each new operand or clock-gate enable has a stuck-on mutant that
+       changes no output. The locked bench cannot catch it, and if the
+       sign-off's proof does not decide it in about a minute it counts as a
+       survivor, so two such draws fail the release's mutant bar.
+     - Serious
+     - Every register keeps its own load condition beside its gate, and each
+       new enable's extra loads stop at the next register, which loads only
+       when its value is used. The mutant check runs in CI from the first RTL
+       change.
+     - The sign-off's mutant check in CI and in the release run
+   * - D3
+     - Smaller buffers and one cluster per gate give short hops and many
+       gate-to-buffer nets above the leaves, whose pin access on Metal2 and
+       Metal3 eats the 5% allowance (94.81% with a 160 um buffer distance).
+     - Serious
+     - The trunk keeps release 2.1's 400 um buffer distance and its buffers,
+       only the leaves get the two smallest buffers, and the clock-layer
+       share is estimated on the clock-tree database before routing.
+     - make cts's clock-layer report, and the rule compliance report on the
+       routed DEF in the release run's own checks
+   * - D4
+     - With ``CONTROL`` at 0x00F a write of 1 to ``MBIST_CONTROL`` must set
+       ``REFUSED``, but a controller clocked only while a test starts or runs
+       never sees that edge.
+     - Serious
+     - The controller's gate opens in the cycle of every start write to
+       ``MBIST_CONTROL``, refused or not, and while ``BUSY`` is high.
+     - Bench run ``ahb_pulse:mbist_bus`` (the refused start) and make
+       bench's ``mbist_refused``
