@@ -672,8 +672,61 @@ Scan is full: every flip-flop except the synchronizer stages is a scan flip-flop
 (``sg13g2_sdfrbpq_1``), in eight chains, seven on ``clk`` and one on ``hclk``.
 ``test_mode`` bypasses the core reset synchronizer, holds the SRAM enables low
 while ``scan_en`` is high, and gates ``scan_out`` so that it is constant in
-``func``. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
-``scan_en``, on the coefficient, window, register-file and idle-carrier groups.
+``func``. Clock gates are ``sg13g2_slgcp_1`` behind ``nlic_clock_gate``, with
+their test enable on ``scan_en``, so every gate is open in ``shift``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 3.0 has 92 clock gates, where release 2.2 had 21 on the coefficient,
+window, register-file and idle-carrier groups. A register group gets a gate
+when it loads in fewer than about one cycle in four on the workload and has
+enough flip-flops to pay for the gate, and the tap operands get one for the
+operand hold below. Every gated register keeps its own load condition, and
+its gate's enable is that condition or a superset of it, ORed with the core
+reset, so that a gate held open changes no value. Registers that load in
+every slot stay on the free clock.
+
+==========================  =====  ==============================================
+Unit                        Gates  Groups behind gates (enable)
+==========================  =====  ==============================================
+Kernel tap, each            11     operands (slots 0 to 2 of a frame, an access
+                                   in slot 3, the error in slot 4), basis
+                                   operands, products (slots 1 to 3 and 5 to 7),
+                                   terms, steps, and the six coefficient words
+Combiner and basis          5      history (a shift or a restart), phi1 and phi3
+                                   results (slot 7), phi5 result, the two
+                                   multipliers' operands and products (their
+                                   four slots)
+Output                      2      copy of d (slot 7), error and the buffer's
+                                   second entry (slot 6)
+Composite delay             3      word assembly, line indices and d, read skid
+Sequencer                   3      wait counts and flags (slot 0), frame counts
+                                   and enables (slots 7 and 0), sample count
+Mixer and NCO               16     frame stages (running frames), the
+                                   combiner's x (slot 7), each carrier's output
+                                   (slot 2c), detectors, integrators and NCO
+                                   phases (each carrier's slot)
+Regenerator, each           8      window and datapath (as before), b, pending
+                                   result, frame position, unwrap, prediction,
+                                   prefetch
+Intake, each                1      skid entries, anchor and history pointers
+                                   (a take, pop, read or clear)
+Registers                   4      register file (as before), access fields and
+                                   read data, ``SAMPLES``, ``CLEANED``
+Memory test                 1      controller (every start write to
+                                   ``MBIST_CONTROL`` and while ``BUSY`` is high)
+==========================  =====  ==============================================
+
+The tap multipliers' operands load only in slots whose product or value is
+used. In slot 3 without a coefficient access, in slot 7 and in every period
+without a frame they hold their values, and the product registers after the
+arrays load only in the slots whose product is used, so a held operand
+reaches no accumulator, coefficient or output. A coefficient access loads the
+operands in slot 3 whether a frame runs or not, because the bus reads a
+coefficient from the operand register. The error is loaded once in slot 4 for
+the three update products. No internal latency moved, and every value is
+loaded in the same cycle as in release 2.2.
 
 Units
 -----
@@ -1199,6 +1252,15 @@ controller is held in a region between the delay SRAMs' pins and the history
 column, and each collar's registers and its select register in a 30 um band
 below their macro's pins, so the read data registers, the compare and the
 multiplexers sit together at each macro.
+
+Release 3.0 keeps release 2.1's outline, pins and abstract, so that the chip
+can take it in place of release 2.2. ``flow/floorplan.py`` no longer sizes the
+core from the netlist but holds it at 2.1's 297 rows of 3,733 sites, and the
+flow places 2.1's 45 spare groups on the same grid. Its output then equals
+2.1's line for line, SRAM places, pins and grid included. Release 3.0's
+netlist (50,207 cells, 767,065 um2 of cells counted as scan flip-flops, with
+the spares) starts at 50.8% utilization in that core. Sized from this netlist,
+as earlier releases were, the die would have grown to 1823.04 by 1145.34 um.
 
 Data flow sets the placement. Decisions enter on the south edge under the
 history column, which stands on the east edge from the north corner down, so
