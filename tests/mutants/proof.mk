@@ -23,3 +23,30 @@ cosine-proof: $(COSINE_CHECK)/answer
 	cat $<
 
 .PHONY: cosine-proof
+
+# Miter of the sequencer against mutant 28, whose enables take any value in
+# reset. The proof must pass, and it must fail where carrier_on is compared in
+# every cycle and where aligned may rise in the first cycle after reset.
+ENABLE_CHECK := build/mutants/enable_reset
+ENABLE_CHECK_FILES := tests/mutants/enable_reset_clock_gate.sv tests/mutants/enable_reset_check.sv \
+  tests/mutants/enable_reset_check.sby
+
+$(ENABLE_CHECK)/answer: rtl/nlic_sequencer.sv tests/mutants/enable_reset.diff $(ENABLE_CHECK_FILES) tests/mutants/proof.mk
+	rm -rf $(ENABLE_CHECK)
+	mkdir -p $(ENABLE_CHECK)
+	cp rtl/nlic_sequencer.sv $(ENABLE_CHECK_FILES) $(ENABLE_CHECK)/
+	cp rtl/nlic_sequencer.sv $(ENABLE_CHECK)/nlic_sequencer_mutant.sv
+	patch -p2 --no-backup-if-mismatch --quiet $(ENABLE_CHECK)/nlic_sequencer_mutant.sv < tests/mutants/enable_reset.diff
+	(cd $(ENABLE_CHECK) && /usr/bin/time -f "%e s" -o proof.seconds timeout 40m sby -f enable_reset_check.sby proof > proof.log 2>&1); \
+	  grep -q "DONE (PASS, rc=0)" $(ENABLE_CHECK)/proof.log || { tail -5 $(ENABLE_CHECK)/proof.log; echo "enable proof: no pass"; exit 1; }
+	for task in every_cycle loose; do \
+	  (cd $(ENABLE_CHECK) && timeout 10m sby -f enable_reset_check.sby $$task > $$task.log 2>&1); \
+	  grep -q "DONE (FAIL, rc=2)" $(ENABLE_CHECK)/$$task.log || { tail -5 $(ENABLE_CHECK)/$$task.log; echo "enable proof: $$task did not fail"; exit 1; }; \
+	done
+	{ grep -h "DONE" $(ENABLE_CHECK)/proof.log; cat $(ENABLE_CHECK)/proof.seconds; \
+	  grep -h "failed assertion\|DONE" $(ENABLE_CHECK)/every_cycle.log $(ENABLE_CHECK)/loose.log; } > $@
+
+enable-proof: $(ENABLE_CHECK)/answer
+	cat $<
+
+.PHONY: enable-proof
