@@ -50,3 +50,29 @@ enable-proof: $(ENABLE_CHECK)/answer
 	cat $<
 
 .PHONY: enable-proof
+
+# Bounded search for an output difference of mutant 106, the regenerator's
+# datapath gate with busy inverted, framed by the sequencer in normal
+# operation. The search must end in a counterexample, whose trace is left in
+# the run folder. The check's mixer task follows b into the mixer's outputs,
+# which takes far longer, so it is not run here.
+DATAPATH_CHECK := build/mutants/datapath_busy
+DATAPATH_CHECK_FILES := rtl/nlic_sequencer.sv rtl/nlic_rrc_rom.sv rtl/nlic_constellation_rom.sv \
+  rtl/nlic_sine_rom.sv rtl/nlic_multiply_add.sv rtl/nlic_mixer.sv tests/mutants/regen_clock_gate.sv tests/mutants/datapath_busy_check.sv tests/mutants/datapath_busy_check.sby
+
+$(DATAPATH_CHECK)/answer: rtl/nlic_regen.sv tests/mutants/regen_gates.diff tests/mutants/datapath_busy.diff \
+  $(DATAPATH_CHECK_FILES) tests/mutants/proof.mk
+	rm -rf $(DATAPATH_CHECK)
+	mkdir -p $(DATAPATH_CHECK)
+	cp $(DATAPATH_CHECK_FILES) rtl/nlic_regen.sv $(DATAPATH_CHECK)/
+	patch -p2 --no-backup-if-mismatch --quiet $(DATAPATH_CHECK)/nlic_regen.sv < tests/mutants/regen_gates.diff
+	cp $(DATAPATH_CHECK)/nlic_regen.sv $(DATAPATH_CHECK)/nlic_regen_mutant.sv
+	patch -p2 --no-backup-if-mismatch --quiet $(DATAPATH_CHECK)/nlic_regen_mutant.sv < tests/mutants/datapath_busy.diff
+	(cd $(DATAPATH_CHECK) && /usr/bin/time -f "%e s" -o search.seconds timeout 45m sby -f datapath_busy_check.sby search > search.log 2>&1); \
+	  grep -q "DONE (FAIL, rc=2)" $(DATAPATH_CHECK)/search.log || { tail -5 $(DATAPATH_CHECK)/search.log; echo "datapath search: no difference found"; exit 1; }
+	{ grep -h "failed assertion\|counterexample trace\|DONE" $(DATAPATH_CHECK)/search.log; tail -1 $(DATAPATH_CHECK)/search.seconds; } > $@
+
+datapath-search: $(DATAPATH_CHECK)/answer
+	cat $<
+
+.PHONY: datapath-search
