@@ -4,30 +4,37 @@ NLIC integration notes
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
 use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and TopMetal2
 is left to the chip. The die's origin is its lower-left corner, and every figure
-below is taken from there. The outline, pins, Metal5 tracks, spare cells and
-abstract are release 2.1's, which release 2.2 changes in metal only (Spares used
-by release 2.2), with timing models of its own. Sections that name release 2.0
-give figures measured on its layout and not taken again on release 2.1's;
-release 2.1's sign-off figures are in the run record Release 2.1 memory test and
-spare cells. The last section gives the figures in which releases 1.0 and 1.1
-differ.
+below is taken from there. These notes describe release 3.0, which implements
+release 2.2's function again from RTL with 92 clock gates in place of 21, to
+save power. It keeps
+release 2.1's outline, pins and pin order, SRAM places, Metal5 tracks, power
+grid and spare grid, so a chip planned for release 2.1 or 2.2 can take it
+unchanged (Hand-off views). Release 3.0's figures come from its sign-off record
+run on the build of this tree (commit ``a169733``, every check but DRC, all
+passed), from the project's own checks on the same build, or from
+``make clock-tree`` on its routed database. Sections that name release 2.0 give
+figures measured on its layout and not taken again since. Release 2.2 is a
+metal-only change of release 2.1's layout (Spares used by release 2.2). The
+last section gives the figures in which releases 1.0 and 1.1 differ.
 
 Outline
 -------
 
-``flow/floorplan.py`` sizes the core from the synthesized netlist, so the
-outline follows the netlist until RTL freeze. Release 2.1's outline was derived
-from the netlist of its RTL freeze (``1acb400``) and is fixed from there. The
-core holds the standard cells (every flip-flop counted as the scan flip-flop it
-becomes), the spare cells that the flow adds (Spare cells) and the six SRAMs
-at 50% utilization, and is a whole number of 3.78 um
-rows and 0.48 um sites. The die adds two rows (7.56 um, and 7.68 um across) on
+Release 2.1's outline was derived from the netlist of its RTL freeze
+(``1acb400``). Its core held the standard cells (every flip-flop counted as the
+scan flip-flop it becomes), the spare cells (Spare cells) and the six SRAMs at
+50% utilization, and is a whole number of 3.78 um rows and 0.48 um sites.
+Release 3.0 keeps that core. ``flow/floorplan.py`` holds it at 297 rows of
+3,733 sites instead of sizing it from the netlist, and its output equals release
+2.1's line for line. Release 3.0's netlist starts at 50.8% utilization there
+(Specification, Floorplan), and the routed block reaches 53.6% in the sign-off
+record run. The die adds two rows (7.56 um, and 7.68 um across) on
 each side for the pins and their first turns. The core's lower edge then lies on
 a multiple of 1.26 um, the period of the Metal5 tracks below, so the track
 pattern is the same whether it is counted from the die or from the rows.
 
 ================================  ==============================================
-Item                              Release 2.1 (um)
+Item                              Releases 2.1 to 3.0 (um)
 ================================  ==============================================
 Die                               1807.2 by 1137.78 (2.056 mm2)
 Core                              1791.84 by 1122.66, lower-left corner at
@@ -39,6 +46,7 @@ History SRAMs, carriers 0 to 3    Lower-left corners at x = 1562.72 and
                                   y = 1010.52, 846.72, 682.92 and 519.12
 ================================  ==============================================
 
+The rows and SRAM places in the table are read from release 3.0's routed DEF.
 The two delay SRAMs sit side by side in the north-west corner and the four
 history SRAMs in a column down the east edge with 45 um channels, all upright,
 so their pins on the lower edge face south into the logic and the channels.
@@ -102,9 +110,9 @@ SRAM strap, 0.58 um wide, long             0.58    0.24      0.24
 
 The pad is under 1 um long, so the kit's wider spacing for wide metal does not
 apply to it. The strap width of 0.58 um is the widest that keeps 0.24 um to both
-of its reserved neighbours. On release 2.0's routed DEF the compliance report of
-``make own-checks`` measured all 41,752 of our Metal5 shapes against such a wire
-on every reserved track and found none too near.
+of its reserved neighbours. On release 3.0's routed DEF the compliance report of
+the own checks measured all 48,578 of our Metal5 shapes against such a wire on
+every reserved track and found none too near.
 
 Power grid
 ----------
@@ -115,8 +123,8 @@ Layer                  Width (um)  Where
 Metal1 rails           0.44        Every row boundary, VDD and VSS alternating
 TopMetal1 stripes      16          The full height of the die; VDD at 25.2 +
                                    100.8 i um (i = 0 to 17) and VSS at 75.6 +
-                                   100.8 i um (i = 0 to 16) from the core's west
-                                   edge (centres), 18 and 17 stripes
+                                   100.8 i um (i = 0 to 17) from the core's west
+                                   edge (centres), 18 stripes of each net
 Metal5 straps          0.58        Over the SRAMs only, one net every 7.56 um,
                                    centred on y = 1.26 k um
 =====================  ==========  ==================================================
@@ -144,8 +152,8 @@ stripes. For the ir check we take the chip's TopMetal2 straps to run east-west
 at a pitch of 100.8 um, centred on y = 50.4 + 100.8 j um from the core's south
 edge (j = 0 to 10, so y = 57.96 to 1065.96 um from the die's origin), and the
 feed points are the crossings of those lines with our stripe centres. That
-gives 198 feed points on VDD and 187 on VSS, which ``flow/feed_points.py``
-writes from the routed DEF into ``signoff/nlic.toml``.
+gives 198 feed points on each net, which ``flow/feed_points.py`` writes from
+the routed DEF into ``signoff/nlic.toml``.
 
 When the grid was designed, on release 1.0's outline, we estimated the drop by
 hand, and the estimate has not been worked out again for release 2.0's smaller
@@ -166,24 +174,24 @@ Total                                          4.0
 That is 0.3% of the supply, a ninth of the limit, so the stripes could be
 spaced further apart for the drop alone.
 
-The ir check of release 2.0's sign-off run (Runs, Release 2.0 area recovery)
-replaces this estimate. It solved each net with the power of the bench's
-workload run at the typical corner, 54.71 mW at 1.2 V, and held a 16 um square
-of TopMetal1 at the ideal supply on each of the net's feed points. The power
-leaves out glitches, because its activity comes from a simulation without cell
-delays.
+The ir check of release 3.0's sign-off record run replaces this estimate. It
+solved each net with the power of the bench's ``workload`` run at the typical
+corner, 40.60 mW at 1.2 V, with ideal supplies at the net's 198 feed points. The
+power leaves out glitches, because its activity comes from a simulation without
+cell delays.
 
 =====  ===========  ==========  ============  =====
 Net    Feed points  Worst drop  Of the 1.2 V  Limit
 =====  ===========  ==========  ============  =====
-VDD    198          3.90 mV     0.32%         3%
-VSS    187          4.30 mV     0.36%         3%
+VDD    198          3.78 mV     0.31%         3%
+VSS    198          4.03 mV     0.34%         3%
 =====  ===========  ==========  ============  =====
 
-The check puts the worst point on VDD at an inverter (``_045515_``) and on VSS
-at a clock buffer (``clkbuf_8_33_0_clk``). The estimate spreads the current
-evenly along the rails, and the check's VSS figure lies above it although the
-power is lower. The drop was computed at the typical corner only.
+The check puts the worst point on each net at a clock buffer
+(``clkbuf_2_2__f_clk`` on VDD and ``clkbuf_7_8_0_clk`` on VSS). The estimate
+spreads the current evenly along the rails, and the check's VSS figure
+already reaches it at 40.60 mW against the estimate's 100 mW. The drop was
+computed at the typical corner only.
 
 Density
 -------
@@ -193,11 +201,11 @@ left density unchecked. Every
 density rule of the kit is therefore left to the chip, which judges it on the
 merged layout: at least 35% of Metal1 to Metal5 and 25% of TopMetal1 and
 TopMetal2 over the chip, and at least 25% of Metal1 to Metal5 in every 800 by
-800 um window, stepped by 400 um. The block is 1,792 um wide, so a column of
-those windows always lies within its width. It is only 1,123 um tall, so a
+800 um window, stepped by 400 um. The block is 1,807 um wide, so a column of
+those windows always lies within its width. It is only 1,138 um tall, so a
 window lies wholly inside it only where the chip puts a window row's lower edge
-in the block's lowest 322.66 um, and elsewhere some window still has more than
-722 um of its height over the block. Either way the chip's fill has to go into
+in the block's lowest 337.78 um, and elsewhere some window still has more than
+737 um of its height over the block. Either way the chip's fill has to go into
 the block's own area as well as around it.
 
 We counted the density of each layer once with KLayout, not by a committed
@@ -234,56 +242,74 @@ the insertion delay below when it balances its own tree. The port budgets of
 both clocks are measured from the mean arrival at the port registers, so a chip
 that balances to the mean register insertion sees the budgets as specified.
 
-The figures come from the sessions of ``make clock-tree``
-(``scripts/clock_tree.tcl`` and its summary) on release 2.0's routed database,
-the one its sign-off run checked (Runs, Release 2.0 area recovery), timed one
-corner per session with parasitics extracted from the layout by the kit's
-nominal rules. Insertion delay is the arrival at a sink's clock pin after the
-port, without derates, in ns. Sign-off times the slow corner with maximum RC and
-puts the mean ``clk`` arrival at the port registers at 1.286 ns there, so a chip
-that balances against the slow corner should take sign-off's figure.
+The figures come from ``make clock-tree`` (``scripts/clock_tree.tcl`` and its
+summary) on release 3.0's routed database, the one its sign-off record run
+checked, timed one corner per session with parasitics extracted from the layout
+by the kit's nominal rules. Insertion delay is the arrival at a sink's clock pin
+after the port, without derates, in ns. Sign-off times the slow corner with
+maximum RC and puts the mean ``clk`` arrival at the port registers at 1.598 ns
+there, with 0.090 ns of skew among them, so a chip that balances against the
+slow corner should take sign-off's figure.
 
 =========================================  ======  ======  ======
 ``clk``                                    slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   1.124   0.730   0.501
-Registers, insertion mean                  1.201   0.777   0.535
-Registers, insertion max                   1.282   0.824   0.565
-Registers, skew                            0.158   0.094   0.064
-SRAM clock pins, insertion min             0.464   0.307   0.218
-SRAM clock pins, insertion mean            0.819   0.533   0.373
-SRAM clock pins, insertion max             1.167   0.754   0.522
+Registers, insertion min                   1.426   0.912   0.612
+Registers, insertion mean                  1.511   0.966   0.648
+Registers, insertion max                   1.590   1.014   0.680
+Registers, skew                            0.164   0.102   0.069
+SRAM clock pins, insertion min             0.859   0.548   0.367
+SRAM clock pins, insertion mean            1.114   0.711   0.478
+SRAM clock pins, insertion max             1.319   0.842   0.570
 =========================================  ======  ======  ======
 
 =========================================  ======  ======  ======
 ``hclk``                                   slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   0.489   0.318   0.221
-Registers, insertion mean                  0.495   0.321   0.223
-Registers, insertion max                   0.498   0.323   0.225
-Registers, skew                            0.009   0.005   0.004
+Registers, insertion min                   0.711   0.453   0.309
+Registers, insertion mean                  0.716   0.457   0.312
+Registers, insertion max                   0.723   0.462   0.315
+Registers, skew                            0.012   0.008   0.006
 =========================================  ======  ======  ======
 
-The ``clk`` tree reaches 5,269 registers and the six SRAM clock pins through
-562 buffers, 409 inverters and 21 clock gates, with 10 to 13 levels from the
-port to a register. The SRAMs are clocked early on purpose, 0.38 ns ahead of
-the registers' mean at the slow corner, which gives their read data time to
-reach the capture registers: the two delay SRAMs sit at levels 6 and 7 and the
-four history SRAMs at levels 9 to 11. The ``hclk`` tree reaches 88 registers
-through 21 inverters and no buffer, all at level 6.
+The ``clk`` tree reaches 5,399 registers and the six SRAM clock pins through
+1,333 buffers and 92 clock gates, with no inverter, and has 8 to 10 levels from
+the port to a register. The SRAMs are clocked early on purpose, 0.397 ns ahead
+of the registers' mean at the slow corner, which gives their read data time to
+reach the capture registers. The two delay SRAMs sit at levels 5 and 6 and the
+four history SRAMs at levels 7 to 9. The ``hclk`` tree reaches 88 registers
+through 18 buffers, all at level 5.
+
+Above the gates the ``clk`` tree keeps release 2.1's trunk, with 400 um between
+buffers (``flow/cts.tcl``). Before the tree is built each gate is moved to the
+centre of the registers it drives, and the leaf clusters use ``sg13g2_buf_1``
+and ``sg13g2_buf_2`` only. On the routed DEF, 1,049 of the 1,351 buffers of
+both trees drive registers or SRAMs, 247 of them ``sg13g2_buf_1`` and 802
+``sg13g2_buf_2``. The other 302, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``,
+drive only buffers and gates. We counted these from the DEF's nets once, not
+with a committed script.
 
 Each clock gate is an ``sg13g2_slgcp_1`` whose scan enable is ``scan_en``, so
-that the gated registers shift, and drives one net to its registers. 2,065 of
-the ``clk`` registers sit behind a gate.
+that the gated registers shift, and drives one net to its leaf buffers. The
+specification (Clock gating) gives the groups behind each unit's gates and
+their enables. Of the 5,399 ``clk`` registers, 4,830 sit behind a gate. The
+level below is that of the gate itself, counted from the port.
 
-=============================================  =====  =========  ===============
-Gate                                           Count  Registers  Level
-=============================================  =====  =========  ===============
-Regenerator data path, one per carrier         4      194 each   7 or 8
-Regenerator symbol window, one per carrier     4      176 each   9
-Tap products, real and imaginary per order     12     18 each    9 or 10
-Register file                                  1      369        8
-=============================================  =====  =========  ===============
+=========================  =====  =========  ======
+Unit                       Gates  Registers  Level
+=========================  =====  =========  ======
+Kernel tap, each of 2      11     367        6 or 7
+Combiner and basis         5      499        6 or 7
+Output                     2      84         6
+Composite delay            3      116        7
+Sequencer                  3      119        6 to 8
+Mixer and NCO              16     804        5 to 7
+Regenerator, each of 4     8      426        5 to 9
+Intake, each of 4          1      57         5 to 7
+Registers                  4      491        5 to 7
+Memory test                1      51         7
+Total                      92     4,830
+=========================  =====  =========  ======
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +339,8 @@ Read data                       clk to hclk   Qualified. Held by the core while 
 Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period, from the
 launching register to the first synchronizer stage or to the register that takes
 the held data, with clock latency left out and no hold check. The same bounds
-stand in both modes. The crossings check of release 2.0's sign-off run counted
-5,009 crossings, every one behind one of these schemes or the reset
+stand in both modes. The crossings check of release 3.0's sign-off record run
+counted 5,522 crossings, every one behind one of these schemes or the reset
 synchronizer, and none unlisted. That check judges structure only. The stability
 of the held data rests on the handshake, which the bench's ``ahb``,
 ``core_reset`` and ``ahb_reset`` runs exercise in simulation.
@@ -384,24 +410,24 @@ Scan
 
 Scan is full. Every flip-flop except the eight synchronizer stages, four on each
 clock, is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where
-timing repair upsized it), 5,349 in all. They form eight chains, and no chain
+timing repair upsized it), 5,479 in all. They form eight chains, and no chain
 crosses between the clocks.
 
 =====  =========  ==========  ==============  ===============
 Chain  Clock      Flip-flops  Input           Output
 =====  =========  ==========  ==============  ===============
-0      ``clk``    752         ``scan_in[0]``  ``scan_out[0]``
-1      ``clk``    752         ``scan_in[1]``  ``scan_out[1]``
-2      ``clk``    752         ``scan_in[2]``  ``scan_out[2]``
-3      ``clk``    752         ``scan_in[3]``  ``scan_out[3]``
-4      ``clk``    752         ``scan_in[4]``  ``scan_out[4]``
-5      ``clk``    752         ``scan_in[5]``  ``scan_out[5]``
-6      ``clk``    753         ``scan_in[6]``  ``scan_out[6]``
+0      ``clk``    770         ``scan_in[0]``  ``scan_out[0]``
+1      ``clk``    771         ``scan_in[1]``  ``scan_out[1]``
+2      ``clk``    771         ``scan_in[2]``  ``scan_out[2]``
+3      ``clk``    770         ``scan_in[3]``  ``scan_out[3]``
+4      ``clk``    771         ``scan_in[4]``  ``scan_out[4]``
+5      ``clk``    771         ``scan_in[5]``  ``scan_out[5]``
+6      ``clk``    771         ``scan_in[6]``  ``scan_out[6]``
 7      ``hclk``   84          ``scan_in[7]``  ``scan_out[7]``
 =====  =========  ==========  ==============  ===============
 
-The lengths are those of release 2.0's routed netlist, as the scan shift check
-of ``make own-checks`` reported them.
+The lengths are those of release 3.0's routed netlist, as the scan shift check
+of the own checks reported them on the build of its sign-off record run.
 
 ===========================  ==================  ==================
 Port                         ``func``            ``shift``
@@ -434,10 +460,10 @@ in the routed netlist from ``scan_out`` back to ``scan_in``, requires the
 ``test_mode`` gate, one clock on each chain and every scan flip-flop on exactly
 one chain, and then simulates a shift of 384 bits through all eight chains at
 once, comparing every bit that comes out. The simulation has no delays, and the
-shift timing is sign-off's ``shift`` mode. On release 2.0's routed netlist the
-check passed, and in its sign-off run (Runs, Release 2.0 area recovery) the
-``shift`` mode's worst slack over the three corners was +1.347 ns for setup and
-+0.085 ns for hold.
+shift timing is sign-off's ``shift`` mode. On release 3.0's routed netlist the
+check passed, and in its sign-off record run the ``shift`` mode's worst slack
+over the three corners was +1.150 ns for setup (slow) and +0.059 ns for hold
+(fast).
 
 The block ships no test patterns, no test protocol and no constraints for a
 capture mode, and sign-off timed only ``func`` and ``shift``. Pattern
@@ -448,23 +474,23 @@ are the crossings above, which a capture that pulses both clocks has to mask.
 SRAMs
 ~~~~~
 
-The block does not test its six SRAMs. Each kit macro has a second set of ports
-for a BIST (``A_BIST_EN`` selects ``A_BIST_CLK``, ``A_BIST_MEN``,
-``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
-``A_BIST_BM`` in place of the functional ports). Our wrappers
-(``nlic_sram_256x16`` and ``nlic_sram_256x48``) tie all of them inactive, with
-``A_BIST_EN`` low, and bring none of them out, and the block has no memory BIST
-of its own. Scan does not reach the SRAMs either. The shift holds their enables
-low, and for pattern generation they are black boxes between the scan flip-flops
-that drive their inputs and those that capture their outputs. The streams reach
-the SRAMs only through the signal processing, and no test has been written that
-uses them for the SRAMs.
+Scan does not reach the six SRAMs. The shift holds their enables low, and for
+pattern generation they are black boxes between the scan flip-flops that drive
+their inputs and those that capture their outputs. The block tests them itself
+with a memory built-in self-test that runs March C- on all six macros at once,
+started and read by software over AHB-Lite (NLIC interface, Memory test). The
+test reaches each macro through its functional port, by a 2:1 multiplexer in
+each SRAM wrapper, and the specification (Memory built-in self-test) says what
+it leaves untested.
 
-A chip that needs the SRAMs tested cannot add the test around the block as it is
-delivered. The block would need a new version, whose wrappers bring the BIST
-ports out to new pins for a BIST controller on the chip, or which holds a BIST
-controller of its own. Either changes the RTL, the pins and the layout, so it
-has to be decided before the chip's floorplan is fixed.
+Each kit macro also has a second set of ports for a BIST (``A_BIST_EN`` selects
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` in place of the functional
+ports). Our wrappers (``nlic_sram_256x16`` and ``nlic_sram_256x48``) tie all of
+them inactive, with ``A_BIST_EN`` low, and bring none of them out. A chip that
+wants to test the macros with a BIST of its own would need a new version of
+the block with those ports brought out to pins, which changes the RTL, the
+pins and the layout.
 
 Spare cells
 -----------
@@ -473,12 +499,13 @@ The block carries spare cells in its base layers, so that a later fix can be
 made by changing metal only. They stand in groups at the points of a regular
 grid over the core. Every group holds the same cells: two NAND2, two NOR2, two
 inverters, a buffer, a MUX2, an XOR2, an AND-OR and one scan flip-flop, all of
-drive 1 or 2. We size the spares at about 1% of the placed cells. The
-placement hook (``flow/spare_cells.tcl``) counts the cells after global
-placement, works out how many groups that takes, and picks the coarsest grid
-with the core's aspect ratio that has enough points clear of the SRAMs, their
-keep-outs and the channels between the history SRAMs by 10 um. Points that are
-not clear get no group. In a group the flip-flop and the tie cells go on the
+drive 1 or 2. Release 2.1 sized the spares at about 1% of its placed cells,
+which gave 45 groups, and later releases hold that count. The placement hook
+(``flow/spare_cells.tcl``) asks for 45 groups and picks the coarsest grid with
+the core's aspect ratio that has enough points clear of the SRAMs, their
+keep-outs and the channels between the history SRAMs by 10 um. In release 2.1's
+core this gives release 2.1's grid, so every group keeps its name and grid
+point. Points that are not clear get no group. In a group the flip-flop and the tie cells go on the
 point's row and the gates on the row above, and the detailed placer then moves
 them to legal sites nearby.
 
@@ -510,8 +537,8 @@ chain and its clock leaf, so the chains and the tree need no change.
 
 .. Generated by scripts/spare_table.py from the routed DEF (make spare-table).
 
-The routed block of commit ``d4f55e5`` holds 495 spare cells in 45 groups, 0.90%
-of its 55,049 standard cells (fill aside), and 135 tie cells that hold their
+The routed block of commit ``c961c0b`` holds 495 spare cells in 45 groups, 0.86%
+of its 57,672 standard cells (fill aside), and 135 tie cells that hold their
 inputs. The grid has 9 columns and 6 rows of 199.1 um by 187.1 um over the core,
 and 9 of its points lie too near an SRAM or a keep-out and have no group.
 
@@ -539,62 +566,75 @@ the group's cells as placed.
 =============  ===  ======  =======  =======
 Group          Row  Column  x (um)   y (um)
 =============  ===  ======  =======  =======
-``spare_0_0``  0    0       107.52   103.95
-``spare_0_1``  0    1       302.40   103.95
-``spare_0_2``  0    2       508.08   102.06
-``spare_0_3``  0    3       704.16   103.95
-``spare_0_4``  0    4       902.40   100.17
-``spare_0_5``  0    5       1100.40  102.06
-``spare_0_6``  0    6       1302.24  103.95
-``spare_0_7``  0    7       1503.84  103.95
-``spare_0_8``  0    8       1700.40  102.06
-``spare_1_0``  1    0       105.84   291.06
-``spare_1_1``  1    1       305.52   294.84
-``spare_1_2``  1    2       505.20   289.17
-``spare_1_3``  1    3       706.08   291.06
-``spare_1_4``  1    4       901.68   291.06
-``spare_1_5``  1    5       1097.28  294.84
-``spare_1_6``  1    6       1295.76  291.06
-``spare_1_7``  1    7       1493.52  291.06
-``spare_1_8``  1    8       1691.76  291.06
-``spare_2_0``  2    0       113.04   476.28
-``spare_2_1``  2    1       307.44   476.28
-``spare_2_2``  2    2       503.04   478.17
-``spare_2_3``  2    3       706.56   476.28
-``spare_2_4``  2    4       900.24   476.28
-``spare_2_5``  2    5       1100.40  472.50
-``spare_2_6``  2    6       1300.56  478.17
-``spare_2_7``  2    7       1502.88  478.17
-``spare_2_8``  2    8       1701.36  474.39
-``spare_3_0``  3    0       104.64   665.28
-``spare_3_1``  3    1       306.24   665.28
-``spare_3_2``  3    2       505.44   665.28
-``spare_3_3``  3    3       701.52   667.17
-``spare_3_4``  3    4       902.88   665.28
-``spare_3_5``  3    5       1091.52  663.39
-``spare_3_6``  3    6       1298.64  667.17
-``spare_3_7``  3    7       1499.28  665.28
-``spare_4_0``  4    0       104.64   852.39
-``spare_4_1``  4    1       306.72   852.39
-``spare_4_2``  4    2       500.16   852.39
-``spare_4_3``  4    3       704.16   848.61
-``spare_4_4``  4    4       905.28   852.39
-``spare_4_5``  4    5       1098.72  852.39
-``spare_4_6``  4    6       1301.52  844.83
-``spare_4_7``  4    7       1504.32  846.72
-``spare_5_6``  5    6       1301.04  1037.61
-``spare_5_7``  5    7       1496.88  1039.50
+``spare_0_0``  0    0       106.80   102.06
+``spare_0_1``  0    1       305.04   102.06
+``spare_0_2``  0    2       506.40   103.95
+``spare_0_3``  0    3       701.04   102.06
+``spare_0_4``  0    4       904.32   103.95
+``spare_0_5``  0    5       1103.52  102.06
+``spare_0_6``  0    6       1297.20  102.06
+``spare_0_7``  0    7       1502.88  103.95
+``spare_0_8``  0    8       1697.04  103.95
+``spare_1_0``  1    0       104.16   292.95
+``spare_1_1``  1    1       302.88   291.06
+``spare_1_2``  1    2       506.16   291.06
+``spare_1_3``  1    3       702.00   292.95
+``spare_1_4``  1    4       900.96   292.95
+``spare_1_5``  1    5       1107.36  292.95
+``spare_1_6``  1    6       1296.96  289.17
+``spare_1_7``  1    7       1498.80  292.95
+``spare_1_8``  1    8       1698.48  292.95
+``spare_2_0``  2    0       105.12   476.28
+``spare_2_1``  2    1       303.36   478.17
+``spare_2_2``  2    2       503.52   474.39
+``spare_2_3``  2    3       706.08   476.28
+``spare_2_4``  2    4       897.12   478.17
+``spare_2_5``  2    5       1099.20  480.06
+``spare_2_6``  2    6       1298.88  478.17
+``spare_2_7``  2    7       1498.56  478.17
+``spare_2_8``  2    8       1703.76  470.61
+``spare_3_0``  3    0       108.96   665.28
+``spare_3_1``  3    1       308.88   667.17
+``spare_3_2``  3    2       507.84   665.28
+``spare_3_3``  3    3       702.00   667.17
+``spare_3_4``  3    4       903.12   667.17
+``spare_3_5``  3    5       1099.68  665.28
+``spare_3_6``  3    6       1303.20  669.06
+``spare_3_7``  3    7       1501.20  667.17
+``spare_4_0``  4    0       105.12   850.50
+``spare_4_1``  4    1       301.44   850.50
+``spare_4_2``  4    2       500.88   852.39
+``spare_4_3``  4    3       702.24   850.50
+``spare_4_4``  4    4       904.08   850.50
+``spare_4_5``  4    5       1104.24  854.28
+``spare_4_6``  4    6       1300.56  844.83
+``spare_4_7``  4    7       1502.40  842.94
+``spare_5_6``  5    6       1297.68  1039.50
+``spare_5_7``  5    7       1500.00  1039.50
 =============  ===  ======  =======  =======
 
 .. End of the generated spare cell tables.
 
+The 45 groups of release 3.0 stand at the same grid points as release 2.1's,
+but the detailed placer legalized them among different cells, so no group
+centre equals release 2.1's. The centres differ from release 2.1's by at most
+10.08 um in x and 7.56 um (two rows) in y. Release 2.1's places, from its
+routed block of commit ``d4f55e5``, are in these notes as they stand at commit
+``c961c0b``, and release 2.2 keeps them. In release 3.0 all 495 spares are
+tied again. On its routed DEF every gate input and every flip-flop's ``D`` and
+``RESET_B`` lie on a tie net, and no gate output has a load.
+
 Spares used by release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section applies to release 2.2's layout only. Release 3.0 builds ``SAT``
+and ``ID`` from its RTL and uses no spare.
+
 Release 2.2 takes 24 of the 495 spares into use in metal only, in four groups
 (run record Release 2.2 metal-only ECO). Every other spare stays tied as
-release 2.1 left it. ``eco/patch.py`` chooses the groups nearest to the nets
-that each part taps and writes the list into ``build/eco/reports/patch.txt``.
+release 2.1 left it. ``eco/patch.py`` of release 2.2's tree (``ee2b5ec``)
+chooses the groups nearest to the nets that each part taps and writes the list
+into ``build/eco/reports/patch.txt``.
 
 ==============  =========================================  ==================  =====================
 Group           Cells used                                 Place of the flop   Function
@@ -613,8 +653,9 @@ The three flip-flops keep their clock leaf and their place on the scan chain.
 Their D pins take the new logic and their RESET_B pins the core reset net of
 their nearest neighbour in place of the tie. After release 2.2 the spares left
 are 85 NOR2, 84 NAND2, 45 XOR2, 45 buffers, 44 MUX2, 44 ``sg13g2_inv_2``, 41
-``sg13g2_inv_1``, 41 AND-OR and 42 scan flip-flops. The tables above give
-release 2.1's places of every group.
+``sg13g2_inv_1``, 41 AND-OR and 42 scan flip-flops. The flip-flop places above
+are release 2.2's. The group places of releases 2.1 and 2.2 are given under
+Spare cells.
 
 Hand-off views
 --------------
@@ -624,16 +665,33 @@ of them come from the routed database of the flow. A view is made again when the
 routed database, the constraints or the scripts that make it change in content.
 The command ends with two checks, and both must print PASS. ``make signoff``
 builds the views ahead of the sign-off command and runs both checks again after
-it (Checks). Release 2.0's abstract, three timing models, two constraint files
-and pin order are also committed in ``views/2.0/``, and the sign-off
-``rebuilt`` check holds them equal to the ones just built. The committed models
-were written before the models' delay setting changed (Timing models), so the
-models that this tree writes from release 2.0's layout differ from them in
-their hold arcs, and ``rebuilt`` fails on the three ``.lib`` files until the
-next release commits views of its own. The abstract, constraint files and pin
-order built from release 2.0's layout are still byte-identical to the committed
-ones. Release 1.0's views stay in ``views/`` and release 1.1's in
-``views/1.1/``.
+it (Checks).
+
+Release 3.0's abstract, three timing models, two constraint files and pin order
+are committed in ``views/3.0/``. The sign-off ``rebuilt`` check holds them
+equal to the ones built from the routed database, and in release 3.0's sign-off
+record run it found all seven equal, the models entry by entry. Against
+release 2.1's committed views they compare as follows.
+
+================  ==============================================================
+View              Release 3.0 against release 2.1
+================  ==============================================================
+Pin order         ``nlic_pins.csv`` is byte-identical.
+Abstract          ``nlic.lef`` has the same size, pins, supply pins and
+                  blockages. Only the pins' antenna areas differ, since they
+                  follow the routing.
+Constraints       ``nlic_func.sdc`` and ``nlic_shift.sdc`` differ only in the two
+                  reference pins of the port budgets (Constraints).
+Timing models     New, written from release 3.0's layout.
+Other views       ``nlic.gds``, ``nlic.v``, ``nlic_pg.v`` and the SPEF files are
+                  new. ``make views`` builds them, and they are not committed.
+================  ==============================================================
+
+Earlier views stay in ``views/`` (1.0), ``views/1.1/``, ``views/2.0/``,
+``views/2.1/`` and ``views/2.2/``. The models in ``views/2.0/`` were written
+before the models' delay setting changed (Timing models), so they differ in
+their hold arcs from the models that this tree's scripts write from release
+2.0's layout.
 
 ================  ==========================================  ===============================  ==================
 File              Contents                                    Made by                          Corner
@@ -702,8 +760,8 @@ Setup, clock-to-output and clock tree figures are unchanged.
 A model holds setup and hold arcs from ``clk`` or ``hclk`` on every timed input,
 clock-to-output arcs on every output, and the clock tree delay of both clock
 ports. The arcs count from the clock ports, so they include our clock tree
-(about 1.2 ns on ``clk`` at the slow corner, the model's ``max_clock_tree_path``),
-and the chip's tree must allow for that latency. ``rst_n`` has a setup arc only,
+(1.47 ns on ``clk`` at the smallest input slew in release 3.0's slow model, its
+``max_clock_tree_path``), and the chip's tree must allow for that latency. ``rst_n`` has a setup arc only,
 because the constraints give it no hold relation. Some ports have no arcs in
 functional mode: ``scan_en`` and ``test_mode`` are held by case analysis,
 ``scan_out`` is held low, and ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not
@@ -773,6 +831,12 @@ models gave 483 port checks at each corner within -4.7 to +0.8 ps (slow), -5.0
 to +0.4 ps (typical) and -3.9 to +0.3 ps (fast) of flat timing in the release
 run of commit ``ee2b5ec``. They are committed in ``views/2.2/``.
 
+Release 3.0's views in ``views/3.0/`` were written by ``make views`` on the
+build of its sign-off record run, and the ``rebuilt`` check of that run found
+them equal to the build's views. The views check's port slack comparison for
+that build is not kept in the build folder, and we did not run the check again
+for these notes, so no release 3.0 figures are given for it here.
+
 The release 2.0 slow and typical models fail at ``dec1_valid``, whose hold slack
 they give as -0.207 and -0.155 ns where the flat netlist gives -0.161 and
 -0.124 ns. Every hold check of the new models lies within 3 ps of the flat
@@ -817,24 +881,28 @@ Constraints
 ``nlic_func.sdc`` and ``nlic_shift.sdc`` are the mode's own constraints, with
 their comments and the written reason of every exception, made to stand alone.
 The mode's own files count the port budgets from the register nearest the mean
-clock arrival, which a helper of the sign-off command finds once the tree is
-built. ``flow/standalone_sdc.py`` drops that helper and writes the register it
+clock arrival, which a procedure of the sign-off command finds once the tree is
+built. ``flow/standalone_sdc.py`` drops that procedure and writes the register it
 found on the routed block in its place (``-reference_pin``), so every port delay
 is a number against a named clock pin, and the file sources nothing. A file is
 handed over only when it gives exactly the report of the mode's own file: worst
 slack, total negative slack, ``check_setup`` and the 100 worst endpoints of each
 path group at the slow and fast corners (1,493 lines alike for func and 1,489
-for shift in release 2.0). The reference pins name the block's own registers, so
+for shift, both in release 2.0 and in the views of release 3.0's sign-off
+record build). The reference pins name the block's own registers, so
 the files time the block's netlist with its SPEF, not a model, and a chip that
-reads them flat must add the block's instance path to those names. Release 2.0's
-files, in both modes, count the ``clk`` budgets from
-``g_carrier[3].u_regen.sum_i[0]`` and the ``hclk`` budgets from
-``u_ahb.write_data[11]``, both registers of its netlist (``nlic.v``).
+reads them flat must add the block's instance path to those names. Release
+3.0's files, in both modes, count the ``clk`` budgets from
+``g_carrier[1].u_regen.b_i[10]`` and the ``hclk`` budgets from
+``u_ahb.address[0]``, both registers of its netlist (``nlic.v``). Release 2.1's
+counted from ``u_mixer.integral_step[10]`` and ``u_ahb.ahb_hrdata[0]``, and
+release 2.0's from ``g_carrier[3].u_regen.sum_i[0]`` and
+``u_ahb.write_data[11]``.
 
 Pin order
 ~~~~~~~~~
 
-``nlic_pins.csv`` (committed as ``views/2.0/nlic_pins.csv``) lists every signal
+``nlic_pins.csv`` (committed as ``views/3.0/nlic_pins.csv``) lists every signal
 pin with its direction, edge, layer and centre in um from the die's origin
 (columns ``pin``, ``direction``, ``edge``, ``layer``, ``x_um``, ``y_um``). The
 south edge comes first from west to east, then the west edge from south to
@@ -844,25 +912,34 @@ directions, the groups of each edge in their order, the port-list order inside
 each group with bus bits from 0 upwards, Metal4 on the south edge and Metal3 on
 the west edge. Release 2.0's routed block gives 151 south and 106 west pins in
 that order, so the Pin order section of the NLIC interface matches the routed
-block. The supply pins are not in the file.
+block. Release 3.0's file is byte-identical to release 2.1's. The supply pins
+are not in the file.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
 No chip-level run has read these views yet. No router has tried the pins and
 reserved tracks of the abstract, no chip has been timed with the models, and
-the SPEF has not been compared with the sign-off extraction. The figures in
-these notes come from a sign-off run of the working build without the decks.
-The release run of the same layout, whose routed DEF and committed views are
-byte-identical to it, ran DRC and LVS and passed (NLIC releases, Release 2.0).
-The models' figures under Timing models and Checks come from ``make views`` at
+the SPEF has not been compared with the sign-off extraction.
+
+Release 3.0's figures come from its sign-off record run, which ran every check
+of the sign-off command but DRC. Every check that applies passed, LVS and
+``rebuilt`` among them, and the run's verdict is PARTIAL because DRC was left
+out, so these notes give no DRC result for release 3.0. The scan chain lengths
+and the compliance figures come from the project's own checks on the same
+build, the clock figures from ``make clock-tree`` on its routed database, and
+the spare tables from ``make spare-table`` on its routed DEF. The views
+check's comparison of models against flat timing, ``make views-selftest`` and
+the ``handoff`` check have no kept result for release 3.0.
+
+Release 2.0's figures under Timing models and Checks come from ``make views`` at
 ``df418b2``, where ``make views-selftest`` also passed. ``make signoff`` ran at
 ``df418b2`` with the sign-off command limited to its ``rebuilt`` check
 (``SIGNOFF_ARGS="--only rebuilt"``). That check failed on the three models, as
 described above, and all five of the project's own checks passed after it,
-``handoff`` among them. No whole sign-off run has been made with the new
-models. The models have been timed only by OpenSTA, in the views check, and
-no timer that shortens delays for inputs that switch together has read them.
+``handoff`` among them. The models have been timed only by OpenSTA, in the
+views check, and no timer that shortens delays for inputs that switch together
+has read them.
 
 Releases 1.0 and 1.1
 --------------------
