@@ -1176,6 +1176,77 @@ transition, skew and timing budgets, so those three are rough. With the plan's
 gates near their bound, the operand hold and leaf sizing, the estimates reach
 about 11 mW against the 8.55 mW needed.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 draws 40.60 mW on the same run, 28.7% below release 2.2, and
+``workload_energy_nj`` is 58,995 against 82,758. The figures come from the
+sign-off's power check on release 3.0's routed database (run record Release
+3.0 power recovery, in ``runs/``), and ``make power-table`` splits them as
+it split release 2.2's (``runs/power-3.0/``).
+
+=====================  ========  ===========
+Split (mW)             2.2       3.0
+=====================  ========  ===========
+Internal               37.955    24.270
+Switching              18.991    16.322
+Leakage                0.011     0.011
+Clock network          10.889    6.361
+Sequential             26.938    16.100
+Combinational          18.110    17.121
+Macros (SRAMs)         1.021     1.020
+``power_mw``           56.957    40.602
+=====================  ========  ===========
+
+=============================  ======  ======  =======
+Unit (mW)                      2.2     3.0     Change
+=============================  ======  ======  =======
+Regenerators (4)               13.54   11.80   -12.9%
+Kernel taps (2)                11.36   8.69    -23.5%
+Clock tree                     10.81   6.01    -44.5%
+Mixer and NCO                  9.29    7.52    -19.1%
+Combiner and basis             3.83    1.84    -51.9%
+Composite delay                1.93    1.53    -20.5%
+Intake (4)                     1.86    0.81    -56.5%
+Output                         1.66    1.18    -28.8%
+Sequencer                      0.91    0.36    -60.8%
+Registers                      0.75    0.18    -75.9%
+Memory test and collars        0.47    0.18    -61.6%
+Spares                         0.28    0.27    -3.2%
+AHB-Lite slave                 0.23    0.23    -3.8%
+Total                          56.96   40.60   -28.7%
+=============================  ======  ======  =======
+
+=====================================  ======  ======
+Kind (mW)                              2.2     3.0
+=====================================  ======  ======
+Flip-flops not gated, data toggling    17.90   2.60
+Flip-flops not gated, data idle        2.00    0.33
+Flip-flops gated, data toggling        6.25    12.12
+Flip-flops gated, data idle            0.05    0.59
+Clock buffers and clock wire           10.82   6.04
+Clock gates                            0.07    0.32
+Multiplier arrays                      9.39    8.44
+Operand multiplexers                   1.09    1.19
+Adders and accumulators                2.84    2.12
+ROMs                                   1.16    1.14
+Control and other logic                3.35    3.87
+Scan enable and reset trees            0.28    0.36
+SRAMs                                  1.02    1.02
+Memory test                            0.47    0.18
+Spares                                 0.28    0.27
+=====================================  ======  ======
+
+Most of the saving is flip-flop clock power: 81% of the flip-flop power now
+sits behind gates, against 24% in release 2.2, and the flip-flops draw 15.64
+against 26.20 mW. The clock tree saves 4.8 mW, from the gates that stop
+their leaves and from leaves of the two smallest buffers. The multiplier
+arrays save 0.95 mW, which is the tap operand hold, close to its 1.0 mW
+estimate. The enables cost about 0.5 mW of control logic and 0.25 mW of
+gates. A cell's kind comes from the names of the registers it reaches, as
+for release 2.2, and the enable logic of the new gates falls under control
+and other logic.
+
 Floorplan
 ---------
 

@@ -307,3 +307,44 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,060,582
      - Release 3.0 flow
+   * - 31
+     - GDS, release 3.0's gates and operand hold, outline sized from the
+       netlist (1823.04 x 1145.34 um); sign-off slack, electrical, clocks
+       and power only
+     - +0.233
+     - 0
+     - +0.065
+     - not read
+     - not read
+     - not kept
+     - Release 3.0 power recovery
+   * - 32
+     - GDS, as run 31 with single loads of SRAM outputs on their pins;
+       sign-off slack and electrical only
+     - +0.093
+     - 0
+     - +0.071
+     - not read
+     - not read
+     - not kept
+     - Release 3.0 power recovery
+   * - 33
+     - GDS, as run 32 with the SRAM outputs' buffer chains and registers on
+       their pins; sign-off slack and electrical only
+     - +0.211
+     - 0
+     - +0.086
+     - not read
+     - not read
+     - not kept
+     - Release 3.0 power recovery
+   * - 34
+     - GDS, as run 33 in release 2.1's core with its 45 spare groups;
+       release run of ``c961c0b``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 1,078,434
+     - Release 3.0 power recovery
