@@ -4,6 +4,150 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new implementation from RTL of release 2.2's function, as
+commit ``c961c0b``, and draws 28.7% less power on the workload. What the
+block does is unchanged, bit for bit at the ports and at every register the
+bus reads, ``SAT`` and ``ID`` 0x4E4C0003 included. 92 clock gates stop
+register groups that load in fewer than about one cycle in four, the tap
+multipliers' operands hold in slots whose product is not used, and the clock
+tree's leaves are the two smallest buffers (NLIC specification, Clock gating
+and Power; run record Release 3.0 power recovery). The outline, pins, pin
+order, SRAM places, reserved Metal5 tracks, power grid, feed points and the
+495 spares in 45 groups are release 2.1's, so the abstract's size and pins
+equal release 2.1's and the chip can take release 3.0 in place of release
+2.2.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Release sign-off, clean        SIGNOFF PASS nlic, 31 passed, lock, frozen and
+checkout of ``c961c0b``, make  levels not applicable, with record 19 of 19,
+signoff with ``--release``     rebuilt 7 of 7, goals 9 of 9 and faults 5 of 5;
+                               build and sign-off in 29 minutes
+Own checks, same run           scan shift through eight chains (770 or 771
+                               flip-flops on each ``clk`` chain, 5,479 in all),
+                               four-state run (135 checks), compliance, targets
+                               and hand-off views passed
+Lock, working checkout         ``signoff lock``: LOCK PASS
+``make sat-mutants``           10 of 10 mutants of the saturation flag and ``ID``
+                               caught
+Rebuild of release 2.2, clean  SIGNOFF PASS nlic (release 2.1, 31 passed) and
+checkout of ``ee2b5ec``        SIGNOFF PASS nlic_eco (release 2.2, 32 passed), own
+(release run)                  checks passed on both databases, routed DEFs
+                               byte-identical to the release builds' (release 2.1
+                               ``f309fa58...035a``, ECO ``4ea1e9e6...153e``),
+                               ``power_mw`` 56.957 mW
+=============================  ====================================================
+
+The release run compares with the figures that the sign-off wrote into
+``runs/signoff.csv`` from a run of every check but DRC on the same tree's
+build, and its routed DEF (SHA-256 ``586650d4...2399``) equals that build's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views/3.0/`` holds the views that the ``rebuilt`` check holds equal to each
+build's. The pin list is byte for byte release 2.1's, and the abstract equals
+release 2.1's but for the pins' antenna areas, which follow the routing. The
+constraint files differ from release 2.1's only in their reference pins. Sizes
+are in bytes, and the checksums are SHA-256 of the release build of
+``c961c0b``.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         77,216,568  ea4f93bc572aafe46bbd19fe61c4172da75404e70c69210f1768c40330344c58
+nlic.lef        yes           214,230  128218513d37757fbe20b09967eff5087f0e0e2219f02855a1e01d6ad17513a3
+nlic.v          no          7,180,232  6fae55cb43af0d8f62d9621fa698e1a691ccbfc15eb06a4c356771a02f684d7e
+nlic_pg.v       no          8,910,788  58db7809ffa099acc9ad425d40353cf0ed1ca82f1aeadbdf6b6209e13aa7a5f3
+nlic_slow.lib   yes           847,073  43bf6b4b9410fbf24cc2e9cde85abe42098f0c90ecc25c42705c35673e01e786
+nlic_typ.lib    yes           851,154  4e57b186d0c7cbbc2b258fd90cde1d44648918a29a19c7b742e4f06033a25e0b
+nlic_fast.lib   yes           858,283  db3be4496618920a152f8bbecf0382a212cde0f2066839219c4ad19e582d70d3
+nlic_slow.spef  no         76,185,114  adbc82f9e04ec6920d3fe8d35fd9bdb594b25f43912467ebed41306b882b6eda
+nlic_typ.spef   no         76,185,108  8d66762506f600046caa5b100f8c9a1299e94a13dbdc7f805a331a903ae47399
+nlic_fast.spef  no         76,185,039  737fab6aec8bb13da6d5fe29aeb91b94a73a98cb32658cff1b8ec955f30899dd
+nlic_func.sdc   yes             6,419  47fc30b6181a05d95bcbc1814b5af00a87522c77329877d030bf0bc5e0b62612
+nlic_shift.sdc  yes             4,759  38cdf48f810aef85faf59f1e050b5bddf2ad79a7611602cb377b15a93296cd24
+nlic_pins.csv   yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+==============  =========  ==========  ================================================================
+
+The views check passed at every port and corner: the 483 port checks of each
+model lie within -1.6 to +0.6 ps (slow), -2.4 to +0.3 ps (typical) and -1.7
+to +0.4 ps (fast) of flat timing, and the pin order check passed on 151 south
+and 106 west pins.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0, every goal of release 2.1 and the power goal
+hold. The figures are those of the release run.
+
+==============================================  ===================  ==============
+Target                                          Release 3.0          Release 2.2
+==============================================  ===================  ==============
+Power, workload, typical (at most 48.41 mW)     40.60 mW             56.96 mW
+``workload_energy_nj``                          58,995               82,758
+Synthesized cells (at most 50,910)              50,201               48,507
+Routed standard-cell area (at most 844,120)     824,226 um2          811,298 um2
+Die area (at most 2,056,197)                    2,056,196 um2        2,056,196 um2
+Setup, func, slow                               +0.138 ns            +0.378 ns
+Hold and removal (``hold_slack_ns``)            +0.027 ns            +0.051 ns
+Shift setup, slow                               +1.150 ns            +1.459 ns
+Port-register skew, func, slow, ``clk``         0.090 ns             0.055 ns
+Static IR drop                                  0.34%                0.42%
+Throughput                                      16.622 MS/s          16.622 MS/s
+Order-5 convergence (at most -1.0 dB)           -1.57 dB             -1.57 dB
+Memory test from the bus (at most 5,200)        5,134 cycles         5,134 cycles
+Padding (instances), reserved tracks, clock     13,786, 0 of         13,489, 0 of
+wire                                            48,578, 96.30%       43,270, 97.90%
+Antennas, DRC, LVS                              0, 0, pass           0, 0, pass
+==============================================  ===================  ==============
+
+The worst hold is in func mode at the fast corner, from a history write
+pointer into its SRAM's address, as in release 2.2.
+
+What changed
+~~~~~~~~~~~~
+
+* Release 2.2's patch is folded into ``rtl/``, the model, ``tb/`` and
+  ``tests/cases/``, and the bench and cases are those of release 2.2.
+* 71 new clock gates, each ``nlic_clock_gate`` with its test enable on
+  ``scan_en``, on the taps, basis, output, delay line, sequencer, mixer,
+  regenerators, intakes, register file and memory test controller, whose gate
+  opens on every start write and while ``BUSY`` is high.
+* The tap operands hold in slot 3 without an access, in slot 7 and in periods
+  without a frame, and an access loads them in slot 3 whether a frame runs
+  or not. The product registers load only when their product is used.
+* The clock tree's leaves are ``sg13g2_buf_1`` and ``sg13g2_buf_2``, each
+  gate stands at its sinks, the trunk keeps release 2.1's 400 um buffer
+  distance, and the clock-layer share is estimated on the tree before routing.
+* The loads of each SRAM output are moved onto its pin before the tree.
+* The floorplan holds release 2.1's core and 45 spare groups, and the views
+  are committed in ``views/3.0/``.
+
+Correction
+~~~~~~~~~~
+
+The releases 2.1 and 2.2 sections say that ``make cosine-proof`` proves the
+mixer's cosine mutant equivalent. At ``866a6ff`` and ``ee2b5ec`` the check
+left the sequencer's memory test inputs unconnected, so no frame started and
+its bad register passed its 40 steps as well: the check gave no evidence at
+those commits. With the inputs driven it fails on the bad register at step 5
+and passes on the design, in 23 minutes on release 3.0's RTL.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open list (``tb/pending``) carries release 2.2's items and adds mutant
+106 of the control set, a regenerator's datapath gate enable with ``busy``
+inverted, which changes the carrier's ``b`` after a carrier is disabled in the
+period of a frame with its taps; the locked bench has no such run. Mutant 28
+survives the bench and is proved equal by ``make enable-proof``. The drawn set
+is caught at exactly its bar (26 of 30 with the main bench alone).
+
 Release 2.2
 -----------
 

@@ -31,8 +31,9 @@ the whole flow, so the routed sign-off figure judged every step.
 3   Downsizing after global route to 0.1 ns         54.38    -0.042     +0.063     dropped; 0.3 ns
     margin                                                                         margin kept, which
                                                                                    resizes nothing
-4   Kernel side gates and tap operand hold, carrier 40.27    +0.151     +0.047     kept; electrical
-    side gates, outline sized from the netlist                                     failed (run 31)
+4   Kernel side gates and tap operand hold,         40.27    +0.151     +0.047     kept; electrical
+    carrier side gates, outline sized from the                                     failed (run 31)
+    netlist
 5   SRAM output loads moved onto their pins         not run  +0.019     +0.068     electrical failed
     (single loads)                                                                 at one pin (run 32)
 6   SRAM output chains moved onto their pins        not run  +0.108     +0.065     kept (run 33)
@@ -41,7 +42,7 @@ the whole flow, so the routed sign-off figure judged every step.
 ==  ==============================================  =======  =========  =========  ==================
 
 Setup and hold are the sign-off's ``setup_slack_ns`` and ``hold_slack_ns``.
-Step 5 and 6 ran only slack and electrical, so they have no power figure.
+Steps 5 and 6 ran only slack and electrical, so they have no power figure.
 
 In step 4 the capacitance limit failed at two outputs of the third history
 SRAM::
