@@ -8,79 +8,72 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-This README describes release 2.2, a metal-only change of release 2.1. It
-adds `SAT` in bit 15 of `STATUS`, a sticky flag that tells software when a
-coefficient update has saturated (for example with the step boosts raised
-while the phase loops lock), and `ID` reads 0x4E4C0003. Both are built from
-the spare cells that release 2.1 placed: every base-layer cell of release 2.1
-keeps its master, place and orientation, and only Metal1 to Metal5 and their
-vias change. Pins, pin order, outline and abstract are release 2.1's, which
-adds a memory built-in self-test of the six SRAMs and the spare cells to
-release 2.0.
+This README describes release 3.0, a power recovery of release 2.2's
+function, implemented from RTL. The block does exactly what release 2.2 does
+at its ports and registers, `SAT` in `STATUS` and `ID` 0x4E4C0003 included,
+and draws 40.60 mW on the workload against 56.96 mW. Register groups that
+load in fewer than about one cycle in four sit behind 92 clock gates, the tap
+multipliers' operands hold in slots whose product is not used, and the clock
+tree's leaves are the kit's two smallest buffers. Outline, pins, pin order,
+spares and abstract are release 2.1's, so the chip can take release 3.0 in
+place of release 2.2.
 
-![Routed layout of nlic, release 2.2](runs/layout-2.2.png)
+![Routed layout of nlic, release 3.0](runs/layout-3.0.png)
 
 ## Targets and results
 
 The targets are the specification's, and the goals are those of the sign-off
-configurations. Release 2.2's figures come from its release run on commit
-`ee2b5ec` from a clean checkout, which also signed off release 2.1 again, and
-equal those that `runs/signoff.csv` records (NLIC releases, Release 2.2).
-Release 2.1's come from its release build of commit `866a6ff`.
+configuration. Release 3.0's figures come from its release run on commit
+`c961c0b` from a clean checkout and equal those that `runs/signoff.csv`
+records. Release 2.2's come from its release run of `ee2b5ec` (NLIC releases,
+Release 2.2).
 
-| Target | Specification or goal | Release 2.2 | Release 2.1 |
+| Target | Specification or goal | Release 3.0 | Release 2.2 |
 |---|---|---|---|
-| Change in the base layers | none (metal only) | 0 cells added, removed, resized or moved; 59 nets rerouted | new implementation |
-| Spare cells | listed by type and place | 24 used in 4 groups, 471 left | 495 in 45 groups, and 135 tie cells |
-| Memory test | March C-, two backgrounds, 5,120 operations | as release 2.1 | BUSY 5,130 cycles (38.6 us), every planted fault found |
-| Memory test seen from the bus | 5,200 cycles at most | 5,134 | 5,134 |
-| Synthesized cells | 50,910 at most | 48,507 (2.2 RTL) | 48,477 |
-| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 811,298 um2 | 811,298 um2 |
-| Release 2.0's area goal (`cell_area_um2` less the SRAMs) | 628,043 um2 at most | 557,090 um2 | 557,090 um2 |
-| Outline | about 1.6:1, frozen at RTL freeze | 1807.2 x 1137.78 um (2.056 mm2), release 2.1's | 1807.2 x 1137.78 um (2.056 mm2, 1.59:1) |
+| Power, workload at the typical corner | 48.41 mW at most (15% below release 2.2) | 40.60 mW (-28.7%) | 56.96 mW |
+| Energy of the workload run | reported | 58,995 nJ | 82,758 nJ |
+| Synthesized cells | 50,910 at most | 50,201 | 48,507 |
+| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 824,226 um2 | 811,298 um2 |
+| Outline | release 2.1's | 1807.2 x 1137.78 um (2.056 mm2) | the same |
+| Pins, pin order, abstract | release 2.1's | pin list byte-identical, abstract equal but for pin antenna areas | the same |
+| Spare cells | 495 in 45 groups | 495 in 45 groups, all tied | 24 used, 471 left |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.378 ns | +0.378 ns |
-| New nets, worst setup and hold (flow timer) | slack 0 or more | setup +0.724 ns, hold +0.280 ns (fast) | none |
-| Hold and removal, every mode and corner | 0 ns or more | +0.051 ns (removal, shift, fast), hold alone +0.059 ns (func, fast) | +0.052 ns, hold alone +0.059 ns |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.459 ns | setup +1.465, hold +0.088 ns |
-| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.055 ns (clk), 0.002 ns (hclk) | 0.055 ns (clk), 0.002 ns (hclk) |
-| Static IR drop, worst rail | 3% at most | 0.42% | 0.42% |
-| Power, workload at the typical corner | reported | 56.96 mW | 56.95 mW |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.138 ns | +0.378 ns |
+| Clock gate enables (flow timer, slow) | slack 0 or more | setup +0.835 ns, hold +0.354 ns | not reported |
+| Hold and removal, every mode and corner | 0 ns or more | +0.027 ns (hold, func, fast) | +0.051 ns |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.150 ns | +1.459 ns |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.090 ns (clk), 0.005 ns (hclk) | 0.055 ns, 0.002 ns |
+| Static IR drop, worst rail | 3% at most | 0.34% | 0.42% |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
-| Hand-off views check | every port and corner within 20 ps | pass, within 5.0 ps | pass, within 4.9 ps |
-| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.8% branches; 90% and 95% | 99.7%, 99.8%; 27 of 30 and 19 of 20 |
-| Padding on cells with five or more signal pins | every listed instance | 13,489, none without a free site | 13,489, none without a free site |
-| Block wiring on reserved Metal5 tracks | none | 0 of 43,270 shapes | 0 of 43,198 shapes |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 97.90% | 97.90% |
-| Antennas, DRC and LVS | clean | 0 antenna violations, 0 DRC markers (main and extra rules), LVS pass | 0 markers (main and extra rules), LVS pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
+| Memory test seen from the bus | 5,200 cycles at most | 5,134 | 5,134 |
+| Hand-off views check | every port and corner within 20 ps | pass, within 2.4 ps | pass, within 5.0 ps |
+| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches; 26 of 30 and 18 of 20 | 99.7%, 99.8%; 27 of 30 and 19 of 20 |
+| Padding on cells with five or more signal pins | every listed instance | 13,786, none without a free site | 13,489 |
+| Block wiring on reserved Metal5 tracks | none | 0 of 48,578 shapes | 0 of 43,270 |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.30% | 97.90% |
+| Antennas, DRC and LVS | clean | 0, 0, pass | 0, 0, pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS |
 
-Hold and port-register skew are the sign-off's figures. The hold figure
-(`hold_slack_ns`) is a removal check in shift mode at the fast corner, from
-`rst_n` into `u_reset_sync.released`; the three new loads on the core reset
-tree move it by 0.2 ps. The worst hold check alone is in func mode at the fast
-corner, from `g_carrier[2].u_intake.write_pointer[0]` into `A_ADDR[0]` of that
-carrier's history SRAM. The sign-off measures port-register skew as the
-largest distance of a port register's clock arrival from their mean. The
-project's targets check gives the spread of late arrivals instead, 0.085 ns on
-`clk` and 0.006 ns on `hclk` for both releases.
-
-Release 2.0's documents gave its routed standard-cell area as 531,696 um2
-and a recovery of 28% against release 1.1. The sign-off's `cell_area_um2`
-already leaves the SRAMs out, so that figure took them off twice: release
-2.0 has 785,904 um2 of routed standard cells, 20.9% below release 1.1's
-993,083. The run records Release 2.2 metal-only ECO and Release 2.1 memory
-test and spare cells (`runs/`) give the patch, the spares, the outline, the
-worst paths and the clock tree.
+The worst setup path is in a tap multiplier's first stage, and the worst hold
+runs from a history write pointer into its SRAM's address at the fast
+corner. The sign-off measures port-register skew as the largest distance of
+a port register's clock arrival from their mean. The project's targets check
+gives the spread of late arrivals instead and counts the intakes' clock gates,
+whose enables take `decC_valid`, among the port registers, so it reads
+0.837 ns. Power by unit and kind, before and after, and every option tried are
+in the specification's Power section and the run record Release 3.0 power
+recovery (`runs/`).
 
 ## Releases
 
-This tree holds the RTL of release 2.2, folded in from release 2.2's ECO
-patch, and is where release 3.0, a power recovery of that function from RTL
-in release 2.1's outline, is being built. Its `make signoff` builds and
-signs off this tree's own design. The earlier releases are rebuilt from clean
-checkouts of their own commits with an empty `build/`, where each commit's
-README and bench apply:
+This tree builds release 3.0, commit `c961c0b`; later commits on it add
+records and documents only. From a clean checkout with an empty `build/`:
+
+    make signoff SIGNOFF_ARGS=--release       # release 3.0
+    make views                                # its views, equal to views/3.0/
+
+The earlier releases are rebuilt from clean checkouts of their own commits
+with an empty `build/`, where each commit's README and bench apply:
 
     git clone <this repository> nlic-2.2 && cd nlic-2.2 && git checkout ee2b5ec
     make signoff SIGNOFF_ARGS=--release       # release 2.1 (signoff/nlic.toml), then 2.2 (signoff/nlic_eco.toml)
@@ -105,7 +98,7 @@ README and bench apply:
 Release 2.2 is a metal-only change of release 2.1's routed database, so its
 commit builds release 2.1 first. Release 2.0's `make views` writes models
 that fail its own views check at `dec1_valid`, as its release notes say.
-Every release's committed views stay in `views/2.2/`, `views/2.1/`,
+Every release's committed views stay in `views/3.0/`, `views/2.2/`, `views/2.1/`,
 `views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
 each release.
 
@@ -183,13 +176,27 @@ writes the spare cells' table from the routed DEF into the integration notes.
 synthesizes the design with its modules kept apart and writes its cells and
 standard-cell area by unit and by kind.
 
+    make power-table register-activity
+
+sum the sign-off's per-instance power by unit and by kind, and measure for
+each register group the share of workload cycles in which it changes (tables
+of releases 2.2 and 3.0 in `runs/power-2.2/` and `runs/power-3.0/`).
+`make placed-power` and `make cts-power` give the workload's power on the
+placed and clock tree databases, and `make cts` estimates the clock-layer
+share on the tree before routing.
+
     make cosine-proof
+    make enable-proof
+    make datapath-search
     make mutant-proofs
 
-check two mutants of the intake and the mixer. The first proves the mixer's
-cosine mutant equivalent at the ports in a few minutes. The second asks the
-equivalence tool about both and fails today, because it gives no answer on
-either.
+decide the mutants that the bench leaves. The first proves the mixer's cosine
+mutant equivalent at the ports in about 23 minutes, the second the
+sequencer's frame enables without reset in about a minute, and the third
+finds an input sequence in which a regenerator's datapath gate mutant
+changes the carrier's result. Each fails on a bad variant of its own. The
+last asks the equivalence tool about two intake mutants and fails today,
+because it gives no answer on either.
 
 The specification (NLIC specification) and the ports and registers (NLIC
 interface) are in `doc/`, with the design review, the integration notes and
@@ -198,29 +205,26 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed in release 2.2: the saturation flag and `ID` as the NLIC interface
-specifies them, made in metal only from spares, with the sign-off's frozen
-check showing no change to the base layers, clock tree, pins, pin order,
-outline, TopMetal1 and TopVia1 against release 2.1, the equivalence check
-proving the routed netlist equal to the 2.2 synthesis, and the RTL check
-comparing it with the 2.2 RTL (542 of 17,186 points rest on 20,000 random
-cycles, as its note says); every
-target of release 1.0 and every goal of release 2.1 holds on the patched
-layout. The corrections of release 2.1's hold and skew figures and of release
-2.0's area figure are in NLIC releases.
+Closed in release 3.0: 28.7% less power on the workload than release 2.2,
+with the function bit-exact on every run of the bench locked at release
+2.2's content, in release 2.1's outline with its pins, pin order, spares and
+abstract, and every target of release 1.0 and goal of release 2.1 met in the
+release run (SIGNOFF PASS).
 
-Open, each listed in `tb/pending`: `SAT` shows saturation but does not prevent
-it; the cycle of a set and a set meeting a clear are checked only by make
-bench's probe run, since the sign-off bench may not reach inside the design and
-its mutant check runs on flattened RTL; the sign-off's mutant draw holds no
-mutant of the new logic, so `make eco-mutants` plants ten, each caught by
-the sign-off or probe run listed for it; the project's own equivalence run of the
-routed netlist (`make eco-equiv`) ends undecided; and release 2.1's open items,
-all carried over: the mutants that only the pin probes kill, the memory test's exact cycle count
-checked only by a probe run, the carrier-disable leg of the history pins'
-no-write rule, the AHB slave's wait-for-acknowledge state, the mixer's
-cosine mutant (proved equivalent by `make cosine-proof`), the checkerboard's
-reliance on the SRAM datasheet, the test multiplexers' datapath leg, the
-boosts' operating level, phase-lock time, the bench's short convergence
-figure, no chip-level run of the views, no equivalence proof between releases
-2.0 and 1.1, and the cell count, about 1.6 times the plan's estimate.
+Open, each listed in `tb/pending`: mutant 106 (a regenerator's datapath gate
+enable with `busy` inverted) changes the carrier's result after a carrier is
+disabled in the period of a frame with its taps, which no run of the locked
+bench does; mutant 28 survives the bench and is proved equal; the drawn
+mutants are caught at exactly their bar. Carried from earlier releases: `SAT`
+shows saturation but does not prevent it; the cycle of a set and a set
+meeting a clear are checked only by make bench's probe run; the sign-off's
+mutant draw holds no mutant of the saturation logic, so `make sat-mutants`
+plants ten, all caught; the mutants that only the pin probes kill; the memory
+test's exact cycle count checked only by a probe run; the carrier-disable leg
+of the history pins' no-write rule; the AHB slave's wait-for-acknowledge
+state; the mixer's cosine mutant (proved by `make cosine-proof`, which gave
+no evidence at releases 2.1 and 2.2); the checkerboard's reliance on the SRAM
+datasheet; the test multiplexers' datapath leg; the boosts' operating level;
+phase-lock time; the bench's short convergence figure; no chip-level run of
+the views; no equivalence proof between releases 2.0 and 1.1; and the cell
+count, about 1.6 times the plan's estimate.
