@@ -34,6 +34,8 @@ Own checks, same run           scan shift through eight chains (770 or 771
 Lock, working checkout         ``signoff lock``: LOCK PASS
 ``make sat-mutants``           10 of 10 mutants of the saturation flag and ``ID``
                                caught
+CI, ``.ci/run`` on a clean     6 passed, 0 failed, in 6 minutes 30 seconds
+clone of ``8f9a02c``
 Rebuild of release 2.2, clean  SIGNOFF PASS nlic (release 2.1, 31 passed) and
 checkout of ``ee2b5ec``        SIGNOFF PASS nlic_eco (release 2.2, 32 passed), own
 (release run)                  checks passed on both databases, routed DEFs
