@@ -148,7 +148,9 @@ Sign-off figures
 ----------------
 
 The release run of ``c961c0b`` from a clean checkout gave SIGNOFF PASS with
-31 checks passed. Release 2.2's figures are those of its release run of
+31 checks passed, and the whole sign-off (``make signoff``, with the kit's
+extra DRC rules) on another clean checkout did the same, with the same routed
+DEF. Release 2.2's figures are those of its release run of
 ``ee2b5ec``.
 
 ==========================================  =============  =============

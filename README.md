@@ -51,8 +51,8 @@ Release 2.2).
 | Padding on cells with five or more signal pins | every listed instance | 13,786, none without a free site | 13,489 |
 | Block wiring on reserved Metal5 tracks | none | 0 of 48,578 shapes | 0 of 43,270 |
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.30% | 97.90% |
-| Antennas, DRC and LVS | clean | 0, 0, pass | 0, 0, pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS |
+| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0, pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS |
 
 The worst setup path is in a tap multiplier's first stage, and the worst hold
 runs from a history write pointer into its SRAM's address at the fast
