@@ -31,9 +31,9 @@ Own checks, same run           scan shift through eight chains (770 or 771
                                flip-flops on each ``clk`` chain, 5,479 in all),
                                four-state run (135 checks), compliance, targets
                                and hand-off views passed
-Whole sign-off, ``make         SIGNOFF PASS nlic, 31 passed, lock, frozen and
-signoff`` on another clean     levels not applicable, with the kit's extra DRC
-checkout of ``c961c0b``        rules (DRC in 7,032 s), in 124 minutes; its own
+Whole sign-off, make signoff   SIGNOFF PASS nlic, 31 passed, lock, frozen and
+on another clean checkout of   levels not applicable, with the kit's extra DRC
+``c961c0b``                    rules (DRC in 7,032 s), in 124 minutes; its own
                                checks passed, and its routed DEF equals the
                                release run's
 Lock, working checkout         ``signoff lock``: LOCK PASS
