@@ -32,7 +32,7 @@ LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/nlic/base
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/nlic/base
 FLOORPLAN_TCL := $(BUILD)/floorplan.tcl
 HOOKS := flow/rules.tcl flow/padding.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl flow/floorplan.py flow/flow.sdc
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl flow/floorplan.py flow/flow.sdc
 
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/nlic.def
@@ -73,7 +73,7 @@ endef
 $(eval $(call content_sum,rtl,$(RTL)))
 $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc))
 $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/padding.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl constraints/func.sdc constraints/shift.sdc))
+  flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
 $(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
@@ -273,6 +273,7 @@ spare-table: $(FINAL_DEF) scripts/spare_table.py
 # Checks on the placed design
 check-flow: $(PLACED_DEF)
 	python3 scripts/check_flow.py --logs $(LOGS) --reports $(PLACE_DIR)
+	python3 scripts/check_taps.py --netlist $(PLACED_NETLIST)
 
 equiv: $(EQ_DIR)/pass
 

@@ -3,6 +3,10 @@
 # Spare cells go in first, so that their flip-flops join the chains
 source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
 
+# The SRAM observation goes in next, so that its flip-flops join the chains
+# and its clock gates the scan enable tree
+source [file join [file dirname [file normalize [info script]]] shadow_observe.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_master [$db findMaster sg13g2_sdfrbpq_1]

@@ -64,3 +64,35 @@ if {[llength $enables]} {
     report_checks -path_delay max -corner slow -to $enables -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $dir/gating.rpt
     report_checks -path_delay min -corner fast -to $enables -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $dir/gating.rpt
 }
+
+# SRAM inputs and their observation
+# The pins that the test multiplexer drives, and the observe flip-flops that
+# their taps feed. The flow times the observation at the func period, with
+# test_mode free, so these are ordinary paths.
+set sram_pins {}
+foreach cell [get_cells *u_macro] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[regexp {/A_(MEN|WEN|REN|ADDR\[\d+\]|DIN\[\d+\])$} [get_full_name $pin]]} {
+            lappend sram_pins $pin
+        }
+    }
+}
+set observe_pins [get_pins shadow_observe_*/D]
+set out [open $dir/sram_inputs.rpt w]
+foreach {label pins} [list "SRAM inputs" $sram_pins "observe flip-flops" $observe_pins] {
+    if {![llength $pins]} {
+        puts $out "$label: none found"
+        continue
+    }
+    set setup [lindex [lsort -real [lmap pin $pins {get_property $pin slack_max}]] 0]
+    set hold [lindex [lsort -real [lmap pin $pins {get_property $pin slack_min}]] 0]
+    set slew [lindex [lsort -real -decreasing [lmap pin $pins {get_property $pin slew_max}]] 0]
+    puts $out "$label: [llength $pins] pins, worst setup slack [format %.3f $setup] ns, worst hold slack [format %.3f $hold] ns, largest slew [format %.3f $slew] ns"
+}
+close $out
+if {[llength $sram_pins]} {
+    report_checks -path_delay min -corner fast -to $sram_pins -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $dir/sram_inputs.rpt
+}
+if {[llength $observe_pins]} {
+    report_checks -path_delay max -corner slow -to $observe_pins -group_path_count 3 -endpoint_path_count 1 -digits 3 >> $dir/sram_inputs.rpt
+}

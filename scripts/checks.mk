@@ -30,15 +30,20 @@ FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 -include tools/fourstate.mk
 
 # The hand-off views' check, handoff, stands with their rules in flow/views.mk
-OWN_CHECKS += scan-shift fourstate compliance targets handoff
+OWN_CHECKS += scan-shift taps fourstate compliance targets handoff
 
-.PHONY: scan-shift fourstate compliance targets own-checks
+.PHONY: scan-shift taps fourstate compliance targets own-checks
 
 # Scan shift through every chain
 scan-shift:
 	@test -f $(scan_netlist) || { echo "scan-shift: FAIL, no netlist: neither $(CHECK_FINAL_NETLISTS) nor $(CHECK_PLACED_NETLIST)"; exit 1; }
 	@echo "scan-shift: on $(scan_netlist)$(if $(filter $(CHECK_PLACED_NETLIST),$(scan_netlist)), (placed; no routed netlist yet))"
 	python3 scripts/scan_shift.py --netlist $(scan_netlist) --work $(CHECKS)/scan --threads $(CHECK_THREADS)
+
+# Nothing between an SRAM input's tap and its pin
+taps:
+	@test -f $(scan_netlist) || { echo "taps: FAIL, no netlist: neither $(CHECK_FINAL_NETLISTS) nor $(CHECK_PLACED_NETLIST)"; exit 1; }
+	python3 scripts/check_taps.py --netlist $(scan_netlist)
 
 # Control outputs known after reset, in a four-state run of the RTL
 fourstate:
@@ -72,7 +77,7 @@ targets:
 # All five, each run whatever the others gave
 own-checks:
 	@status=0; \
-	for check in scan-shift fourstate compliance targets handoff; do \
+	for check in scan-shift taps fourstate compliance targets handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status

@@ -39,7 +39,7 @@ reason = "state is a three-bit enum with five states, reset loads IDLE and every
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, so only the routed netlist has the chains"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, and the SRAM inputs' taps, XOR trees and observe flip-flops go in with the chains, so only the routed netlist has them; with test_mode low the observe flip-flops' clock gates stay shut"
 
 # Core reset
 [[crossing]]
