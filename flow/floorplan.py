@@ -322,7 +322,10 @@ def main():
         blockages.append(box)
 
     # Memory test: the controller between the delay SRAMs' pins and the history
-    # column, each collar and select register below its macro's pins
+    # column, each collar, select register and read-data register below its
+    # macro's pins. Legalization keeps every other cell out of these regions,
+    # so a read-data register left outside could land past the next SRAM, and
+    # the wire to it broke an output's capacitance limit.
     wrappers = [f"u_delay.g_bank[{index}].u_sram" for index in range(len(delays))] + \
         [f"g_carrier[{index}].u_intake.u_history" for index in range(len(histories))]
     guides = [("u_mbist", ["u_mbist."],
@@ -332,7 +335,7 @@ def main():
                 floor_to(top_y - halo_pin - core[1], row_h) + core[1]))]
     for wrapper, (name, x, y, w, h) in zip(wrappers, places):
         guides.append((wrapper.replace(".", "_").replace("[", "_").replace("]", ""),
-                       [f"{wrapper}.u_collar.", f"{wrapper}.test_side"],
+                       [f"{wrapper}.u_collar.", f"{wrapper}.test_side", f"{wrapper}.read_data"],
                        (x, floor_to(y - halo_pin - TEST_DEPTH - core[1], row_h) + core[1],
                         x + w, floor_to(y - halo_pin - core[1], row_h) + core[1])))
 
@@ -387,7 +390,7 @@ def main():
         lines.append(f"odb::dbBlockage_create $block {' '.join(str(v) for v in box)}")
     lines += ["",
               "# Memory test guides: regions that hold the named registers of the",
-              "# controller and of each collar, and any other cell as well",
+              "# controller and of each SRAM wrapper, and no other cell",
               "proc guide {block name prefixes box} {",
               "    set region [odb::dbRegion_create $block $name]",
               "    $region setRegionType INCLUSIVE",
