@@ -627,10 +627,11 @@ Coefficients and registers keep their values. A core reset during the test
 ends it at once, returns the select registers to the datapath and clears the
 status. An AHB reset alone does not touch it.
 
-Neither scan nor the test reaches the datapath leg of each multiplexer, from
-the datapath's last flip-flop or gate to the multiplexer's input: scan
-captures nothing at a macro's inputs, and the test drives the other leg. The
-tied-off pins (``A_BM``, ``A_DLY`` and the BIST pins) are not tested either.
+The test drives only the collar's leg of each multiplexer. The datapath leg,
+from the datapath's last flip-flop or gate to the macro's pin, is observed by
+scan instead, through taps at the macro's pins (Observation of the SRAM
+inputs). The tied-off pins (``A_BM``, ``A_DLY`` and the BIST pins) are tested
+by neither.
 
 Clocks, resets and modes
 ------------------------
@@ -674,6 +675,68 @@ Scan is full: every flip-flop except the synchronizer stages is a scan flip-flop
 while ``scan_en`` is high, and gates ``scan_out`` so that it is constant in
 ``func``. Clock gates are ``sg13g2_slgcp_1`` behind ``nlic_clock_gate``, with
 their test enable on ``scan_en``, so every gate is open in ``shift``.
+
+Observation of the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan also observes every SRAM input that the memory test's multiplexer drives,
+so that both of its legs are tested. Each of these pins is tapped on the net
+that reaches it, and the taps of one macro feed XOR trees that end in observe
+flip-flops. The layout adds this logic at the scan stage, as it adds the
+chains, so the RTL does not contain it and the sign-off compares the block in
+``func``, where the observation has no effect.
+
+=========================  ====================================  =====  ===============
+Macro                      Tapped pins                           Trees  Observe flops
+=========================  ====================================  =====  ===============
+History (each of 4)        27: ``A_MEN``, ``A_WEN``, ``A_REN``,  4      4
+                           ``A_ADDR[7:0]``, ``A_DIN[15:0]``
+Delay bank (each of 2)     59: the same with ``A_DIN[47:0]``     8      8
+Block                      226                                   32     32
+=========================  ====================================  =====  ===============
+
+A stuck-at fault that changes an even number of pins of one tree leaves that
+tree's parity alone, so the trees are cut to avoid it. ``A_WEN`` comes from the
+write select and ``A_REN`` from its inverse, so a fault on the write leg
+changes both: the three enables therefore go to three different trees. The
+collar writes one value to every bit of a word, so each tree takes an odd
+number of ``A_DIN`` pins. The first three trees of a macro hold one enable
+each, with the address bits and the data pins nearest the enables, and the
+rest hold runs of data pins along the macro's edge, nine at most. A tree is
+four levels of ``sg13g2_xor2_1`` at most, 194 cells in all.
+
+Each tapped pin has a buffer of its own at the macro's pin edge, which drives
+the pin and the tap over a short net. That net is kept from timing and
+electrical repair, so no cell can come between a tap and its pin, and the
+repairs (hold into the SRAM inputs among them) act on the net ahead of the
+buffer. The trees, buffers and observe flip-flops are placed in the memory
+test's guide below each macro.
+
+The observe flip-flops are scan flip-flops with their reset tied inactive, in
+the seven ``clk`` chains. Each macro's observe flip-flops hang on one clock gate
+of the same cell as ``nlic_clock_gate``, with its enable on ``test_mode`` and its
+test enable on ``scan_en``, so in ``func`` the gate stays shut and the
+flip-flops draw no clock power.
+
+A pattern is shifted in with ``scan_en`` and ``test_mode`` high, captured by one
+``clk`` edge with ``test_mode`` high and ``scan_en`` low, and shifted out. In
+that capture the SRAMs' hold is off (it is ``test_mode`` and ``scan_en``), so
+each macro sees what its multiplexer selects, and each observe flip-flop takes
+the parity of its tree's pins. The clock gates of the datapath follow their
+functional enables, and the read-data registers behind the SRAMs take
+``A_DOUT``, whose value the pattern cannot know, so a tester masks those bits.
+The capture runs at the shift clock (40 ns), and its paths are the ``func``
+paths at that longer period, so there is no capture mode. The flow times the
+trees at the ``func`` period with the test ports free, as ordinary paths with
+no exception. Sign-off's ``func`` mode holds ``test_mode`` low, which shuts
+their clock gates, and its ``shift`` mode selects the scan data, so neither of
+its modes times the trees.
+
+Scan does not observe the tied pins (``A_BM``, ``A_DLY`` and the macros' own
+BIST pins), the arrays, or the macros' outputs in the capture. A fault inside
+a macro beyond its input pin is the macro's own and lies past the tap. The
+project's fault check of the legs, its fault list and its figure are in the
+integration notes (Test).
 
 Clock gating
 ~~~~~~~~~~~~
