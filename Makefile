@@ -272,7 +272,7 @@ spare-table: $(FINAL_DEF) scripts/spare_table.py
 
 # Checks on the placed design
 check-flow: $(PLACED_DEF)
-	python3 scripts/check_flow.py --logs $(LOGS) --reports $(PLACE_DIR)
+	python3 scripts/check_flow.py --logs $(LOGS) --reports $(PLACE_DIR) --netlist $(PLACED_NETLIST)
 	python3 scripts/check_taps.py --netlist $(PLACED_NETLIST)
 
 equiv: $(EQ_DIR)/pass
