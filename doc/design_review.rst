@@ -568,3 +568,61 @@ test start through a gated controller.
        ``MBIST_CONTROL``, refused or not, and while ``BUSY`` is high.
      - Bench run ``ahb_pulse:mbist_bus`` (the refused start) and make
        bench's ``mbist_refused``
+
+Release 3.1 plan
+----------------
+
+The plan for release 3.1, observation of the SRAM inputs in scan and the
+bench's carrier-disable run on release 3.0's RTL, was read by one reader who
+had only the statement of work, the specification and the change. The reader
+worked single stuck-at faults on the write leg through the trees' parity,
+pattern faults through the SRAM arrays into the read-data registers, and the
+repairs after the clock tree through the taps' nets. The cell goal,
+equivalence, capture timing, the clock-layer share and the bench's run limit
+were read and left as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each wrapper drives ``A_WEN`` from its write select and ``A_REN`` from
+       its inverse. A stuck-at fault on the write leg flips both pins in a
+       capture, so a tree that holds both keeps its parity and the fault is
+       never seen, while the memory test drives the other leg.
+     - Serious
+     - The three enables go to three different trees, and every tree takes
+       an odd number of data pins, since the collar writes one value to
+       every bit. A fault missed through a tree's parity fails the fault
+       check as a defect of the trees and is never listed as redundant.
+     - The shadow-logic fault check in ``make signoff``, whose list holds
+       the write leg's faults
+   * - E2
+     - The SRAMs are enabled in capture and the read-data registers load
+       ``A_DOUT`` in every cycle, so an address or enable fault reaches a
+       scan output one pattern later through the array, with no observe
+       flip-flop involved. A tester masks those bits, and a netlist with its
+       taps cut would not show the hole.
+     - Serious
+     - A fault counts only when an observe flip-flop's captured bit differs
+       from the fault-free run, and the check must fail on a netlist with
+       its taps cut and on one with a single tap moved one cell back from
+       its pin.
+     - The shadow-logic fault check and its two bad netlists
+   * - E3
+     - The taps go in with scan, before the clock tree. Hold repair after
+       the tree (0.1 ns margin into the SRAM inputs) and electrical repair
+       buffer the failing load, the macro pin, and leave the tap on the
+       original net, so the new buffer sits on the leg unobserved.
+     - Serious
+     - Each tapped pin gets a driver of its own at the pin edge, the short
+       net from it to the pin and its tap is kept from repair, and hold into
+       the SRAM inputs is mended on the net ahead of the driver. A flow
+       check fails when any cell lies between a tap and its pin.
+     - ``make taps`` on the routed netlist in ``make signoff``, ``make
+       check-flow`` on the placed netlist in CI, and the fault check

@@ -410,24 +410,26 @@ Scan
 
 Scan is full. Every flip-flop except the eight synchronizer stages, four on each
 clock, is a scan flip-flop (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where
-timing repair upsized it), 5,479 in all. They form eight chains, and no chain
-crosses between the clocks.
+timing repair upsized it), 5,511 in all, 32 of them the observe flip-flops of
+the SRAM inputs (NLIC specification, Observation of the SRAM inputs). They
+form eight chains, and no chain crosses between the clocks.
 
 =====  =========  ==========  ==============  ===============
 Chain  Clock      Flip-flops  Input           Output
 =====  =========  ==========  ==============  ===============
-0      ``clk``    770         ``scan_in[0]``  ``scan_out[0]``
-1      ``clk``    771         ``scan_in[1]``  ``scan_out[1]``
-2      ``clk``    771         ``scan_in[2]``  ``scan_out[2]``
-3      ``clk``    770         ``scan_in[3]``  ``scan_out[3]``
-4      ``clk``    771         ``scan_in[4]``  ``scan_out[4]``
-5      ``clk``    771         ``scan_in[5]``  ``scan_out[5]``
-6      ``clk``    771         ``scan_in[6]``  ``scan_out[6]``
+0      ``clk``    775         ``scan_in[0]``  ``scan_out[0]``
+1      ``clk``    775         ``scan_in[1]``  ``scan_out[1]``
+2      ``clk``    775         ``scan_in[2]``  ``scan_out[2]``
+3      ``clk``    776         ``scan_in[3]``  ``scan_out[3]``
+4      ``clk``    775         ``scan_in[4]``  ``scan_out[4]``
+5      ``clk``    775         ``scan_in[5]``  ``scan_out[5]``
+6      ``clk``    776         ``scan_in[6]``  ``scan_out[6]``
 7      ``hclk``   84          ``scan_in[7]``  ``scan_out[7]``
 =====  =========  ==========  ==============  ===============
 
-The lengths are those of release 3.0's routed netlist, as the scan shift check
-of the own checks reported them on the build of its sign-off record run.
+The lengths are those of release 3.1's routed netlist, as the scan shift check
+reported them. The seven ``clk`` chains stay within one flip-flop of each
+other.
 
 ===========================  ==================  ==================
 Port                         ``func``            ``shift``
