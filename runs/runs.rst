@@ -348,3 +348,42 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,078,434
      - Release 3.0 power recovery
+   * - 35
+     - global route, release 3.0's RTL with taps on the multiplexers' own
+       nets into 32 observe flip-flops, those nets kept from repair
+     - +0.073
+     - 0
+     - +0.098
+     - 0
+     - not run
+     - not kept
+     - Release 3.1 SRAM input observation
+   * - 36
+     - global route, as run 35 with a driver of its own at each tapped pin;
+       the observation legalized out of the memory test guides
+     - +0.214
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - not kept
+     - Release 3.1 SRAM input observation
+   * - 37
+     - GDS, as run 36 with the observation in the guides
+     - +0.261
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - not kept
+     - Release 3.1 SRAM input observation
+   * - 38
+     - GDS, as run 37 with the read-data registers in the guides; sign-off
+       without the bench, mutants, DRC, views and record
+     - +0.269
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,082,667
+     - Release 3.1 SRAM input observation
