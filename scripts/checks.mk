@@ -62,11 +62,16 @@ compliance:
 	  --report $(CHECKS)/compliance.txt \
 	  --stage "$(if $(filter $(CHECK_PLACED_DEF),$(compliance_def)),placed; no routed DEF yet,routed)"
 
-# Utilization and the clocks at the port registers
+# Utilization and the clocks at the port registers. The slow corner's
+# parasitics are the hand-off views' where they are newer than the routed
+# database, and the flow's nominal ones otherwise.
+TARGETS_VIEW_SPEF := build/views/nlic_slow.spef
+TARGETS_SPEF ?= $(or $(shell test $(TARGETS_VIEW_SPEF) -nt $(CHECK_RESULTS)/6_final.odb && echo $(TARGETS_VIEW_SPEF)),$(wildcard $(CHECK_FINAL_SPEF)))
+
 targets:
 	python3 scripts/targets.py --start-def $(CHECK_FLOORPLAN_DEF) --def $(CHECK_FINAL_DEF) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/func.sdc \
-	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
+	  $(if $(TARGETS_SPEF),--spef $(TARGETS_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
 	  --design $(CHECK_DESIGN) --work $(CHECKS)/targets
 
 # All five, each run whatever the others gave
