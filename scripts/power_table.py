@@ -18,6 +18,7 @@ INDEX = re.compile(r"(\[\d+\])+$")
 MEMORY_TEST = "u_mbist and collars"
 CLOCK_TREE = "clock tree"
 SPARES = "spares"
+OBSERVATION = "shadow observation"
 PHYSICAL = "fill and antenna cells"
 TOP_LEVEL = "top level, port to port"
 
@@ -33,6 +34,7 @@ KIND_ADDERS = "adders and accumulators"
 KIND_ROMS = "ROMs"
 KIND_SRAMS = "SRAMs"
 KIND_MEMORY_TEST = "memory test"
+KIND_OBSERVATION = "shadow observation"
 KIND_SCAN_RESET = "scan enable and reset trees"
 KIND_CONTROL = "control and other logic"
 KIND_SPARES = "spares"
@@ -40,23 +42,37 @@ KIND_PHYSICAL = "fill and antenna cells"
 
 KINDS = [KIND_CLOCK, KIND_GATES, KIND_FREE_IDLE, KIND_FREE_TOGGLING, KIND_GATED_IDLE, KIND_GATED_TOGGLING,
          KIND_ARRAYS, KIND_OPERANDS, KIND_ADDERS, KIND_ROMS, KIND_CONTROL, KIND_SCAN_RESET, KIND_SRAMS,
-         KIND_MEMORY_TEST, KIND_SPARES, KIND_PHYSICAL]
+         KIND_MEMORY_TEST, KIND_OBSERVATION, KIND_SPARES, KIND_PHYSICAL]
 
-# Register groups by what the logic in front of them does
+# Register groups by what the logic in front of them does, by the names of
+# release 3.0's RTL: unit, then the register's names inside the unit, with
+# generate indices written [*]. Every name must match a register of the
+# netlist, so that a renamed register fails the table instead of moving its
+# logic into control.
 GROUP_KINDS = [
-    (KIND_ARRAYS, r"u_tap\.product_(high|low)_|u_basis\.u_multiplier_[ab]\.product|u_mixer\.u_\w+\.product"
-                  r"|u_regen\.sum_[iq]$"),
-    (KIND_OPERANDS, r"u_tap\.(operand_\w+|basis_(re|im)|conjugate)$|u_basis\.operand_"
-                    r"|u_mixer\.(amplitude_(b|amp)|rotation_\w+|detect_[sd]|x_[iq])$"),
-    (KIND_ADDERS, r"u_tap\.(term_|step_|round_)|u_tap\.g_order\[\d+\]\.word_|u_mixer\.u_\w+\.result"
-                  r"|u_basis\.result_|u_output\.(error_|e_|clean_(re|im))|u_mixer\.(theta|integral|partial_phase|phase)$"),
-    (KIND_ROMS, r"u_regen\.(tap_h|point_[iq])$|u_mixer\.(sine|cosine)$"),
+    (KIND_ARRAYS, r"g_tap\[\*\]", [r"u_tap\.product_(high|low)_\w+"]),
+    (KIND_ARRAYS, r"u_basis", [r"u_multiplier_[ab]\.product"]),
+    (KIND_ARRAYS, r"u_mixer", [r"u_\w+\.product"]),
+    (KIND_ARRAYS, r"g_carrier\[\*\]\.u_regen", [r"sum_[iq]"]),
+    (KIND_OPERANDS, r"g_tap\[\*\]", [r"u_tap\.operand_\w+", r"u_tap\.basis_(re|im)", r"u_tap\.conjugate"]),
+    (KIND_OPERANDS, r"u_basis", [r"operand_\w+"]),
+    (KIND_OPERANDS, r"u_mixer", [r"amplitude_(b|amp)", r"rotation_\w+", r"detect_[sd]", r"x_[iq]"]),
+    (KIND_ADDERS, r"g_tap\[\*\]", [r"u_tap\.term_\w+", r"u_tap\.step_\w+", r"u_tap\.round_\w+",
+                                     r"u_tap\.g_order\[\*\]\.word_(re|im)"]),
+    (KIND_ADDERS, r"u_mixer", [r"u_\w+\.result", r"g_nco\[\*\]\.theta_word", r"g_nco\[\*\]\.integral_word",
+                               r"partial_phase", r"phase"]),
+    (KIND_ADDERS, r"u_basis", [r"result_(re|im)", r"fifth_(re|im)"]),
+    (KIND_ADDERS, r"u_output", [r"error_(re|im)", r"e_[iq]", r"clean_(re|im)"]),
+    (KIND_ROMS, r"g_carrier\[\*\]\.u_regen", [r"tap_h", r"point_[iq]"]),
+    (KIND_ROMS, r"u_mixer", [r"sine", r"cosine"]),
 ]
 
 
 def unit_of(name):
     if name.startswith("spare_"):
         return SPARES
+    if name.startswith("shadow_"):
+        return OBSERVATION
     if ".u_collar." in name or re.search(r"\.test_side(\$|$)", name) or name.startswith("u_mbist."):
         return MEMORY_TEST
     match = re.match(r"(g_carrier\[\d+\]\.u_(intake|regen)|g_tap\[\d+\]|u_\w+)\.", name)
@@ -64,14 +80,23 @@ def unit_of(name):
 
 
 def group_of(name):
-    return INDEX.sub("", SUFFIX.sub("", name))
+    """Register group of a flip-flop: its RTL register, or its macro's trees for an observe flip-flop."""
+    group = INDEX.sub("", SUFFIX.sub("", name))
+    return re.sub(r"^(shadow_observe_\d+)_\d+$", r"\1", group)
 
 
 def group_kind(group):
-    for kind, pattern in GROUP_KINDS:
-        if re.search(pattern, group):
-            return kind
-    return KIND_CONTROL
+    """Kind of a register group and the rule that gave it, by its unit and its name inside the unit."""
+    unit = unit_of(group) or ""
+    if unit == OBSERVATION:
+        return KIND_OBSERVATION, None
+    general = re.sub(r"\[\d+\]", "[*]", unit)
+    inside = re.sub(r"\[\d+\]", "[*]", group[len(unit) + 1:]) if group.startswith(unit + ".") else ""
+    for kind, unit_pattern, name_patterns in GROUP_KINDS:
+        for name_pattern in name_patterns:
+            if re.fullmatch(unit_pattern, general) and re.fullmatch(name_pattern, inside):
+                return kind, f"{unit_pattern} {name_pattern}"
+    return KIND_CONTROL, None
 
 
 def read_power(path):
@@ -140,10 +165,12 @@ def flop_fit(flop_data):
 class Attribution:
     """Unit and kind of every combinational cell from the registers around it."""
 
-    def __init__(self, netlist, combinational, clock_nets):
+    def __init__(self, netlist, combinational, clock_nets, gate_kinds):
         self.netlist = netlist
         self.combinational = combinational
         self.clock_nets = clock_nets
+        self.gate_kinds = gate_kinds
+        self.reach = {}
         self.unit_bits = {}
         self.kind_bits = {}
         self.forward = {}
@@ -157,7 +184,7 @@ class Attribution:
         return table[name]
 
     def endpoint(self, instance_name, pin_name):
-        """(unit, kind) of a register, macro or gate pin that ends a combinational path."""
+        """(unit, kind, gate enable or not) of a register, macro or gate pin that ends a combinational path."""
         instance = self.netlist.instances[instance_name]
         cell = self.netlist.liberty.get(instance.cell)
         unit = unit_of(instance_name)
@@ -165,12 +192,20 @@ class Attribution:
             raise SystemExit(f"no unit for {instance_name}")
         if cell.sequential:
             if pin_name in ("SCD", "SCE", "RESET_B"):
-                return unit, KIND_SCAN_RESET
-            return unit, group_kind(group_of(instance_name))
-        return unit, KIND_CONTROL
+                return unit, KIND_SCAN_RESET, False
+            return unit, group_kind(group_of(instance_name))[0], False
+        if cell.clock_gate:
+            if pin_name == "SCE":
+                return unit, KIND_SCAN_RESET, False
+            return unit, self.gate_kinds.get(instance_name, KIND_CONTROL), True
+        return unit, KIND_CONTROL, False
 
     def sinks(self, net):
         for load, pin_name in self.netlist.loads.get(net, []):
+            # Observation taps sit on nets that serve the macros, and say
+            # nothing of what the logic driving them does
+            if load.startswith("shadow_"):
+                continue
             if load in self.combinational:
                 yield load, None
             elif self.netlist.cell_of(load).outputs:
@@ -219,21 +254,24 @@ class Attribution:
                 yield from self.sinks(net)
 
         def forward_visit(name):
-            units = kinds = 0
+            units = kinds = reach = 0
             best = None
             for neighbour, label in forward_neighbours(name):
                 if neighbour is None:
                     units |= self.bit(self.unit_bits, label[0])
                     kinds |= self.bit(self.kind_bits, label[1])
+                    reach |= 1 if label[2] else 2
                     candidate = (1, label[0], label[1])
                 else:
                     units |= self.forward[neighbour][0]
                     kinds |= self.forward[neighbour][1]
+                    reach |= self.reach[neighbour]
                     near = self.nearest_sink[neighbour]
                     candidate = (near[0] + 1, near[1], near[2]) if near else None
                 if candidate and (best is None or candidate < best):
                     best = candidate
             self.forward[name] = (units, kinds)
+            self.reach[name] = reach
             self.nearest_sink[name] = best
             forward_visit.done.add(name)
 
@@ -305,6 +343,7 @@ def main():
     parser.add_argument("--flops", help="flip-flop power by unit, gating and data activity, tab separated")
     parser.add_argument("--clock", help="clock tree power by the unit of each buffer's sinks, tab separated")
     parser.add_argument("--cells", help="power by role and cell, tab separated")
+    parser.add_argument("--kinds", help="kind of every register group and clock gate, tab separated")
     parser.add_argument("--label", default="", help="run that made the inputs, for the tables' headers")
     arguments = parser.parse_args()
     for path in [arguments.power, arguments.report, arguments.netlist, arguments.activity] + arguments.liberty:
@@ -358,7 +397,27 @@ def main():
     if missing:
         raise SystemExit(f"{len(missing)} netlist instances have no power, for example {sorted(missing)[0]}")
 
-    attribution = Attribution(netlist, combinational, clock_nets)
+    # Kinds of the register groups, and of each clock gate by the groups behind it
+    groups = defaultdict(list)
+    for name in role:
+        if role[name] == "flop":
+            groups[group_of(name)].append(name)
+    group_kinds = {group: group_kind(group) for group in groups}
+    used = {rule for _kind, rule in group_kinds.values()}
+    for _kind, unit_pattern, name_patterns in GROUP_KINDS:
+        for name_pattern in name_patterns:
+            if f"{unit_pattern} {name_pattern}" not in used:
+                raise SystemExit(f"no register group of {arguments.netlist} matches the kind rule "
+                                 f"{unit_pattern} {name_pattern}")
+    behind = defaultdict(lambda: defaultdict(int))
+    for group, members in groups.items():
+        for name in members:
+            _root, gate = clock_sources[netlist.instances[name].pins["CLK"][0]]
+            if gate:
+                behind[gate][group_kinds[group][0]] += 1
+    gate_kinds = {gate: max(sorted(kinds), key=lambda kind: kinds[kind]) for gate, kinds in behind.items()}
+
+    attribution = Attribution(netlist, combinational, clock_nets, gate_kinds)
     attribution.solve()
 
     # Flip-flops by gating and data activity
@@ -384,6 +443,7 @@ def main():
 
     table = defaultdict(float)
     rules = defaultdict(lambda: [0, 0.0])
+    enables = defaultdict(lambda: [0, 0.0])
     flop_table = defaultdict(float)
     counted = 0.0
     unattributed = []
@@ -418,6 +478,8 @@ def main():
             clock_rows[buffers][0] += 1
             clock_rows[buffers][1] += sinks
             clock_rows[buffers][2] += total
+        elif kind_of == "clock gate" and unit_of(name) == OBSERVATION:
+            parts = [(OBSERVATION, KIND_OBSERVATION, total)]
         elif kind_of == "clock gate":
             unit = unit_of(name)
             parts = [(unit, KIND_GATES, internal + leakage), (unit, KIND_CLOCK, switching)]
@@ -428,6 +490,8 @@ def main():
             _cell, gated, data_rate, _pins, _internal = flop_data[name]
             if unit == MEMORY_TEST:
                 kind = KIND_MEMORY_TEST
+            elif unit == OBSERVATION:
+                kind = KIND_OBSERVATION
             elif gated:
                 kind = KIND_GATED_TOGGLING if data_rate > 0 else KIND_GATED_IDLE
             else:
@@ -435,10 +499,17 @@ def main():
             parts = [(unit, kind, total)]
             flop_table[(unit, "gated" if gated else "not gated", "toggling" if data_rate > 0 else "idle")] += total
             flop_table[(unit, "gated" if gated else "not gated", "count")] += 1
+        elif unit_of(name) == OBSERVATION:
+            parts = [(OBSERVATION, KIND_OBSERVATION, total)]
+            rules["observation logic, by name"][0] += 1
+            rules["observation logic, by name"][1] += total
         else:
             unit, kind, rule = attribution.assign(name)
             rules[rule or "none"][0] += 1
             rules[rule or "none"][1] += total
+            if attribution.reach[name] == 1:
+                enables[kind][0] += 1
+                enables[kind][1] += total
             if unit is None:
                 unattributed.append(name)
                 continue
@@ -499,8 +570,22 @@ def main():
                 output.write(f"{group}\t{cell_name}\t{count}\t{sinks}\t{internal * 1e3:.4f}\t{switching * 1e3:.4f}"
                              f"\t{total * 1e3:.4f}\n")
 
+    if arguments.kinds:
+        with open(arguments.kinds, "w") as output:
+            output.write("# Generated by scripts/power_table.py; kind of every register group by its name, and of\n")
+            output.write("# every clock gate's enable logic by the flip-flops behind the gate\n")
+            output.write(f"# {arguments.label}\n" if arguments.label else "")
+            output.write("object\tname\tflops\tkind\tflops_by_kind\n")
+            for group in sorted(groups):
+                output.write(f"register\t{group}\t{len(groups[group])}\t{group_kinds[group][0]}\t-\n")
+            for gate in sorted(behind):
+                split = ", ".join(f"{kind} {count}" for kind, count in sorted(behind[gate].items()))
+                output.write(f"gate\t{gate}\t{sum(behind[gate].values())}\t{gate_kinds[gate]}\t{split}\n")
+
     for rule, (count, watts) in sorted(rules.items(), key=lambda item: -item[1][1]):
         print(f"{count:6d} combinational cells, {watts * 1e3:7.3f} mW: {rule}")
+    for kind, (count, watts) in sorted(enables.items(), key=lambda item: -item[1][1]):
+        print(f"{count:6d} combinational cells, {watts * 1e3:7.3f} mW: clock gate enables alone, {kind}")
     print(f"table total {total_mw:.3f} mW, sign-off power_mw {power_mw:.3f} mW, {len(rows)} instances")
     return 0
 

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 import netlist_graph
-from power_table import INDEX, SUFFIX, read_activity
+from power_table import SUFFIX, group_of, read_activity
 
 
 def flop_groups(netlist):
@@ -24,7 +24,7 @@ def flop_groups(netlist):
         if not root:
             raise SystemExit(f"flip-flop {instance.name} has no clock root")
         bit = SUFFIX.sub("", instance.name)
-        name = INDEX.sub("", bit)
+        name = group_of(instance.name)
         group = groups[name]
         group["bits"].append(bit)
         group["roots"].add(root)
@@ -44,7 +44,8 @@ def write_counter(groups, signals, slot_signal, path, bench_instance, dut_instan
         f"  nlic_tb {bench_instance} ();",
         "",
     ]
-    counted = [(name, group) for name, group in sorted(groups.items()) if not name.startswith("spare_")]
+    # Spares and the inserted observation have no RTL register to watch
+    counted = [(name, group) for name, group in sorted(groups.items()) if not name.startswith(("spare_", "shadow_"))]
     gate_roots = {gate: root for _name, group in counted for gate in group["gates"] if gate
                   for root in group["roots"]}
     gates = sorted(gate_roots)
@@ -168,6 +169,8 @@ def write_table(groups, counts, power_path, activity_path, path, label):
             internal += power[instance][1]
         if name.startswith("spare_"):
             change_share = "tied"
+        elif name.startswith("shadow_"):
+            change_share = "inserted"
         elif name not in changes:
             raise SystemExit(f"no change count for register group {name}")
         else:
@@ -175,9 +178,11 @@ def write_table(groups, counts, power_path, activity_path, path, label):
         # A group spread over several gates, or partly ungated, is clocked as often as its busiest part
         gates = sorted(gate for gate in group["gates"] if gate)
         for gate in gates:
-            if gate not in opened:
+            if gate not in opened and not name.startswith("shadow_"):
                 raise SystemExit(f"no open count for gate {gate} of register group {name}")
-        if "" in group["gates"]:
+        if name.startswith("shadow_"):
+            load_share = "-"
+        elif "" in group["gates"]:
             load_share = "1.0000"
         else:
             load_share = f"{max(opened[gate] for gate in gates) / cycles[root]:.4f}"
@@ -219,7 +224,7 @@ def write_slots(groups, counts, path, label):
         table.write(f"# {label}\n" if label else "")
         table.write("group\t" + "\t".join(f"slot_{slot}" for slot in range(8)) + "\n")
         for name, group in sorted(groups.items()):
-            if name.startswith("spare_") or group["roots"] != {"clk"}:
+            if name.startswith(("spare_", "shadow_")) or group["roots"] != {"clk"}:
                 continue
             shares = []
             for slot in range(8):
