@@ -933,13 +933,17 @@ Where the power goes
 the routed netlist that the sign-off wrote from the same database
 (``layout/final.v``), its activity file and the Liberty files. It fails when
 an instance of the netlist has no power, a row of the power file is not
-parsed, a cell cannot be given a unit, or the table's total differs from
-``power_mw`` by more than 0.1%. It reads this tree's sign-off folder
-(``build/signoff/nlic``) unless ``POWER_SIGNOFF`` names another, such as
-``build/signoff/nlic_eco`` of a release 2.2 build. The tables of release 2.2
-are committed in ``runs/power-2.2/``: by unit and kind (``units.tsv``),
-flip-flops by unit and gating (``flops.tsv``), clock buffers by the unit of
-their sinks (``clock.tsv``) and power by role and cell (``cells.tsv``).
+parsed, a cell cannot be given a unit, a register name of the kind rules
+matches no register of the netlist, or the table's total differs from
+``power_mw`` by more than 0.1%. ``make power-table-faults`` feeds it a report
+whose ``power_mw`` is 1% high and a netlist whose NCO words carry release
+2.2's names, and passes only when both are refused. The table reads this
+tree's sign-off folder (``build/signoff/nlic``) unless ``POWER_SIGNOFF`` names
+another. The tables of release 2.2 are committed in ``runs/power-2.2/``: by
+unit and kind (``units.tsv``), flip-flops by unit and gating (``flops.tsv``),
+clock buffers by the unit of their sinks (``clock.tsv``) and power by role
+and cell (``cells.tsv``). Release 3.0's in ``runs/power-3.0/`` add the kind of
+every register group and clock gate (``kinds.tsv``).
 
 Cells are given a unit and a kind by these rules.
 
@@ -947,7 +951,11 @@ Cells are given a unit and a kind by these rules.
   is the top-level instance in the name (``g_carrier[c].u_intake``,
   ``g_carrier[c].u_regen``, ``g_tap[m]``, ``u_mixer`` and so on). The memory
   test controller, the collars and the SRAM wrappers' ``test_side`` flip-flops
-  form the memory test unit. Spare cells are the spares unit.
+  form the memory test unit. Spare cells are the spares unit. The
+  observation logic that release 3.1's flow inserts at the SRAM inputs
+  (instances ``shadow_*``: observe flip-flops, XOR trees and their clock
+  gates) is a unit and a kind of its own, and its taps are not followed when
+  the logic in front of a macro pin is traced.
 * Clock buffers are found by tracing from ``clk`` and ``hclk`` through
   buffers and clock gates, and form the clock tree. Each flip-flop's clock pin
   is traced back the same way to a gate or to the root, which tells gated
@@ -961,13 +969,16 @@ Cells are given a unit and a kind by these rules.
   the registers feeding it by the same rule. In release 2.2 the first rule
   decides 45,026 cells and 17.12 of the 18.11 mW of combinational power.
 * The kind of a combinational cell comes from the registers that it reaches,
-  by their names: product registers (multiplier arrays, the regenerators'
-  shaping accumulators included), operand registers (operand multiplexers),
-  term, step, coefficient, error and accumulator registers (adders),
-  shaping-tap, constellation-point, sine and cosine registers (ROMs), scan
-  data, scan enable and reset pins (scan enable and reset trees), and
-  everything else (control). Where a cell reaches several kinds, the nearest
-  register decides.
+  by their names in release 3.0's RTL: product registers (multiplier arrays,
+  the regenerators' shaping accumulators included), operand registers
+  (operand multiplexers), term, step, coefficient, error, result, NCO phase
+  and loop-filter registers (adders), shaping-tap, constellation-point, sine
+  and cosine registers (ROMs), scan data, scan enable and reset pins (scan
+  enable and reset trees), and everything else (control). A clock gate's
+  enable pin takes the kind of the flip-flops behind the gate, or of most of
+  them where they are of several kinds, so that enable and operand-hold logic
+  counts with the registers it gates. Where a cell reaches several kinds, the
+  nearest register or gate decides.
 * Flip-flop power is split by gating and by whether the flip-flop's D, Q and
   scan data toggle at all in the run. A clock gate's internal power counts as
   clock gates and the switching of its output net as clock wire.
@@ -1226,11 +1237,11 @@ Flip-flops gated, data toggling        6.25    12.12
 Flip-flops gated, data idle            0.05    0.59
 Clock buffers and clock wire           10.82   6.04
 Clock gates                            0.07    0.32
-Multiplier arrays                      9.39    8.44
-Operand multiplexers                   1.09    1.19
-Adders and accumulators                2.84    2.12
+Multiplier arrays                      9.39    8.45
+Operand multiplexers                   1.09    1.21
+Adders and accumulators                2.84    2.52
 ROMs                                   1.16    1.14
-Control and other logic                3.35    3.87
+Control and other logic                3.35    3.44
 Scan enable and reset trees            0.28    0.36
 SRAMs                                  1.02    1.02
 Memory test                            0.47    0.18
@@ -1241,11 +1252,21 @@ Most of the saving is flip-flop clock power: 81% of the flip-flop power now
 sits behind gates, against 24% in release 2.2, and the flip-flops draw 15.64
 against 26.20 mW. The clock tree saves 4.8 mW, from the gates that stop
 their leaves and from leaves of the two smallest buffers. The multiplier
-arrays save 0.95 mW, which is the tap operand hold, close to its 1.0 mW
-estimate. The enables cost about 0.5 mW of control logic and 0.25 mW of
-gates. A cell's kind comes from the names of the registers it reaches, as
-for release 2.2, and the enable logic of the new gates falls under control
-and other logic.
+arrays save 0.93 mW, which is the tap operand hold, close to its 1.0 mW
+estimate. The 92 gates draw 0.25 mW more than release 2.2's 21, and control
+and other logic is 0.09 mW above release 2.2.
+
+Release 3.0's kinds follow its own register names, and each gate's enable
+logic counts with the flip-flops behind the gate (``kinds.tsv``). Logic that
+reaches gate enables and nothing else is only 115 cells and 0.06 mW, because
+most load conditions also drive the hold multiplexers in front of the gated
+flip-flops and so already counted with those registers. An earlier table of
+the same run took its names from release 2.2, whose mixer NCO registers
+(``theta``, ``integral``) are ``g_nco[c].theta_word`` and ``integral_word``
+in release 3.0, and had no rule for the basis ``fifth_re`` and ``fifth_im``.
+Their logic fell under control, which read 3.87 mW, and the adders read
+2.12 mW. Release 2.2's column is its committed table, in which the enable
+logic of its 21 gates counts as control.
 
 Floorplan
 ---------

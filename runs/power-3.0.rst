@@ -126,11 +126,11 @@ Flip-flops gated, data toggling        6.25    12.12
 Flip-flops gated, data idle            0.05    0.59
 Clock buffers and clock wire           10.82   6.04
 Clock gates                            0.07    0.32
-Multiplier arrays                      9.39    8.44
-Operand multiplexers                   1.09    1.19
-Adders and accumulators                2.84    2.12
+Multiplier arrays                      9.39    8.45
+Operand multiplexers                   1.09    1.21
+Adders and accumulators                2.84    2.52
 ROMs                                   1.16    1.14
-Control and other logic                3.35    3.87
+Control and other logic                3.35    3.44
 Scan enable and reset trees            0.28    0.36
 SRAMs                                  1.02    1.02
 Memory test                            0.47    0.18
@@ -142,7 +142,20 @@ tree saved 15.3 mW where the gating options were put at 8.9 mW, because the
 gates also took groups outside the plan's list (the regenerators' outputs
 and predictions, the mixer's per-carrier results, the register file's
 counters) and the leaves behind each gate stop with it. The arrays saved
-0.95 mW against the operand hold's estimated 1.0 mW.
+0.93 mW against the operand hold's estimated 1.0 mW.
+
+Release 3.0's kinds follow its own register names, and a clock gate's enable
+logic counts with the flip-flops behind the gate (``kinds.tsv``). The first
+table of this run used release 2.2's names. Those miss the mixer's NCO words,
+now ``g_nco[c].theta_word`` and ``integral_word``, and the basis
+``fifth_re`` and ``fifth_im``, so their adders counted as control and gate
+enables did too. That table read 8.44 mW of arrays, 1.19 mW of operand
+multiplexers, 2.12 mW of adders and 3.87 mW of control. The restated one
+moves 0.43 mW out of control, 0.40 mW of it into the adders. Logic that
+reaches gate enables alone is 115 cells and 0.06 mW, since most load
+conditions also drive the hold multiplexers in front of the gated
+flip-flops. Release 2.2's column is its committed table, made with the
+earlier rule.
 
 Sign-off figures
 ----------------
@@ -211,9 +224,8 @@ on the release 3.0 RTL, and every one is caught.
 Not run or left open
 --------------------
 
-The own targets check counts the four intakes' clock gates among the port
-registers, because ``decC_valid`` reaches their enables, so its spread of late
-arrivals reads 0.837 ns. The sign-off's port-register skew, which takes
-registers only, is 0.090 ns. The power-table kinds come from register names
-of release 2.2, so the new enable logic counts as control logic. The clock
-layer estimate has been compared with routed wires on long-hop trees only.
+The own targets check first counted the four intakes' clock gates among the
+port registers and read 0.837 ns. Measured as the sign-off measures it, it
+reads 0.081 ns on ``clk`` against the sign-off's 0.090 ns (run record
+Port-register skew of the targets check). The clock layer estimate has been
+compared with routed wires on long-hop trees only.
