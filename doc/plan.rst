@@ -1258,7 +1258,8 @@ and other logic is 0.09 mW above release 2.2.
 
 Release 3.0's kinds follow its own register names, and each gate's enable
 logic counts with the flip-flops behind the gate (``kinds.tsv``). Logic that
-reaches gate enables and nothing else is only 115 cells and 0.06 mW, because
+reaches gate enables and nothing else is only 115 cells and 0.06 mW (as
+``make power-table`` prints it), because
 most load conditions also drive the hold multiplexers in front of the gated
 flip-flops and so already counted with those registers. An earlier table of
 the same run took its names from release 2.2, whose mixer NCO registers

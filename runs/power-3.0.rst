@@ -152,7 +152,8 @@ now ``g_nco[c].theta_word`` and ``integral_word``, and the basis
 enables did too. That table read 8.44 mW of arrays, 1.19 mW of operand
 multiplexers, 2.12 mW of adders and 3.87 mW of control. The restated one
 moves 0.43 mW out of control, 0.40 mW of it into the adders. Logic that
-reaches gate enables alone is 115 cells and 0.06 mW, since most load
+reaches gate enables alone is 115 cells and 0.06 mW (printed by ``make
+power-table``), since most load
 conditions also drive the hold multiplexers in front of the gated
 flip-flops. Release 2.2's column is its committed table, made with the
 earlier rule.
