@@ -1,4 +1,4 @@
-# Own checks: scan shift, four-state run, yield rules, targets and hand-off views
+# Own checks: scan shift, SRAM shadow-logic faults, four-state run, yield rules, targets and hand-off views
 
 CHECKS := build/checks
 CHECK_THREADS := 8
@@ -28,17 +28,49 @@ FOURSTATE_BENCH := tests/fourstate/nlic_fourstate_tb.sv
 FOURSTATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 
 -include tools/fourstate.mk
+-include tools/shadow.mk
+
+SHADOW_FAULTS := $(CHECKS)/shadow-faults
+SHADOW_PROCESSES := 4
 
 # The hand-off views' check, handoff, stands with their rules in flow/views.mk
-OWN_CHECKS += scan-shift fourstate compliance targets handoff
+OWN_CHECKS += scan-shift shadow-faults fourstate compliance targets handoff
 
-.PHONY: scan-shift fourstate compliance targets own-checks
+.PHONY: scan-shift shadow-faults shadow-faults-selftest fourstate compliance targets own-checks
 
 # Scan shift through every chain
 scan-shift:
 	@test -f $(scan_netlist) || { echo "scan-shift: FAIL, no netlist: neither $(CHECK_FINAL_NETLISTS) nor $(CHECK_PLACED_NETLIST)"; exit 1; }
 	@echo "scan-shift: on $(scan_netlist)$(if $(filter $(CHECK_PLACED_NETLIST),$(scan_netlist)), (placed; no routed netlist yet))"
 	python3 scripts/scan_shift.py --netlist $(scan_netlist) --work $(CHECKS)/scan --threads $(CHECK_THREADS)
+
+# Stuck-at faults on the SRAM multiplexer legs, seen at the shadow observe flip-flops
+shadow-faults:
+	@test -n "$(SHADOW_VERILATE)" || { echo "shadow-faults: FAIL, tools/shadow.mk gives no simulator command"; exit 1; }
+	@test -f $(scan_netlist) || { echo "shadow-faults: FAIL, no netlist: neither $(CHECK_FINAL_NETLISTS) nor $(CHECK_PLACED_NETLIST)"; exit 1; }
+	@echo "shadow-faults: on $(scan_netlist)$(if $(filter $(CHECK_PLACED_NETLIST),$(scan_netlist)), (placed; no routed netlist yet))"
+	python3 scripts/shadow_faults.py --netlist $(scan_netlist) --work $(SHADOW_FAULTS) \
+	  --verilate "$(SHADOW_VERILATE)" --processes $(SHADOW_PROCESSES)
+
+# The check must fail on the netlist with its taps cut and on the one with a
+# tap moved back from its pin; this target passes only when both fail so.
+SHADOW_BAD := $(SHADOW_FAULTS)/bad
+
+shadow-faults-selftest:
+	@test -f $(scan_netlist) || { echo "shadow-faults-selftest: FAIL, no netlist"; exit 1; }
+	@mkdir -p $(SHADOW_BAD)
+	python3 tests/faults/cut_taps.py --netlist $(scan_netlist) --out $(SHADOW_BAD)/cut_taps.v
+	python3 tests/faults/move_tap.py --netlist $(scan_netlist) --out $(SHADOW_BAD)/move_tap.v
+	@status=0; \
+	for bad in cut_taps move_tap; do \
+	  python3 scripts/shadow_faults.py --netlist $(SHADOW_BAD)/$$bad.v --work $(SHADOW_BAD)/$$bad \
+	    --verilate "$(SHADOW_VERILATE)" --processes $(SHADOW_PROCESSES) > $(SHADOW_BAD)/$$bad.log 2>&1 && status=1; \
+	  grep '^figure:' $(SHADOW_BAD)/$$bad.log; tail -1 $(SHADOW_BAD)/$$bad.log; \
+	  grep -q '^shadow-faults: FAIL, [0-9]* faults reach a macro pin but no observe flip-flop' $(SHADOW_BAD)/$$bad.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "shadow-faults-selftest: PASS, the check failed on both bad netlists"; \
+	else echo "shadow-faults-selftest: FAIL, the check passed a bad netlist or failed for another reason"; fi; \
+	exit $$status
 
 # Control outputs known after reset, in a four-state run of the RTL
 fourstate:
@@ -69,10 +101,10 @@ targets:
 	  $(if $(wildcard $(CHECK_FINAL_SPEF)),--spef $(CHECK_FINAL_SPEF),--rc $(CHECK_KIT)/setRC.tcl) \
 	  --design $(CHECK_DESIGN) --work $(CHECKS)/targets
 
-# All five, each run whatever the others gave
+# All six, each run whatever the others gave
 own-checks:
 	@status=0; \
-	for check in scan-shift fourstate compliance targets handoff; do \
+	for check in scan-shift shadow-faults fourstate compliance targets handoff; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
