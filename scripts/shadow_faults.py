@@ -29,10 +29,10 @@ PIN_KINDS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN")
 SHOWN = 40
 
 VERDICTS = {
-    "random": "detected, random pattern",
-    "added": "detected, pattern from the solver",
-    "redundant": "redundant, no macro pin can differ",
-    "unobserved": "reaches a macro pin, no observe flip-flop can differ",
+    "random": "detected by a random pattern",
+    "added": "detected by a pattern from the solver",
+    "redundant": "redundant, since no macro pin can differ",
+    "unobserved": "reaches a macro pin but no observe flip-flop",
     "undecided": "undecided",
 }
 
@@ -89,7 +89,8 @@ def simulation_copy(netlist, logic, faults, pins):
             if (instance, pin) in sites and net:
                 values = sites[(instance, pin)]
                 wire = f"shadow_site_{len(site_lines)}"
-                choice = " : ".join(f"shadow_fault == 32'd{number} ? 1'b{value}" for value, number in sorted(values.items()))
+                choice = " : ".join(f"shadow_fault == 32'd{number} ? 1'b{value}"
+                                    for value, number in sorted(values.items()))
                 site_lines.append(f"  wire {wire};")
                 if pin in logic.outputs(master):
                     site_lines.append(f"  assign {name(net)} = {choice} : {wire};")
@@ -337,16 +338,20 @@ def main():
         if len(faults) > 2 ** 31:
             raise CheckFailure("too many faults for the fault number")
         taps = [name for name in netlist.instances if shadow_legs.TAP.match(name)]
-        say(f"  {len(netlist.instances)} instances, {len(legs.pins)} tapped macro pins on {len(shadow_legs.MACROS)} macros")
+        say(f"  {len(netlist.instances)} instances, {len(legs.pins)} tapped macro pins "
+            f"on {len(shadow_legs.MACROS)} macros")
         say(f"  select registers: {', '.join(legs.selects[index] for index in sorted(legs.selects))}")
         say(f"  hold signal (test_mode AND scan_en): net {', '.join(legs.holds)}")
         kinds = Counter(netlist.instances[name][0] for name in legs.cells)
-        say(f"  leg cells: {len(legs.cells)} ({', '.join(f'{count} {master}' for master, count in kinds.most_common())})")
-        say(f"  drivers: {len(legs.drivers)} ({sum(1 for name, _ in legs.drivers if logic.flop(netlist.instances[name][0]))} "
-            f"flip-flops, the rest gates)")
+        say(f"  leg cells: {len(legs.cells)} "
+            f"({', '.join(f'{count} {master}' for master, count in kinds.most_common())})")
+        flop_drivers = sum(1 for name, _ in legs.drivers if logic.flop(netlist.instances[name][0]))
+        say(f"  drivers: {len(legs.drivers)} ({flop_drivers} flip-flops, the rest gates)")
         if legs.ports:
-            say(f"  ports that reach a leg through buffers alone (no fault listed on them): {', '.join(sorted(legs.ports))}")
-        say(f"  faults listed: {len(faults)}, stuck-at 0 and 1 on every pin of every leg cell and on each driver's output")
+            say(f"  ports that reach a leg through buffers alone (no fault listed on them): "
+                f"{', '.join(sorted(legs.ports))}")
+        say(f"  faults listed: {len(faults)}, stuck-at 0 and 1 on every pin of every leg cell "
+            f"and on each driver's output")
         say(f"  left out: the macros' own input pins ({2 * len(legs.pins)} faults, a branch inside the macro that the "
             f"tap cannot see) and the taps' XOR pins ({2 * 3 * len(taps)} faults on {len(taps)} XOR cells, test logic)")
 
@@ -358,7 +363,8 @@ def main():
             except ValueError as error:
                 raise CheckFailure(f"scan chains: {error}")
         parities = chain_parities(chains, netlist, logic)
-        position = {flop: (index, offset) for index, (flops, _) in enumerate(chains) for offset, flop in enumerate(flops)}
+        position = {flop: (index, offset)
+                    for index, (members, _) in enumerate(chains) for offset, flop in enumerate(members)}
         observe_flops = sorted((name for name in netlist.instances if shadow_legs.OBSERVE_FLOP.match(name)),
                                key=lambda name: tuple(int(n) for n in shadow_legs.OBSERVE_FLOP.match(name).groups()))
         problems = [f"observe flip-flop {name} is on no clk chain" for name in observe_flops
@@ -368,8 +374,9 @@ def main():
         observe = [position[name] for name in observe_flops]
         say(f"  chains: {', '.join(str(len(flops)) for flops, _ in chains)} flip-flops; chains 0 to 6 loaded, "
             f"chain 7 (hclk) idle and unloaded")
-        say(f"  observe flip-flops: {len(observe_flops)}, on chains "
-            f"{', '.join(f'{chain}: {count}' for chain, count in sorted(Counter(c for c, _ in observe).items()))}")
+        spread = ", ".join(f"{count} on chain {chain}"
+                           for chain, count in sorted(Counter(chain for chain, _ in observe).items()))
+        say(f"  observe flip-flops: {len(observe_flops)}{f' ({spread})' if spread else ''}")
         tapped = taps_of(legs.pins, netlist)
         untapped = [f"{macro} {pin}" for (macro, pin), reached in tapped.items() if not reached]
         say(f"  macro pins whose net reaches an observe flip-flop through shadow_xor cells: "
@@ -383,7 +390,8 @@ def main():
         unsettable = []
         for net in miter.free():
             driver = netlist.drivers.get(net)
-            if driver and logic.flop(netlist.instances[driver[0]][0]) and position.get(driver[0], (9,))[0] < LOADED_CHAINS:
+            loadable = driver and position.get(driver[0], (LOADED_CHAINS,))[0] < LOADED_CHAINS
+            if loadable and logic.flop(netlist.instances[driver[0]][0]):
                 leaf_kinds["loaded scan flip-flops"] += 1
             else:
                 unsettable.append(net)
@@ -461,7 +469,11 @@ def main():
                 if answer == "unsat":
                     verdict[fault.number] = "redundant"
                     proof = proofs / f"fault_{fault.number}.smt2"
-                    proof.write_text("\n".join(["(set-logic QF_UF)", *fault_free, *lines, "(check-sat)"]) + "\n")
+                    header = [f"; fault {fault.number}: {fault.instance} ({fault.master}) pin {fault.pin} "
+                              f"stuck-at-{fault.value}",
+                              "; test_mode = 1 and scan_en = 0; unsat: no tapped macro pin can differ"]
+                    proof.write_text("\n".join([*header, "(set-logic QF_UF)", *fault_free, *lines, "(check-sat)"])
+                                     + "\n")
                     evidence[fault.number] = f"proof: no macro pin can differ, unsat ({proof})"
                 elif answer == "sat":
                     verdict[fault.number] = "unobserved"
@@ -562,7 +574,8 @@ def main():
             kind_counts = Counter(verdict[fault.number] for fault in members)
             say(f"{group:<16}{len(members):>8}" + "".join(f"{kind_counts[column]:>12}" for column in columns))
         say()
-        say("  " + ", ".join(f"{column}: {text}" for column, text in VERDICTS.items()))
+        for column, text in VERDICTS.items():
+            say(f"  {column:<12}{text}")
         say()
 
         # Every fault with its verdict

@@ -553,7 +553,8 @@ class Miter:
         if master == "assign" or fault.pin in self.logic.outputs(master) or self.logic.flop(master):
             faulty[fault.net] = constant
         elif fault.instance in self.cells:
-            terms = self.cell_terms(fault.instance, lambda pin, net: constant if pin == fault.pin else self.variable(net))
+            terms = self.cell_terms(fault.instance,
+                                    lambda pin, net: constant if pin == fault.pin else self.variable(net))
             for net, term in terms.items():
                 faulty[net] = self.variable(net, "f")
                 lines.append(f"(define-fun {faulty[net]} () Bool {term})")

@@ -4,7 +4,8 @@ import re
 
 MACROS = [f"g_carrier[{index}].u_intake.u_history.u_macro" for index in range(4)] + [
     f"u_delay.g_bank[{bank}].u_sram.u_macro" for bank in range(2)]
-PIN_ORDER = ["A_MEN", "A_WEN", "A_REN"] + [f"A_ADDR[{bit}]" for bit in range(8)] + [f"A_DIN[{bit}]" for bit in range(48)]
+PIN_ORDER = ["A_MEN", "A_WEN", "A_REN"] + [f"A_ADDR[{bit}]" for bit in range(8)] + [
+    f"A_DIN[{bit}]" for bit in range(48)]
 TAP = re.compile(r"shadow_xor_\d+_\d+_\d+$")
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")

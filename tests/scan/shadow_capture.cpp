@@ -72,8 +72,9 @@ class Bench {
 
         // Unload cycle of each observe flip-flop
         for (auto [chain, index] : setup.observe) {
+            if (chain < 0 || chain >= static_cast<int>(setup.lengths.size())) fail("observe chain");
             int cycle = setup.lengths[chain] - 1 - index;
-            if (chain < 0 || chain >= static_cast<int>(setup.lengths.size()) || cycle < 0) fail("observe position");
+            if (index < 0 || cycle < 0) fail("observe position");
             unload_.push_back({cycle, chain});
         }
         top_->clk = 0;
