@@ -471,6 +471,97 @@ generation and the capture clocking are the chip's. The eight synchronizer
 flip-flops cannot be scanned, and the only paths between ``clk`` and ``hclk``
 are the crossings above, which a capture that pulses both clocks has to mask.
 
+Shadow logic
+~~~~~~~~~~~~
+
+From release 3.1 scan also observes the functional inputs of the six SRAMs
+(``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN``), 27 pins on each
+history macro and 59 on each delay macro, 226 in all. A tap on the net at each
+pin feeds an XOR tree, and each tree ends in an observe flip-flop
+(``shadow_observe_<m>_<t>``) on one of the seven ``clk`` chains. A fault on the
+path into a macro pin, which neither the memory test nor the rest of scan
+reaches, then shows in a captured bit.
+
+``make shadow-faults``, one of the own checks, runs ``scripts/shadow_faults.py``
+on the routed netlist to show that single stuck-at faults on those paths are
+seen. It lists the legs of the test multiplexers by this rule. A leg cell is a
+combinational cell on a path from a select register (``test_side`` in each
+wrapper) or from the hold signal (``test_mode`` AND ``scan_en``, shared by the
+six wrappers) to a tapped pin, or a buffer or inverter between such a cell and
+the first flip-flop or logic gate behind it. That flip-flop or gate is a
+driver. The fault list holds stuck-at 0 and stuck-at 1 on each pin of each leg
+cell and on the output of each driver. The input pins of the macros are left
+out, because a fault there is a branch inside the macro that the tap cannot
+see, and so are the pins of the XOR trees, which are test logic.
+
+The faults are simulated at the gate level on the routed netlist, with the cells
+read from the typical Liberty, the SRAM models of the kit and the clock gate
+model of the scan shift check. A C++ harness (``tests/scan/shadow_capture.cpp``)
+loads a pattern into chains 0 to 6 with ``scan_en`` and ``test_mode`` high,
+takes one ``clk`` capture with ``scan_en`` low, and unloads while it loads the
+next pattern. ``hclk`` stays low, so chain 7 is neither loaded nor read. The
+faults are put into a copy of the netlist as multiplexers on a fault number, so
+that one compiled model runs all of them, split over four processes. A fault
+acts only while ``scan_en`` is low. Otherwise a fault on the output of a select
+register, which also drives the scan input of the next flip-flop, would show at
+the observe positions through a broken shift rather than through the trees.
+
+A fault counts as detected only when a bit unloaded from the chain position of
+an observe flip-flop differs from the fault-free run. The SRAMs are enabled in
+the capture cycle, so the read-data registers behind them also catch an address
+or enable fault, one pattern later and through the array. A tester masks those
+bits as unknown, and the check does not read them.
+
+The patterns are 32 random fills of the chains (seed 1), and more come from an
+SMT solver (z3). Before the simulation the solver is asked for each fault, on
+the combinational cone in front of the macro pins and the observe flip-flops,
+with all flip-flop outputs free, ``test_mode`` at 1 and ``scan_en`` at 0,
+whether the input of any observe flip-flop can differ. Where one can, the answer
+is a pattern, which is simulated for a fault that the random patterns miss.
+Where none can, the solver is asked whether any macro pin can differ. If no pin
+can, the fault is redundant, and its proof is written to
+``build/checks/shadow-faults/proofs/`` as a file that z3 runs again. If a pin
+can, the fault reaches the macro but no tree sees it, for example through an
+even number of pins of one tree, and the check fails. The pattern that makes the
+pin differ is then simulated to confirm it. The redundant faults also run
+through the random patterns, where a detection would make them undecided. An
+unknown answer, or a pattern that does not do in simulation what the solver
+said, is undecided as well.
+
+The check passes only when each fault is detected or proved redundant. It fails
+on an undecided fault, a missing file, a netlist that it cannot read, a crash or
+a time-out (30 minutes for each simulation and for the proofs). It prints the
+figure and the faults not detected, and writes them with the run time to
+``build/checks/shadow-faults/report.txt``, with each fault and its verdict in
+``faults.txt`` beside it.
+
+``make shadow-faults-selftest`` writes two bad copies of the routed netlist and
+passes only when the check fails on both because faults reach a pin that no
+observe flip-flop sees. ``tests/faults/cut_taps.py`` ties all tap inputs on
+macro pin nets low. ``tests/faults/move_tap.py`` moves one tap from its pin net
+to the input of the buffer or inverter that drives the pin, on the first pin in
+macro and pin order that has such a driver.
+
+==========================================  ======  ========  =========  ========  =======  ========
+Netlist                                     Faults  Detected  Redundant  Pin only  Verdict  Run time
+==========================================  ======  ========  =========  ========  =======  ========
+Release 3.0, routed, no observation         4,252   0         7          4,245     FAIL     34 s
+Release 3.1, routed, with the observation   4,716   4,709     7          0         PASS     257 s
+The same with its taps cut                  4,716   0         7          4,709     FAIL     123 s
+The same with one tap moved back            4,716   4,705     7          4         FAIL     233 s
+==========================================  ======  ========  =========  ========  =======  ========
+
+"Pin only" counts the faults that reach a macro pin but no observe flip-flop.
+Release 3.0's figure is from the routed netlist of its release run. The other
+three are from a routed netlist of release 3.1 before its sign-off run, with 32
+observe flip-flops and 194 XOR cells. Of its 4,709 detected faults, 4,562 fell
+to the random patterns and 147 to the patterns from the solver. The seven
+redundant faults are the hold signal stuck at 0, at the output of its gate and
+at its six loads, because the hold is low in every capture. With one tap moved
+back, the four faults of the buffer that drives ``A_MEN`` of history macro 0
+reach the pin but no observe flip-flop. The run times were taken on a machine
+shared with other runs.
+
 SRAMs
 ~~~~~
 
