@@ -190,6 +190,27 @@ command = "make scan-shift"
 says = "scan_shift: FAIL"
 needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
 
+[[fault]]
+name = "tap_moved_back"
+build = "python3 tests/faults/move_tap.py --out build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"
+command = "make taps"
+says = "check_taps: FAIL"
+needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
+
+[[fault]]
+name = "shadow_tap_moved_back"
+build = "python3 tests/faults/move_tap.py --out build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"
+command = "make shadow-faults"
+says = "faults reach a macro pin but no observe flip-flop"
+needs = ["build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.v"]
+
+[[fault]]
+name = "port_register_clock_late"
+build = "python3 tests/targets/late_clock_spef.py --spef build/views/nlic_slow.spef && python3 tests/targets/late_clock_spef.py --spef build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.spef"
+command = "make targets"
+says = "MISSED"
+needs = ["build/views/nlic_slow.spef", "build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.spef", "build/flow/orfs/results/ihp-sg13g2/nlic/base/6_final.odb", "build/flow/final.def", "build/flow/floorplan/nlic.def"]
+
 # Static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1
 # stripes: straps east-west every 100.8 um from 50.4 um above the core's south
 # edge, as the integration notes state. make feed-points writes the points from
