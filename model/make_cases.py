@@ -288,8 +288,33 @@ def mbist_restart_case():
     return counts, saturations
 
 
+def frame_disable_case():
+    """Carrier 2 disabled by a CONTROL write that the testbench lands in the period of the frame
+    before the event's sample, the last frame that shapes the carrier, and enabled again later
+    with the stream stopped."""
+    frames = 4000
+    delay = scenario.REFERENCE_DELAY
+    scene = scenario.reference_scenario(frames, 23)
+    decisions = [scene.decisions(c, -delay + 1, frames) for c in range(4)]
+    centres = scene.decision_centres(2, -delay + 1, frames)
+    disable, enable = 2000, 3000
+    period = scene.carriers[2].samples_per_symbol
+    resume_index = first_after(centres, enable - delay - 2 * period)
+    events = [(disable, model.ADDRESS_CONTROL, 0x1FB, NO_RESUME), (enable, model.ADDRESS_CONTROL, 0x1FF, 0)]
+    resume = [[NO_RESUME, NO_RESUME, resume_index, NO_RESUME]]
+    config = scene.registers(delay=delay, step=scenario.REFERENCE_STEPS[RELEASE], loop=scenario.REFERENCE_LOOP)
+    clean, counts, saturations = write_case("frame_disable", scene.composite(), decisions, config, events, resume)
+
+    # The carrier's last frame must reach the cleaned stream, or a disable that cut that frame
+    # short would go unseen: the same case disabled one frame earlier has to differ
+    earlier = [(disable - 1,) + events[0][1:], events[1]]
+    if model.Block(MEMORY_TAPS, release=RELEASE).run(scene.composite(), decisions, config, earlier, resume) == clean:
+        raise RuntimeError("the frame before the disable leaves no trace in the cleaned stream")
+    return counts, saturations
+
+
 # Cases that only releases after 1.0 have
-LATER_CASES = {"step": step_case, "mbist_restart": mbist_restart_case}
+LATER_CASES = {"step": step_case, "mbist_restart": mbist_restart_case, "frame_disable": frame_disable_case}
 
 
 def main():
