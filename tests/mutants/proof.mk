@@ -76,3 +76,36 @@ datapath-search: $(DATAPATH_CHECK)/answer
 	cat $<
 
 .PHONY: datapath-search
+
+# Property check of the history's no-write rule: the SRAM's write pins stay
+# low in every cycle in which the carrier is disabled or a restart is made,
+# so also in the first cycle after a CONTROL write that disables it. The
+# proof must pass, and it must fail on the intake with mutant 7, whose pop
+# ignores the clear, and on one whose pop ignores the disable alone.
+HISTORY_CHECK := build/mutants/history_write
+HISTORY_CHECK_FILES := rtl/nlic_intake.sv rtl/nlic_sram_256x16.sv rtl/nlic_mbist_collar.sv \
+  tests/mutants/history_macro.sv tests/mutants/intake_clock_gate.sv tests/mutants/history_write_check.sv \
+  tests/mutants/history_write_check.sby
+
+$(HISTORY_CHECK)/answer: $(HISTORY_CHECK_FILES) tests/mutants/history_pop.patch tests/mutants/history_disable.patch \
+  tests/mutants/proof.mk
+	rm -rf $(HISTORY_CHECK)
+	mkdir -p $(HISTORY_CHECK)
+	cp $(HISTORY_CHECK_FILES) $(HISTORY_CHECK)/
+	cp rtl/nlic_intake.sv $(HISTORY_CHECK)/nlic_intake_mutant.sv
+	patch -p2 --no-backup-if-mismatch --quiet $(HISTORY_CHECK)/nlic_intake_mutant.sv < tests/mutants/history_pop.patch
+	cp rtl/nlic_intake.sv $(HISTORY_CHECK)/nlic_intake_disable.sv
+	patch -p2 --no-backup-if-mismatch --quiet $(HISTORY_CHECK)/nlic_intake_disable.sv < tests/mutants/history_disable.patch
+	(cd $(HISTORY_CHECK) && /usr/bin/time -f "%e s" -o proof.seconds timeout 20m sby -f history_write_check.sby proof > proof.log 2>&1); \
+	  grep -q "DONE (PASS, rc=0)" $(HISTORY_CHECK)/proof.log || { tail -5 $(HISTORY_CHECK)/proof.log; echo "history proof: no pass"; exit 1; }
+	for task in bad disable; do \
+	  (cd $(HISTORY_CHECK) && timeout 10m sby -f history_write_check.sby $$task > $$task.log 2>&1); \
+	  grep -q "DONE (FAIL, rc=2)" $(HISTORY_CHECK)/$$task.log || { tail -5 $(HISTORY_CHECK)/$$task.log; echo "history proof: $$task did not fail"; exit 1; }; \
+	done
+	{ grep -h "DONE" $(HISTORY_CHECK)/proof.log; cat $(HISTORY_CHECK)/proof.seconds; \
+	  grep -h "failed assertion\|DONE" $(HISTORY_CHECK)/bad.log $(HISTORY_CHECK)/disable.log; } > $@
+
+history-proof: $(HISTORY_CHECK)/answer
+	cat $<
+
+.PHONY: history-proof
