@@ -2,20 +2,20 @@ name,figure,value
 nlic,bench_fifth_order_error_db,-1.57
 nlic,bench_mbist_cycles,5134
 nlic,bench_msps,16.622
-nlic,cell_area_um2,824226
+nlic,cell_area_um2,828459
 nlic,core_area_um2,2.01163e+06
 nlic,die_area_um2,2.0562e+06
 nlic,excepted_endpoints,2102
 nlic,exceptions,26
-nlic,hold_slack_ns,0.027457
+nlic,hold_slack_ns,0.065323
 nlic,max_delays_ns,7.5
 nlic,period_ns,7.519
-nlic,power_mw,40.6022
-nlic,setup_slack_ns,0.138114
-nlic,standard_cell_area_um2,570017
+nlic,power_mw,40.041
+nlic,setup_slack_ns,0.219331
+nlic,standard_cell_area_um2,574250
 nlic,synth_cells,50201
-nlic,timed_endpoints,33117
-nlic,wire_length_um,2.54972e+06
+nlic,timed_endpoints,33167
+nlic,wire_length_um,2.50563e+06
 nlic_eco,bench_fifth_order_error_db,-1.57
 nlic_eco,bench_mbist_cycles,5134
 nlic_eco,bench_msps,16.622
