@@ -89,13 +89,23 @@ Clock power                            5.98 mW          6.36 mW
 Setup slack, func, slow                +0.219 ns        +0.138 ns
 Hold slack, func, fast                 +0.065 ns        +0.027 ns
 Shift setup, slow                      +1.782 ns        +1.150 ns
-Port-register skew                     0.111 ns         0.090 ns
+Port-register skew, func, slow, clk    0.094 ns         0.090 ns
 Static IR drop, worst rail             0.38%            0.34%
 =====================================  ===============  ===============
 
-The worst hold is now a tie between the reset synchronizer's release into a
-tap register (removal) and a history SRAM's write data from its skid register
-(``A_DIN[7]`` of carrier 3), both +0.065 ns at the fast corner. The power
+The sign-off's ``port_skew_ns`` is the worst over both modes: 0.111 ns in
+``shift`` (limit 1.2 ns), where every scan flip-flop counts as a port
+register. The sign-off's worst paths, each the first of its group in its report::
+
+    func, slow, setup   g_tap[1].u_tap.basis_im[7] to g_tap[1].u_tap.product_high_re[7]      +0.2193
+    func, fast, hold    g_carrier[3].u_intake.skid_phase[0][7] to its history SRAM, A_DIN[7]  +0.0653
+    func, fast, removal u_reset_sync.released to g_tap[0].u_tap.g_order[0].word_re[2]        +0.4672
+    shift, slow, setup  u_ahb.address[1] to u_regs.g_carrier[1].carrier_freq[27] (max delay) +1.7823
+
+The worst setup path is still in a tap multiplier's first stage. The worst
+hold now runs into a history SRAM's write data from its skid register, ahead
+of the pin driver, where release 3.0's ran from a history write pointer into
+the address (+0.027 ns). The power
 table (``make power-table`` on that run) gives the observation 0.050 mW of
 40.041 mW: the 426 drivers, XOR cells and ties 0.030 mW, the observe
 flip-flops and their six gates the rest, since their clock is shut in
