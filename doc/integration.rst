@@ -462,14 +462,16 @@ in the routed netlist from ``scan_out`` back to ``scan_in``, requires the
 ``test_mode`` gate, one clock on each chain and every scan flip-flop on exactly
 one chain, and then simulates a shift of 384 bits through all eight chains at
 once, comparing every bit that comes out. The simulation has no delays, and the
-shift timing is sign-off's ``shift`` mode. On release 3.0's routed netlist the
-check passed, and in its sign-off record run the ``shift`` mode's worst slack
-over the three corners was +1.150 ns for setup (slow) and +0.059 ns for hold
-(fast).
+shift timing is sign-off's ``shift`` mode. On release 3.1's routed netlist
+(release run of ``9866048``) the check passed, and the ``shift`` mode's worst
+slack over the three corners was +1.782 ns for setup (slow) and +0.082 ns for
+hold (fast).
 
-The block ships no test patterns, no test protocol and no constraints for a
-capture mode, and sign-off timed only ``func`` and ``shift``. Pattern
-generation and the capture clocking are the chip's. The eight synchronizer
+The block ships no test patterns and no constraints for a capture mode, and
+sign-off timed only ``func`` and ``shift``. The capture that the SRAM input
+observation needs (one ``clk`` edge at the shift clock with ``test_mode``
+high and ``scan_en`` low) is given in the specification (Observation of the
+SRAM inputs). Pattern generation and the capture clocking are the chip's. The eight synchronizer
 flip-flops cannot be scanned, and the only paths between ``clk`` and ``hclk``
 are the crossings above, which a capture that pulses both clocks has to mask.
 
@@ -548,15 +550,17 @@ macro and pin order that has such a driver.
 Netlist                                     Faults  Detected  Redundant  Pin only  Verdict  Run time
 ==========================================  ======  ========  =========  ========  =======  ========
 Release 3.0, routed, no observation         4,252   0         7          4,245     FAIL     34 s
-Release 3.1, routed, with the observation   4,716   4,709     7          0         PASS     257 s
+Release 3.1, routed, with the observation   4,716   4,709     7          0         PASS     243 s
 The same with its taps cut                  4,716   0         7          4,709     FAIL     123 s
 The same with one tap moved back            4,716   4,705     7          4         FAIL     233 s
 ==========================================  ======  ========  =========  ========  =======  ========
 
 "Pin only" counts the faults that reach a macro pin but no observe flip-flop.
-Release 3.0's figure is from the routed netlist of its release run. The other
-three are from a routed netlist of release 3.1 before its sign-off run, with 32
-observe flip-flops and 194 XOR cells. Of its 4,709 detected faults, 4,562 fell
+Release 3.0's figure is from the routed netlist of its release run, and
+release 3.1's from the release run of ``9866048``. The two bad netlists were
+made from a routed netlist of the same flow inputs before that run, whose DEF
+is byte-identical to the release run's, with 32 observe flip-flops and 194
+XOR cells. Of its 4,709 detected faults, 4,562 fell
 to the random patterns and 147 to the patterns from the solver. The seven
 redundant faults are the hold signal stuck at 0, at the output of its gate and
 at its six loads, because the hold is low in every capture. With one tap moved

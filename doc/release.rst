@@ -4,6 +4,167 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 3.1
+-----------
+
+Release 3.1 adds scan observation of the SRAM inputs to release 3.0's RTL, as
+commit ``9866048``, and closes three gaps that release 3.0 left: the datapath
+leg of each SRAM test multiplexer, which neither scan nor the memory test
+reached, the bench's lack of a run that disables a carrier in its last
+frame's period, and the targets check's port-register skew. The RTL is
+release 3.0's, and what the block does at its ports and registers is
+unchanged, ``SAT`` and ``ID`` 0x4E4C0003 included. The layout taps each of the
+226 SRAM inputs that the multiplexers drive on the net at its pin and feeds
+the taps of each macro through XOR trees into 32 observe scan flip-flops on
+six clock gates shut in ``func`` (NLIC specification, Observation of the SRAM
+inputs; run record Release 3.1 SRAM input observation). The outline, pins,
+pin order, SRAM places, reserved Metal5 tracks, power grid, feed points and
+the 495 spares in 45 groups are release 2.1's, so the abstract's size and
+pins equal release 2.1's and the chip can take release 3.1 in place of
+release 3.0.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Release sign-off, clean        SIGNOFF PASS nlic, 31 passed, lock, frozen and
+checkout of ``9866048``, make  levels not applicable, with record 19 of 19,
+signoff with ``--release``     rebuilt 7 of 7, goals 9 of 9 and faults 8 of 8;
+                               build and sign-off in 43 minutes, beside the
+                               whole sign-off on the same machine
+Own checks, same run           scan shift through eight chains (775 or 776
+                               flip-flops on each ``clk`` chain, 5,511 in all),
+                               SRAM input taps (226), shadow-logic faults (4,709
+                               of 4,716 detected, 7 proved redundant, 243 s),
+                               four-state run (135 checks), compliance, targets
+                               and hand-off views passed
+Whole sign-off, make signoff   @WHOLE@
+on another clean checkout of
+``9866048``
+Lock, working checkout         ``signoff lock``: LOCK PASS
+CI, ``.ci/run`` on a clean     @CI@
+clone of the final ``main``
+Rebuild of release 3.0, clean  SIGNOFF PASS nlic, 31 passed, lock, frozen and
+checkout of ``c961c0b``        levels not applicable; own checks passed; routed
+(release run)                  DEF byte-identical to release 3.0's release build
+                               (``586650d4...2399``), ``power_mw`` 40.602 mW
+=============================  ====================================================
+
+The release run compares with the figures that the sign-off wrote into
+``runs/signoff.csv`` from a run of every check but DRC on the same flow
+inputs, and its routed DEF (SHA-256 ``c9752579...4a7e``) equals that build's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views/3.1/`` holds the views that the ``rebuilt`` check holds equal to each
+build's. The pin list is byte for byte release 2.1's, and the abstract has
+release 2.1's size and pins and differs from it only in the pins' antenna
+areas, which follow the routing. The constraint files differ from release
+3.0's only in their reference pins. Sizes are in bytes, and the checksums are
+SHA-256 of the release build of ``9866048``.
+
+==============  =========  ==========  ================================================================
+View            Committed  Bytes       SHA-256
+==============  =========  ==========  ================================================================
+nlic.gds        no         76,460,662  e0e2b691c1e0c8e22e90f8a95ed439d4a9467a600ec5a9647ba15abe3049ff70
+nlic.lef        yes           215,609  6333ccfaff746d15c0cbf9e5df68a896399cf887d5ab473276bc924e1a0e08ef
+nlic.v          no          7,234,936  5f245ffe254c2d3fbcb6034d3bbe13344d53fb2a7d5c1ad16067a3e6c8bb8c12
+nlic_pg.v       no          8,967,322  d8edfe8c5f3b6c27a5086dccff72eb697dff56227ea8194cbb64fcea9489eda9
+nlic_slow.lib   yes           847,319  7391dc50ae17790b870a29aa87622433ad234f3c8f51cf10236f78b53e33e9bb
+nlic_typ.lib    yes           849,764  32baf8d30d06bf1babc9700a708b76c0b7083ac4de894650c033999a16091df9
+nlic_fast.lib   yes           856,993  ab0c624406a5ce4c0fdd20c171d9476ff2a1bf3081465929d2c45a0dbd41abe8
+nlic_slow.spef  no         74,766,506  eb6d616a05dc7e1693cdee17d99e792d511d484d010badaf55a84211451418fa
+nlic_typ.spef   no         74,766,504  40484d4707719d459b595ee57e677d75d845bd763e6c4dc4851cac3eba935b3f
+nlic_fast.spef  no         74,766,507  605b8150468d42a29a6475bcd51abf749af74af55d24a0abfdd0cc072a8c3551
+nlic_func.sdc   yes             6,431  08743ebcd087a655fb5749e7e9fb14d6337dba10e4df1439afa6da28ebaf4f5a
+nlic_shift.sdc  yes             4,771  d343f0705cf0b790cdf18af63fa024f3a049dc14c4a724739b2b066f67d684d5
+nlic_pins.csv   yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+==============  =========  ==========  ================================================================
+
+The views check passed at every port and corner: the 483 port checks of each
+model lie within -3.0 to +1.0 ps (slow), -3.6 to +0.4 ps (typical) and -2.6
+to +0.4 ps (fast) of flat timing, and the pin order check passed on 151 south
+and 106 west pins.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 and every goal of release 3.0's configuration
+hold. The figures are those of the release run.
+
+==============================================  ===================  ===================
+Target                                          Release 3.1          Release 3.0
+==============================================  ===================  ===================
+Power, workload, typical (at most 48.41 mW)     40.04 mW             40.60 mW
+Observation logic's own share of that power     0.050 mW             none
+``workload_energy_nj``                          58,179               58,995
+Synthesized cells (at most 50,910)              50,201               50,201
+Routed standard-cell area (at most 844,120)     828,459 um2          824,226 um2
+Die area (at most 2,056,197)                    2,056,196 um2        2,056,196 um2
+Setup, func, slow                               +0.219 ns            +0.138 ns
+Hold and removal (``hold_slack_ns``)            +0.065 ns            +0.027 ns
+Shift setup, slow                               +1.782 ns            +1.150 ns
+Port-register skew, func, slow, ``clk``         0.094 ns             0.090 ns
+Static IR drop                                  0.38%                0.34%
+Throughput                                      16.622 MS/s          16.622 MS/s
+Order-5 convergence (at most -1.0 dB)           -1.57 dB             -1.57 dB
+Memory test from the bus (at most 5,200)        5,134 cycles         5,134 cycles
+Shadow-logic faults detected or redundant       4,709 and 7 of       0 of 4,252
+                                                4,716                (no observation)
+Mutants, sign-off bench alone (bars 26, 14)     26 of 30, 19 of 20   26 of 30, 18 of 20
+Padding (instances), reserved tracks, clock     13,830, 0 of         13,786, 0 of
+wire                                            46,918, 96.66%       48,578, 96.30%
+Antennas, DRC, LVS                              @DRC@                0, 0, pass
+==============================================  ===================  ===================
+
+The worst setup path is in a tap multiplier's first stage, as in release
+3.0. The worst hold runs into a history SRAM's write data from its skid
+register at the fast corner, ahead of the pin's driver. The observation's
+share comes from ``make power-table`` on the release run's sign-off power
+(``runs/power-3.1/``), and the rest of the fall in power is in the clock
+tree, with the read-data registers now beside their SRAMs.
+
+What changed
+~~~~~~~~~~~~
+
+* At the scan stage the layout gives each of the 226 multiplexed SRAM inputs
+  a driver of its own and a tap on the net from it to the pin, XORs the taps
+  of each macro in trees of at most nine pins (the three enables in three
+  trees, an odd number of data pins in each) into 32 observe flip-flops, and
+  hangs each macro's observe flip-flops on a clock gate with its enable on
+  ``test_mode``. The chains take them and stay within one flip-flop of each
+  other. The tapped nets are kept from repair, and ``scripts/check_taps.py``
+  fails when any cell lies between a tap and its pin.
+* The memory test's guide below each SRAM also holds its read-data registers
+  and the observation, since legalization keeps other cells out of it.
+* ``make shadow-faults`` simulates every stuck-at fault on the multiplexer
+  legs through scan load, one capture and unload on the routed netlist, and
+  counts only the observe flip-flops' bits. It fails on release 3.0's
+  netlist, on a netlist with its taps cut and on one with a tap moved back.
+* The bench's reenable run also disables carrier 2 by one ``CONTROL`` write
+  at the end of slot 3 of the period in which its last frame runs, runs
+  frames without it and enables it again, against the model. Mutant 106 is
+  caught. ``make history-proof`` proves the carrier-disable leg of the
+  history no-write rule, and a race in the ``mbist_first`` run is mended.
+* The targets check measures port-register skew at the flip-flops that
+  launch or capture a port, 0.081 ns on release 3.0 where it read 0.837 ns,
+  and the power table counts enable logic with the registers that it gates.
+  The sign-off's faults gain a moved tap for the tap check and the fault
+  check, and a late port-register clock for the targets check.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open list (``tb/pending``) drops the test multiplexers' datapath leg,
+mutant 106 and the carrier-disable leg of the history no-write rule. It adds
+the capture's timing, which neither sign-off mode checks, a capture that
+pulses ``hclk``, the SRAM hold stuck at 0 (proved redundant, seen only in a
+shift), the fault check's self-test outside ``make signoff``, the reenable
+run's two unstated timings, the targets check's scope and the power table's
+name rules. The drawn mutants are still caught by the sign-off bench alone at
+exactly their bar (26 of 30), with 7, 10 and 13 killed only by the pin probes
+and 28 proved equal.
+
 Release 3.0
 -----------
 
