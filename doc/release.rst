@@ -37,11 +37,11 @@ Own checks, same run           scan shift through eight chains (775 or 776
                                of 4,716 detected, 7 proved redundant, 243 s),
                                four-state run (135 checks), compliance, targets
                                and hand-off views passed
-Whole sign-off, make signoff   @WHOLE@
+Whole sign-off, make signoff   not finished when this section was written
 on another clean checkout of
 ``9866048``
 Lock, working checkout         ``signoff lock``: LOCK PASS
-CI, ``.ci/run`` on a clean     @CI@
+CI, ``.ci/run`` on a clean     not run when this section was written
 clone of the final ``main``
 Rebuild of release 3.0, clean  SIGNOFF PASS nlic, 31 passed, lock, frozen and
 checkout of ``c961c0b``        levels not applicable; own checks passed; routed
@@ -114,7 +114,8 @@ Shadow-logic faults detected or redundant       4,709 and 7 of       0 of 4,252
 Mutants, sign-off bench alone (bars 26, 14)     26 of 30, 19 of 20   26 of 30, 18 of 20
 Padding (instances), reserved tracks, clock     13,830, 0 of         13,786, 0 of
 wire                                            46,918, 96.66%       48,578, 96.30%
-Antennas, DRC, LVS                              @DRC@                0, 0, pass
+Antennas, DRC, LVS                              0, 0 (main rules),   0, 0, pass
+                                                pass
 ==============================================  ===================  ===================
 
 The worst setup path is in a tap multiplier's first stage, as in release

@@ -8,72 +8,78 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 133 MHz, and takes in and puts out one complex sample every eight
 cycles.
 
-This README describes release 3.0, a power recovery of release 2.2's
-function, implemented from RTL. The block does exactly what release 2.2 does
-at its ports and registers, `SAT` in `STATUS` and `ID` 0x4E4C0003 included,
-and draws 40.60 mW on the workload against 56.96 mW. Register groups that
-load in fewer than about one cycle in four sit behind 92 clock gates, the tap
-multipliers' operands hold in slots whose product is not used, and the clock
-tree's leaves are the kit's two smallest buffers. Outline, pins, pin order,
-spares and abstract are release 2.1's, so the chip can take release 3.0 in
-place of release 2.2.
+This README describes release 3.1, which adds scan observation of the SRAM
+inputs to release 3.0's RTL. The block does exactly what release 3.0 does at
+its ports and registers, `SAT` in `STATUS` and `ID` 0x4E4C0003 included. At
+the scan stage the layout taps each of the 226 SRAM inputs that the memory
+test's multiplexers drive, next to its pin, into XOR trees that end in 32
+observe scan flip-flops, so that a stuck-at fault on the datapath leg of a
+multiplexer, which the memory test does not drive, shows in a scan capture.
+Release 3.0's power recovery stays: 92 clock gates, held tap operands and
+the smallest leaf buffers. Outline, pins, pin order, spares and abstract are
+release 2.1's, so the chip can take release 3.1 in place of release 3.0.
 
-![Routed layout of nlic, release 3.0](runs/layout-3.0.png)
+![Routed layout of nlic, release 3.1](runs/layout-3.1.png)
 
 ## Targets and results
 
 The targets are the specification's, and the goals are those of the sign-off
-configuration. Release 3.0's figures come from its release run on commit
-`c961c0b` from a clean checkout and equal those that `runs/signoff.csv`
-records. Release 2.2's come from its release run of `ee2b5ec` (NLIC releases,
-Release 2.2).
+configuration. Release 3.1's figures come from its release run on commit
+`9866048` from a clean checkout and equal those that `runs/signoff.csv`
+records. Release 3.0's come from its release run of `c961c0b` (NLIC releases,
+Release 3.0).
 
-| Target | Specification or goal | Release 3.0 | Release 2.2 |
+| Target | Specification or goal | Release 3.1 | Release 3.0 |
 |---|---|---|---|
-| Power, workload at the typical corner | 48.41 mW at most (15% below release 2.2) | 40.60 mW (-28.7%) | 56.96 mW |
-| Energy of the workload run | reported | 58,995 nJ | 82,758 nJ |
-| Synthesized cells | 50,910 at most | 50,201 | 48,507 |
-| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 824,226 um2 | 811,298 um2 |
+| Power, workload at the typical corner | 48.41 mW at most | 40.04 mW, the observation 0.05 mW of it | 40.60 mW |
+| Energy of the workload run | reported | 58,179 nJ | 58,995 nJ |
+| Synthesized cells | 50,910 at most | 50,201 | 50,201 |
+| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 828,459 um2 | 824,226 um2 |
 | Outline | release 2.1's | 1807.2 x 1137.78 um (2.056 mm2) | the same |
 | Pins, pin order, abstract | release 2.1's | pin list byte-identical, abstract equal but for pin antenna areas | the same |
-| Spare cells | 495 in 45 groups | 495 in 45 groups, all tied | 24 used, 471 left |
+| Spare cells | 495 in 45 groups | 495 in 45 groups, all tied | the same |
 | Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.138 ns | +0.378 ns |
-| Clock gate enables (flow timer, slow) | slack 0 or more | setup +0.835 ns, hold +0.354 ns | not reported |
-| Hold and removal, every mode and corner | 0 ns or more | +0.027 ns (hold, func, fast) | +0.051 ns |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.150 ns | +1.459 ns |
-| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.090 ns (clk), 0.005 ns (hclk) | 0.055 ns, 0.002 ns |
-| Static IR drop, worst rail | 3% at most | 0.34% | 0.42% |
+| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.219 ns | +0.138 ns |
+| Clock gate enables (flow timer, slow) | slack 0 or more | setup +0.394 ns, hold +0.425 ns | setup +0.835 ns, hold +0.354 ns |
+| Hold and removal, every mode and corner | 0 ns or more | +0.065 ns (hold, func, fast) | +0.027 ns |
+| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.782 ns | +1.150 ns |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.094 ns (clk), 0.010 ns (hclk) | 0.090 ns, 0.005 ns |
+| Static IR drop, worst rail | 3% at most | 0.38% | 0.34% |
+| Stuck-at faults on the SRAM multiplexer legs, seen at an observe flip-flop | all but those proved redundant | 4,709 of 4,716, 7 proved redundant | 0 of 4,252 (no observation) |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
 | Memory test seen from the bus | 5,200 cycles at most | 5,134 | 5,134 |
-| Hand-off views check | every port and corner within 20 ps | pass, within 2.4 ps | pass, within 5.0 ps |
-| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches; 26 of 30 and 18 of 20 | 99.7%, 99.8%; 27 of 30 and 19 of 20 |
-| Padding on cells with five or more signal pins | every listed instance | 13,786, none without a free site | 13,489 |
-| Block wiring on reserved Metal5 tracks | none | 0 of 48,578 shapes | 0 of 43,270 |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.30% | 97.90% |
-| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0, pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS |
+| Hand-off views check | every port and corner within 20 ps | pass, within 3.6 ps | pass, within 2.4 ps |
+| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches; 26 of 30 and 19 of 20 | 99.7%, 99.7%; 26 of 30 and 18 of 20 |
+| Padding on cells with five or more signal pins | every listed instance | 13,830, none without a free site | 13,786 |
+| Block wiring on reserved Metal5 tracks | none | 0 of 46,918 shapes | 0 of 48,578 |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.66% | 96.30% |
+| Antennas, DRC and LVS | clean | 0, 0 (main rules), pass | 0, 0 (main and extra rules), pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS (whole and release runs) |
 
-The worst setup path is in a tap multiplier's first stage, and the worst hold
-runs from a history write pointer into its SRAM's address at the fast
-corner. The sign-off measures port-register skew as the largest distance of
-a port register's clock arrival from their mean. The project's targets check
-gives the spread of late arrivals instead and counts the intakes' clock gates,
-whose enables take `decC_valid`, among the port registers, so it reads
-0.837 ns. Power by unit and kind, before and after, and every option tried are
-in the specification's Power section and the run record Release 3.0 power
-recovery (`runs/`).
+The worst setup path is in a tap multiplier's first stage, as in release
+3.0. The worst hold runs into a history SRAM's write data from its skid
+register at the fast corner, ahead of the pin's driver. The SRAM input
+observation and its fault check are described in the specification
+(Observation of the SRAM inputs), the integration notes (Test) and the run
+record Release 3.1 SRAM input observation (`runs/`). The project's targets
+check now measures port-register skew at the flip-flops that launch or
+capture a port, as the sign-off does, and reads 0.098 ns on release 3.1
+(0.081 ns on release 3.0, where it used to read 0.837 ns).
 
 ## Releases
 
-This tree builds release 3.0, commit `c961c0b`; later commits on it add
+This tree builds release 3.1, commit `9866048`; later commits on it add
 records and documents only. From a clean checkout with an empty `build/`:
 
-    make signoff SIGNOFF_ARGS=--release       # release 3.0
-    make views                                # its views, equal to views/3.0/
+    make signoff SIGNOFF_ARGS=--release       # release 3.1
+    make views                                # its views, equal to views/3.1/
 
 The earlier releases are rebuilt from clean checkouts of their own commits
 with an empty `build/`, where each commit's README and bench apply:
+
+    git clone <this repository> nlic-3.0 && cd nlic-3.0 && git checkout c961c0b
+    make signoff SIGNOFF_ARGS=--release       # release 3.0
+    make views                                # its views, equal to views/3.0/
 
     git clone <this repository> nlic-2.2 && cd nlic-2.2 && git checkout ee2b5ec
     make signoff SIGNOFF_ARGS=--release       # release 2.1 (signoff/nlic.toml), then 2.2 (signoff/nlic_eco.toml)
@@ -98,7 +104,7 @@ with an empty `build/`, where each commit's README and bench apply:
 Release 2.2 is a metal-only change of release 2.1's routed database, so its
 commit builds release 2.1 first. Release 2.0's `make views` writes models
 that fail its own views check at `dec1_valid`, as its release notes say.
-Every release's committed views stay in `views/3.0/`, `views/2.2/`, `views/2.1/`,
+Every release's committed views stay in `views/3.1/`, `views/3.0/`, `views/2.2/`, `views/2.1/`,
 `views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
 each release.
 
@@ -135,8 +141,11 @@ one by one.
 
 rebuilds the block from a clean checkout to GDS, runs the whole sign-off
 (`signoff/nlic.toml`) and then the project's own checks on the routed database
-(scan shift through every chain, the four-state run, rule compliance, targets
-and the hand-off views check). It runs outside CI. Built files go to
+(scan shift through every chain, the SRAM input taps, the stuck-at faults of
+the SRAM multiplexer legs, the four-state run, rule compliance, targets and
+the hand-off views check). `make shadow-faults-selftest` shows the fault check
+failing on a netlist with its taps cut and on one with a tap moved back from
+its pin. It runs outside CI. Built files go to
 `build/`, and nothing built is committed.
 
     make views
@@ -187,16 +196,20 @@ share on the tree before routing.
 
     make cosine-proof
     make enable-proof
+    make history-proof
     make datapath-search
     make mutant-proofs
 
 decide the mutants that the bench leaves. The first proves the mixer's cosine
 mutant equivalent at the ports in about 23 minutes, the second the
-sequencer's frame enables without reset in about a minute, and the third
-finds an input sequence in which a regenerator's datapath gate mutant
-changes the carrier's result. Each fails on a bad variant of its own. The
-last asks the equivalence tool about two intake mutants and fails today,
-because it gives no answer on either.
+sequencer's frame enables without reset in about a minute, and the third that
+a history SRAM is never written in a cycle in which its carrier is disabled
+or restarted, from the first cycle after the `CONTROL` write. The fourth
+found the input sequence in which a regenerator's datapath gate mutant
+changes the carrier's result, which the bench's reenable run now streams.
+Each fails on a bad variant of its own. The last asks the equivalence tool
+about two intake mutants and fails today, because it gives no answer on
+either.
 
 The specification (NLIC specification) and the ports and registers (NLIC
 interface) are in `doc/`, with the design review, the integration notes and
@@ -205,26 +218,32 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed in release 3.0: 28.7% less power on the workload than release 2.2,
-with the function bit-exact on every run of the bench locked at release
-2.2's content, in release 2.1's outline with its pins, pin order, spares and
-abstract, and every target of release 1.0 and goal of release 2.1 met in the
-release run (SIGNOFF PASS).
+Closed in release 3.1: both legs of every SRAM test multiplexer are tested,
+the datapath leg by scan through 226 taps and 32 observe flip-flops, with
+every stuck-at fault on the legs seen at an observe flip-flop or proved
+redundant; the bench disables a carrier in the period of its last frame and
+catches mutant 106; the carrier-disable leg of the history no-write rule is
+proved by `make history-proof`; the targets check measures port-register skew
+as the sign-off does; the power table's kinds follow release 3.0's register
+names. The function is release 3.0's at the ports and registers, in release
+2.1's outline with its pins, pin order, spares and abstract, and every target
+of release 1.0 and goal of release 3.0 is met in the release run (SIGNOFF PASS).
 
-Open, each listed in `tb/pending`: mutant 106 (a regenerator's datapath gate
-enable with `busy` inverted) changes the carrier's result after a carrier is
-disabled in the period of a frame with its taps, which no run of the locked
-bench does; mutant 28 survives the bench and is proved equal; the drawn
-mutants are caught at exactly their bar. Carried from earlier releases: `SAT`
-shows saturation but does not prevent it; the cycle of a set and a set
-meeting a clear are checked only by make bench's probe run; the sign-off's
-mutant draw holds no mutant of the saturation logic, so `make sat-mutants`
-plants ten, all caught; the mutants that only the pin probes kill; the memory
-test's exact cycle count checked only by a probe run; the carrier-disable leg
-of the history pins' no-write rule; the AHB slave's wait-for-acknowledge
-state; the mixer's cosine mutant (proved by `make cosine-proof`, which gave
-no evidence at releases 2.1 and 2.2); the checkerboard's reliance on the SRAM
-datasheet; the test multiplexers' datapath leg; the boosts' operating level;
+Open, each listed in `tb/pending`: the drawn mutants are caught by the
+sign-off bench alone at exactly their bar, with 7, 10 and 13 killed only by
+the pin probes and 28 proved equal; the capture is timed by neither sign-off
+mode, and a capture that pulses `hclk` has its crossings unchecked; the SRAM
+hold stuck at 0 is proved redundant but shows only in a shift; the fault
+check's self-test runs outside `make signoff`; the reenable run relies on two
+timings that the interface does not state; the targets check measures skew
+in `func` at the slow corner only; the power table's kinds rest on name rules.
+Carried from earlier releases: `SAT` shows saturation but does not prevent
+it; the cycle of a set and a set meeting a clear are checked only by make
+bench's probe run; the sign-off's mutant draw holds no mutant of the
+saturation logic, so `make sat-mutants` plants ten; the memory test's exact
+cycle count checked only by a probe run; the AHB slave's wait-for-acknowledge
+state; the mixer's cosine mutant (proved by `make cosine-proof`); the
+checkerboard's reliance on the SRAM datasheet; the boosts' operating level;
 phase-lock time; the bench's short convergence figure; no chip-level run of
 the views; no equivalence proof between releases 2.0 and 1.1; and the cell
 count, about 1.6 times the plan's estimate.
