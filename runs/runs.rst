@@ -387,3 +387,13 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,082,667
      - Release 3.1 SRAM input observation
+   * - 39
+     - GDS, release run of ``9866048``, SIGNOFF PASS; its routed DEF equals
+       run 38's, whose flow figures these are
+     - +0.269
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,082,667
+     - Release 3.1 SRAM input observation
