@@ -37,12 +37,15 @@ Own checks, same run           scan shift through eight chains (775 or 776
                                of 4,716 detected, 7 proved redundant, 243 s),
                                four-state run (135 checks), compliance, targets
                                and hand-off views passed
-Whole sign-off, make signoff   not finished when this section was written
-on another clean checkout of
-``9866048``
+Whole sign-off, make signoff   SIGNOFF PASS nlic, 31 passed, lock, frozen and
+on another clean checkout of   levels not applicable, with the kit's extra DRC
+``9866048``                    rules (DRC in 6,746 s), in 134 minutes; its own
+                               checks passed (shadow-logic faults 4,709 of
+                               4,716, 7 redundant, 269 s), and its routed DEF
+                               equals the release run's
 Lock, working checkout         ``signoff lock``: LOCK PASS
-CI, ``.ci/run`` on a clean     not run when this section was written
-clone of the final ``main``
+CI, ``.ci/run`` on a clean     6 passed, 0 failed, in 7 minutes
+clone of ``63cf64b``
 Rebuild of release 3.0, clean  SIGNOFF PASS nlic, 31 passed, lock, frozen and
 checkout of ``c961c0b``        levels not applicable; own checks passed; routed
 (release run)                  DEF byte-identical to release 3.0's release build
@@ -114,8 +117,8 @@ Shadow-logic faults detected or redundant       4,709 and 7 of       0 of 4,252
 Mutants, sign-off bench alone (bars 26, 14)     26 of 30, 19 of 20   26 of 30, 18 of 20
 Padding (instances), reserved tracks, clock     13,830, 0 of         13,786, 0 of
 wire                                            46,918, 96.66%       48,578, 96.30%
-Antennas, DRC, LVS                              0, 0 (main rules),   0, 0, pass
-                                                pass
+Antennas, DRC, LVS                              0, 0 (main and       0, 0, pass
+                                                extra rules), pass
 ==============================================  ===================  ===================
 
 The worst setup path is in a tap multiplier's first stage, as in release

@@ -53,8 +53,8 @@ Release 3.0).
 | Padding on cells with five or more signal pins | every listed instance | 13,830, none without a free site | 13,786 |
 | Block wiring on reserved Metal5 tracks | none | 0 of 46,918 shapes | 0 of 48,578 |
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.66% | 96.30% |
-| Antennas, DRC and LVS | clean | 0, 0 (main rules), pass | 0, 0 (main and extra rules), pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run) | SIGNOFF PASS (whole and release runs) |
+| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0 (main and extra rules), pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
 
 The worst setup path is in a tap multiplier's first stage, as in release
 3.0. The worst hold runs into a history SRAM's write data from its skid
