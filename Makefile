@@ -9,6 +9,17 @@ ROUTE_THREADS := 8
 BUILD := build/flow
 SUMS := $(BUILD)/sums
 
+# Core clock period (ns)
+# The default is the one that the constraints give themselves, which sign-off
+# reads with no environment. The tools see the period only where it differs,
+# so that a default build reads the constraints exactly as sign-off does.
+CLK_PERIOD_DEFAULT := $(shell sed -n 's/^set clk_period_ns //p' constraints/func.sdc)
+CLK_PERIOD_NS := $(CLK_PERIOD_DEFAULT)
+ifneq ($(CLK_PERIOD_NS),$(CLK_PERIOD_DEFAULT))
+export NLIC_CLK_PERIOD_NS := $(CLK_PERIOD_NS)
+endif
+DESIGN_PERIOD := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # Run-time copy of the platform, which the yield rules edit
@@ -77,6 +88,20 @@ $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
 $(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
+
+# The period has a sum of its own, on which synthesis and the floorplan
+# depend, so that a change of period rebuilds every stage. Both modes'
+# constraints must default to the period in design.json.
+$(SUMS)/period: FORCE
+	@mkdir -p $(@D)
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	  grep -qxF 'set clk_period_ns $(DESIGN_PERIOD)' $$sdc || \
+	    { echo "period: FAIL, $$sdc does not default to the $(DESIGN_PERIOD) ns of design.json"; exit 1; }; \
+	done
+	@echo "clk period $(CLK_PERIOD_NS) ns" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST) $(UNIT_COUNTS) $(RESULTS)/2_floorplan.odb: $(SUMS)/period
 
 $(SUMS)/platform: FORCE
 	@mkdir -p $(@D)

@@ -1,7 +1,24 @@
 # nlic, functional mode
 
+# Core clock period
+# A speed-grade build gets its period from make in NLIC_CLK_PERIOD_NS.
+# Without it, as at sign-off, the release's period below holds, and it must
+# equal the period in design.json.
+set clk_period_ns 7.519
+if {[info exists ::env(NLIC_CLK_PERIOD_NS)]} {
+    set clk_period_ns $::env(NLIC_CLK_PERIOD_NS)
+}
+# The derived times are worked in whole picoseconds, because in binary
+# 7.519 * 500 is 3759.4999... and would round the half period down.
+set clk_period_ps [expr {round($clk_period_ns * 1000)}]
+set clk_period [format %.3f [expr {$clk_period_ps / 1000.0}]]
+# rst_n and every crossing: one period, rounded down to 0.1 ns (7.5 at 7.519)
+set crossing_delay [format %.1f [expr {$clk_period_ps / 100 / 10.0}]]
+# Scan and test ports: half a period, rounded up to 1 ps (3.760 at 7.519)
+set half_period [format %.3f [expr {($clk_period_ps + 1) / 2 / 1000.0}]]
+
 # Clocks
-create_clock -name clk -period 7.519 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.23 [get_clocks clk]
@@ -67,15 +84,15 @@ set_output_delay {*}$fabric -min 0.0 $fabric_out
 
 # Scan and test ports, half of the period of each clock they reach
 set test_in [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 3.760 $test_in
+set_input_delay {*}$core -max $half_period $test_in
 set_input_delay {*}$core -min 0.0 $test_in
 set_input_delay {*}$fabric -max 10.0 -add_delay $test_in
 set_input_delay {*}$fabric -min 0.0 -add_delay $test_in
-set_input_delay {*}$core -max 3.760 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max $half_period [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$fabric -max 10.0 [get_ports scan_in[7]]
 set_input_delay {*}$fabric -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$core -max 3.760 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max $half_period [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$fabric -max 10.0 [get_ports scan_out[7]]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[7]]
@@ -88,7 +105,7 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 # synchronizer, which asserts at once and releases on clk. Its path is bounded
 # to one clk period so that every asserting edge lands inside one cycle, and it
 # has no hold relation to clk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between hclk and clk
@@ -98,26 +115,26 @@ set_false_path -hold -from [get_ports rst_n]
 # and everything after them are timed normally in their own domain.
 
 # The request level from the slave into the core's two-flop synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
 set_false_path -hold -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
 
 # The acknowledge and core-ready levels from the register file into the
 # slave's two-flop synchronizers.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
 
 # Address, direction and write data are held by the slave while the request is
 # high, and the core reads them only after the synchronized request has risen,
 # two clk cycles after they settled at the latest.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
 
 # Read data is held by the core while the acknowledge is high, and the slave
 # reads it only after the synchronized acknowledge has risen.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
 
 # The flag that turns a write during a memory test into an ERROR is held with
 # the acknowledge in the same way.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]

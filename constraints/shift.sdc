@@ -1,5 +1,19 @@
 # nlic, scan shift mode
 
+# Core clock period
+# The crossings keep the bound of the functional period in shift too. A
+# speed-grade build gets that period from make in NLIC_CLK_PERIOD_NS. Without
+# it, as at sign-off, the release's period below holds, and it must equal the
+# period in design.json.
+set clk_period_ns 7.519
+if {[info exists ::env(NLIC_CLK_PERIOD_NS)]} {
+    set clk_period_ns $::env(NLIC_CLK_PERIOD_NS)
+}
+# Every crossing: one period, worked in whole picoseconds and rounded down to
+# 0.1 ns (7.5 at 7.519)
+set clk_period_ps [expr {round($clk_period_ns * 1000)}]
+set crossing_delay [format %.1f [expr {$clk_period_ps / 100 / 10.0}]]
+
 # Clocks
 # Both clock ports carry the 25 MHz shift clock.
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -67,25 +81,25 @@ set_input_delay {*}$fabric -min 0.0 -add_delay $test_in
 # aside, and has no hold relation, as in functional mode.
 
 # The request level from the slave into the core's two-flop synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
 set_false_path -hold -from [get_clocks hclk] -to [get_cells u_regs.u_request_sync.*]
 
 # The acknowledge and core-ready levels from the register file into the
 # slave's two-flop synchronizers.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ahb.u_acknowledge_sync.* u_ahb.u_core_ready_sync.*}]
 
 # Address, direction and write data, held by the slave while the request is
 # high and read by the core only after the synchronized request has risen.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_ahb.address* u_ahb.write$* u_ahb.write_data*}] -to [get_clocks clk]
 
 # Read data, held by the core while the acknowledge is high and read by the
 # slave only after the synchronized acknowledge has risen.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_regs.read_data*] -to [get_clocks hclk]
 
 # The flag that turns a write during a memory test into an ERROR is held with
 # the acknowledge in the same way.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells u_regs.write_refused*] -to [get_clocks hclk]

@@ -37,7 +37,7 @@ VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
 VIEW_TIMING := tools/model_timing.tcl
 
 VIEW_SCRIPTS := flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk \
-  constraints/func.sdc constraints/shift.sdc $(VIEW_TIMING)
+  constraints/func.sdc constraints/shift.sdc $(VIEW_TIMING) $(SUMS)/period
 VIEW_PIN_SCRIPTS := flow/pin_order.py doc/interface.rst
 
 .PHONY: views views-check views-selftest handoff
@@ -45,6 +45,9 @@ VIEW_PIN_SCRIPTS := flow/pin_order.py doc/interface.rst
 $(eval $(call view_sum,views,$(VIEW_SCRIPTS)))
 $(eval $(call view_sum,views-pins,$(VIEW_PIN_SCRIPTS)))
 $(eval $(call view_sum,views-database,$(VIEW_DB)))
+
+# The views take the period as the constraints do
+$(VIEW_SUMS)/views: $(SUMS)/period
 
 # The sum of the routed database is taken once the flow has written it
 $(VIEW_SUMS)/views-database: $(VIEW_DEF)
