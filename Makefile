@@ -17,6 +17,8 @@ CLK_PERIOD_DEFAULT := $(shell sed -n 's/^set clk_period_ns //p' constraints/func
 CLK_PERIOD_NS := $(CLK_PERIOD_DEFAULT)
 ifneq ($(CLK_PERIOD_NS),$(CLK_PERIOD_DEFAULT))
 export NLIC_CLK_PERIOD_NS := $(CLK_PERIOD_NS)
+else
+unexport NLIC_CLK_PERIOD_NS
 endif
 DESIGN_PERIOD := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 
@@ -92,8 +94,13 @@ $(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
 # The period has a sum of its own, on which synthesis and the floorplan
 # depend, so that a change of period rebuilds every stage. Both modes'
 # constraints must default to the period in design.json.
+# A period that the constraints could not read would leave synthesis with
+# no clock, since it only warns on an SDC line that fails, so the value must
+# be a plain number of ns with at most three decimals.
 $(SUMS)/period: FORCE
 	@mkdir -p $(@D)
+	@echo '$(CLK_PERIOD_NS)' | grep -qxE '[0-9]+(\.[0-9]{1,3})?' || \
+	  { echo "period: FAIL, CLK_PERIOD_NS=$(CLK_PERIOD_NS) is not a period in ns such as 6.667"; exit 1; }
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
 	  grep -qxF 'set clk_period_ns $(DESIGN_PERIOD)' $$sdc || \
 	    { echo "period: FAIL, $$sdc does not default to the $(DESIGN_PERIOD) ns of design.json"; exit 1; }; \
