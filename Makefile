@@ -349,3 +349,6 @@ clean-flow:
 # Hand-off views
 -include flow/views.mk
 -include scripts/power.mk
+
+# Timing by unit and stage
+-include scripts/study.mk
