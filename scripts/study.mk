@@ -31,7 +31,8 @@ study: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb script
 study-selftest: $(STUDY_DIR)/grt.txt
 	@rm -rf $(STUDY_DIR)/faults
 	@mkdir -p $(STUDY_DIR)/faults
-	sed '2 s/^[^\t]*\t/u_nowhere.flag$$_DFF_PP0_\/D\t/' $< > $(STUDY_DIR)/faults/unclassified.txt
+	awk -F '\t' -v OFS='\t' '!done && $$5 == "setup" && $$1 ~ /\/D$$/ && $$4 ~ /^sg13g2_s?dfrbpq/ \
+	  { $$1 = "u_nowhere.flag$$_DFF_PP0_/D"; done = 1 } 1' $< > $(STUDY_DIR)/faults/unclassified.txt
 	sed '3 s/\t[^\t]*$$//' $< > $(STUDY_DIR)/faults/unparsed.txt
 	sed '$$d' $< > $(STUDY_DIR)/faults/cut.txt
 	@status=0; \
