@@ -13,14 +13,21 @@ SUMS := $(BUILD)/sums
 # The default is the one that the constraints give themselves, which sign-off
 # reads with no environment. The tools see the period only where it differs,
 # so that a default build reads the constraints exactly as sign-off does.
+# Sign-off would time a build of another period at the default one, so such a
+# build stops at make signoff and make early before anything is made.
 CLK_PERIOD_DEFAULT := $(shell sed -n 's/^set clk_period_ns //p' constraints/func.sdc)
 CLK_PERIOD_NS := $(CLK_PERIOD_DEFAULT)
 ifneq ($(CLK_PERIOD_NS),$(CLK_PERIOD_DEFAULT))
 export NLIC_CLK_PERIOD_NS := $(CLK_PERIOD_NS)
+signoff early: period-default
 else
 unexport NLIC_CLK_PERIOD_NS
 endif
 DESIGN_PERIOD := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+
+.PHONY: period-default
+period-default:
+	@echo "period: FAIL, sign-off times the constraints at $(CLK_PERIOD_DEFAULT) ns, so a build at CLK_PERIOD_NS=$(CLK_PERIOD_NS) cannot be signed off"; exit 1
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -93,10 +100,9 @@ $(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
 
 # The period has a sum of its own, on which synthesis and the floorplan
 # depend, so that a change of period rebuilds every stage. Both modes'
-# constraints must default to the period in design.json.
-# A period that the constraints could not read would leave synthesis with
-# no clock, since it only warns on an SDC line that fails, so the value must
-# be a plain number of ns with at most three decimals.
+# constraints must default to the period in design.json. The value must be a
+# plain number of ns, because synthesis only warns on an SDC line that fails
+# and would go on with no clock.
 $(SUMS)/period: FORCE
 	@mkdir -p $(@D)
 	@echo '$(CLK_PERIOD_NS)' | grep -qxE '[0-9]+(\.[0-9]{1,3})?' || \
