@@ -336,9 +336,10 @@ Read data                       clk to hclk   Qualified. Held by the core while 
                                               acknowledge has risen
 ==============================  ============  ===================================================
 
-Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period, from the
-launching register to the first synchronizer stage or to the register that takes
-the held data, with clock latency left out and no hold check. The same bounds
+Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period rounded
+down to 0.1 ns, from the launching register to the first synchronizer stage or
+to the register that takes the held data, with clock latency left out and no
+hold check. The same bounds
 stand in both modes. The crossings check of release 3.0's sign-off record run
 counted 5,522 crossings, every one behind one of these schemes or the reset
 synchronizer, and none unlisted. That check judges structure only. The stability
@@ -363,8 +364,9 @@ Port         Domain  Behaviour
 ``rst_n``    clk     Asserts the core reset at once, without a clock. Its release
                      passes the two-flop reset synchronizer, so the core leaves
                      reset on the second ``clk`` edge after ``rst_n`` rises. The
-                     pin is timed as an asynchronous input, with 7.5 ns at most to
-                     the synchronizer and no hold check.
+                     pin is timed as an asynchronous input, with 7.5 ns at most
+                     (one ``clk`` period rounded down to 0.1 ns) to the
+                     synchronizer and no hold check.
 ``hresetn``  hclk    Resets the AHB slave directly, with no synchronizer, so that
                      the slave takes a transfer in the first cycle after release as
                      AHB-Lite expects. It may assert at any time but must be

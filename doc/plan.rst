@@ -646,6 +646,18 @@ Clock      Port   func                              shift
 
 Hold uncertainty is 50 ps everywhere, and the two clocks are asynchronous.
 
+The ``clk`` period in ``func`` is one parameter of the build
+(``make CLK_PERIOD_NS``), 7.519 ns unless it is given. Both modes'
+constraints default to the period in design.json, which is the period that
+sign-off reads, and a build at another period stops before sign-off. Every
+time that follows the period is derived from it in whole picoseconds: the
+``set_max_delay`` of each crossing and of ``rst_n`` is one period rounded down
+to 0.1 ns (7.5 ns at 7.519 ns, 6.6 ns at 6.667 ns), and the ``clk``-side delay
+of ``scan_en``, ``test_mode``, ``scan_in[6:0]`` and ``scan_out[6:0]`` in
+``func`` is half a period rounded up to 1 ps (3.760 ns and 3.334 ns). The port
+delays, the uncertainties and the derates are absolute times and stay as they
+are at any period.
+
 The AHB-Lite slave turns each transfer into a four-phase handshake with the core
 register file. Three levels cross, each through a two-flop synchronizer: the
 request (``hclk`` to ``clk``), the acknowledge (``clk`` to ``hclk``) and
@@ -850,10 +862,15 @@ AHB-Lite ports                 9.4 ns         20 ns less 10 ns port delay and 0.
                                               flip-flops, since AHB-Lite needs a
                                               zero-wait OKAY to IDLE and the first ERROR
                                               cycle right after the address phase.
-Clock-domain crossings         7.5 ns         ``set_max_delay``, one ``clk`` period at
-                                              most, from the launching register to the
-                                              first synchronizer stage or the capturing
-                                              register of held data
+Clock-domain crossings         7.5 ns         ``set_max_delay`` of one ``clk`` period
+                                              rounded down to 0.1 ns, from the launching
+                                              register to the first synchronizer stage
+                                              or the capturing register of held data
+Scan and test ports, ``clk``   3.760 ns       Half a ``clk`` period rounded up to 1 ps,
+side, in ``func``                             from the mean clock arrival. Only the
+                                              flow times these, with ``scan_en`` free,
+                                              so a clock gate's test enable gets this
+                                              less the gate's early clock.
 Adaptation loop                16 cycles      Two frames at the sustained rate, under
                                               the specified limit of 24 cycles
 =============================  =============  ===========================================
