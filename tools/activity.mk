@@ -33,7 +33,7 @@ $(ACTIVITY_BIN): $(ACTIVITY_NETLIST) $(ACTIVITY_BENCH) $(ACTIVITY_CELL_MODELS) $
 	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -40 $(ACTIVITY_DIR)/build.log; exit 1; }
 
 $(ACTIVITY_SAIF): $(ACTIVITY_BIN)
-	$(ACTIVITY_BIN) +verilator+seed+1 +test=workload +period_ns=7.519 +activity=$@.new \
+	$(ACTIVITY_BIN) +verilator+seed+1 +test=workload +period_ns=$(CLK_PERIOD_NS) +activity=$@.new \
 	  > $(ACTIVITY_DIR)/run.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
 	@grep -qx 'BENCH PASS' $(ACTIVITY_DIR)/run.log || { echo "activity: the workload run did not pass, see $(ACTIVITY_DIR)/run.log"; exit 1; }
 	mv $@.new $@
