@@ -397,3 +397,24 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,082,667
      - Release 3.1 SRAM input observation
+   * - 40
+     - GDS, release 3.1's RTL with the ``clk`` period as a flow parameter at
+       its default of 7.519 ns, clean clone of ``d2e6c3b``; its routed DEF,
+       netlist and placed DEF equal run 39's, whose flow figures these are
+     - +0.269
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,082,667
+     - Placed timing study at 150 MHz
+   * - 41
+     - global route, release 3.1's RTL with ``clk`` at 6.667 ns
+       (``make CLK_PERIOD_NS=6.667``), flow inputs of ``6c838f5``
+     - -0.209
+     - -2.701
+     - +0.101
+     - 0
+     - not run
+     - 1,099,441
+     - Placed timing study at 150 MHz
