@@ -7,7 +7,12 @@ BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
 BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv tb/nlic_mbist_probe.sv \
   tb/nlic_sat_probe.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
-BENCH_PERIOD_NS := 7.519
+# Clock periods of every run: the sign-off grade's by default, another with
+# make bench BENCH_PERIOD_NS=6.667 BENCH_HCLK_NS=19.8. BENCH_PLUSARGS is added
+# to every run, for example +seed=5 for another hclk start offset.
+BENCH_PERIOD_NS ?= 7.519
+BENCH_HCLK_NS ?= 20.0
+BENCH_PLUSARGS ?=
 BENCH_SECONDS := 120
 
 # Functional models of the kit's SRAMs and clock gate cell
@@ -65,7 +70,7 @@ bench: $(BENCH_BIN)
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s%N); \
-	  timeout $(BENCH_SECONDS) $(BENCH_BIN) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  timeout $(BENCH_SECONDS) $(BENCH_BIN) $$plusargs $(BENCH_PLUSARGS) +hclk_period_ns=$(BENCH_HCLK_NS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
