@@ -101,6 +101,13 @@ transfer when
 * it writes ``CONTROL`` or ``DELAY`` while a memory test runs. This ERROR comes
   after the wait states, once the core has answered.
 
+A transfer that is passed to the core raises the request at the ``hclk`` edge
+that ends the first cycle of its data phase. It is later while the slave waits
+for the acknowledge of an earlier transfer to fall, or for its synchronizers
+to refill after ``hresetn``. The request crosses to ``clk`` through two
+flip-flops, and a register write reaches its register at the third ``clk``
+edge after that ``hclk`` edge, when the request rises clear of a ``clk`` edge.
+
 Writes to read-only registers are ignored and complete with OKAY. Address bits
 1 and 0 are ignored. Bits outside a register's fields read as 0 and are to be
 written as 0. Release 1.1 keeps release 1.0's ``ID``, so software tells
@@ -263,9 +270,11 @@ A core reset (``rst_n``) alone, with the AHB side running:
   and stays low until the reset synchronizer releases. When ``rst_n`` rises
   clear of a ``clk`` edge, the core leaves reset at the second ``clk`` edge
   after it and the readies rise at the third, so a transfer offered through
-  the release is taken at the fourth. Registers, coefficients,
-  counters and the pipeline return to their reset values (``SAT`` to 0), and the
-  block then waits for a marker.
+  the release is taken at the fourth. The cycle that follows that second edge
+  is slot 0 of a period (NLIC specification, Sample frame), and the slot
+  counter runs on freely from there, through restarts and memory tests.
+  Registers, coefficients, counters and the pipeline return to their reset
+  values (``SAT`` to 0), and the block then waits for a marker.
 * Core-ready falls. A NONSEQ or SEQ transfer whose acknowledge has not been seen
   by the slave ends with ERROR and no effect, and so does every transfer until
   core-ready is high again. A transfer whose acknowledge was seen ends with OKAY,
