@@ -88,3 +88,35 @@ bench: $(BENCH_BIN)
 .PHONY: sat-mutants
 sat-mutants: scripts/sat_mutants.py
 	python3 scripts/sat_mutants.py --work build/sat_mutants --threads $(or $(THREADS),4)
+
+# Wrong designs
+# Each patch in tests/bench_faults makes a copy of the RTL that one run must
+# fail on. The patch's own header names the run, the clk period and words of
+# the failure that the run must print. The target fails when any copy passes,
+# or fails in some other way.
+BENCH_FAULTS ?= $(sort $(wildcard tests/bench_faults/*.patch))
+
+.PHONY: bench-faults
+bench-faults:
+	@failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  dir=build/bench_faults/$$name; \
+	  run=$$(sed -n 's/^Run: //p' $$fault); \
+	  period=$$(sed -n 's/^Period: //p' $$fault); \
+	  says=$$(sed -n 's/^Says: //p' $$fault); \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  if ! patch -s -d $$dir -p1 < $$fault; then echo "$$name: patch does not apply"; failed=1; continue; fi; \
+	  if ! $(MAKE) --no-print-directory bench-build BENCH_DIR=$$dir/tb BENCH_RTL="$$(echo $$dir/rtl/*.sv)"; then \
+	    echo "$$name: bench does not build"; failed=1; continue; \
+	  fi; \
+	  timeout $(BENCH_SECONDS) $$dir/tb/obj/nlic_tb +test=$$run +hclk_period_ns=$(BENCH_HCLK_NS) +period_ns=$$period \
+	    > $$dir/run.log 2>&1; \
+	  if grep 'BENCH FAIL' $$dir/run.log | grep -q -F "$$says"; then \
+	    result="fails as it must"; \
+	  else \
+	    result="NOT CAUGHT"; failed=1; \
+	  fi; \
+	  printf '%-22s %-10s %-6s %-17s %s\n' $$name $$run $$period "$$result" "$$(grep -m1 'BENCH FAIL' $$dir/run.log)"; \
+	done; \
+	[ $$failed -eq 0 ]
