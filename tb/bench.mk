@@ -7,10 +7,10 @@ BENCH_BIN := $(BENCH_DIR)/obj/nlic_tb
 BENCH_SOURCES := tb/nlic_tb.sv tb/nlic_ahb_checker.sv tb/nlic_history_probe.sv tb/nlic_mbist_probe.sv \
   tb/nlic_sat_probe.sv
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
-# Clock periods of every run: the sign-off grade's by default, another with
+# Clock periods of every run: the flow's clk period by default, another with
 # make bench BENCH_PERIOD_NS=6.667 BENCH_HCLK_NS=19.8. BENCH_PLUSARGS is added
 # to every run, for example +seed=5 for another hclk start offset.
-BENCH_PERIOD_NS ?= 7.519
+BENCH_PERIOD_NS ?= $(or $(CLK_PERIOD_NS),7.519)
 BENCH_HCLK_NS ?= 20.0
 BENCH_PLUSARGS ?=
 BENCH_SECONDS := 120
