@@ -626,3 +626,95 @@ were read and left as they stand.
        check fails when any cell lies between a tap and its pin.
      - ``make taps`` on the routed netlist in ``make signoff``, ``make
        check-flow`` on the placed netlist in CI, and the fault check
+
+Release 4.0 plan
+----------------
+
+The plan for a 150 MHz grade, in two jobs (a bench for any clock ratio with
+a placed study of release 3.1's RTL at 6.667 ns, then release 4.0 built from
+RTL), was read by one reader who had only the statement of work, the
+specification and the change. The reader worked the slot schedule with the
+update stages moved, the bench's phase searches at a clock ratio of exactly
+three, the clock gates' enable paths at the shorter period, the sign-off
+configuration's goals, and the port budgets with the uncertainty taken
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Moving the coefficient access from slot 3 to slot 7 and issuing the
+       updates in slots 3 to 5 lands the order-3 update at the end of slot
+       7, in the access cycle. With one more stage, orders 3 and 5 are in
+       flight across slot 7 and land in slots 0 and 1, so a bus write to
+       one of their coefficients in slot 7 is overwritten by an update
+       computed from the old value, and a read misses updates issued before
+       it. No update is in flight in slot 3 today.
+     - Serious
+     - The study prefers a write-to-read bypass into the kernel operand
+       multiplexer, which keeps the slot plan and the access in slot 3. A
+       moved slot is checked row by row against the interface's rules for
+       a coefficient access against a pending update and for the ``STEP``
+       write.
+     - The run record Loop and schedule at 150 MHz: the moved slot checked
+       row by row, and two bypass schedules that passed the bench
+       bit-exactly. Then release 4.0's locked bench.
+   * - F2
+     - At 6.667 ns three ``clk`` periods are 20.001 ns, so in simulation
+       ``clk`` and ``hclk`` keep one phase and a run that waits on later
+       ``hclk`` edges reaches no new one. The re-enable run's write finds
+       no landing in slots 2 to 4 for start-offset seed classes 0, 5 and 6
+       modulo 7, and ``ahb_pulse``'s premise (a pulse of one ``hclk``
+       period plus 0.5 ns that ends before three ``clk`` periods) fails at
+       every phase once ``clk`` is faster than 6.83 ns.
+     - Serious
+     - The bench steps the ``hclk`` phase itself between attempts, passes
+       at 6.667 and 7.519 ns for every seed class, and ``ahb_pulse``
+       reaches its state by an asynchronous ``hresetn`` assertion.
+     - The run record Bench at any clock ratio: the twelve sign-off runs
+       at ``clk`` 7.519 and 6.667 ns with ``hclk`` at 19.8, 20.0 and
+       20.2 ns, every start-offset class at both periods, and make
+       bench-faults.
+   * - F3
+     - The clock gates' enables are timed against the gates' early clock,
+       +0.394 ns at release 3.1 by the flow's timer, which is about
+       -0.46 ns at 6.667 ns, and the longest enable crosses about 1.9 mm.
+       Computing an enable a cycle earlier is an RTL change whose mutants
+       the sign-off must decide.
+     - Serious
+     - The study's table carries the gate enables as a class, and release
+       4.0 keeps their slack at 0 or more.
+     - The run record Placed timing study at 150 MHz, whose classes split
+       the gates' functional enables (+0.746 ns at 6.667 ns on global
+       routes) from their scan enables (-0.209 ns). The flow's +0.394 ns
+       at release 3.1 was a scan enable, which sign-off times only in
+       ``shift``. Then the flow's gate-enable report at release 4.0.
+   * - F4
+     - The sign-off configuration holds goals on synthesized cells, routed
+       cell area, standard-cell area, die, memory test cycles, convergence
+       and power. The plan raised two of them and named none of the others,
+       so carrying them forward would void the allowance and dropping them
+       would lose the bench's goals.
+     - Serious
+     - Release 4.0's configuration writes out every goal, keeps die, memory
+       test, convergence and the fault bar, and replaces cells, cell area,
+       standard-cell area and power, each with its written reason.
+     - Only the goals check of release 4.0's release run, which has not
+       been made. This job changes no goal.
+   * - F5
+     - The plan gave 3.27 to 3.67 ns inside the block for the ports. The
+       specification's budget table takes the uncertainty first, so at
+       6.667 ns the decisions keep 3.04 ns and the composite, clean and
+       ready ports 3.44 ns, and an SRAM read about 0.7 ns after its
+       clock-to-output.
+     - Minor
+     - The plan states 3.04 and 3.44 ns.
+     - The port rows of the run record Placed timing study at 150 MHz
+       (2.81 of 3.04 ns and 3.13 of 3.44 ns used on global routes at
+       6.667 ns), then the sign-off's port timing at release 4.0.
