@@ -418,3 +418,15 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - not run
      - 1,099,441
      - Placed timing study at 150 MHz
+   * - 42
+     - GDS, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+       ``bd976d1`` (the bench at any clock ratio and the period parameter),
+       SIGNOFF PASS and the project's checks passed; its routed DEF, netlist
+       and views equal run 39's, whose flow figures these are
+     - +0.269
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1,082,667
+     - Bench at any clock ratio

@@ -18,6 +18,10 @@ multiplexer, which the memory test does not drive, shows in a scan capture.
 Release 3.0's power recovery stays: 92 clock gates, held tap operands and
 the smallest leaf buffers. Outline, pins, pin order, spares and abstract are
 release 2.1's, so the chip can take release 3.1 in place of release 3.0.
+Since release 3.1 the bench and the flow have been readied for a 150 MHz
+grade and that grade has been studied (150 MHz preparation, below). The RTL
+is unchanged, and this tree still builds release 3.1 with the same routed
+DEF.
 
 ![Routed layout of nlic, release 3.1](runs/layout-3.1.png)
 
@@ -66,10 +70,79 @@ check now measures port-register skew at the flip-flops that launch or
 capture a port, as the sign-off does, and reads 0.098 ns on release 3.1
 (0.081 ns on release 3.0, where it used to read 0.837 ns).
 
+## 150 MHz preparation
+
+A 150 MHz grade (`clk` at 6.667 ns, 18.75 MS/s) is planned as release 4.0.
+Because that job pushes speed, its bench will be locked, so the bench was
+first made to pass at any ratio of `clk` to `hclk`, and release 3.1's RTL
+was taken through the flow at 6.667 ns to see where it fails. Nothing here is
+a release, and no RTL changed.
+
+* Bench. The bench passes on release 3.1's RTL at `clk` 7.519 and 6.667 ns,
+  each with `hclk` at 19.8, 20.0 and 20.2 ns, and for every class of its
+  `hclk` start offset. A run that needs a phase between the clocks lengthens
+  one half-period of `hclk` between attempts. `ahb_pulse` now cuts a transfer
+  with an `hresetn` pulse inside its last `hclk` cycle, so the first transfer
+  after the pulse meets the old acknowledge and waits for it at both periods.
+  The reenable run's two timings are stated in the interface (NLIC interface,
+  AHB-Lite slave and Resets). The rate check is 99.9% of one sample every
+  eight periods of the `clk` that the simulator applies. `make bench-faults`
+  shows the changed runs failing on three wrong copies of the RTL. Coverage
+  and both mutant draws are as before (99.7% and 99.7%, 26 of 30 and 19 of
+  20), with every mutant caught that was caught before (run record Bench at
+  any clock ratio).
+* Flow. The `clk` period is one parameter, `make CLK_PERIOD_NS`, 7.519 ns
+  unless given. The constraints derive the crossings' and `rst_n`'s bound
+  (one period rounded down to 0.1 ns) and the scan and test ports' half
+  period from it (NLIC specification, Clocks, resets and modes). At the
+  default the routed DEF, the netlist, the placed DEF and the views are
+  byte-identical to release 3.1's (run 40), and `make signoff` and
+  `make early` stop on a build at another period, which sign-off would time
+  at 7.519 ns.
+* Study. `make study` classes every setup endpoint by unit and stage at
+  placement, after the clock tree and on global routes. The study's figures
+  come from its runs of release 3.1's RTL through placement, the clock tree
+  and global route at 6.667 ns (run 41) and at 7.519 ns, and claim nothing
+  beyond them. No detailed route, sign-off, bench run of a netlist or power
+  figure was made at 6.667 ns.
+
+| Study figure, slow corner, global routes | 7.519 ns | 6.667 ns |
+|---|---|---|
+| Worst setup slack, every endpoint | +0.184 ns | -0.209 ns, 56 failing |
+| Tap products (the basis pre-add and three products in one cycle) | +0.184 ns | -0.150 ns, 29 failing |
+| Regenerator shaping (slot decode tree, then a multiply-accumulate) | +0.363 ns | -0.044 ns, 1 failing |
+| Clock gates' scan enables (`scan_en` at half a period, timed only by the flow) | +0.422 ns | -0.209 ns, 26 failing |
+| Clock gates' functional enables | +1.297 ns | +0.746 ns |
+| Decision ports, of their 3.04 ns at 6.667 ns | +1.094 ns | +0.228 ns |
+| Composite, clean and ready ports, of their 3.44 ns at 6.667 ns | +1.228 ns | +0.311 ns |
+| SRAM read capture, SRAM inputs | +1.630, +1.628 ns | +0.738, +0.982 ns |
+| Crossings, against a bound of one period | +1.564 ns | +0.983 ns |
+
+The loop and schedule analysis finds that release 3.1's function can be kept
+bit for bit at 150 MHz as far as the schedule goes. The update path has no
+spare cycle, but a register after the coefficient adder with its result
+bypassed into the kernel operand multiplexer, or a multiplier one stage
+deeper with the adder's result bypassed, keeps every frame point, the
+two-sample update delay, the bus's coefficient access in slot 3 and the
+`STEP` slots. Both passed the bench bit-exactly as scratch changes that do not
+land, and they are estimated at +364 and +985 cells against the grade's
+allowance of 55,200. A moved update slot breaks three or four of the
+interface's rules for a coefficient access against a pending update. If the
+update side ever needs a second stage, the least change of function is a
+three-sample update delay, which in the model costs nothing at the
+reference level but narrows the step boosts' margin above it. The figures, path excerpts and options are in the run
+records Placed timing study at 150 MHz and Loop and schedule at 150 MHz. The
+`+0.394 ns` of release 3.1's clock-gate row above is the worst over the
+gates' scan enables, which sign-off times only in `shift`.
+
 ## Releases
 
-This tree builds release 3.1, commit `9866048`; later commits on it add
-records and documents only. From a clean checkout with an empty `build/`:
+This tree builds release 3.1, commit `9866048`. Later commits add the bench
+for any clock ratio, the `clk` period as a flow parameter, the 150 MHz study
+and records, and rebuild release 3.1 with the same routed DEF (run 42,
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `bd976d1`: SIGNOFF
+PASS, figures and views equal to release 3.1's). From a clean checkout with an
+empty `build/`:
 
     make signoff SIGNOFF_ARGS=--release       # release 3.1
     make views                                # its views, equal to views/3.1/
@@ -176,6 +249,23 @@ mutants. Its probe run `sat_probe` checks the cycle in which `SAT` is set
 and a set meeting a clear. `make sat-mutants` plants ten mutants of the
 saturation flag and `ID` one by one against the runs that must catch them.
 
+    make bench BENCH_PERIOD_NS=6.667 BENCH_HCLK_NS=19.8
+    make bench-faults
+
+run the bench at another `clk` and `hclk` period (`BENCH_PLUSARGS=+seed=5`
+moves the `hclk` start offset), and build the bench on three wrong copies of
+the RTL from `tests/bench_faults/`, passing only when each fails the run that
+its patch names.
+
+    make place cts grt CLK_PERIOD_NS=6.667
+    make study CLK_PERIOD_NS=6.667
+
+take the design through global route at another `clk` period and class every
+setup endpoint by unit and stage at placement, after the tree and on global
+routes, into `build/flow/study/`. `make study-selftest` shows the classifier
+failing on three bad dumps. A build at another period cannot be signed off,
+so run it in a checkout with a `build/` of its own.
+
     make spare-table
 
 writes the spare cells' table from the routed DEF into the integration notes.
@@ -218,6 +308,22 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
+Closed since release 3.1, with no RTL change: the bench passes at `clk`
+7.519 and 6.667 ns with `hclk` at 20 ns and 1% either side, for every class
+of its start offset; `ahb_pulse` reaches the AHB slave's wait for the old
+acknowledge at both periods; the reenable run's two timings are stated in the
+interface; the flow takes the `clk` period as one parameter and rebuilds
+release 3.1 with the same routed DEF.
+
+Open since release 3.1, each listed in `tb/pending`: at `clk` faster than
+about 7.1 ns a slave that skipped the wait for the old acknowledge would pass
+`ahb_pulse`; that run releases `hresetn` between two `hclk` edges, which the
+interface does not state in words; no run lets a `STEP` write land between
+the slots in which the orders take their step; a comment of the kernel tap
+names the wrong frame points; the flow's clock-gate report gives the gates'
+scan enables and functional enables as one figure. Release 3.1's RTL misses
+6.667 ns on global routes by 0.209 ns, which release 4.0 takes up.
+
 Closed in release 3.1: both legs of every SRAM test multiplexer are tested,
 the datapath leg by scan through 226 taps and 32 observe flip-flops, with
 every stuck-at fault on the legs seen at an observe flip-flop or proved
@@ -234,15 +340,13 @@ sign-off bench alone at exactly their bar, with 7, 10 and 13 killed only by
 the pin probes and 28 proved equal; the capture is timed by neither sign-off
 mode, and a capture that pulses `hclk` has its crossings unchecked; the SRAM
 hold stuck at 0 is proved redundant but shows only in a shift; the fault
-check's self-test runs outside `make signoff`; the reenable run relies on two
-timings that the interface does not state; the targets check measures skew
+check's self-test runs outside `make signoff`; the targets check measures skew
 in `func` at the slow corner only; the power table's kinds rest on name rules.
 Carried from earlier releases: `SAT` shows saturation but does not prevent
 it; the cycle of a set and a set meeting a clear are checked only by make
 bench's probe run; the sign-off's mutant draw holds no mutant of the
 saturation logic, so `make sat-mutants` plants ten; the memory test's exact
-cycle count checked only by a probe run; the AHB slave's wait-for-acknowledge
-state; the mixer's cosine mutant (proved by `make cosine-proof`); the
+cycle count checked only by a probe run; the mixer's cosine mutant (proved by `make cosine-proof`); the
 checkerboard's reliance on the SRAM datasheet; the boosts' operating level;
 phase-lock time; the bench's short convergence figure; no chip-level run of
 the views; no equivalence proof between releases 2.0 and 1.1; and the cell
