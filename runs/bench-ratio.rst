@@ -63,7 +63,7 @@ Runs
 
 Each of the sign-off's 12 runs, started as the sign-off starts it with
 ``+hclk_period_ns`` added, one at a time on the bench of commit ``f9fec82``.
-Seconds are wall time on the shared machine.
+Seconds are wall time, with other runs going on the same machine.
 
 =============================  ======  ======  ======  ======  ======  ======
 Run                            7.519 ns clk            6.667 ns clk
