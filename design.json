@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.519,
-      "target_ns": 7.519
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "hclk",

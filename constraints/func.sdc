@@ -4,7 +4,7 @@
 # A speed-grade build gets its period from make in NLIC_CLK_PERIOD_NS.
 # Without it, as at sign-off, the release's period below holds, and it must
 # equal the period in design.json.
-set clk_period_ns 7.519
+set clk_period_ns 6.667
 if {[info exists ::env(NLIC_CLK_PERIOD_NS)]} {
     set clk_period_ns $::env(NLIC_CLK_PERIOD_NS)
 }
@@ -12,9 +12,9 @@ if {[info exists ::env(NLIC_CLK_PERIOD_NS)]} {
 # 7.519 * 500 is 3759.4999... and would round the half period down.
 set clk_period_ps [expr {round($clk_period_ns * 1000)}]
 set clk_period [format %.3f [expr {$clk_period_ps / 1000.0}]]
-# rst_n and every crossing: one period, rounded down to 0.1 ns (7.5 at 7.519)
+# rst_n and every crossing: one period, rounded down to 0.1 ns (6.6 at 6.667)
 set crossing_delay [format %.1f [expr {$clk_period_ps / 100 / 10.0}]]
-# Scan and test ports: half a period, rounded up to 1 ps (3.760 at 7.519)
+# Scan and test ports: half a period, rounded up to 1 ps (3.334 at 6.667)
 set half_period [format %.3f [expr {($clk_period_ps + 1) / 2 / 1000.0}]]
 
 # Clocks

@@ -5,12 +5,12 @@
 # speed-grade build gets that period from make in NLIC_CLK_PERIOD_NS. Without
 # it, as at sign-off, the release's period below holds, and it must equal the
 # period in design.json.
-set clk_period_ns 7.519
+set clk_period_ns 6.667
 if {[info exists ::env(NLIC_CLK_PERIOD_NS)]} {
     set clk_period_ns $::env(NLIC_CLK_PERIOD_NS)
 }
 # Every crossing: one period, worked in whole picoseconds and rounded down to
-# 0.1 ns (7.5 at 7.519)
+# 0.1 ns (6.6 at 6.667)
 set clk_period_ps [expr {round($clk_period_ns * 1000)}]
 set crossing_delay [format %.1f [expr {$clk_period_ps / 100 / 10.0}]]
 

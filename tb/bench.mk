@@ -10,7 +10,7 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 # Clock periods of every run: the flow's clk period by default, another with
 # make bench BENCH_PERIOD_NS=6.667 BENCH_HCLK_NS=19.8. BENCH_PLUSARGS is added
 # to every run, for example +seed=5 for another hclk start offset.
-BENCH_PERIOD_NS ?= $(or $(CLK_PERIOD_NS),7.519)
+BENCH_PERIOD_NS ?= $(or $(CLK_PERIOD_NS),6.667)
 BENCH_HCLK_NS ?= 20.0
 BENCH_PLUSARGS ?=
 BENCH_SECONDS := 120

@@ -3,7 +3,7 @@
 
 module nlic_fourstate_tb;
 
-  localparam real CLK_NS = 7.519;
+  localparam real CLK_NS = 6.667;
   localparam real HCLK_NS = 20.0;
 
   logic        clk = 1'b0;

@@ -137,13 +137,13 @@ gates' scan enables, which sign-off times only in `shift`.
 
 ## Releases
 
-This tree builds release 3.1, commit `9866048`. Later commits add the bench
-for any clock ratio, the `clk` period as a flow parameter, the 150 MHz study
-and records, and rebuild release 3.1 with the same routed DEF (run 42,
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of `bd976d1`: SIGNOFF
-PASS, figures and views equal to release 3.1's). From a clean checkout with an
-empty `build/`:
+This tree is on its way to release 4.0, the 150 MHz grade of release 3.1's
+function: `clk` is 6.667 ns in `design.json`, in the constraints and in the
+flow, and the limits are the 4.0 ones. Release 3.1 (commit `9866048`, `clk`
+at 7.519 ns) is rebuilt from a clean checkout of its own commit with an empty
+`build/`, where its own limits, bench and README apply:
 
+    git clone <this repository> nlic-3.1 && cd nlic-3.1 && git checkout 9866048
     make signoff SIGNOFF_ARGS=--release       # release 3.1
     make views                                # its views, equal to views/3.1/
 
