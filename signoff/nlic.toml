@@ -85,51 +85,50 @@ from = ["u_regs.write_refused"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
 
-# Targets of release 2.0, kept by releases 2.1 and 3.0: 15% below release 1.1 in
-# synthesized cells (59,894) and in routed standard-cell area, with release
-# 1.1's fifth-order convergence
+# Targets of release 4.0, the 150 MHz grade. The grade may spend up to 10%
+# more logic than release 3.1 measured on its timing, so the three size goals
+# are release 3.1's figures plus 10%: 50,201 synthesized cells, 828,459 um2 of
+# routed cell area and 574,251 um2 of standard-cell area.
 [[goal]]
 figure = "synth_cells"
-max = 50910
+max = 55200
 
-# The area goal as release 2.0 set it. cell_area_um2 already leaves the SRAMs
-# out, so this figure takes their 254,208 um2 off a second time, and its bar
-# is 11% below release 1.1, not 15%. It stays so that later releases are
-# judged against the goal that release 2.0 was given; the next goal is the 15%
-# one.
+[[goal]]
+figure = "cell_area_um2"
+max = 911300
+
+# cell_area_um2 already leaves the SRAMs out, so this figure takes their
+# 254,208 um2 off a second time. Its goal has the same basis as the other two.
 [[goal]]
 figure = "standard_cell_area_um2"
 value = "cell_area_um2 - macro_area_um2"
-max = 628043
-
-# Routed standard-cell area 15% below release 1.1's 993,083 um2
-[[goal]]
-figure = "cell_area_um2"
-max = 844120
+max = 631600
 
 # Memory test length as software sees it, from the START write to the first
 # of back-to-back status reads that shows DONE (interface, Memory test). The
 # sign-off bench may not reach inside the design, so the BUSY count itself is
-# checked by make bench's probe run.
+# checked by make bench's probe run. Kept from release 2.1.
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 5200
 
+# Fifth-order convergence of release 1.1, kept
 [[goal]]
 figure = "bench_fifth_order_error_db"
 max = -1.0
 
-# Outline frozen at release 2.1's RTL freeze: die 1807.2 by 1137.78 um
+# Outline frozen at release 2.1's RTL freeze: die 1807.2 by 1137.78 um, kept
 [[goal]]
 figure = "die_area_um2"
 max = 2056197
 
-# Release 3.0: power of the workload run at the typical corner 15% below
-# release 2.2's 56.96 mW, measured as release 2.2's was (the whole run, func
-# mode, clk at 7.519 ns); workload_energy_nj is reported beside it
+# Power of the workload run at the typical corner, func mode, clk at 6.667 ns.
+# Power rises with the clock at a fixed energy per cycle, so the goal is
+# release 3.0's 48.41 mW at 7.519 ns scaled by 7.519 / 6.667.
+# workload_energy_nj is reported beside it, against release 3.1's 58,179 nJ.
 [[goal]]
 figure = "power_mw"
-max = 48.41
+max = 54.6
 
 # Signals stay on Metal1 to Metal5, and the block's supply pins are on TopMetal1,
 # because TopMetal2 belongs to the chip
