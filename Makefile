@@ -76,7 +76,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing reports of a saved stage, by flow/stage_timing.tcl
 STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
 
-.PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power cts-power \
+.PHONY: synth synth-units size-table floorplan place cts grt eco route gds final equiv early check-flow placed-power cts-power \
   check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
 
 # Content sums
@@ -207,10 +207,30 @@ $(GRT_DIR)/timing.rpt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl
 
 grt: $(GRT_DIR)/timing.rpt
 
-# Detailed route on more threads, then fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+# Detailed route on more threads; the router's own database is kept
+$(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# Timing ECO on the routed block, whose result the fill stage takes as the
+# route's. Setup is repaired to 0.1 ns, for the spread between the flow's
+# extraction and sign-off's, and hold to the flow's margin of 0.1 ns, which
+# the SRAMs' inputs need at the fast corner.
+ECO_DIR := $(BUILD)/eco
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb flow/eco.tcl flow/padding.tcl
+	@mkdir -p $(ECO_DIR)
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) ECO_SDC=flow/flow.sdc ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	  NLIC_ROOT=$(CURDIR) PLATFORM_DIR=$(KIT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PNR_ROUTE) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+eco: $(RESULTS)/5_2_route.odb
+
+# Fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_3_*
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
