@@ -65,8 +65,11 @@ proc unescape {name} {
 if {[llength [all_registers -fall_clock [all_clocks] -clock_pins]]} {
     error "clock tree: registers on the falling edge, which these figures leave out"
 }
+# The observe flip-flops' gates are held shut by test_mode in func, so the
+# mode gives their clock pins no arrival; they are counted apart.
 set arrival {}
 set memories {}
+set unclocked {}
 set total 0
 foreach clock $clocks {
     foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
@@ -75,6 +78,11 @@ foreach clock $clocks {
         set late [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq ""} {
             error "clock tree: no clock arrival at $name"
+        }
+        if {$early eq "INF" && $late eq "-INF"} {
+            dict set unclocked $name $clock
+            incr total
+            continue
         }
         dict set arrival $clock $name [expr {($early + $late) / 2.0}]
         if {[get_property [get_cells -of_objects $pin] is_memory]} {
@@ -106,6 +114,9 @@ foreach clock $clocks {
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             set pin "[unescape [$inst getName]]/[[$term getMTerm] getName]"
+            if {[dict exists $unclocked $pin]} {
+                continue
+            }
             if {[dict exists $arrival $clock $pin]} {
                 dict set sinks $pin $level
                 if {$gate ne "-"} {
@@ -175,6 +186,9 @@ foreach clock $clocks {
 }
 foreach clock $clocks {
     puts $out [join [list period $clock [get_property [get_clocks $clock] period]] \t]
+}
+dict for {pin clock} $unclocked {
+    puts $out [join [list unclocked $clock $pin] \t]
 }
 puts $out [join [list registers [llength [all_registers -cells]]] \t]
 close $out

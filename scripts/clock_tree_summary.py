@@ -26,7 +26,8 @@ def read_lines(path):
 
 
 def read_tree(path):
-    tree = {clock: {"sinks": {}, "cells": {}, "gates": {}, "below": {}, "others": [], "period": None} for clock in CLOCKS}
+    tree = {clock: {"sinks": {}, "cells": {}, "gates": {}, "below": {}, "others": [], "unclocked": [], "period": None}
+            for clock in CLOCKS}
     registers = None
     for number, line in enumerate(read_lines(path), 1):
         fields = line.split("\t")
@@ -40,6 +41,8 @@ def read_tree(path):
                 tree[fields[1]]["gates"][fields[2]] = (fields[3], int(fields[4]), int(fields[5]), float(fields[6]))
             elif kind == "below" and len(fields) == 4:
                 tree[fields[1]]["below"][fields[2]] = int(fields[3])
+            elif kind == "unclocked" and len(fields) == 3:
+                tree[fields[1]]["unclocked"].append(fields[2])
             elif kind == "other" and len(fields) == 3:
                 tree[fields[1]]["others"].append(fields[2])
             elif kind == "period" and len(fields) == 3:
@@ -195,6 +198,9 @@ def main():
             register_levels = [level for kind, level, _ in tree["sinks"].values() if kind == "register"]
             histogram = Counter(levels)
             text.append(f"    Sinks: {kinds['register']} registers and {kinds['sram']} SRAM clock pins")
+            if tree["unclocked"]:
+                text.append(f"    Unclocked in this mode: {len(tree['unclocked'])} registers, such as "
+                            f"{sorted(tree['unclocked'])[0]}")
             text.append(f"    Tree cells: {tree['cells'].get('buffer', 0)} buffers, {tree['cells'].get('inverter', 0)} "
                         f"inverters, {tree['cells'].get('gate', 0)} clock gates")
             text.append(f"    Levels, port to register: max {max(register_levels)}, median "
@@ -225,7 +231,7 @@ def main():
                 gated = sum(tree["below"].values())
                 text.append(f"    {gated} of {kinds['register']} registers sit behind a clock gate")
                 text.append("")
-            checks.append(len(tree["sinks"]))
+            checks.append(len(tree["sinks"]) + len(tree["unclocked"]))
 
         total = counts[first]
         if sum(checks) != total:
@@ -233,7 +239,8 @@ def main():
         text += ["Checks",
                  "------",
                  "",
-                 f"The sinks of both trees add up to {sum(checks)}, the number of registers and SRAMs that the timer "
+                 f"The sinks of both trees, with the registers that the mode leaves unclocked, add up to {sum(checks)}, "
+                 "the number of registers and SRAMs that the timer "
                  "finds",
                  f"({total}). At every corner the earliest and latest sink equal report_clock_latency without derates",
                  f"to {TOLERANCE * 1000:.1f} ps, and every sink is reached from its clock port.",
