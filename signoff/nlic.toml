@@ -23,6 +23,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Word transfers only
 [[allow]]
 what = "unread_input"
@@ -55,6 +59,14 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode routes rst_n around the reset synchronizer so that the core's flip-flops are controllable in test, and the tester holds rst_n inactive while scan_en is high"
+
+# In capture mode test_mode bypasses the reset synchronizer too, and rst_n is
+# held inactive through the capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode routes rst_n around the reset synchronizer so that the core's flip-flops are controllable in test, and the tester holds rst_n inactive from the last shift through the capture edge to the next shift, so the raw reset never changes while a register is clocked"
 
 # Four-phase handshake between the AHB slave and the register file
 [[crossing]]
