@@ -52,7 +52,7 @@ LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/nlic/base
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/nlic/base
 FLOORPLAN_TCL := $(BUILD)/floorplan.tcl
 HOOKS := flow/rules.tcl flow/padding.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl flow/floorplan.py flow/flow.sdc
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl flow/floorplan.py flow/flow.sdc flow/modes.tcl
 
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/nlic.def
@@ -74,7 +74,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(ORFS_TOOLS)
 
 # Timing reports of a saved stage, by flow/stage_timing.tcl
-STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" KIT=$(KIT) SDC=flow/flow.sdc
+STAGE_TIMING = NLIC_ROOT=$(CURDIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" KIT=$(KIT) NLIC_SDC=flow/flow.sdc
 
 .PHONY: synth synth-units size-table floorplan place cts grt route gds final equiv early check-flow placed-power cts-power \
   check-targets ci signoff pictures feed-points spare-table kit clean-flow FORCE
@@ -95,11 +95,11 @@ $(eval $(call content_sum,synth,tools/synth.tcl tools/tools.mk constraints/func.
 $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/padding.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
-$(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl flow/modes.tcl constraints/capture.sdc))
 $(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
 
 # The period has a sum of its own, on which synthesis and the floorplan
-# depend, so that a change of period rebuilds every stage. Both modes'
+# depend, so that a change of period rebuilds every stage. Every mode's
 # constraints must default to the period in design.json. The value must be a
 # plain number of ns, because synthesis only warns on an SDC line that fails
 # and would go on with no clock.
@@ -107,7 +107,7 @@ $(SUMS)/period: FORCE
 	@mkdir -p $(@D)
 	@echo '$(CLK_PERIOD_NS)' | grep -qxE '[0-9]+(\.[0-9]{1,3})?' || \
 	  { echo "period: FAIL, CLK_PERIOD_NS=$(CLK_PERIOD_NS) is not a period in ns such as 6.667"; exit 1; }
-	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	@for sdc in constraints/func.sdc constraints/shift.sdc constraints/capture.sdc; do \
 	  grep -qxF 'set clk_period_ns $(DESIGN_PERIOD)' $$sdc || \
 	    { echo "period: FAIL, $$sdc does not default to the $(DESIGN_PERIOD) ns of design.json"; exit 1; }; \
 	done

@@ -9,9 +9,9 @@ export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(NLIC_ROOT)/build/kit/ihp-sg13g2
 
 # Design
-# The flow times the functional constraints with the test ports left free, so
-# that hold repair also covers the scan shift paths; sign-off holds each mode
-# to its own file.
+# The flow times the functional constraints. After the clock tree its repairs
+# also time the capture mode (flow/modes.tcl), so that hold is mended on the
+# chain hops, on scan_en and on the observe flip-flops' capture as well.
 export SYNTH_NETLIST_FILES = $(NLIC_NETLIST)
 export VERILOG_FILES = $(NLIC_NETLIST)
 export SDC_FILE = $(NLIC_FLOW)/flow.sdc
@@ -78,7 +78,8 @@ export NLIC_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(NLIC_FLOW)/post_cts.tcl
 
 # Repair
-# Hold into the SRAMs' inputs needs a margin of 0.1 ns at the fast corner.
+# Hold into the SRAMs' inputs needs a margin of 0.1 ns at the fast corner. The
+# margin holds in both modes.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route

@@ -1,6 +1,9 @@
 # Global route: padding for the repairs' legalization, layers and their room
 source [file join [file dirname [info script]] padding.tcl]
 
+# Both modes for the repairs on global routes and the power recovery
+source [file join [file dirname [info script]] modes.tcl]
+
 # The rules' clock layers, signal range and blockages on the reserved tracks,
 # then room by layer
 # Metal2 carries most pin access and Metal3 the rest, so both keep more room

@@ -1,6 +1,5 @@
-# After the clock tree: constraints again, then repair
-set ::clock_tree_built 1
-read_sdc $::env(NLIC_SDC)
+# After the clock tree: both modes' constraints again, then repair
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 # Timing of the tree before repair
