@@ -636,18 +636,18 @@ by neither.
 Clocks, resets and modes
 ------------------------
 
-=========  =====  ================================  =========
-Clock      Port   func                              shift
-=========  =====  ================================  =========
-``clk``    clk    7.519 ns, setup uncertainty       40 ns
+=========  =====  ================================  =========  =========
+Clock      Port   func                              shift      capture
+=========  =====  ================================  =========  =========
+``clk``    clk    7.519 ns, setup uncertainty       40 ns      40 ns
                   0.23 ns
-``hclk``   hclk   20 ns, setup uncertainty 0.6 ns   40 ns
-=========  =====  ================================  =========
+``hclk``   hclk   20 ns, setup uncertainty 0.6 ns   40 ns      40 ns
+=========  =====  ================================  =========  =========
 
 Hold uncertainty is 50 ps everywhere, and the two clocks are asynchronous.
 
 The ``clk`` period in ``func`` is one parameter of the build
-(``make CLK_PERIOD_NS``), 7.519 ns unless it is given. Both modes'
+(``make CLK_PERIOD_NS``), 7.519 ns unless it is given. Every mode's
 constraints default to the period in design.json, which is the period that
 sign-off reads, and a build at another period stops before sign-off. Every
 time that follows the period is derived from it in whole picoseconds: the
@@ -679,6 +679,8 @@ Mode       scan_en  test_mode    Purpose
 =========  =======  ===========  ==============================================
 func       0        0            Normal operation
 shift      1        1            Scan shift at 25 MHz on both clock ports
+capture    free     1            The switch from shift to capture and back,
+                                 and the capture edge, at the shift clock
 =========  =======  ===========  ==============================================
 
 Scan is full: every flip-flop except the synchronizer stages is a scan flip-flop
@@ -687,6 +689,18 @@ Scan is full: every flip-flop except the synchronizer stages is a scan flip-flop
 while ``scan_en`` is high, and gates ``scan_out`` so that it is constant in
 ``func``. Clock gates are ``sg13g2_slgcp_1`` behind ``nlic_clock_gate``, with
 their test enable on ``scan_en``, so every gate is open in ``shift``.
+
+Neither ``func`` nor ``shift`` times ``scan_en`` itself, because each holds it
+at one value. The ``capture`` mode leaves it free with ``test_mode`` high, at
+the shift clock of 40 ns on both ports and with every port at half that
+period, as in ``shift``. It times ``scan_en`` into every scan flip-flop's and
+clock gate's test enable and, through the SRAM hold, into the macro enables,
+for both of its edges. It also times the chain hops' hold, the capture of the
+observe flip-flops (below) and the raw ``rst_n`` that ``test_mode`` routes to
+the core. The crossings keep their bound of one functional ``clk`` period and
+have no hold check, as in the other modes, so a capture must pulse ``clk``
+and ``hclk`` apart. The layout flow repairs setup in ``func`` and hold in
+``func`` and ``capture``, in one session with both modes' constraints.
 
 Observation of the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,12 +751,10 @@ each macro sees what its multiplexer selects, and each observe flip-flop takes
 the parity of its tree's pins. The clock gates of the datapath follow their
 functional enables, and the read-data registers behind the SRAMs take
 ``A_DOUT``, whose value the pattern cannot know, so a tester masks those bits.
-The capture runs at the shift clock (40 ns), and its paths are the ``func``
-paths at that longer period, so there is no capture mode. The flow times the
-trees at the ``func`` period with the test ports free, as ordinary paths with
-no exception. Sign-off's ``func`` mode holds ``test_mode`` low, which shuts
-their clock gates, and its ``shift`` mode selects the scan data, so neither of
-its modes times the trees.
+The capture runs at the shift clock (40 ns). Sign-off's ``func`` mode holds
+``test_mode`` low, which shuts the observe flip-flops' clock gates, and its
+``shift`` mode selects the scan data, so the trees are timed in ``capture``,
+for setup at 40 ns and for hold, with no exception.
 
 Scan does not observe the tied pins (``A_BM``, ``A_DLY`` and the macros' own
 BIST pins), the arrays, or the macros' outputs in the capture. A fault inside
