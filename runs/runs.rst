@@ -430,3 +430,15 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,082,667
      - Bench at any clock ratio
+   * - 43
+     - GDS, release 3.1's RTL at 6.667 ns with the capture mode and the
+       flow's repairs in ``func`` and ``capture``; sign-off's timing, clock,
+       electrical and crossing checks passed in all three modes (func setup
+       +0.132 ns)
+     - +0.208
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1,097,019
+     - Capture mode and the flow's repairs by mode
