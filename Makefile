@@ -219,11 +219,11 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 # the SRAMs' inputs need at the fast corner.
 ECO_DIR := $(BUILD)/eco
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb flow/eco.tcl flow/padding.tcl
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb flow/eco.tcl flow/padding.tcl flow/modes.tcl flow/flow.sdc constraints/capture.sdc
 	@mkdir -p $(ECO_DIR)
-	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) ECO_SDC=flow/flow.sdc ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
-	  NLIC_ROOT=$(CURDIR) PLATFORM_DIR=$(KIT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	  NLIC_ROOT=$(CURDIR) NLIC_SDC=flow/flow.sdc PLATFORM_DIR=$(KIT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	  $(PNR_ROUTE) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 eco: $(RESULTS)/5_2_route.odb

@@ -1,23 +1,22 @@
 # Timing ECO on the routed block
 
-# The router's database is read with extracted parasitics at both corners, as
-# the final stage reads it. Where setup or hold still misses, repair sizes and
+# The router's database is read with extracted parasitics at both corners and
+# in both the functional and the capture mode, as the final stage reads it. Where setup or hold still misses, repair sizes and
 # buffers on the routed block, the moved and new cells are legalized, and only
 # the nets whose pins changed are routed again. A block that meets both is
 # written out unchanged.
 set reports $::env(ECO_DIR)
 
 define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
+foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
 }
-foreach lib $::env(FAST_LIBS) {
+foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_INPUT)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+source $::env(NLIC_ROOT)/flow/modes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
