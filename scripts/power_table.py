@@ -45,7 +45,7 @@ KINDS = [KIND_CLOCK, KIND_GATES, KIND_FREE_IDLE, KIND_FREE_TOGGLING, KIND_GATED_
          KIND_MEMORY_TEST, KIND_OBSERVATION, KIND_SPARES, KIND_PHYSICAL]
 
 # Register groups by what the logic in front of them does, by the names of
-# release 3.0's RTL: unit, then the register's names inside the unit, with
+# the RTL: unit, then the register's names inside the unit, with
 # generate indices written [*]. Every name must match a register of the
 # netlist, so that a renamed register fails the table instead of moving its
 # logic into control.
@@ -54,7 +54,7 @@ GROUP_KINDS = [
     (KIND_ARRAYS, r"u_basis", [r"u_multiplier_[ab]\.product"]),
     (KIND_ARRAYS, r"u_mixer", [r"u_\w+\.product"]),
     (KIND_ARRAYS, r"g_carrier\[\*\]\.u_regen", [r"sum_[iq]"]),
-    (KIND_OPERANDS, r"g_tap\[\*\]", [r"u_tap\.operand_\w+", r"u_tap\.basis_(re|im)", r"u_tap\.conjugate"]),
+    (KIND_OPERANDS, r"g_tap\[\*\]", [r"u_tap\.operand_\w+", r"u_tap\.basis_re", r"u_tap\.factor_(re|im)"]),
     (KIND_OPERANDS, r"u_basis", [r"operand_\w+"]),
     (KIND_OPERANDS, r"u_mixer", [r"amplitude_(b|amp)", r"rotation_\w+", r"detect_[sd]", r"x_[iq]"]),
     (KIND_ADDERS, r"g_tap\[\*\]", [r"u_tap\.term_\w+", r"u_tap\.step_\w+", r"u_tap\.round_\w+",

@@ -36,7 +36,7 @@ REGISTER_KINDS = [
     ("operand registers", r"^(operand_\w+|re_low|re_high|ii_low|ii_high|ri_low|ri_high|amplitude_(b|amp)|rotation_\w+|"
                           r"detect_(s|second|d)|tap_(h|magnitude|negative|symbol|held)|point_(i|q)|"
                           r"timing_(negative|symbol|held)|sine|cosine|phase|scaled|integral_step|proportional_step|partial_phase|"
-                          r"basis_(re|im)|conjugate|shape_(index|symbol))$"),
+                          r"basis_(re|im)|factor_(re|im)|conjugate|shape_(index|symbol))$"),
     ("coefficient registers", r"^(word_re|word_im)$"),
     ("history and window registers", r"^(history_re|history_im|position|symbol|result_re|result_im|s_i|s_q|eps|theta|integral|"
                                      r"prefetch_\w+|unwrap_\w+|predicted|held)$"),

@@ -17,7 +17,7 @@ STREAM_PORTS = re.compile(r"(comp_(valid|ready|mark|i\[\d+\]|q\[\d+\])|clean_(va
 AHB_PORTS = re.compile(r"(hresetn|ahb_\w+(\[\d+\])?)$")
 
 REGISTERS = [
-    ("tap operand", TAP + r"(operand_(re|im|sum|update)|basis_(re|im)|conjugate)\W"),
+    ("tap operand", TAP + r"(operand_(re|im|sum|update)|basis_(re|im)|factor_(re|im)|conjugate)\W"),
     ("tap product", TAP + r"product_(high_common|high_re|high_im|low_re|low_im|order|update)\W"),
     ("tap kernel term", TAP + r"term_(re|im)\W"),
     ("tap update step", TAP + r"(step_(re|im|order|update)|round_(re|im))\W"),
