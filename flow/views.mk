@@ -13,7 +13,7 @@ VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 VIEW_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
 # Reserved Metal5 tracks, as the integration notes give them: first centre,
@@ -37,7 +37,7 @@ VIEW_RUN = VIEW_DIR=$(VIEWS) VIEW_DB=$(VIEW_DB) KIT=$(KIT)
 VIEW_TIMING := tools/model_timing.tcl
 
 VIEW_SCRIPTS := flow/views.tcl flow/views.mk flow/abstract.py flow/standalone_sdc.py flow/config.mk \
-  constraints/func.sdc constraints/shift.sdc $(VIEW_TIMING) $(SUMS)/period
+  constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEW_TIMING) $(SUMS)/period
 VIEW_PIN_SCRIPTS := flow/pin_order.py doc/interface.rst
 
 .PHONY: views views-check views-selftest handoff

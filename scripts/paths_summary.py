@@ -14,7 +14,7 @@ MOST_STAGES = 4
 LONG_WIRE_UM = 100.0
 
 CLOCK_GROUPS = ("clk", "hclk")
-SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast", "capture_slow", "capture_fast")
 STAGES = (
     ("3_place", "placement"),
     ("4_cts", "clock tree"),
@@ -405,22 +405,23 @@ def main():
                 raise ReportError(f"no hold path in func at the {corner} corner")
             text += describe(hold[0], srams, f"Hold, {corner} corner") + [""]
 
-        # Scan shift
-        text += ["Scan shift mode", "---------------", ""]
-        shift_setup = load(folders["shift_slow"], "setup")
-        best = worst(shift_setup, CLOCK_GROUPS)
-        if not best:
-            raise ReportError("no setup path in shift")
-        text += describe(best[0], srams, "Setup, slow corner") + [""]
-        others = [record for record in shift_setup if record["group"] not in CLOCK_GROUPS]
-        for group in sorted({record["group"] for record in others}):
-            text.append(f"Worst {group} path, slow corner: {one_line(worst(others, [group])[0])}")
-        text.append("")
-        for corner in ("slow", "fast"):
-            hold = worst(load(folders[f"shift_{corner}"], "hold"), CLOCK_GROUPS, "hold")
-            if not hold:
-                raise ReportError(f"no hold path in shift at the {corner} corner")
-            text += describe(hold[0], srams, f"Hold, {corner} corner") + [""]
+        # Scan shift, and the capture between shifts
+        for mode, title in (("shift", "Scan shift mode"), ("capture", "Capture mode")):
+            text += [title, "-" * len(title), ""]
+            mode_setup = load(folders[f"{mode}_slow"], "setup")
+            best = worst(mode_setup, CLOCK_GROUPS)
+            if not best:
+                raise ReportError(f"no setup path in {mode}")
+            text += describe(best[0], srams, "Setup, slow corner") + [""]
+            others = [record for record in mode_setup if record["group"] not in CLOCK_GROUPS]
+            for group in sorted({record["group"] for record in others}):
+                text.append(f"Worst {group} path, slow corner: {one_line(worst(others, [group])[0])}")
+            text.append("")
+            for corner in ("slow", "fast"):
+                hold = worst(load(folders[f"{mode}_{corner}"], "hold"), CLOCK_GROUPS, "hold")
+                if not hold:
+                    raise ReportError(f"no hold path in {mode} at the {corner} corner")
+                text += describe(hold[0], srams, f"Hold, {corner} corner") + [""]
 
         # Ports
         text += ["Port groups, functional mode", "----------------------------", "",

@@ -17,7 +17,7 @@ paths:
 	@test -f $(ROUTED_DB) || { echo "paths: FAIL, $(ROUTED_DB) is missing, so there is no routed block to time"; exit 1; }
 	rm -rf $(PATHS_DIR) $(REPORTS_DIR)/paths.txt
 	@mkdir -p $(PATHS_DIR)
-	@for session in func:slow func:fast shift:slow shift:fast; do \
+	@for session in func:slow func:fast shift:slow shift:fast capture:slow capture:fast; do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 	  echo "paths: $$mode mode, $$corner corner"; \
