@@ -433,14 +433,14 @@ The lengths are those of release 3.1's routed netlist, as the scan shift check
 reported them. The seven ``clk`` chains stay within one flip-flop of each
 other.
 
-===========================  ==================  ==================
-Port                         ``func``            ``shift``
-===========================  ==================  ==================
-``scan_en``                  0                   1
-``test_mode``                0                   1
-``rst_n``, ``hresetn``       In use              1, inactive
-``clk``, ``hclk``            133 MHz, 50 MHz     25 MHz (40 ns) each
-===========================  ==================  ==================
+===========================  ==================  ==================  ==================
+Port                         ``func``            ``shift``           ``capture``
+===========================  ==================  ==================  ==================
+``scan_en``                  0                   1                   0 (falls from 1)
+``test_mode``                0                   1                   1
+``rst_n``, ``hresetn``       In use              1, inactive         1, inactive
+``clk``, ``hclk``            150 MHz, 50 MHz     25 MHz (40 ns) each 25 MHz (40 ns) each
+===========================  ==================  ==================  ==================
 
 ``test_mode`` does three things. It routes ``rst_n`` around the reset
 synchronizer straight to the core's reset pins, so that the tester controls

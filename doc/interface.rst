@@ -11,7 +11,7 @@ Ports
 ========================  ===  =====  ======  ==================================================
 Port                      Dir  Bits   Clock   Function
 ========================  ===  =====  ======  ==================================================
-``clk``                   in   1              Core clock, 133 MHz
+``clk``                   in   1              Core clock, 150 MHz
 ``rst_n``                 in   1              Core reset, active low, asynchronous assertion
 ``comp_valid``            in   1      clk     Composite sample offered
 ``comp_ready``            out  1      clk     Composite sample accepted when both are high

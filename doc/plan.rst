@@ -7,7 +7,8 @@ pass's decisions, sums them into an estimate ``x`` of the transponder input,
 passes ``x`` through an adaptive memory polynomial of orders 1, 3 and 5, and
 subtracts the modelled third- and fifth-order terms from the delayed received
 composite. The block is one flat level, ``nlic``, on IHP SG13G2 with the kit's
-stock cells and six kit SRAMs, clocked at 133 MHz.
+stock cells and six kit SRAMs, clocked at 150 MHz (release 4.0; 133 MHz up
+to release 3.1).
 
 Ports and registers are listed in the interface document (NLIC interface). This
 document gives the frame schedule, the number formats and every arithmetic step,
@@ -28,8 +29,8 @@ numbers the cycles 0 to 7, and a period is one turn of it. A frame starts in slo
 Otherwise the period passes without a frame. One frame accepts one composite
 sample and advances every pipeline stage by one sample. Pipeline registers that
 hold samples change only in periods that run a frame, so the output depends on
-the sequences of samples and decisions, never on their timing. At 7.519 ns the
-sustained rate is 16.625 MS/s.
+the sequences of samples and decisions, never on their timing. At 6.667 ns the
+sustained rate is 18.749 MS/s (16.625 MS/s at release 3.1's 7.519 ns).
 
 Frame pipeline
 ~~~~~~~~~~~~~~
@@ -639,7 +640,7 @@ Clocks, resets and modes
 =========  =====  ================================  =========  =========
 Clock      Port   func                              shift      capture
 =========  =====  ================================  =========  =========
-``clk``    clk    7.519 ns, setup uncertainty       40 ns      40 ns
+``clk``    clk    6.667 ns, setup uncertainty       40 ns      40 ns
                   0.23 ns
 ``hclk``   hclk   20 ns, setup uncertainty 0.6 ns   40 ns      40 ns
 =========  =====  ================================  =========  =========
@@ -647,14 +648,15 @@ Clock      Port   func                              shift      capture
 Hold uncertainty is 50 ps everywhere, and the two clocks are asynchronous.
 
 The ``clk`` period in ``func`` is one parameter of the build
-(``make CLK_PERIOD_NS``), 7.519 ns unless it is given. Every mode's
+(``make CLK_PERIOD_NS``), 6.667 ns unless it is given. Every mode's
 constraints default to the period in design.json, which is the period that
 sign-off reads, and a build at another period stops before sign-off. Every
 time that follows the period is derived from it in whole picoseconds: the
 ``set_max_delay`` of each crossing and of ``rst_n`` is one period rounded down
 to 0.1 ns (7.5 ns at 7.519 ns, 6.6 ns at 6.667 ns), and the ``clk``-side delay
 of ``scan_en``, ``test_mode``, ``scan_in[6:0]`` and ``scan_out[6:0]`` in
-``func`` is half a period rounded up to 1 ps (3.760 ns and 3.334 ns). The port
+``func`` is half a period rounded up to 1 ps (3.334 ns at 6.667 ns, 3.760 ns
+at 7.519 ns). The port
 delays, the uncertainties and the derates are absolute times and stay as they
 are at any period.
 
@@ -860,35 +862,36 @@ register.
 =============================  =============  ===========================================
 Path                           Budget         Derivation
 =============================  =============  ===========================================
-Core register to register      7.29 ns        7.519 ns less 0.23 ns uncertainty
-SRAM read to capture flop      about 1.5 ns   7.29 ns less 5.3 to 5.6 ns clock to output
+Core register to register      6.437 ns       6.667 ns less 0.23 ns uncertainty
+SRAM read to capture flop      about 0.8 ns   6.437 ns less 5.3 to 5.6 ns clock to output
                                               of the 256x48 with derate, less setup. The
                                               output goes straight into flip-flops
                                               placed at the pins.
-Composite and clean ports      4.29 ns        7.29 ns less the 3.0 ns port delay, in and
+Composite and clean ports      3.44 ns        6.437 ns less the 3.0 ns port delay, in and
                                               out (the ready outputs too)
-Decision ports                 3.89 ns        7.29 ns less 3.4 ns
+Decision ports                 3.04 ns        6.437 ns less 3.4 ns
 AHB-Lite ports                 9.4 ns         20 ns less 10 ns port delay and 0.6 ns.
                                               Address-phase decode may feed the
                                               ``ahb_hreadyout`` and ``ahb_hresp``
                                               flip-flops, since AHB-Lite needs a
                                               zero-wait OKAY to IDLE and the first ERROR
                                               cycle right after the address phase.
-Clock-domain crossings         7.5 ns         ``set_max_delay`` of one ``clk`` period
+Clock-domain crossings         6.6 ns         ``set_max_delay`` of one ``clk`` period
                                               rounded down to 0.1 ns, from the launching
                                               register to the first synchronizer stage
                                               or the capturing register of held data
-Scan and test ports, ``clk``   3.760 ns       Half a ``clk`` period rounded up to 1 ps,
-side, in ``func``                             from the mean clock arrival. Only the
-                                              flow times these, with ``scan_en`` free,
-                                              so a clock gate's test enable gets this
-                                              less the gate's early clock.
+Scan and test ports, ``clk``   3.334 ns       Half a ``clk`` period rounded up to 1 ps,
+side, in ``func``                             from the mean clock arrival. ``func``
+                                              holds ``scan_en`` and ``test_mode`` at 0,
+                                              so this binds the scan data ports; the
+                                              paths of ``scan_en`` itself are timed in
+                                              ``capture`` at the 40 ns scan clock.
 Adaptation loop                16 cycles      Two frames at the sustained rate, under
                                               the specified limit of 24 cycles
 =============================  =============  ===========================================
 
 At the slow corner an unpipelined 16x18 product with its operand mux does not
-fit 7.29 ns, so every multiplier registers its operand mux. A product alone,
+fit 6.437 ns, so every multiplier registers its operand mux. A product alone,
 resolved, fits one cycle after its operand register once placed, which release
 2.0 uses in place of release 1.1's partial products and carry-save registers
 (Area recovery).
@@ -986,7 +989,8 @@ Power
 Power is the sign-off's ``power_mw`` on the ``workload`` bench run, which
 streams the convergence case at the full rate with adaptation on. It covers
 the whole run (193,217 ``clk`` cycles, 1.453 ms) in ``func`` mode at the
-typical corner, with ``clk`` at 7.519 ns. The sign-off takes the activity of
+typical corner, with ``clk`` at 6.667 ns (7.519 ns up to release 3.1). The
+sign-off takes the activity of
 every pin from a simulation of the routed netlist without cell delays, so
 glitches are not in the figure, and a change that only removes glitches is
 neither counted nor claimed. ``workload_energy_nj``, the power over the run's
