@@ -17,6 +17,8 @@ STREAM_PORTS = re.compile(r"(comp_(valid|ready|mark|i\[\d+\]|q\[\d+\])|clean_(va
 AHB_PORTS = re.compile(r"(hresetn|ahb_\w+(\[\d+\])?)$")
 
 REGISTERS = [
+    ("slot decode", r"(" + TAP + r"|" + REGEN + r"|g_carrier\[\d\]\.u_intake\.|u_mixer\.|u_output\.|u_delay\.)"
+     r"(slot_(copy|is_\w+)|first_half|final_second)\W"),
     ("tap operand", TAP + r"(operand_(re|im|sum|update)|basis_(re|im)|factor_(re|im)|conjugate)\W"),
     ("tap product", TAP + r"product_(high_common|high_re|high_im|low_re|low_im|order|update)\W"),
     ("tap kernel term", TAP + r"term_(re|im)\W"),
@@ -47,7 +49,7 @@ REGISTERS = [(name, re.compile(pattern)) for name, pattern in REGISTERS]
 CLASSES = [
     "tap operand", "tap product", "tap kernel term", "output accumulation", "output error", "tap update step",
     "tap coefficient add", "tap coefficient access", "regenerator shaping", "regenerator window and timing", "mixer",
-    "basis", "output buffer", "intake", "delay line", "sequencer", "register file", "AHB slave", "memory test",
+    "basis", "output buffer", "intake", "delay line", "sequencer", "slot decode", "register file", "AHB slave", "memory test",
     "reset synchronizer", "spare flip-flops", "clock gate enables", "clock gate scan enables", "ports: decisions", "ports: composite, clean, ready",
     "ports: AHB", "scan and test ports", "scan chain", "SRAM read capture", "SRAM inputs", "SRAM input observation",
     "crossings", "rst_n bound", "reset recovery",
