@@ -105,6 +105,27 @@ the timing product takes its rounding constant inside its own tree, and each
 shaping product is formed and added to its sum in the same cycle. No
 multicycle path is used.
 
+Release 4.0 runs this schedule at 6.667 ns with three changes at the causes
+that the placed timing study at 150 MHz found. None of them moves a slot or a
+frame point.
+
+* Each tap forms the two cross factors of its complex product when it loads
+  the basis register, with the conjugate's sign folded in: ``-(pRe + pIm)``
+  and ``pIm - pRe`` for the kernel, ``pIm - pRe`` and ``-(pRe + pIm)`` for the
+  update. They are 18 bits wide, because ``-(pRe + pIm)`` of a basis saturated
+  at -32,768 in both parts is +65,536. The product stage then starts from
+  registers, and the operand enters it unnegated.
+* Every unit that compares the slot counter keeps registered copies of its
+  compares, loaded from the compare of the next slot, and a local copy of the
+  slot where it indexes by it. The counter runs freely from 0 after a core
+  reset, so each copy equals its compare in every cycle, stalls, skipped
+  frames and restarts included, and the counter's buffer tree ends at those
+  registers instead of on the arithmetic paths.
+* The register file keeps each order's step shift ``s`` beside ``MU`` and
+  ``BOOST``, written by the ``STEP`` write itself, and the taps take ``s``
+  without an adder. The slots in which each order takes its step (Adaptation)
+  stay as they were.
+
 Stream alignment and restart
 ----------------------------
 
