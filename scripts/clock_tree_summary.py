@@ -11,6 +11,14 @@ CLOCKS = ("clk", "hclk")
 NUMBER = r"(-?\d+\.\d+)"
 TOLERANCE = 0.0015
 
+# Register groups whose clock arrival the timing of the 150 MHz grade turned on
+REGISTER_GROUPS = (
+    ("Tap operand and basis registers", r"u_tap\.(operand|basis|factor)_"),
+    ("Tap product registers", r"u_tap\.product_"),
+    ("Regenerator shaping sums", r"u_regen\.sum_"),
+    ("Mixer registers", r"u_mixer\."),
+)
+
 
 class ReportError(Exception):
     pass
@@ -156,6 +164,15 @@ def main():
                     rows["SRAM clock pins, insertion max"].append(f"{high_sram:.3f}")
                     rows["SRAMs ahead of the registers' mean"].append(f"{mean - mean_sram:.3f}")
                 rows["All sinks, skew (max - min)"].append(f"{max(every) - min(every):.3f}")
+                # Mean insertion of the groups that the 150 MHz paths ran through
+                if tree["gates"]:
+                    gates = [gate[3] for gate in tree["gates"].values()]
+                    rows["Clock gates' clock pins, insertion mean"].append(f"{statistics.fmean(gates):.3f}")
+                for group, pattern in REGISTER_GROUPS:
+                    members = [time for pin, (kind, _, time) in tree["sinks"].items()
+                               if kind == "register" and re.search(pattern, pin)]
+                    if members:
+                        rows[f"{group}, insertion mean"].append(f"{statistics.fmean(members):.3f}")
                 nominal_low, nominal_high = nominal[corner][clock]
                 rows["report_clock_latency, no derates, min/max"].append(f"{nominal_low:.3f}/{nominal_high:.3f}")
                 if abs(nominal_low - min(every)) > TOLERANCE or abs(nominal_high - max(every)) > TOLERANCE:
