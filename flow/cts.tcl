@@ -1,6 +1,28 @@
 # Clock tree: padding for the legalization that follows the tree
 source [file join [file dirname [info script]] padding.tcl]
 
+# Port buffers
+# Sign-off wants a buffer between every port and the logic. The setup repair
+# after the tree removes buffers that it finds redundant, and it once took the
+# one on dec2_valid, so the buffers on the ports' nets are kept from here on.
+# The clock ports' nets are left to the tree.
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "cts: $kept port buffers kept through the repairs"
+
 # Clock gates by their Liberty function
 set gate_masters {}
 foreach cell [get_lib_cells */*] {
@@ -17,7 +39,6 @@ set gate_masters [lsort -unique $gate_masters]
 # that wire short at the cost of a longer enable, which the tree's timing and
 # the repair after it see.
 set moved 0
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $gate_masters || [$inst isFixed]} {
         continue
