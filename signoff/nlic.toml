@@ -150,19 +150,19 @@ top_supply_layer = "TopMetal1"
 
 # Hand-off views, committed, and held equal to the ones just built
 [[rebuilt]]
-committed = "views/3.1/nlic.lef"
+committed = "views/4.0/nlic.lef"
 built = "build/views/nlic.lef"
 
 [[rebuilt]]
-committed = "views/3.1/nlic_*.lib"
+committed = "views/4.0/nlic_*.lib"
 built = "build/views/nlic_*.lib"
 
 [[rebuilt]]
-committed = "views/3.1/nlic_*.sdc"
+committed = "views/4.0/nlic_*.sdc"
 built = "build/views/nlic_*.sdc"
 
 [[rebuilt]]
-committed = "views/3.1/nlic_pins.csv"
+committed = "views/4.0/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
 
 # Faults of the project's own checks, each planted in a copy of the build
