@@ -442,3 +442,68 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,097,019
      - Capture mode and the flow's repairs by mode
+   * - 44
+     - GDS, release 3.1's RTL at 6.667 ns with the flow constraints of run
+       41 and the timing ECO stage on the routed block; sign-off's ``slack``
+       read -0.013 ns (2 endpoints) where the flow read +0.067 ns
+     - +0.067
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,102,623
+     - Release 4.0 at 150 MHz
+   * - 45
+     - GDS, release 3.1's RTL at 6.667 ns with the capture mode and the ECO
+       stage (``8f3c685``), the inputs of run 43; ``make study``: every
+       class met after the tree (+0.195) and on global routes (+0.141)
+     - +0.208
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1,097,019
+     - Release 4.0 at 150 MHz
+   * - 46
+     - GDS, the tap's cross factors (``1e75348``) on run 45's flow; global
+       routes +0.286 ns
+     - +0.303
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,095,453
+     - Release 4.0 at 150 MHz
+   * - 47
+     - GDS, the three RTL changes (tap factors, slot decode, step shift) on
+       run 45's flow; global routes +0.231 ns
+     - +0.253
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1,097,810
+     - Release 4.0 at 150 MHz
+   * - 48
+     - GDS and ``make signoff`` of run 47's inputs on ``646c91e``: failed
+       ``electrical`` (no buffer between ``dec2_valid`` and its logic) and
+       ``rebuilt`` (views of release 3.1), stopped during DRC; ``slack``
+       passed in all three modes
+     - +0.253
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1,097,810
+     - Release 4.0 at 150 MHz
+   * - 49
+     - GDS, run 47 with the port buffers kept through the repairs
+       (``540ba05``); sign-off's ``electrical`` and ``slack`` passed, setup
+       +0.270 ns and hold +0.051 ns
+     - +0.295
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,099,700
+     - Release 4.0 at 150 MHz
