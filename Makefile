@@ -350,6 +350,7 @@ clean-flow:
 
 -include tb/bench.mk
 -include tools/mutants.mk
+-include tools/units.mk
 -include tests/mutants/proof.mk
 
 # Hand-off views
