@@ -52,7 +52,7 @@ module nlic_tap_stepped #(
 
   nlic_tap #(
     .TAP (TAP)
-  ) u_tap (
+  ) u_unit (
     .clk (clk),
     .rst_n (rst_n),
     .scan_en (scan_en),
