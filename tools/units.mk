@@ -25,10 +25,18 @@ UNIT_LIB_LIST = [$(subst $(space),$(comma) ,$(foreach lib,$(UNIT_LIBS),'$(abspat
 # left to tests/units/tap_sign.smt2 (the product identity, below) and to the
 # record, because the search gives no answer on the unpaired factor registers
 # within its budget. The revised side forms the step shifts from MU and BOOST
-# as the register file does, so that both sides have release 3.1's ports.
+# as the register file does, so that both sides have release 3.1's ports. The
+# three real products, the same expressions of the same registers on both
+# sides since 1e75348, become black boxes compared at their pins on both
+# sides (UNIT_EDIT), because the search gave no answer on them either.
 UNIT_MODULE.tap := nlic_tap
 UNIT_COUNTED.tap := yes
 UNIT_COMMIT.tap := 1e75348
+UNIT_EDIT_FILE.tap := rtl/nlic_tap.sv
+UNIT_EDIT.tap := tests/units/tap_products.sed
+UNIT_EDIT_LINES.tap := 3
+UNIT_BOXES.tap := tap_common_product tap_cross_product
+UNIT_BOX_FILES.tap := tests/units/tap_common_product.sv tests/units/tap_cross_product.sv
 UNIT_CONSTANTS.tap := {scan_en: 0}
 UNIT_REVISED_TOP.tap := nlic_tap_stepped
 UNIT_REVISED_FILES.tap := tests/units/nlic_tap_stepped.sv
@@ -82,7 +90,7 @@ UNIT_PLANT.regs := s/step_shift5 <= 5'd15 + 5'(write_data\[11:8\]) - 5'(write_da
 unit_reference_top = $(or $(UNIT_REFERENCE_TOP.$(1)),$(UNIT_MODULE.$(1))$(if $(UNIT_COUNTED.$(1)),_counted))
 unit_revised_top = $(or $(UNIT_REVISED_TOP.$(1)),$(UNIT_MODULE.$(1))$(if $(UNIT_COUNTED.$(1)),_counted))
 unit_commit = $(or $(UNIT_COMMIT.$(1)),$(UNIT_RELEASE))
-UNIT_COMMITS = $(sort $(foreach name,$(UNIT_NAMES),$(call unit_commit,$(name))))
+unit_own_wrapper = $(if $(UNIT_COUNTED.$(1)),$(if $(UNIT_REVISED_TOP.$(1)),,$(UNITS)/$(1)$(2)/counted.sv))
 
 # The reference RTL, file by file from its commit
 $(UNITS)/commit-%/rtl.list: tools/units.mk
@@ -101,26 +109,36 @@ UNITS_REAL = $(realpath $(dir $(UNITS)))/$(notdir $(UNITS))
 # counted unit gets a wrapper written from each side's own source.
 define unit_run
 $(UNITS)/$(1)$(2)/answer: $(UNITS)/commit-$(call unit_commit,$(1))/rtl.list $(SUMS)/rtl $(SUMS)/kit tools/units.mk \
-  tools/mutant.yaml scripts/counted_unit.py $(UNIT_REFERENCE_FILES.$(1)) $(UNIT_REVISED_FILES.$(1))
+  tools/mutant.yaml scripts/counted_unit.py $(UNIT_REFERENCE_FILES.$(1)) $(UNIT_REVISED_FILES.$(1)) \
+  $(UNIT_EDIT.$(1)) $(UNIT_BOX_FILES.$(1))
 	rm -rf $(UNITS)/$(1)$(2)
 	mkdir -p $(UNITS)/$(1)$(2)/in $(UNITS)/$(1)$(2)/reference
 	cp -r rtl $(UNITS)/$(1)$(2)/
 	cp -r $(UNITS)/commit-$(call unit_commit,$(1))/rtl $(UNITS)/$(1)$(2)/reference/
-	$(if $(2),sed -i "$(UNIT_PLANT.$(1))" $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)); \
-	  ! cmp -s $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)) $(UNIT_PLANT_FILE.$(1)) \
+	$(if $(UNIT_EDIT.$(1)),for side in $(UNITS)/$(1)$(2) $(UNITS)/$(1)$(2)/reference; do \
+	  cp $$$$side/$(UNIT_EDIT_FILE.$(1)) $$$$side/unedited; \
+	  sed -i -f $(UNIT_EDIT.$(1)) $$$$side/$(UNIT_EDIT_FILE.$(1)); \
+	  test $$$$(diff $$$$side/unedited $$$$side/$(UNIT_EDIT_FILE.$(1)) | grep -c '^>') -eq $(UNIT_EDIT_LINES.$(1)) \
+	    || { echo "$(1)$(2): the edit did not apply in full to $$$$side"; exit 1; }; \
+	done)
+	$(if $(2),cp $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)) $(UNITS)/$(1)$(2)/unplanted; \
+	  sed -i "$(UNIT_PLANT.$(1))" $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)); \
+	  ! cmp -s $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)) $(UNITS)/$(1)$(2)/unplanted \
 	  || { echo "$(1)$(2): the planted difference did not apply"; exit 1; })
 	$(if $(UNIT_COUNTED.$(1)),python3 scripts/counted_unit.py --rtl $(UNITS)/$(1)$(2)/reference/rtl/$(UNIT_MODULE.$(1)).sv \
 	  --module $(UNIT_MODULE.$(1)) --out $(UNITS)/$(1)$(2)/reference/counted.sv)
-	$(if $(and $(UNIT_COUNTED.$(1)),$(if $(UNIT_REVISED_TOP.$(1)),,yes)),python3 scripts/counted_unit.py \
-	  --rtl rtl/$(UNIT_MODULE.$(1)).sv --module $(UNIT_MODULE.$(1)) --out $(UNITS)/$(1)$(2)/counted.sv)
+	$(if $(call unit_own_wrapper,$(1),$(2)),python3 scripts/counted_unit.py \
+	  --rtl rtl/$(UNIT_MODULE.$(1)).sv --module $(UNIT_MODULE.$(1)) --out $(call unit_own_wrapper,$(1),$(2)))
 	$(GATESYN) ref --top $(call unit_reference_top,$(1)) $(addprefix -G ,$(UNIT_PARAMETERS.$(1))) $(addprefix --lib ,$(UNIT_LIBS)) \
-	  -D FUNCTIONAL --findings $(UNITS)/$(1)$(2)/in/ref.found -o $(UNITS)/$(1)$(2)/in/ref.v \
-	  $(UNITS)/$(1)$(2)/reference/rtl/*.sv $(UNIT_REFERENCE_FILES.$(1)) $(wildcard $(UNITS)/$(1)$(2)/reference/counted.sv) \
+	  $(addprefix --blackbox ,$(UNIT_BOXES.$(1))) -D FUNCTIONAL --findings $(UNITS)/$(1)$(2)/in/ref.found -o $(UNITS)/$(1)$(2)/in/ref.v \
+	  $(UNITS)/$(1)$(2)/reference/rtl/*.sv $(UNIT_REFERENCE_FILES.$(1)) $(UNIT_BOX_FILES.$(1)) \
+	  $(if $(UNIT_COUNTED.$(1)),$(UNITS)/$(1)$(2)/reference/counted.sv) \
 	  > $(UNITS)/$(1)$(2)/ref.log 2>&1 || { tail -20 $(UNITS)/$(1)$(2)/ref.log; exit 1; }
 	$(GATESYN) --top $(call unit_revised_top,$(1)) $(addprefix -G ,$(UNIT_PARAMETERS.$(1))) $(addprefix --lib ,$(UNIT_LIBS)) \
-	  $(addprefix --lef ,$(UNIT_LEFS)) -D FUNCTIONAL $(addprefix --dont-use ,$(DONT_USE)) --same-polarity --registers keep \
+	  $(addprefix --lef ,$(UNIT_LEFS)) $(addprefix --blackbox ,$(UNIT_BOXES.$(1))) -D FUNCTIONAL \
+	  $(addprefix --dont-use ,$(DONT_USE)) --same-polarity --registers keep \
 	  --period 6667 --threads $(THREADS) --stages $(UNITS)/$(1)$(2)/in/stages -o $(UNITS)/$(1)$(2)/in/revised.v \
-	  $(addprefix $(UNITS)/$(1)$(2)/,$(RTL)) $(UNIT_REVISED_FILES.$(1)) $(wildcard $(UNITS)/$(1)$(2)/counted.sv) \
+	  $(addprefix $(UNITS)/$(1)$(2)/,$(RTL)) $(UNIT_REVISED_FILES.$(1)) $(UNIT_BOX_FILES.$(1)) $(call unit_own_wrapper,$(1),$(2)) \
 	  > $(UNITS)/$(1)$(2)/synth.log 2>&1 || { tail -20 $(UNITS)/$(1)$(2)/synth.log; exit 1; }
 	sed -e "s|in/mutant.v|in/revised.v|; s|@LIBS@|$(UNIT_LIB_LIST)|; s|@RESET@|{rst_n: 0}|" \
 	  -e "s|^verilog_design1_top: .*|verilog_design1_top: '$(call unit_reference_top,$(1))'|" \
