@@ -43,8 +43,16 @@ UNIT_REVISED_FILES.tap := tests/units/nlic_tap_stepped.sv
 UNIT_PLANT_FILE.tap := rtl/nlic_tap.sv
 UNIT_PLANT.tap := s/assign phi_difference = 18'(phi_im) - 18'(phi_re);/assign phi_difference = 18'(phi_re) - 18'(phi_im);/
 
+# The regenerator's timing and shaping products are black boxes on both
+# sides, as the tap's are, because the search gave no answer on the whole
+# unit. Their expressions and operands are release 3.1's.
 UNIT_MODULE.regen := nlic_regen
 UNIT_COUNTED.regen := yes
+UNIT_EDIT_FILE.regen := rtl/nlic_regen.sv
+UNIT_EDIT.regen := tests/units/regen_products.sed
+UNIT_EDIT_LINES.regen := 10
+UNIT_BOXES.regen := regen_timing_product regen_shaping_product
+UNIT_BOX_FILES.regen := tests/units/regen_timing_product.sv tests/units/regen_shaping_product.sv
 UNIT_CONSTANTS.regen := {scan_en: 0}
 UNIT_PLANT_FILE.regen := rtl/nlic_regen.sv
 UNIT_PLANT.regen := s/slot_is_4 <= (slot_next == 3'd4);/slot_is_4 <= (slot_next == 3'd5);/
