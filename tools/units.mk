@@ -184,6 +184,31 @@ $(UNITS)/tap-sign/answer: tests/units/tap_sign.smt2 tools/units.mk
 	  || { cat $(@D)/planted.log; echo "tap sign: the planted difference was not found"; exit 1; }
 	echo "proved, 4 checks unsat; planted copy sat" > $@
 
+# The tap against release 3.1's in simulation, as a bound on the step that no
+# tool proves: random inputs with the basis and error limits favoured, three
+# seeds, and the planted copy, which must show mismatches
+UNIT_COMPARE_SEEDS := 1 2 3
+UNIT_COMPARE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+UNIT_COMPARE_FILES := tests/units/tap_compare.sv tests/units/nlic_tap_stepped.sv rtl/nlic_clock_gate.sv \
+  $(UNIT_COMPARE_CELLS)/sg13g2_udp.v $(UNIT_COMPARE_CELLS)/sg13g2_stdcell.v
+
+$(UNITS)/tap-compare/answer: $(UNITS)/commit-$(UNIT_RELEASE)/rtl.list $(UNIT_COMPARE_FILES) rtl/nlic_tap.sv tools/units.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed 's/^module nlic_tap #(/module nlic_tap_release #(/' $(UNITS)/commit-$(UNIT_RELEASE)/rtl/nlic_tap.sv > $(@D)/nlic_tap_release.sv
+	grep -q '^module nlic_tap_release #(' $(@D)/nlic_tap_release.sv || { echo "tap compare: the release tap was not renamed"; exit 1; }
+	sed "$(UNIT_PLANT.tap)" rtl/nlic_tap.sv > $(@D)/nlic_tap_planted.sv
+	! cmp -s $(@D)/nlic_tap_planted.sv rtl/nlic_tap.sv || { echo "tap compare: the planted difference did not apply"; exit 1; }
+	for seed in $(UNIT_COMPARE_SEEDS); do \
+	  $(POPPY) sim -DFUNCTIONAL --top tap_compare --seed $$seed $(UNIT_COMPARE_FILES) $(@D)/nlic_tap_release.sv rtl/nlic_tap.sv \
+	    > $(@D)/seed$$seed.log 2>&1 && grep -qx 'TAP COMPARE PASS' $(@D)/seed$$seed.log \
+	    || { tail -5 $(@D)/seed$$seed.log; echo "tap compare: seed $$seed failed"; exit 1; }; \
+	done
+	! $(POPPY) sim -DFUNCTIONAL --top tap_compare --seed 1 $(UNIT_COMPARE_FILES) $(@D)/nlic_tap_release.sv $(@D)/nlic_tap_planted.sv \
+	  > $(@D)/planted.log 2>&1 || { tail -5 $(@D)/planted.log; echo "tap compare: the planted copy passed"; exit 1; }
+	grep -q 'TAP COMPARE FAIL' $(@D)/planted.log || { tail -5 $(@D)/planted.log; echo "tap compare: the planted copy gave no verdict"; exit 1; }
+	{ grep -h '^TAP COMPARE [0-9]' $(@D)/seed*.log; grep -h '^TAP COMPARE [0-9]' $(@D)/planted.log | sed 's/^/planted: /'; } > $@
+
 # Each unit must prove equal, and its planted copy must prove different
 define unit_line
 for run in $(1) $(1)-planted; do \
@@ -195,6 +220,8 @@ done;
 endef
 
 .PHONY: unit-proofs
-unit-proofs: $(foreach name,$(UNIT_NAMES),$(UNITS)/$(name)/answer $(UNITS)/$(name)-planted/answer) $(UNITS)/tap-sign/answer
+unit-proofs: $(foreach name,$(UNIT_NAMES),$(UNITS)/$(name)/answer $(UNITS)/$(name)-planted/answer) $(UNITS)/tap-sign/answer \
+  $(UNITS)/tap-compare/answer
 	@status=0; $(foreach name,$(UNIT_NAMES),$(call unit_line,$(name))) printf '%-20s %s\n' tap-sign "$$(cat $(UNITS)/tap-sign/answer)"; \
+	sed 's/^/tap-compare          /' $(UNITS)/tap-compare/answer; \
 	exit $$status
