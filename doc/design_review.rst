@@ -718,3 +718,79 @@ first.
      - The port rows of the run record Placed timing study at 150 MHz
        (2.81 of 3.04 ns and 3.13 of 3.44 ns used on global routes at
        6.667 ns), then the sign-off's port timing at release 4.0.
+
+Release 4.0 plan on the study's figures
+---------------------------------------
+
+The plan for release 4.0 itself, written on the study's figures, was read by
+one reader who had only the statement of work, the specification and the
+change. The reader worked the tap's product with saturated bases, the modes
+that time ``scan_en``, a step-shift copy that follows the register file, the
+size goals' bases and the deeper multiplier's effect on the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tap chose the basis sum or difference by ``conjugate`` but also
+       negated an operand under it in the product stage, so registering only
+       the two 17-bit sums kept a 19-bit negation and its multiplexer ahead
+       of the partial products. Folding the sign into a 17-bit factor wraps
+       ``-(re+im)`` to -65,536 for a basis saturated at -32,768 in both parts.
+     - Serious
+     - The tap registers ``-(re+im)`` and ``im-re`` as 18-bit factors chosen
+       by ``slot[2]`` at the basis load, so the operand enters the products
+       unnegated and ``conjugate`` left the stage (``1e75348``).
+     - ``make unit-proofs``: the factors' product identity for every basis
+       (4 checks unsat, the planted copy sat), the tap of release 3.1
+       simulated against the new one for 1.2 million cycles, and the tap
+       with the slot decode equal to the tap of ``1e75348``. A direct
+       equivalence run gave no answer (open item ``tap_factor_move``). The
+       locked bench and ``make bench`` at 6.667 and 7.519 ns, and
+       ``make timing-mutants`` (each factor with the wrong sign, folded to
+       17 bits or with its selection stuck).
+   * - G2
+     - ``func`` holds ``scan_en`` at 0 and ``shift`` at 1, so the switch
+       between shift and capture, the observe flip-flops' capture and, once
+       the flow follows ``func``, the chain hops' hold were timed nowhere.
+     - Serious
+     - A ``capture`` mode (``test_mode`` 1, ``scan_en`` free, 40 ns clocks)
+       in the sign-off configuration and the flow, which repairs in ``func``
+       and ``capture``; the gate report gives the functional enables in
+       ``func`` and the scan enables in ``capture``.
+     - Run 43 (record Capture mode and the flow's repairs by mode), and the
+       release run's timing checks in all three modes.
+   * - G3
+     - A per-tap copy of ``MU`` and ``BOOST`` that follows the register file
+       a cycle late moves orders 1, 3 and 5 to ``STEP`` slots 7, 0 and 1,
+       which no locked run sees.
+     - Serious
+     - The register file forms ``15 + MU - BOOST`` of each order in
+       registers loaded by the ``STEP`` write itself (``3e21969``).
+     - ``make unit-proofs``: the register file equal to release 3.1's with
+       each shift equal to ``15 + MU - BOOST`` in every cycle. ``make
+       timing-mutants``: each order's shift a cycle late, proved different
+       in the register file with a tap.
+   * - G4
+     - The standard-cell goal of 690,800 um2 was the old goal plus 10%, and
+       with the SRAMs taken off a second time it could never bind beside
+       911,300 um2.
+     - Minor
+     - 631,600 um2 (574,251 plus 10%), each goal's basis stated in the
+       configuration.
+     - The goals check of the release run.
+   * - G5
+     - The study's deeper multiplier moves ``SAT``'s slots, ``clean_valid``'s
+       cycle and frame starts under stalls, though the locked bench passes.
+     - Serious
+     - Not an attempt of this release. The first attempt, the tap's cross
+       factors, closed the tap product, so the pending register and a
+       recoded product were not needed either.
+     - The run record Release 4.0 at 150 MHz.
+

@@ -67,6 +67,78 @@ proc odd_sizes {count parts} {
     return [lsort -integer $sizes]
 }
 
+# Data pins that share a net in their fan-in
+# The write data's leg logic is fed through buffer trees, so a stuck-at fault
+# on one branch flips the data pins of that branch together when the collar
+# writes. Each such set of pins must meet some tree in an odd number of pins,
+# or the fault leaves every parity alone. The sets are read back through four
+# levels of logic from each pin, up to the first flip-flops.
+proc shared_sets {data width} {
+    set reached {}
+    set bit -1
+    foreach iterm $data {
+        incr bit
+        set queue [list [list [$iterm getNet] 0]]
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue item]
+            lassign $item net level
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            dict lappend reached [$net getName] $bit
+            if {$level == 4} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set inst [$driver getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend queue [list [$input getNet] [expr {$level + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    set sets {}
+    dict for {net bits} $reached {
+        set bits [lsort -integer -unique $bits]
+        if {[llength $bits] > 1 && [llength $bits] < $width} {
+            lappend sets $bits
+        }
+    }
+    return [lsort -unique $sets]
+}
+
+# Shared sets that meet every tree in an even number of pins
+proc even_sets {sets tree_of} {
+    set even 0
+    foreach bits $sets {
+        set tally {}
+        foreach bit $bits {
+            dict incr tally [lindex $tree_of $bit]
+        }
+        set odd 0
+        dict for {tree count} $tally {
+            if {$count % 2} {
+                set odd 1
+                break
+            }
+        }
+        if {!$odd} {
+            incr even
+        }
+    }
+    return $even
+}
+
 set tree_limit 9
 set observed 0
 set trees_made 0
@@ -82,6 +154,8 @@ foreach macro $macros index {0 1 2 3 4 5} {
     for {set bit 0} {$bit < $width} {incr bit} {
         lappend data [$macro findITerm "A_DIN\[$bit\]"]
     }
+    set sets [shared_sets $data $width]
+
     set nets {}
     foreach iterm [concat $control $address $data] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -138,6 +212,69 @@ foreach macro $macros index {0 1 2 3 4 5} {
         lappend trees [lmap entry [lrange $far $start [expr {$start + $size - 1}]] {lindex $entry 0}]
         incr start $size
     }
+
+    # Data pins are swapped between trees, which keeps each tree's size,
+    # until every shared set meets some tree in an odd number of pins
+    set tree_of [lrepeat $width -1]
+    set tree 0
+    foreach members $trees {
+        foreach iterm $members {
+            set bit [lsearch -exact $data $iterm]
+            if {$bit >= 0} {
+                lset tree_of $bit $tree
+            }
+        }
+        incr tree
+    }
+    set even [even_sets $sets $tree_of]
+    set swaps 0
+    while {$even > 0 && $swaps < 20} {
+        set best $even
+        set pair {}
+        for {set first 0} {$first < $width} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < $width} {incr second} {
+                set a [lindex $tree_of $first]
+                set b [lindex $tree_of $second]
+                if {$a == $b} {
+                    continue
+                }
+                set trial [lreplace [lreplace $tree_of $first $first $b] $second $second $a]
+                set count [even_sets $sets $trial]
+                if {$count < $best} {
+                    set best $count
+                    set pair [list $first $second]
+                }
+            }
+        }
+        if {$pair eq ""} {
+            break
+        }
+        lassign $pair first second
+        set a [lindex $tree_of $first]
+        lset tree_of $first [lindex $tree_of $second]
+        lset tree_of $second $a
+        set even $best
+        incr swaps
+    }
+    set rebuilt {}
+    set tree 0
+    foreach members $trees {
+        set kept {}
+        foreach iterm $members {
+            if {[lsearch -exact $data $iterm] < 0} {
+                lappend kept $iterm
+            }
+        }
+        for {set bit 0} {$bit < $width} {incr bit} {
+            if {[lindex $tree_of $bit] == $tree} {
+                lappend kept [lindex $data $bit]
+            }
+        }
+        lappend rebuilt $kept
+        incr tree
+    }
+    set trees $rebuilt
+    puts "shadow_observe: macro $index, [llength $sets] shared sets of data pins, $swaps swaps, $even left even in every tree"
 
     # Clock gate and reset tie of the group, at the middle of the pin edge
     set gate [odb::dbInst_create $block $gate_master "shadow_clock_gate_$index"]
