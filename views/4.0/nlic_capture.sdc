@@ -38,7 +38,7 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Every port gets half of the scan period, counted from the mean clock arrival.
-set core [list -clock clk -reference_pin [get_pins {u_regs.cleaned[10]$_DFFE_PP0P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {g_tap[0].u_tap.g_order[2].word_re[12]$_DFF_PP0_/CLK}]]
 set fabric [list -clock hclk -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}]]
 
 # Core side

@@ -36,7 +36,7 @@ set_max_fanout 8 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers, which the
 # helper finds once the clock tree is built.
-set core [list -clock clk -reference_pin [get_pins {u_output.copy_i[2]$_DFFE_PP0P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {g_tap[0].u_tap.g_order[2].word_re[12]$_DFF_PP0_/CLK}]]
 set fabric [list -clock hclk -reference_pin [get_pins {u_ahb.ahb_hrdata[0]$_DFFE_PN0P_/CLK}]]
 
 # Received composite
