@@ -4,18 +4,49 @@ NLIC integration notes
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
 use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and TopMetal2
 is left to the chip. The die's origin is its lower-left corner, and every figure
-below is taken from there. These notes describe release 3.0, which implements
-release 2.2's function again from RTL with 92 clock gates in place of 21, to
-save power. It keeps
-release 2.1's outline, pins and pin order, SRAM places, Metal5 tracks, power
-grid and spare grid, so a chip planned for release 2.1 or 2.2 can take it
-unchanged (Hand-off views). Release 3.0's figures come from its sign-off record
-run on the build of this tree (commit ``a169733``, every check but DRC, all
-passed), from the project's own checks on the same build, or from
-``make clock-tree`` on its routed database. Sections that name release 2.0 give
-figures measured on its layout and not taken again since. Release 2.2 is a
-metal-only change of release 2.1's layout (Spares used by release 2.2). The
-last section gives the figures in which releases 1.0 and 1.1 differ.
+below is taken from there. These notes describe release 4.0, the 150 MHz
+grade of release 3.1's function, and say what a chip changes to take it
+(Release 4.0 at 150 MHz, below). Release 4.0 keeps release 2.1's outline, pins
+and pin order, SRAM places, Metal5 tracks, power grid and spare grid, so a chip
+planned for release 2.1 or later can place it unchanged (Hand-off views).
+Sections that give figures of release 4.0 name the run that made them (NLIC
+runs); sections that name release 3.0 or release 2.0 give figures measured on
+those layouts and not taken again since, where the layout they describe did
+not change in kind. Release 2.2 is a metal-only change of release 2.1's layout
+(Spares used by release 2.2). The last section gives the figures in which
+releases 1.0 and 1.1 differ.
+
+Release 4.0 at 150 MHz
+----------------------
+
+Release 4.0 does at its ports and registers exactly what release 3.1 does,
+``ID`` 0x4E4C0003 included, with ``clk`` at 6.667 ns. A chip that takes it in
+place of release 3.1 changes these:
+
+* ``clk`` runs at 150 MHz (6.667 ns), and the block takes in and puts out one
+  sample every eight cycles, 18.75 MS/s. ``hclk`` stays at 50 MHz, and the
+  scan clocks at 25 MHz.
+* The port budgets are absolute times and do not change: inputs and outputs
+  of the composite, clean and ready ports keep 3.0 ns outside the block, the
+  decisions 3.4 ns, AHB-Lite 10 ns. Inside the block they now leave 3.44 and
+  3.04 ns of the shorter period (NLIC specification, Clocks, resets and
+  modes), so the chip's own paths to and from the block must meet the same
+  3.0 and 3.4 ns at 6.667 ns.
+* The crossings' and ``rst_n``'s bound inside the block is one period rounded
+  down to 0.1 ns, 6.6 ns.
+* The clock tree is about 0.12 ns later than release 3.1's and 0.26 ns later
+  than release 3.0's (Clocks), so the chip balances its tree to the new
+  insertion delay from the 4.0 timing models.
+* Test adds a ``capture`` mode to the constraints (``views/4.0/nlic_capture.sdc``):
+  ``test_mode`` high, ``scan_en`` low, both clocks at 40 ns, and the capture
+  pulses ``clk`` and ``hclk`` apart. It times ``scan_en``'s fall into every
+  scan and gate test enable and the observe flip-flops' capture, which
+  ``func`` and ``shift`` do not.
+* Power on the workload rises with the clock (NLIC releases,
+  Release 4.0).
+
+The abstract, pins, pin order and outline equal release 2.1's, so nothing
+changes in the chip's floorplan or routing.
 
 Outline
 -------
@@ -243,47 +274,48 @@ both clocks are measured from the mean arrival at the port registers, so a chip
 that balances to the mean register insertion sees the budgets as specified.
 
 The figures come from ``make clock-tree`` (``scripts/clock_tree.tcl`` and its
-summary) on release 3.0's routed database, the one its sign-off record run
-checked, timed one corner per session with parasitics extracted from the layout
-by the kit's nominal rules. Insertion delay is the arrival at a sink's clock pin
-after the port, without derates, in ns. Sign-off times the slow corner with
-maximum RC and puts the mean ``clk`` arrival at the port registers at 1.598 ns
-there, with 0.090 ns of skew among them, so a chip that balances against the
-slow corner should take sign-off's figure.
+summary) on release 4.0's routed database (run 50, the layout of the release
+run), timed one corner per session with parasitics extracted from the layout
+by the kit's nominal rules. Insertion delay is the arrival at a sink's clock
+pin after the port, without derates, in ns. Sign-off times the slow corner
+with maximum RC, so a chip that balances against the slow corner should allow
+for the sign-off's somewhat later figures.
 
 =========================================  ======  ======  ======
 ``clk``                                    slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   1.426   0.912   0.612
-Registers, insertion mean                  1.511   0.966   0.648
-Registers, insertion max                   1.590   1.014   0.680
-Registers, skew                            0.164   0.102   0.069
-SRAM clock pins, insertion min             0.859   0.548   0.367
-SRAM clock pins, insertion mean            1.114   0.711   0.478
-SRAM clock pins, insertion max             1.319   0.842   0.570
+Registers, insertion min                   1.629   1.035   0.695
+Registers, insertion mean                  1.774   1.126   0.750
+Registers, insertion max                   1.834   1.161   0.771
+Registers, skew                            0.206   0.125   0.076
+SRAM clock pins, insertion min             1.250   0.788   0.521
+SRAM clock pins, insertion mean            1.415   0.898   0.601
+SRAM clock pins, insertion max             1.579   1.002   0.671
 =========================================  ======  ======  ======
 
 =========================================  ======  ======  ======
 ``hclk``                                   slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   0.711   0.453   0.309
-Registers, insertion mean                  0.716   0.457   0.312
-Registers, insertion max                   0.723   0.462   0.315
-Registers, skew                            0.012   0.008   0.006
+Registers, insertion min                   1.186   0.749   0.493
+Registers, insertion mean                  1.194   0.756   0.501
+Registers, insertion max                   1.201   0.760   0.504
+Registers, skew                            0.015   0.011   0.010
 =========================================  ======  ======  ======
 
-The ``clk`` tree reaches 5,399 registers and the six SRAM clock pins through
-1,333 buffers and 92 clock gates, with no inverter, and has 8 to 10 levels from
-the port to a register. The SRAMs are clocked early on purpose, 0.397 ns ahead
+The ``clk`` tree reaches 5,521 registers and the six SRAM clock pins through
+1,627 buffers and 98 clock gates, with no inverter, and has 9 or 10 levels from
+the port to a register. The SRAMs are clocked early on purpose, 0.359 ns ahead
 of the registers' mean at the slow corner, which gives their read data time to
-reach the capture registers. The two delay SRAMs sit at levels 5 and 6 and the
-four history SRAMs at levels 7 to 9. The ``hclk`` tree reaches 88 registers
-through 18 buffers, all at level 5.
+reach the capture registers. The SRAMs sit at levels 7 to 9. The ``hclk`` tree
+reaches 88 registers through 24 buffers, all at level 7. Against release 3.0's
+tree (mean register insertion 1.511 ns at the slow corner) the release 4.0
+tree is about 0.26 ns later, which the chip's own tree must take up when it
+takes release 4.0 in place of an earlier release.
 
 Above the gates the ``clk`` tree keeps release 2.1's trunk, with 400 um between
 buffers (``flow/cts.tcl``). Before the tree is built each gate is moved to the
 centre of the registers it drives, and the leaf clusters use ``sg13g2_buf_1``
-and ``sg13g2_buf_2`` only. On the routed DEF, 1,049 of the 1,351 buffers of
+and ``sg13g2_buf_2`` only. On release 3.0's routed DEF, 1,049 of the 1,351 buffers of
 both trees drive registers or SRAMs, 247 of them ``sg13g2_buf_1`` and 802
 ``sg13g2_buf_2``. The other 302, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``,
 drive only buffers and gates. We counted these from the DEF's nets once, not
@@ -292,8 +324,11 @@ with a committed script.
 Each clock gate is an ``sg13g2_slgcp_1`` whose scan enable is ``scan_en``, so
 that the gated registers shift, and drives one net to its leaf buffers. The
 specification (Clock gating) gives the groups behind each unit's gates and
-their enables. Of the 5,399 ``clk`` registers, 4,830 sit behind a gate. The
-level below is that of the gate itself, counted from the port.
+their enables. Of release 4.0's 5,521 ``clk`` registers, 4,883 sit behind one
+of its 98 gates (92 functional and the observation's six). The table below
+is release 3.0's, before the observation and the 4.0 slot decode registers,
+which are clocked directly; the level is that of the gate itself, counted
+from the port.
 
 =========================  =====  =========  ======
 Unit                       Gates  Registers  Level
@@ -766,28 +801,29 @@ The command ends with two checks, and both must print PASS. ``make signoff``
 builds the views ahead of the sign-off command and runs both checks again after
 it (Checks).
 
-Release 3.0's abstract, three timing models, two constraint files and pin order
-are committed in ``views/3.0/``. The sign-off ``rebuilt`` check holds them
-equal to the ones built from the routed database, and in release 3.0's sign-off
-record run it found all seven equal, the models entry by entry. Against
-release 2.1's committed views they compare as follows.
+Release 4.0's abstract, three timing models, three constraint files (``func``,
+``shift`` and ``capture``) and pin order are committed in ``views/4.0/``. The
+sign-off ``rebuilt`` check holds them equal to the ones built from the routed
+database (8 of 8 in release 4.0's sign-off runs). Against release 2.1's
+committed views they compare as follows.
 
 ================  ==============================================================
-View              Release 3.0 against release 2.1
+View              Release 4.0 against release 2.1
 ================  ==============================================================
 Pin order         ``nlic_pins.csv`` is byte-identical.
-Abstract          ``nlic.lef`` has the same size, pins, supply pins and
-                  blockages. Only the pins' antenna areas differ, since they
-                  follow the routing.
-Constraints       ``nlic_func.sdc`` and ``nlic_shift.sdc`` differ only in the two
-                  reference pins of the port budgets (Constraints).
-Timing models     New, written from release 3.0's layout.
+Abstract          ``nlic.lef`` has the same size (1807.2 by 1137.78 um), pins,
+                  supply pins and blockages: with the antenna lines taken out
+                  of both, the files are identical. Only the pins' antenna
+                  areas differ, since they follow the routing.
+Constraints       ``nlic_func.sdc`` at 6.667 ns, with its derived times;
+                  ``nlic_capture.sdc`` is new.
+Timing models     New, written from release 4.0's layout at 6.667 ns.
 Other views       ``nlic.gds``, ``nlic.v``, ``nlic_pg.v`` and the SPEF files are
                   new. ``make views`` builds them, and they are not committed.
 ================  ==============================================================
 
 Earlier views stay in ``views/`` (1.0), ``views/1.1/``, ``views/2.0/``,
-``views/2.1/`` and ``views/2.2/``. The models in ``views/2.0/`` were written
+``views/2.1/``, ``views/2.2/``, ``views/3.0/`` and ``views/3.1/``. The models in ``views/2.0/`` were written
 before the models' delay setting changed (Timing models), so they differ in
 their hold arcs from the models that this tree's scripts write from release
 2.0's layout.
