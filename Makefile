@@ -52,7 +52,8 @@ LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/nlic/base
 REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/nlic/base
 FLOORPLAN_TCL := $(BUILD)/floorplan.tcl
 HOOKS := flow/rules.tcl flow/padding.tcl flow/tracks.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl flow/floorplan.py flow/flow.sdc flow/modes.tcl
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl flow/floorplan.py flow/flow.sdc flow/modes.tcl \
+  flow/detail_route.tcl tools/clock_layers.tcl
 
 PLACE_DIR := $(BUILD)/place
 PLACED_DEF := $(PLACE_DIR)/nlic.def
@@ -96,7 +97,7 @@ $(eval $(call content_sum,flow,flow/config.mk flow/flow.sdc flow/rules.tcl flow/
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/shadow_observe.tcl constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_sum,floorplan,$(wildcard flow/floorplan.py) flow/spare_cells.tcl))
 $(eval $(call content_sum,cts,flow/cts.tcl flow/post_cts.tcl flow/modes.tcl constraints/capture.sdc))
-$(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl))
+$(eval $(call content_sum,grt,flow/global_route.tcl flow/recover_power.tcl flow/detail_route.tcl tools/clock_layers.tcl))
 
 # The period has a sum of its own, on which synthesis and the floorplan
 # depend, so that a change of period rebuilds every stage. Every mode's
@@ -219,10 +220,11 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 # the SRAMs' inputs need at the fast corner.
 ECO_DIR := $(BUILD)/eco
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb flow/eco.tcl flow/padding.tcl flow/modes.tcl flow/flow.sdc constraints/capture.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb flow/eco.tcl flow/padding.tcl flow/modes.tcl flow/flow.sdc constraints/capture.sdc \
+  tools/clock_layers.tcl
 	@mkdir -p $(ECO_DIR)
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(ECO_DIR) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
-	  NLIC_ROOT=$(CURDIR) NLIC_SDC=flow/flow.sdc PLATFORM_DIR=$(KIT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  NLIC_ROOT=$(CURDIR) NLIC_SDC=flow/flow.sdc NLIC_CLOCK_LAYERS=tools/clock_layers.tcl PLATFORM_DIR=$(KIT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	  $(PNR_ROUTE) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -93,7 +93,11 @@ export RECOVER_SETUP_MARGIN = 0.3
 
 # Detailed route
 # Antenna repair after the route places diodes, so padding is set here too.
-export PRE_DETAIL_ROUTE_TCL = $(NLIC_FLOW)/padding.tcl
+# The clock nets above the leaves are held to Metal4 and Metal5 net by net in
+# both routers, since the layer range of the global route alone left short
+# ones on Metal2 and Metal3.
+export NLIC_CLOCK_LAYERS = $(NLIC_ROOT)/tools/clock_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(NLIC_FLOW)/detail_route.tcl
 
 # Fill
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).

@@ -61,6 +61,7 @@ foreach net [$block getNets] {
 # Routing layers and the rules' clock layers, as the global route stage set
 # them. Its blockages on the reserved tracks are kept in the database.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(NLIC_CLOCK_LAYERS)
 set blockages [llength [$block getObstructions]]
 puts "eco: $blockages routing blockages in the routed database"
 if {$blockages == 0} {

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] modes.tcl]
 # for the detailed router; these settings are for the router alone and are
 # set here, after placement.
 source $::env(FASTROUTE_TCL)
+source $::env(NLIC_CLOCK_LAYERS)
 source $::env(PLATFORM_DIR)/reserved_tracks.tcl
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
