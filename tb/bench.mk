@@ -89,6 +89,12 @@ bench: $(BENCH_BIN)
 sat-mutants: scripts/sat_mutants.py
 	python3 scripts/sat_mutants.py --work build/sat_mutants --threads $(or $(THREADS),4)
 
+# Mutants of release 4.0's timing changes: slot decode copies, the tap's cross
+# factors and the step shift, each against the runs that must catch it
+.PHONY: timing-mutants
+timing-mutants: scripts/timing_mutants.py
+	python3 scripts/timing_mutants.py --work build/timing_mutants --threads $(or $(THREADS),4)
+
 # Wrong designs
 # Each patch in tests/bench_faults makes a copy of the RTL that one run must
 # fail on. The patch's own header names the run, the clk period and words of
