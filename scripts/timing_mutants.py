@@ -15,27 +15,129 @@ import json
 import shutil
 import subprocess
 import sys
+import threading
 import time
 import tomllib
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
+REGEN = 'rtl/nlic_regen.sv'
 TAP = 'rtl/nlic_tap.sv'
+MIXER = 'rtl/nlic_mixer.sv'
+OUTPUT = 'rtl/nlic_output.sv'
+INTAKE = 'rtl/nlic_intake.sv'
+DELAY = 'rtl/nlic_delay.sv'
 
 # Runs of the sign-off bench, and those of the probe bench, by name
 SIGNOFF = 'signoff'
 PROBES = 'probes'
 
+LOCK = threading.Lock()
+
+# Slot decode copies
+# Unit, file, the copy's load, the load of a copy one cycle early (it shows in
+# each cycle the compare of the next), and that of one a cycle late. A copy of
+# a bit that alternates every cycle is the same mutant either way, so it has
+# no early form.
+SLOT_COPIES = [
+    ('regen', REGEN, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
+    ('regen', REGEN, "slot_is_0 <= (slot_next == 3'd0);", "slot_is_0 <= (slot_next == 3'd7);",
+     "slot_is_0 <= (slot == 3'd0);"),
+    ('regen', REGEN, "slot_is_0_1 <= (slot_next[2:1] == 2'd0);",
+     "slot_is_0_1 <= (slot_next == 3'd7) | (slot_next == 3'd0);", "slot_is_0_1 <= (slot[2:1] == 2'd0);"),
+    ('regen', REGEN, "slot_is_1_to_5 <= (slot_next != 3'd0) & (slot_next < 3'd6);",
+     "slot_is_1_to_5 <= (slot_next < 3'd5);", "slot_is_1_to_5 <= (slot != 3'd0) & (slot < 3'd6);"),
+    ('regen', REGEN, "slot_is_4 <= (slot_next == 3'd4);", "slot_is_4 <= (slot_next == 3'd3);",
+     "slot_is_4 <= (slot == 3'd4);"),
+    ('regen', REGEN, "slot_is_7 <= (slot_next == 3'd7);", "slot_is_7 <= (slot_next == 3'd6);",
+     "slot_is_7 <= (slot == 3'd7);"),
+    ('tap', TAP, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
+    ('tap', TAP, "slot_is_0_to_2 <= (slot_next < 3'd3);",
+     "slot_is_0_to_2 <= (slot_next == 3'd7) | (slot_next < 3'd2);", "slot_is_0_to_2 <= (slot < 3'd3);"),
+    ('tap', TAP, "slot_is_1_to_3 <= (slot_next != 3'd0) & (slot_next < 3'd4);",
+     "slot_is_1_to_3 <= (slot_next < 3'd3);", "slot_is_1_to_3 <= (slot != 3'd0) & (slot < 3'd4);"),
+    ('tap', TAP, "slot_is_2_to_4 <= (slot_next >= 3'd2) & (slot_next < 3'd5);",
+     "slot_is_2_to_4 <= (slot_next >= 3'd1) & (slot_next < 3'd4);",
+     "slot_is_2_to_4 <= (slot >= 3'd2) & (slot < 3'd5);"),
+    ('tap', TAP, "slot_is_3 <= (slot_next == 3'd3);", "slot_is_3 <= (slot_next == 3'd2);",
+     "slot_is_3 <= (slot == 3'd3);"),
+    ('tap', TAP, "slot_is_4 <= (slot_next == 3'd4);", "slot_is_4 <= (slot_next == 3'd3);",
+     "slot_is_4 <= (slot == 3'd4);"),
+    ('tap', TAP, "slot_is_4_to_6 <= slot_next[2] & (slot_next != 3'd7);",
+     "slot_is_4_to_6 <= (slot_next >= 3'd3) & (slot_next < 3'd6);", "slot_is_4_to_6 <= slot[2] & (slot != 3'd7);"),
+    ('tap', TAP, "slot_is_5_to_7 <= slot_next[2] & (slot_next != 3'd4);",
+     "slot_is_5_to_7 <= slot_next[2] & (slot_next != 3'd7);", "slot_is_5_to_7 <= slot[2] & (slot != 3'd4);"),
+    ('mixer', MIXER, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
+    ('mixer', MIXER, "slot_is_7 <= (slot_next == 3'd7);", "slot_is_7 <= (slot_next == 3'd6);",
+     "slot_is_7 <= (slot == 3'd7);"),
+    ('mixer', MIXER, 'first_half <= !slot_next[0];', None, 'first_half <= !slot[0];'),
+    ('mixer', MIXER, 'final_second <= slot_next[0];', None, 'final_second <= slot[0];'),
+    ('output', OUTPUT, "slot_is_3 <= (slot_next == 3'd3);", "slot_is_3 <= (slot_next == 3'd2);",
+     "slot_is_3 <= (slot == 3'd3);"),
+    ('output', OUTPUT, "slot_is_4_5 <= (slot_next[2:1] == 2'd2);",
+     "slot_is_4_5 <= (slot_next == 3'd3) | (slot_next == 3'd4);", "slot_is_4_5 <= (slot[2:1] == 2'd2);"),
+    ('output', OUTPUT, "slot_is_6 <= (slot_next == 3'd6);", "slot_is_6 <= (slot_next == 3'd5);",
+     "slot_is_6 <= (slot == 3'd6);"),
+    ('output', OUTPUT, "slot_is_7 <= (slot_next == 3'd7);", "slot_is_7 <= (slot_next == 3'd6);",
+     "slot_is_7 <= (slot == 3'd7);"),
+    ('intake', INTAKE, "slot_is_7 <= (slot == 3'd6);", "slot_is_7 <= (slot == 3'd5);", "slot_is_7 <= (slot == 3'd7);"),
+    ('delay', DELAY, "slot_is_1 <= (slot == 3'd0);", "slot_is_1 <= (slot == 3'd7);", "slot_is_1 <= (slot == 3'd1);"),
+    ('delay', DELAY, "slot_is_5 <= (slot == 3'd4);", "slot_is_5 <= (slot == 3'd3);", "slot_is_5 <= (slot == 3'd5);"),
+    ('delay', DELAY, "slot_is_7 <= (slot == 3'd6);", "slot_is_7 <= (slot == 3'd5);", "slot_is_7 <= (slot == 3'd7);"),
+]
+
+
+def slot_mutants():
+    mutants = []
+    for unit, file, text, early, late in SLOT_COPIES:
+        copy = text.split()[0]
+        if early:
+            mutants.append((f'{unit}_{copy}_early', file, text, early, SIGNOFF, None))
+            mutants.append((f'{unit}_{copy}_late', file, text, late, SIGNOFF, None))
+        else:
+            mutants.append((f'{unit}_{copy}_shifted', file, text, late, SIGNOFF, None))
+    return mutants
+
+
+# Step shift of one order taken from a copy that follows the register file
+# one cycle late, so that the order takes STEP a slot later than specified
+STEP_SHIFTS = "  always_comb begin\n    case (product_order)\n"
+STEP_RESETS = {1: 23, 3: 25, 5: 27}
+
+
+def step_mutants():
+    mutants = []
+    for order, reset in STEP_RESETS.items():
+        late = (f'  logic [4:0] step_shift{order}_late;\n\n'
+                f'  always_ff @(posedge clk or negedge rst_n) begin\n'
+                f'    if (!rst_n) begin\n'
+                f"      step_shift{order}_late <= 5'd{reset};\n"
+                f'    end else begin\n'
+                f'      step_shift{order}_late <= step_shift{order};\n'
+                f'    end\n'
+                f'  end\n\n')
+        use = {1: "      2'd0: shift = step_shift1;\n", 3: "      2'd1: shift = step_shift3;\n",
+               5: "      default: shift = step_shift5;\n"}
+        text = STEP_SHIFTS + "      2'd0: shift = step_shift1;\n      2'd1: shift = step_shift3;\n" \
+            "      default: shift = step_shift5;\n"
+        replacement = late + text.replace(use[order], use[order].replace(f'step_shift{order};',
+                                                                        f'step_shift{order}_late;'))
+        mutants.append((f'step_shift{order}_late', TAP, text, replacement, [SIGNOFF, 'test=step'],
+                        f'step_shift{order}_late'))
+    return mutants
+
+
 # Name, file, text, replacement, runs, proof
-MUTANTS = [
+MUTANTS = slot_mutants() + step_mutants() + [
     # Cross factors with the wrong sign, one leg at a time
-    ('factor_re_kernel_sign', TAP, 'factor_re <= slot[2] ? phi_difference : phi_negated_sum;',
-     'factor_re <= slot[2] ? phi_difference : -phi_negated_sum;', SIGNOFF, None),
-    ('factor_re_update_sign', TAP, 'factor_re <= slot[2] ? phi_difference : phi_negated_sum;',
-     'factor_re <= slot[2] ? -phi_difference : phi_negated_sum;', SIGNOFF, None),
-    ('factor_im_kernel_sign', TAP, 'factor_im <= slot[2] ? phi_negated_sum : phi_difference;',
-     'factor_im <= slot[2] ? phi_negated_sum : -phi_difference;', SIGNOFF, None),
-    ('factor_im_update_sign', TAP, 'factor_im <= slot[2] ? phi_negated_sum : phi_difference;',
-     'factor_im <= slot[2] ? -phi_negated_sum : phi_difference;', SIGNOFF, None),
+    ('factor_re_kernel_sign', TAP, 'factor_re <= slot_copy[2] ? phi_difference : phi_negated_sum;',
+     'factor_re <= slot_copy[2] ? phi_difference : -phi_negated_sum;', SIGNOFF, None),
+    ('factor_re_update_sign', TAP, 'factor_re <= slot_copy[2] ? phi_difference : phi_negated_sum;',
+     'factor_re <= slot_copy[2] ? -phi_difference : phi_negated_sum;', SIGNOFF, None),
+    ('factor_im_kernel_sign', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
+     'factor_im <= slot_copy[2] ? phi_negated_sum : -phi_difference;', SIGNOFF, None),
+    ('factor_im_update_sign', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
+     'factor_im <= slot_copy[2] ? -phi_negated_sum : phi_difference;', SIGNOFF, None),
     ('negated_sum_sign', TAP, 'assign phi_negated_sum = -(18\'(phi_re) + 18\'(phi_im));',
      'assign phi_negated_sum = 18\'(phi_re) + 18\'(phi_im);', SIGNOFF, None),
     ('difference_sign', TAP, 'assign phi_difference = 18\'(phi_im) - 18\'(phi_re);',
@@ -46,13 +148,13 @@ MUTANTS = [
      'assign phi_negated_sum = 18\'(17\'(-(18\'(phi_re) + 18\'(phi_im))));', SIGNOFF, None),
 
     # Factor selection stuck at the kernel's or the update's choice
-    ('factor_re_kernel_stuck', TAP, 'factor_re <= slot[2] ? phi_difference : phi_negated_sum;',
+    ('factor_re_kernel_stuck', TAP, 'factor_re <= slot_copy[2] ? phi_difference : phi_negated_sum;',
      'factor_re <= phi_negated_sum;', SIGNOFF, None),
-    ('factor_re_update_stuck', TAP, 'factor_re <= slot[2] ? phi_difference : phi_negated_sum;',
+    ('factor_re_update_stuck', TAP, 'factor_re <= slot_copy[2] ? phi_difference : phi_negated_sum;',
      'factor_re <= phi_difference;', SIGNOFF, None),
-    ('factor_im_kernel_stuck', TAP, 'factor_im <= slot[2] ? phi_negated_sum : phi_difference;',
+    ('factor_im_kernel_stuck', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
      'factor_im <= phi_difference;', SIGNOFF, None),
-    ('factor_im_update_stuck', TAP, 'factor_im <= slot[2] ? phi_negated_sum : phi_difference;',
+    ('factor_im_update_stuck', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
      'factor_im <= phi_negated_sum;', SIGNOFF, None),
 ]
 
@@ -73,11 +175,12 @@ def load_benches(source):
     }
 
 
+# SIGNOFF among a mutant's runs stands for every run of the sign-off bench
 def runs_of(mutant, benches):
-    runs = mutant[4]
-    if runs == SIGNOFF:
-        return list(benches[SIGNOFF][1])
-    return list(runs)
+    runs = []
+    for run in ([mutant[4]] if isinstance(mutant[4], str) else mutant[4]):
+        runs += benches[SIGNOFF][1] if run == SIGNOFF else [run]
+    return runs
 
 
 def mutated(source, name, file, text, replacement):
@@ -120,6 +223,17 @@ def check_proof(source, name, file, code, proof):
         sys.exit(f'timing_mutants: {name}: {patch} makes another change than the edit\n{difference}')
 
 
+def print_patch(source, name):
+    found = [m for m in MUTANTS if m[0] == name]
+    if not found:
+        sys.exit(f'timing_mutants: no mutant named {name}')
+    _, file, text, replacement, _, _ = found[0]
+    code = (source / file).read_text()
+    changed = mutated(source, name, file, text, replacement)
+    print(f'Mutant {name} of make timing-mutants, written by scripts/timing_mutants.py --patch {name}.\n')
+    sys.stdout.writelines(difflib.unified_diff(code.splitlines(True), changed.splitlines(True), f'a/{file}', f'b/{file}'))
+
+
 def build(source, copy, bench, files, threads):
     folder = copy / bench
     rtl = ' '.join(str(path) for path in sorted((copy / 'rtl').glob('*.sv')))
@@ -147,7 +261,7 @@ def run_all(source, copy, folder, files, runs):
             continue
         if '0 passed, 1 failed' not in output:
             sys.exit(f'timing_mutants: {copy.name}: run {run} gave no verdict:\n{output}')
-        failed.append((run, output.splitlines()[0].split(None, 3)[-1]))
+        failed.append((run, output.splitlines()[0].split(None, 4)[-1]))
     (copy / f'{folder.name}-runs.log').write_text(''.join(lines))
     return failed
 
@@ -167,20 +281,71 @@ def prove(source, name, proof, threads):
 
 def report(results, name, started, outcome):
     seconds = time.monotonic() - started
-    print(f'{name:26s} {seconds:5.0f} s  {outcome}', flush=True)
-    with open(results, 'a') as out:
-        out.write(f'{name}\t{seconds:.0f}\t{outcome}\n')
+    with LOCK:
+        print(f'{name:30s} {seconds:5.0f} s  {outcome}', flush=True)
+        with open(results, 'a') as out:
+            out.write(f'{name}\t{seconds:.0f}\t{outcome}\n')
+
+
+# A mutant's bench, runs and proof; returns whether it was caught or decided
+def judge(mutant, source, work, benches, threads, results):
+    name, file, text, replacement, _, proof = mutant
+    started = time.monotonic()
+    copy = work / name
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(source / 'rtl', copy / 'rtl')
+    (copy / file).write_text(mutated(source, name, file, text, replacement))
+
+    runs = runs_of(mutant, benches)
+    signoff_runs = [run for run in runs if run in benches[SIGNOFF][1]]
+    probe_runs = [run for run in runs if run not in benches[SIGNOFF][1]] or benches[PROBES][1]
+
+    files = benches[SIGNOFF][0]
+    folder = build(source, copy, SIGNOFF, files, threads)
+    failed = run_all(source, copy, folder, files, signoff_runs)
+    shutil.rmtree(folder / 'obj', ignore_errors=True)
+    if failed:
+        report(results, name, started, f'caught by the sign-off bench, {len(failed)} of {len(signoff_runs)} runs '
+               f'fail: {" ".join(run for run, _ in failed)}; first: {failed[0][1]}')
+        return True
+
+    files = benches[PROBES][0]
+    folder = build(source, copy, PROBES, files, threads)
+    failed = run_all(source, copy, folder, files, probe_runs)
+    shutil.rmtree(folder / 'obj', ignore_errors=True)
+    if failed:
+        report(results, name, started, f'survives the sign-off bench, caught by probe runs: '
+               f'{" ".join(run for run, _ in failed)}; first: {failed[0][1]}')
+        return True
+
+    if not proof:
+        report(results, name, started, 'SURVIVED every sign-off and probe run, no proof')
+        return False
+    answer, detail = prove(source, name, proof, threads)
+    if answer == 'not equivalent':
+        report(results, name, started, f'survives every run, the proof {proof} shows it differs ({detail})')
+        return True
+    if answer == 'equivalent':
+        report(results, name, started, f'survives every run, the proof {proof} shows it equal to the design ({detail})')
+        return True
+    report(results, name, started, f'SURVIVED every run, and the proof {proof} gave {answer} ({detail})')
+    return False
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--source', default='.', help='root of the sources')
-    parser.add_argument('--work', required=True)
-    parser.add_argument('--threads', default='4')
+    parser.add_argument('--work', default='build/timing_mutants')
+    parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--parallel', type=int, default=2, help='mutants at once, sharing the threads')
     parser.add_argument('--only', nargs='*', help='names of the mutants to run')
+    parser.add_argument('--patch', metavar='NAME', help='print the edit of one mutant as a patch, for its proof')
     args = parser.parse_args()
 
     source = Path(args.source).resolve()
+    if args.patch:
+        print_patch(source, args.patch)
+        return
     work = Path(args.work).resolve()
     benches = load_benches(source)
     selected = [m for m in MUTANTS if not args.only or m[0] in args.only]
@@ -189,56 +354,23 @@ def main():
         sys.exit(f'timing_mutants: no mutant named {" ".join(sorted(unknown))}')
     check(selected, source, benches)
 
-    undecided = []
     work.mkdir(parents=True, exist_ok=True)
     results = work / 'results.tsv'
     results.write_text('')
-    for mutant in selected:
-        name, file, text, replacement, _, proof = mutant
-        started = time.monotonic()
-        copy = work / name
-        shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(source / 'rtl', copy / 'rtl')
-        (copy / file).write_text(mutated(source, name, file, text, replacement))
-
-        runs = runs_of(mutant, benches)
-        signoff_runs = [run for run in runs if run in benches[SIGNOFF][1]]
-        probe_runs = [run for run in runs if run not in benches[SIGNOFF][1]] or benches[PROBES][1]
-
-        files = benches[SIGNOFF][0]
-        folder = build(source, copy, SIGNOFF, files, args.threads)
-        failed = run_all(source, copy, folder, files, signoff_runs)
-        shutil.rmtree(folder / 'obj', ignore_errors=True)
-        if failed:
-            report(results, name, started, f'caught by the sign-off bench, {len(failed)} of {len(signoff_runs)} runs '
-                   f'fail: {" ".join(run for run, _ in failed)}; first: {failed[0][1]}')
-            continue
-
-        files = benches[PROBES][0]
-        folder = build(source, copy, PROBES, files, args.threads)
-        failed = run_all(source, copy, folder, files, probe_runs)
-        shutil.rmtree(folder / 'obj', ignore_errors=True)
-        if failed:
-            report(results, name, started, f'survives the sign-off bench, caught by probe runs: '
-                   f'{" ".join(run for run, _ in failed)}; first: {failed[0][1]}')
-            continue
-
-        if not proof:
-            report(results, name, started, 'SURVIVED every sign-off and probe run, no proof')
-            undecided.append(name)
-            continue
-        answer, detail = prove(source, name, proof, args.threads)
-        if answer == 'not equivalent':
-            report(results, name, started, f'survives every run, the proof {proof} shows it differs ({detail})')
-        elif answer == 'equivalent':
-            report(results, name, started, f'survives every run, the proof {proof} shows it equal to the design '
-                   f'({detail})')
-        else:
-            report(results, name, started, f'SURVIVED every run, and the proof {proof} gave {answer} ({detail})')
-            undecided.append(name)
+    threads = max(1, args.threads // args.parallel)
+    undecided = []
+    with ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        jobs = {pool.submit(judge, mutant, source, work, benches, threads, results): mutant[0] for mutant in selected}
+        for job in as_completed(jobs):
+            try:
+                if not job.result():
+                    undecided.append(jobs[job])
+            except SystemExit:
+                pool.shutdown(cancel_futures=True)
+                raise
 
     if undecided:
-        sys.exit(f'timing_mutants: {len(undecided)} neither caught nor decided: {" ".join(undecided)}')
+        sys.exit(f'timing_mutants: {len(undecided)} neither caught nor decided: {" ".join(sorted(undecided))}')
     print(f'timing_mutants: {len(selected)} mutants, each caught by a run or decided by a proof')
 
 
