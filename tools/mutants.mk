@@ -30,6 +30,27 @@ MUTANT_TOP.cosine_load := nlic
 MUTANT_CONSTANTS.cosine_load := {scan_en: 0}
 MUTANT_EXPECT.cosine_load := equivalent
 
+# A step shift that follows the register file one cycle late moves its
+# order's STEP slot, which no bench run sees. The register file and tap 0 are
+# compared in a wrapper whose slot counts as the sequencer's does, with the
+# bus request free at the register file's synchronizer.
+MUTANT_TOP.step_shift1_late := nlic_step_pair
+MUTANT_SOURCES.step_shift1_late := tests/mutants/step_pair.sv
+MUTANT_CONSTANTS.step_shift1_late := {scan_en: 0}
+MUTANT_EXPECT.step_shift1_late := not equivalent
+
+MUTANT_TOP.step_shift3_late := nlic_step_pair
+MUTANT_SOURCES.step_shift3_late := tests/mutants/step_pair.sv
+MUTANT_CONSTANTS.step_shift3_late := {scan_en: 0}
+MUTANT_EXPECT.step_shift3_late := not equivalent
+
+MUTANT_TOP.step_shift5_late := nlic_step_pair
+MUTANT_SOURCES.step_shift5_late := tests/mutants/step_pair.sv
+MUTANT_CONSTANTS.step_shift5_late := {scan_en: 0}
+MUTANT_EXPECT.step_shift5_late := not equivalent
+
+$(foreach order,1 3 5,$(MUTANTS)/step_shift$(order)_late/answer): tests/mutants/step_pair.sv
+
 # Settings by scope
 MUTANT_RESET.nlic := {rst_n: 0, hresetn: 0}
 MUTANT_CLOCKS.nlic := ['clk', 'hclk']
@@ -37,6 +58,9 @@ MUTANT_CONTROL.nlic := off
 MUTANT_RESET.nlic_intake := {rst_n: 0}
 MUTANT_CLOCKS.nlic_intake := ['clk']
 MUTANT_CONTROL.nlic_intake := on
+MUTANT_RESET.nlic_step_pair := {rst_n: 0}
+MUTANT_CLOCKS.nlic_step_pair := ['clk']
+MUTANT_CONTROL.nlic_step_pair := on
 
 # Units that read an SRAM through its model take the cell library alone, and
 # the others compare the macros at their pins. The model's words are built
@@ -54,12 +78,12 @@ $(MUTANTS)/%/answer: tests/mutants/%.patch $(SUMS)/rtl $(SUMS)/kit tools/mutants
 	cp -r rtl $(MUTANTS)/$*/
 	patch -d $(MUTANTS)/$* -p1 --no-backup-if-mismatch --quiet < $<
 	$(GATESYN) ref --top $(MUTANT_TOP.$*) $(addprefix --lib ,$(call mutant_libs,$*)) -D FUNCTIONAL \
-	  --findings $(MUTANTS)/$*/in/ref.found -o $(MUTANTS)/$*/in/ref.v $(RTL) $(MUTANT_MODELS.$*) \
+	  --findings $(MUTANTS)/$*/in/ref.found -o $(MUTANTS)/$*/in/ref.v $(RTL) $(MUTANT_MODELS.$*) $(MUTANT_SOURCES.$*) \
 	  > $(MUTANTS)/$*/ref.log 2>&1 || { tail -20 $(MUTANTS)/$*/ref.log; exit 1; }
 	$(GATESYN) --top $(MUTANT_TOP.$*) $(addprefix --lib ,$(call mutant_libs,$*)) $(addprefix --lef ,$(call mutant_lefs,$*)) \
 	  -D FUNCTIONAL $(addprefix --dont-use ,$(DONT_USE)) --same-polarity --registers keep --mem-max-bits 65536 \
 	  --period 7519 --threads $(THREADS) --stages $(MUTANTS)/$*/in/stages -o $(MUTANTS)/$*/in/mutant.v \
-	  $(addprefix $(MUTANTS)/$*/,$(RTL)) $(MUTANT_MODELS.$*) \
+	  $(addprefix $(MUTANTS)/$*/,$(RTL)) $(MUTANT_MODELS.$*) $(MUTANT_SOURCES.$*) \
 	  > $(MUTANTS)/$*/synth.log 2>&1 || { tail -20 $(MUTANTS)/$*/synth.log; exit 1; }
 	sed -e "s|@TOP@|$(MUTANT_TOP.$*)|; s|@LIBS@|$(call mutant_lib_list,$*)|; s|@RESET@|$(MUTANT_RESET.$(MUTANT_TOP.$*))|" \
 	  -e "s|@CLOCKS@|$(MUTANT_CLOCKS.$(MUTANT_TOP.$*))|; s|@CONSTANTS@|$(or $(MUTANT_CONSTANTS.$*),{})|; s|@CONTROL@|$(MUTANT_CONTROL.$(MUTANT_TOP.$*))|" \
