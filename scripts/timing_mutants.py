@@ -87,15 +87,19 @@ SLOT_COPIES = [
 ]
 
 
+# Slot copies that every run leaves, each with a proof of the unit in a
+# wrapper that counts its slot
+SLOT_PROOFS = {'regen_slot_copy_early', 'regen_slot_copy_late', 'regen_slot_is_0_1_early'}
+
+
 def slot_mutants():
     mutants = []
     for unit, file, text, early, late in SLOT_COPIES:
         copy = text.split()[0]
-        if early:
-            mutants.append((f'{unit}_{copy}_early', file, text, early, SIGNOFF, None))
-            mutants.append((f'{unit}_{copy}_late', file, text, late, SIGNOFF, None))
-        else:
-            mutants.append((f'{unit}_{copy}_shifted', file, text, late, SIGNOFF, None))
+        kinds = [('early', early), ('late', late)] if early else [('shifted', late)]
+        for kind, replacement in kinds:
+            name = f'{unit}_{copy}_{kind}'
+            mutants.append((name, file, text, replacement, SIGNOFF, name if name in SLOT_PROOFS else None))
     return mutants
 
 
