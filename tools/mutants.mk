@@ -51,6 +51,33 @@ MUTANT_EXPECT.step_shift5_late := not equivalent
 
 $(foreach order,1 3 5,$(MUTANTS)/step_shift$(order)_late/answer): tests/mutants/step_pair.sv
 
+# The regenerator's slot copies that no run catches, in a wrapper whose slot
+# counts as the sequencer's does (scripts/counted_unit.py). The frame and
+# carrier inputs stay free there, so a difference shows that the unit's
+# outputs can differ, not that the block's can.
+REGEN_COUNTED := $(MUTANTS)/counted/nlic_regen_counted.sv
+
+MUTANT_TOP.regen_slot_copy_early := nlic_regen_counted
+MUTANT_SOURCES.regen_slot_copy_early := $(REGEN_COUNTED)
+MUTANT_CONSTANTS.regen_slot_copy_early := {scan_en: 0}
+MUTANT_EXPECT.regen_slot_copy_early := not equivalent
+
+MUTANT_TOP.regen_slot_copy_late := nlic_regen_counted
+MUTANT_SOURCES.regen_slot_copy_late := $(REGEN_COUNTED)
+MUTANT_CONSTANTS.regen_slot_copy_late := {scan_en: 0}
+MUTANT_EXPECT.regen_slot_copy_late := not equivalent
+
+MUTANT_TOP.regen_slot_is_0_1_early := nlic_regen_counted
+MUTANT_SOURCES.regen_slot_is_0_1_early := $(REGEN_COUNTED)
+MUTANT_CONSTANTS.regen_slot_is_0_1_early := {scan_en: 0}
+MUTANT_EXPECT.regen_slot_is_0_1_early := not equivalent
+
+$(foreach name,regen_slot_copy_early regen_slot_copy_late regen_slot_is_0_1_early,$(MUTANTS)/$(name)/answer): $(REGEN_COUNTED)
+
+$(MUTANTS)/counted/%_counted.sv: rtl/%.sv scripts/counted_unit.py
+	mkdir -p $(@D)
+	python3 scripts/counted_unit.py --rtl $< --module $* --out $@
+
 # Settings by scope
 MUTANT_RESET.nlic := {rst_n: 0, hresetn: 0}
 MUTANT_CLOCKS.nlic := ['clk', 'hclk']
@@ -58,6 +85,9 @@ MUTANT_CONTROL.nlic := off
 MUTANT_RESET.nlic_intake := {rst_n: 0}
 MUTANT_CLOCKS.nlic_intake := ['clk']
 MUTANT_CONTROL.nlic_intake := on
+MUTANT_RESET.nlic_regen_counted := {rst_n: 0}
+MUTANT_CLOCKS.nlic_regen_counted := ['clk']
+MUTANT_CONTROL.nlic_regen_counted := on
 MUTANT_RESET.nlic_step_pair := {rst_n: 0}
 MUTANT_CLOCKS.nlic_step_pair := ['clk']
 MUTANT_CONTROL.nlic_step_pair := on
