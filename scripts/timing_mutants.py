@@ -40,17 +40,6 @@ LOCK = threading.Lock()
 # a bit that alternates every cycle is the same mutant either way, so it has
 # no early form.
 SLOT_COPIES = [
-    ('regen', REGEN, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
-    ('regen', REGEN, "slot_is_0 <= (slot_next == 3'd0);", "slot_is_0 <= (slot_next == 3'd7);",
-     "slot_is_0 <= (slot == 3'd0);"),
-    ('regen', REGEN, "slot_is_0_1 <= (slot_next[2:1] == 2'd0);",
-     "slot_is_0_1 <= (slot_next == 3'd7) | (slot_next == 3'd0);", "slot_is_0_1 <= (slot[2:1] == 2'd0);"),
-    ('regen', REGEN, "slot_is_1_to_5 <= (slot_next != 3'd0) & (slot_next < 3'd6);",
-     "slot_is_1_to_5 <= (slot_next < 3'd5);", "slot_is_1_to_5 <= (slot != 3'd0) & (slot < 3'd6);"),
-    ('regen', REGEN, "slot_is_4 <= (slot_next == 3'd4);", "slot_is_4 <= (slot_next == 3'd3);",
-     "slot_is_4 <= (slot == 3'd4);"),
-    ('regen', REGEN, "slot_is_7 <= (slot_next == 3'd7);", "slot_is_7 <= (slot_next == 3'd6);",
-     "slot_is_7 <= (slot == 3'd7);"),
     ('tap', TAP, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
     ('tap', TAP, "slot_is_0_to_2 <= (slot_next < 3'd3);",
      "slot_is_0_to_2 <= (slot_next == 3'd7) | (slot_next < 3'd2);", "slot_is_0_to_2 <= (slot < 3'd3);"),
@@ -84,6 +73,17 @@ SLOT_COPIES = [
     ('delay', DELAY, "slot_is_1 <= (slot == 3'd0);", "slot_is_1 <= (slot == 3'd7);", "slot_is_1 <= (slot == 3'd1);"),
     ('delay', DELAY, "slot_is_5 <= (slot == 3'd4);", "slot_is_5 <= (slot == 3'd3);", "slot_is_5 <= (slot == 3'd5);"),
     ('delay', DELAY, "slot_is_7 <= (slot == 3'd6);", "slot_is_7 <= (slot == 3'd5);", "slot_is_7 <= (slot == 3'd7);"),
+    ('regen', REGEN, 'slot_copy <= slot_next;', "slot_copy <= slot_next + 3'd1;", 'slot_copy <= slot;'),
+    ('regen', REGEN, "slot_is_0 <= (slot_next == 3'd0);", "slot_is_0 <= (slot_next == 3'd7);",
+     "slot_is_0 <= (slot == 3'd0);"),
+    ('regen', REGEN, "slot_is_0_1 <= (slot_next[2:1] == 2'd0);",
+     "slot_is_0_1 <= (slot_next == 3'd7) | (slot_next == 3'd0);", "slot_is_0_1 <= (slot[2:1] == 2'd0);"),
+    ('regen', REGEN, "slot_is_1_to_5 <= (slot_next != 3'd0) & (slot_next < 3'd6);",
+     "slot_is_1_to_5 <= (slot_next < 3'd5);", "slot_is_1_to_5 <= (slot != 3'd0) & (slot < 3'd6);"),
+    ('regen', REGEN, "slot_is_4 <= (slot_next == 3'd4);", "slot_is_4 <= (slot_next == 3'd3);",
+     "slot_is_4 <= (slot == 3'd4);"),
+    ('regen', REGEN, "slot_is_7 <= (slot_next == 3'd7);", "slot_is_7 <= (slot_next == 3'd6);",
+     "slot_is_7 <= (slot == 3'd7);"),
 ]
 
 
@@ -132,7 +132,7 @@ def step_mutants():
 
 
 # Name, file, text, replacement, runs, proof
-MUTANTS = slot_mutants() + step_mutants() + [
+MUTANTS = step_mutants() + [
     # Cross factors with the wrong sign, one leg at a time
     ('factor_re_kernel_sign', TAP, 'factor_re <= slot_copy[2] ? phi_difference : phi_negated_sum;',
      'factor_re <= slot_copy[2] ? phi_difference : -phi_negated_sum;', SIGNOFF, None),
@@ -160,7 +160,7 @@ MUTANTS = slot_mutants() + step_mutants() + [
      'factor_im <= phi_difference;', SIGNOFF, None),
     ('factor_im_update_stuck', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
      'factor_im <= phi_negated_sum;', SIGNOFF, None),
-]
+] + slot_mutants()
 
 
 def run_name(plusargs):
