@@ -160,6 +160,11 @@ MUTANTS = step_mutants() + [
      'factor_im <= phi_difference;', SIGNOFF, None),
     ('factor_im_update_stuck', TAP, 'factor_im <= slot_copy[2] ? phi_negated_sum : phi_difference;',
      'factor_im <= phi_negated_sum;', SIGNOFF, None),
+
+    # The regenerator's datapath clock without its span after a frame with
+    # taps, the survivor of the sign-off's draw in the slot decode
+    ('regen_busy_span_stuck', REGEN, 'assign busy = taps_now | (taps_before & slot_is_1_to_5);',
+     'assign busy = taps_now | (taps_before & 1\'b0);', SIGNOFF, 'regen_busy_span_stuck'),
 ] + slot_mutants()
 
 
