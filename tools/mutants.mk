@@ -72,7 +72,12 @@ MUTANT_SOURCES.regen_slot_is_0_1_early := $(REGEN_COUNTED)
 MUTANT_CONSTANTS.regen_slot_is_0_1_early := {scan_en: 0}
 MUTANT_EXPECT.regen_slot_is_0_1_early := not equivalent
 
-$(foreach name,regen_slot_copy_early regen_slot_copy_late regen_slot_is_0_1_early,$(MUTANTS)/$(name)/answer): $(REGEN_COUNTED)
+MUTANT_TOP.regen_busy_span_stuck := nlic_regen_counted
+MUTANT_SOURCES.regen_busy_span_stuck := $(REGEN_COUNTED)
+MUTANT_CONSTANTS.regen_busy_span_stuck := {scan_en: 0}
+MUTANT_EXPECT.regen_busy_span_stuck := not equivalent
+
+$(foreach name,regen_slot_copy_early regen_slot_copy_late regen_slot_is_0_1_early regen_busy_span_stuck,$(MUTANTS)/$(name)/answer): $(REGEN_COUNTED)
 
 $(MUTANTS)/counted/%_counted.sv: rtl/%.sv scripts/counted_unit.py
 	mkdir -p $(@D)
