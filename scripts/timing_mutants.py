@@ -357,10 +357,12 @@ def main():
         return
     work = Path(args.work).resolve()
     benches = load_benches(source)
-    selected = [m for m in MUTANTS if not args.only or m[0] in args.only]
-    if args.only and len(selected) != len(set(args.only)):
-        unknown = set(args.only) - {m[0] for m in selected}
-        sys.exit(f'timing_mutants: no mutant named {" ".join(sorted(unknown))}')
+    # Mutants named with --only run in the order given
+    named = {m[0]: m for m in MUTANTS}
+    unknown = [name for name in args.only or [] if name not in named]
+    if unknown:
+        sys.exit(f'timing_mutants: no mutant named {" ".join(unknown)}')
+    selected = [named[name] for name in dict.fromkeys(args.only)] if args.only else MUTANTS
     check(selected, source, benches)
 
     work.mkdir(parents=True, exist_ok=True)
