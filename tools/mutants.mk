@@ -83,6 +83,15 @@ $(MUTANTS)/counted/%_counted.sv: rtl/%.sv scripts/counted_unit.py
 	mkdir -p $(@D)
 	python3 scripts/counted_unit.py --rtl $< --module $* --out $@
 
+# The output stage's push and error load a slot late keep the stream but move
+# clean_valid, which the bench's ports do not time
+MUTANT_TOP.output_slot_is_6_late := nlic_output_counted
+MUTANT_SOURCES.output_slot_is_6_late := $(MUTANTS)/counted/nlic_output_counted.sv
+MUTANT_CONSTANTS.output_slot_is_6_late := {scan_en: 0}
+MUTANT_EXPECT.output_slot_is_6_late := not equivalent
+
+$(MUTANTS)/output_slot_is_6_late/answer: $(MUTANTS)/counted/nlic_output_counted.sv
+
 # Settings by scope
 MUTANT_RESET.nlic := {rst_n: 0, hresetn: 0}
 MUTANT_CLOCKS.nlic := ['clk', 'hclk']
@@ -93,6 +102,9 @@ MUTANT_CONTROL.nlic_intake := on
 MUTANT_RESET.nlic_regen_counted := {rst_n: 0}
 MUTANT_CLOCKS.nlic_regen_counted := ['clk']
 MUTANT_CONTROL.nlic_regen_counted := on
+MUTANT_RESET.nlic_output_counted := {rst_n: 0}
+MUTANT_CLOCKS.nlic_output_counted := ['clk']
+MUTANT_CONTROL.nlic_output_counted := on
 MUTANT_RESET.nlic_step_pair := {rst_n: 0}
 MUTANT_CLOCKS.nlic_step_pair := ['clk']
 MUTANT_CONTROL.nlic_step_pair := on
