@@ -89,7 +89,8 @@ SLOT_COPIES = [
 
 # Slot copies that every run leaves, each with a proof of the unit in a
 # wrapper that counts its slot
-SLOT_PROOFS = {'regen_slot_copy_early', 'regen_slot_copy_late', 'regen_slot_is_0_1_early', 'output_slot_is_6_late'}
+SLOT_PROOFS = {'regen_slot_copy_early', 'regen_slot_copy_late', 'regen_slot_is_0_1_early', 'output_slot_is_6_late',
+               'delay_slot_is_5_early'}
 
 
 def slot_mutants():
