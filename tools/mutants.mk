@@ -92,6 +92,18 @@ MUTANT_EXPECT.output_slot_is_6_late := not equivalent
 
 $(MUTANTS)/output_slot_is_6_late/answer: $(MUTANTS)/counted/nlic_output_counted.sv
 
+# The delay line's read a slot early, proved through the SRAM's functional
+# model with the test hold low as in functional mode. The composite stream
+# and frames stay free there, so a difference need not reach the block.
+MUTANT_TOP.delay_slot_is_5_early := nlic_delay_counted
+MUTANT_SOURCES.delay_slot_is_5_early := $(MUTANTS)/counted/nlic_delay_counted.sv
+MUTANT_MODELS.delay_slot_is_5_early := $(MUTANT_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(MUTANT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MUTANT_CONSTANTS.delay_slot_is_5_early := {scan_en: 0, sram_hold: 0}
+MUTANT_EXPECT.delay_slot_is_5_early := not equivalent
+
+$(MUTANTS)/delay_slot_is_5_early/answer: $(MUTANTS)/counted/nlic_delay_counted.sv
+
 # Settings by scope
 MUTANT_RESET.nlic := {rst_n: 0, hresetn: 0}
 MUTANT_CLOCKS.nlic := ['clk', 'hclk']
@@ -105,6 +117,9 @@ MUTANT_CONTROL.nlic_regen_counted := on
 MUTANT_RESET.nlic_output_counted := {rst_n: 0}
 MUTANT_CLOCKS.nlic_output_counted := ['clk']
 MUTANT_CONTROL.nlic_output_counted := on
+MUTANT_RESET.nlic_delay_counted := {rst_n: 0}
+MUTANT_CLOCKS.nlic_delay_counted := ['clk']
+MUTANT_CONTROL.nlic_delay_counted := on
 MUTANT_RESET.nlic_step_pair := {rst_n: 0}
 MUTANT_CLOCKS.nlic_step_pair := ['clk']
 MUTANT_CONTROL.nlic_step_pair := on
