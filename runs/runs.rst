@@ -507,3 +507,26 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,099,700
      - Release 4.0 at 150 MHz
+   * - 50
+     - GDS, run 49 with the observation trees cut by the data pins' shared
+       nets and the clock nets above the leaves held to Metal4 and Metal5
+       (``c52df14``): the release's layout; global routes +0.309 ns
+     - +0.311
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,097,833
+     - Release 4.0 at 150 MHz
+   * - 51
+     - Sign-off record run of run 50's layout, every check but DRC: 30
+       passed and the project's checks passed; setup +0.274 ns, hold
+       +0.059 ns, mutants 83.3% with the sign-off bench alone
+     - +0.311
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,097,833
+     - Release 4.0 at 150 MHz
+
