@@ -705,8 +705,8 @@ first.
      - Release 4.0's configuration writes out every goal, keeps die, memory
        test, convergence and the fault bar, and replaces cells, cell area,
        standard-cell area and power, each with its written reason.
-     - Only the goals check of release 4.0's release run, which has not
-       been made. This job changes no goal.
+     - The goals check of release 4.0's runs: 9 of 9 in its sign-off
+       record run and its release run.
    * - F5
      - The plan gave 3.27 to 3.67 ns inside the block for the ports. The
        specification's budget table takes the uncertainty first, so at

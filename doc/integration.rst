@@ -454,28 +454,28 @@ form eight chains, and no chain crosses between the clocks.
 =====  =========  ==========  ==============  ===============
 Chain  Clock      Flip-flops  Input           Output
 =====  =========  ==========  ==============  ===============
-0      ``clk``    775         ``scan_in[0]``  ``scan_out[0]``
-1      ``clk``    775         ``scan_in[1]``  ``scan_out[1]``
-2      ``clk``    775         ``scan_in[2]``  ``scan_out[2]``
-3      ``clk``    776         ``scan_in[3]``  ``scan_out[3]``
-4      ``clk``    775         ``scan_in[4]``  ``scan_out[4]``
-5      ``clk``    775         ``scan_in[5]``  ``scan_out[5]``
-6      ``clk``    776         ``scan_in[6]``  ``scan_out[6]``
+0      ``clk``    792         ``scan_in[0]``  ``scan_out[0]``
+1      ``clk``    793         ``scan_in[1]``  ``scan_out[1]``
+2      ``clk``    793         ``scan_in[2]``  ``scan_out[2]``
+3      ``clk``    792         ``scan_in[3]``  ``scan_out[3]``
+4      ``clk``    793         ``scan_in[4]``  ``scan_out[4]``
+5      ``clk``    793         ``scan_in[5]``  ``scan_out[5]``
+6      ``clk``    793         ``scan_in[6]``  ``scan_out[6]``
 7      ``hclk``   84          ``scan_in[7]``  ``scan_out[7]``
 =====  =========  ==========  ==============  ===============
 
-The lengths are those of release 3.1's routed netlist, as the scan shift check
+The lengths are those of release 4.0's routed netlist (run 51), as the scan shift check
 reported them. The seven ``clk`` chains stay within one flip-flop of each
 other.
 
-===========================  ==================  ==================  ==================
-Port                         ``func``            ``shift``           ``capture``
-===========================  ==================  ==================  ==================
-``scan_en``                  0                   1                   0 (falls from 1)
-``test_mode``                0                   1                   1
-``rst_n``, ``hresetn``       In use              1, inactive         1, inactive
-``clk``, ``hclk``            150 MHz, 50 MHz     25 MHz (40 ns) each 25 MHz (40 ns) each
-===========================  ==================  ==================  ==================
+===========================  ==================  ====================  ====================
+Port                         ``func``            ``shift``             ``capture``
+===========================  ==================  ====================  ====================
+``scan_en``                  0                   1                     0 (falls from 1)
+``test_mode``                0                   1                     1
+``rst_n``, ``hresetn``       In use              1, inactive           1, inactive
+``clk``, ``hclk``            150 MHz, 50 MHz     25 MHz (40 ns) each   25 MHz (40 ns) each
+===========================  ==================  ====================  ====================
 
 ``test_mode`` does three things. It routes ``rst_n`` around the reset
 synchronizer straight to the core's reset pins, so that the tester controls
@@ -590,9 +590,16 @@ Release 3.0, routed, no observation         4,252   0         7          4,245  
 Release 3.1, routed, with the observation   4,716   4,709     7          0         PASS     243 s
 The same with its taps cut                  4,716   0         7          4,709     FAIL     123 s
 The same with one tap moved back            4,716   4,705     7          4         FAIL     233 s
+Release 4.0, trees by pin count (run 49)    4,822   4,812     8          2         FAIL     253 s
+Release 4.0, trees by shared nets (run 51)  4,746   4,738     8          0         PASS     291 s
 ==========================================  ======  ========  =========  ========  =======  ========
 
 "Pin only" counts the faults that reach a macro pin but no observe flip-flop.
+In release 4.0 the scan stage also swaps data pins between a macro's trees
+until every set of data pins that shares a net in the four levels of logic
+ahead of them meets some tree in an odd number of pins: the collar's write
+value reaches the pins through a buffer tree, and a branch stuck at its
+forcing value flips its pins together (run record Release 4.0 at 150 MHz).
 Release 3.0's figure is from the routed netlist of its release run, and
 release 3.1's from the release run of ``9866048``. The two bad netlists were
 made from a routed netlist of the same flow inputs before that run, whose DEF
