@@ -4,6 +4,179 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 4.0
+-----------
+
+Release 4.0 is the 150 MHz grade of release 3.1's function, built again from
+RTL as commit ``b13a313``, with ``clk`` at 6.667 ns. What the block does at
+its ports and registers is release 3.1's, ``SAT`` and ``ID`` 0x4E4C0003
+included, with the same frame, slot plan, two-sample update delay, slot-3
+coefficient access and ``STEP`` slots (NLIC specification, Frame schedule and
+the adaptation loop). The outline, pins, pin order, SRAM places, reserved
+Metal5 tracks, power grid, feed points and the 495 spares in 45 groups are
+release 2.1's, so the abstract's size and pins equal release 2.1's and the
+chip can take release 4.0 in place of release 3.1 and raise its clock
+(integration notes, Release 4.0 at 150 MHz). Release 4.0 is not signed off:
+its release run fails one bar, the drawn mutants over all modules with the
+sign-off bench alone (25 of 30 against 26), which the locked bench cannot
+mend (What stays open).
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Release sign-off, clean        SIGNOFF FAIL nlic, 30 passed, failed mutants (25 of
+checkout of ``b13a313``, make  30 caught by the sign-off bench alone, bar 26), lock,
+signoff with ``--release``     frozen and levels not applicable, with record 19 of
+(run 52)                       19, rebuilt 8 of 8, goals 9 of 9, faults 8 of 8 and
+                               DRC (main rules) passed; build and sign-off in 34
+                               minutes
+Own checks, same run           scan shift through eight chains (792 or 793
+                               flip-flops on each ``clk`` chain, 5,633 in all),
+                               SRAM input taps (226), shadow-logic faults (4,738
+                               of 4,746 detected, 8 proved redundant), four-state
+                               run (140 checks), compliance, targets and hand-off
+                               views passed
+Sign-off record run, every     30 passed (mutants with the probe bench, 28 of 30),
+check but DRC, on the tree of  own checks passed; its figures are
+``b13a313`` (run 51)           ``runs/signoff.csv``
+DRC with the kit's extra       started on the release layout; not finished when
+rules (``--only drc``)         these notes were written
+Lock, working checkout         ``signoff lock``: LOCK PASS
+CI, ``.ci/run`` on a clean     6 passed, 0 failed, in 12 minutes
+clone of ``c52df14``
+Rebuild of release 3.1, clean  SIGNOFF PASS nlic, 31 passed, lock, frozen and
+checkout of ``9866048``        levels not applicable; own checks passed; routed
+(release run)                  DEF byte-identical to release 3.1's release build
+                               (``c9752579...4a7e``), netlist and the seven views
+                               equal
+=============================  ====================================================
+
+The release run's routed DEF (SHA-256 ``f622cc12...39ce``) equals that of
+the record run's build.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views/4.0/`` holds the views that the ``rebuilt`` check holds equal to each
+build's. The pin list is byte for byte release 2.1's, and the abstract has
+release 2.1's size and pins and differs from it only in the pins' antenna
+areas, which follow the routing. ``nlic_capture.sdc`` is new. Sizes are in
+bytes, and the checksums are SHA-256 of the release build of ``b13a313``,
+whose committed views equal ``views/4.0/`` byte for byte.
+
+================  =========  ==========  ================================================================
+View              Committed       Bytes  SHA-256
+================  =========  ==========  ================================================================
+nlic.gds          no         77,577,776  a448a8a04271c08e19e2c5886e1ae2a92cfb4b864ec2ca9e03cfaa97dcaeb5bb
+nlic.lef          yes           207,430  926f5af0c9c07bb81b03a1892b78ef0ba74d57c0f2b0dc3dcde47c01e8167420
+nlic.v            no          7,347,355  e11810e7e2b61716775852e95130d2e96dec2a13e175108246c4e1b4d32ea262
+nlic_pg.v         no          9,110,131  38373d3c8333fc0a41a87a5ada1877262a24376bd530b310a279fae3d70ee6aa
+nlic_slow.lib     yes           858,594  79feb9a3cc145f1f33bc8080cd95ad9afd3a98db3dbd918f45333fdbf35d0722
+nlic_typ.lib      yes           860,407  b70d5591a654f41c2b980134259c742f5cfd067372814b6e0782793ada678c28
+nlic_fast.lib     yes           864,363  c502898b697b1c0b99ce135220d2c7e46bcd7d69b8b1958263bbf40afc70b08c
+nlic_slow.spef    no         75,948,901  a1ec79306e8505c3bb694d9fcc158787e882d625039a4b9a9e7e8c46b075b380
+nlic_typ.spef     no         75,948,898  36890357cbabe6334c40990a840ef96fa75c976ff413d7eab79aa9f9fb9c9a65
+nlic_fast.spef    no         75,948,901  e0a621b4d0b5d1d830911bdbe4665dfa14a2e4e4b905b5f493c846b4c2044214
+nlic_func.sdc     yes             6,431  9aac4bf94818e2258cf66b77e1ce19b98b3f589c97beba7f7d276fef92838dac
+nlic_shift.sdc    yes             4,771  0004784cc7668c27ec84bd701a4df4edca1a91c838d93a64d27f6a7f967b1d82
+nlic_capture.sdc  yes             5,099  0e0780c058f2f2c1571bacd1e8adc7cd53d9b182bca365afae756d7d8fb64ace
+nlic_pins.csv     yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+================  =========  ==========  ================================================================
+
+The views check passed: the 483 port checks of each model lie within
+-8.0 to +0.8 ps (slow), -7.5 to +0.4 ps (typical) and -5.1 to +0.4 ps (fast)
+of flat timing in the record run, and the pin order check passed on 151 south and 106
+west pins.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 holds, and every goal of release 4.0's
+configuration, which writes each one out with its reason. The figures are
+those of the release run.
+
+==============================================  ===================  ===================
+Target                                          Release 4.0          Release 3.1
+==============================================  ===================  ===================
+``clk`` period                                  6.667 ns             7.519 ns
+Power, workload, typical                        46.91 mW (at most    40.04 mW (at most
+                                                54.6)                48.41)
+``workload_energy_nj``                          60,455               58,179
+Synthesized cells                               51,323 (at most      50,201 (at most
+                                                55,200)              50,910)
+Routed cell area                                843,625 um2 (at      828,459 um2 (at
+                                                most 911,300)        most 844,120)
+Standard-cell area                              589,417 um2 (at      574,251 um2 (at
+                                                most 631,600)        most 628,043)
+Die area (at most 2,056,197)                    2,056,196 um2        2,056,196 um2
+Setup, func, slow                               +0.274 ns            +0.219 ns
+Hold and removal (``hold_slack_ns``)            +0.059 ns            +0.065 ns
+Shift and capture setup, slow                   +1.167 ns, +1.167    +1.782 ns, no
+                                                ns                   capture mode
+Port-register skew, func, slow, ``clk``         0.134 ns             0.094 ns
+Crossings and ``rst_n``, longest bound          6.6 ns               7.5 ns
+Static IR drop                                  0.34%                0.38%
+Throughput (at least 18.7 and 16.6 MS/s)        18.746 MS/s          16.622 MS/s
+Order-5 convergence (at most -1.0 dB)           -1.57 dB             -1.57 dB
+Memory test from the bus (at most 5,200)        5,148 cycles         5,134 cycles
+Shadow-logic faults detected or redundant       4,738 and 8 of       4,709 and 7 of
+                                                4,746                4,716
+Coverage, sign-off bench alone                  99.7%, 99.7%         99.7%, 99.7%
+Mutants, sign-off bench alone (bars 26, 14)     25 of 30 (missed),   26 of 30, 19 of 20
+                                                18 of 20
+Padding (instances), reserved tracks, clock     13,986, 0 of         13,830, 0 of
+wire                                            47,962, 99.53%       46,918, 96.66%
+Antennas, DRC, LVS                              0, 0 (main rules),   0, 0 (main and
+                                                pass                 extra rules), pass
+==============================================  ===================  ===================
+
+The worst setup path is in the mixer's rotation multiply (+0.274 ns), with
+a regenerator's timing index, a basis product and a tap product within
+0.031 ns of it. The worst hold runs from ``scan_in[4]`` into a basis history
+register at the fast corner (+0.059 ns). Power rose by
+17.2%, 12.8% of it from the faster clock, and the workload's energy is 3.9%
+above release 3.1's.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: each kernel tap forms the two cross factors of its complex product,
+  18 bits wide with the conjugate folded in, when it loads the basis; every
+  unit that compares the slot counter keeps registered copies of its
+  compares; the register file keeps each order's step shift, written by the
+  ``STEP`` write itself. No stage, slot or frame point moved.
+* Sign-off and constraints: a ``capture`` mode (``test_mode`` high,
+  ``scan_en`` free, 40 ns clocks) times ``scan_en``'s paths, the observe
+  flip-flops' capture and the chain hops' hold; ``clk`` is 6.667 ns in
+  ``design.json`` and in every mode's constraints, the crossings and
+  ``rst_n`` 6.6 ns.
+* Flow: the repairs after the tree read ``func`` and ``capture`` together,
+  the port buffers are kept through them, the clock nets above the leaves
+  are held to Metal4 and Metal5 in both routers, the observation's trees are
+  cut so that every set of data pins that shares a net meets some tree in an
+  odd number, and a timing ECO stage on the routed block repairs what still
+  misses (it changed nothing in the release build).
+* Checks: ``make unit-proofs`` proves each changed unit against release
+  3.1's, ``make timing-mutants`` plants the mutants that the changes bring,
+  the stage reports give the gates' functional and scan enables apart, and
+  ``make paths`` and the views take the ``capture`` mode.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open list (``tb/pending``) closes ``capture_timing``,
+``gate_enable_report`` and ``tap_frame_comment`` and restates
+``capture_hclk``, ``ahb_pulse_fast_clk``, ``step_slot`` and the memory test's
+cycles for 6.667 ns. It adds the mutants' bar with the sign-off bench alone
+(``mutant_bar_alone``: survivor 34, carrier 1's regenerator busy span stuck
+at 0, which the locked bench's reenable run, on carrier 2 only, cannot see),
+the control mutant that only a probe run catches, the tap's factor move,
+which rests on a proof of the product identity and a simulation because the
+equivalence run gave no answer, the boxed multipliers of the unit proofs,
+the timing mutants that survive the bench with what their unit proofs
+decide, the timing mutants not run on the final RTL, the study's dumps
+without a capture path and the observe trees timed only at 40 ns.
+
 Release 3.1
 -----------
 

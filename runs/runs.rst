@@ -529,4 +529,16 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 0
      - 1,097,833
      - Release 4.0 at 150 MHz
+   * - 52
+     - GDS, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+       ``b13a313``: same routed DEF as run 50, 30 checks passed, SIGNOFF
+       FAIL on the mutants' bar with the sign-off bench alone (25 of 30,
+       bar 26); the project's checks passed
+     - +0.311
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,097,833
+     - Release 4.0 at 150 MHz; NLIC releases, Release 4.0
 

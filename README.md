@@ -5,143 +5,114 @@ four-carrier satellite demodulator. It regenerates each carrier from the first
 pass's decisions, passes their sum through an adaptive memory polynomial of
 orders 1, 3 and 5, and subtracts the modelled intermodulation from the delayed
 received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
-clocked at 133 MHz, and takes in and puts out one complex sample every eight
-cycles.
+clocked at 150 MHz, and takes in and puts out one complex sample every eight
+cycles (18.75 MS/s).
 
-This README describes release 3.1, which adds scan observation of the SRAM
-inputs to release 3.0's RTL. The block does exactly what release 3.0 does at
-its ports and registers, `SAT` in `STATUS` and `ID` 0x4E4C0003 included. At
-the scan stage the layout taps each of the 226 SRAM inputs that the memory
-test's multiplexers drive, next to its pin, into XOR trees that end in 32
-observe scan flip-flops, so that a stuck-at fault on the datapath leg of a
-multiplexer, which the memory test does not drive, shows in a scan capture.
-Release 3.0's power recovery stays: 92 clock gates, held tap operands and
-the smallest leaf buffers. Outline, pins, pin order, spares and abstract are
-release 2.1's, so the chip can take release 3.1 in place of release 3.0.
-Since release 3.1 the bench and the flow have been readied for a 150 MHz
-grade and that grade has been studied (150 MHz preparation, below). The RTL
-is unchanged, and this tree still builds release 3.1 with the same routed
-DEF.
+This README describes release 4.0, the 150 MHz grade of release 3.1's
+function, built again from RTL. The block does exactly what release 3.1 does
+at its ports and registers, `SAT` and `ID` 0x4E4C0003 included, with the same
+frame of eight cycles, slot plan, two-sample update delay, coefficient access
+in slot 3 and `STEP` slots. Three RTL changes at the causes that the 150 MHz
+study found make it meet 6.667 ns: each kernel tap forms its complex
+product's cross factors, with the conjugate folded in, when it loads the
+basis; every unit keeps registered copies of the slot compares it uses; and
+the register file keeps each order's step shift. The sign-off gains a
+`capture` mode, and the flow repairs in `func` and `capture`, keeps the port
+buffers, holds the clock nets above the leaves to Metal4 and Metal5 and ends
+with a timing ECO stage on the routed block. Outline, pins, pin order, SRAM
+places, reserved tracks, grid, spares and abstract are release 2.1's, so the
+chip can take release 4.0 in place of release 3.1 and raise its clock
+(integration notes, Release 4.0 at 150 MHz). One sign-off bar is missed, so
+release 4.0 is not signed off: with the sign-off bench alone, which is all
+that a release run counts, the drawn mutants over all modules are caught 25
+of 30 times against a bar of 26 (Closed and open).
 
-![Routed layout of nlic, release 3.1](runs/layout-3.1.png)
+![Routed layout of nlic, release 4.0](runs/layout-4.0.png)
 
 ## Targets and results
 
 The targets are the specification's, and the goals are those of the sign-off
-configuration. Release 3.1's figures come from its release run on commit
-`9866048` from a clean checkout and equal those that `runs/signoff.csv`
-records. Release 3.0's come from its release run of `c961c0b` (NLIC releases,
-Release 3.0).
+configuration, which gives each replaced goal its reason. Release 4.0's
+figures come from its sign-off record run of every check but DRC on the tree
+of commit `b13a313` (run 51) and equal those that `runs/signoff.csv`
+records. The release run of `b13a313` from a clean checkout (run 52) gave the
+same figures and the same routed DEF, passed 30 checks and failed only the
+mutants' bar. Release 3.1's figures come from its release run of `9866048`.
 
-| Target | Specification or goal | Release 3.1 | Release 3.0 |
+| Target | Specification or goal | Release 4.0 | Release 3.1 |
 |---|---|---|---|
-| Power, workload at the typical corner | 48.41 mW at most | 40.04 mW, the observation 0.05 mW of it | 40.60 mW |
-| Energy of the workload run | reported | 58,179 nJ | 58,995 nJ |
-| Synthesized cells | 50,910 at most | 50,201 | 50,201 |
-| Routed standard-cell area (`cell_area_um2`) | 844,120 um2 at most | 828,459 um2 | 824,226 um2 |
+| Core clock, setup at slow corner with 5% OCV | 6.667 ns (3.1: 7.519 ns), slack 0 or more | +0.274 ns | +0.219 ns |
+| Hold and removal, every mode and corner | 0 ns or more | +0.059 ns (hold, fast corner) | +0.065 ns |
+| Scan shift and capture, both clocks 40 ns | slack 0 or more | setup +1.167 ns in both, hold +0.059 ns | shift +1.782 ns, no capture mode |
+| Clock gate enables, flow timer, slow corner | slack 0 or more | functional (func) +0.695 ns, scan (capture) +13.457 ns; hold +0.429 and +0.517 ns | +0.394 ns (a scan enable at half a period) |
+| Power, workload at the typical corner | 54.6 mW at most (3.1: 48.41 mW) | 46.91 mW | 40.04 mW |
+| Energy of the workload run | reported | 60,455 nJ | 58,179 nJ |
+| Synthesized cells | 55,200 at most (3.1: 50,910) | 51,323 | 50,201 |
+| Routed cell area (`cell_area_um2`) | 911,300 um2 at most (3.1: 844,120) | 843,625 um2 | 828,459 um2 |
+| Standard-cell area (cell area less the SRAMs again) | 631,600 um2 at most (3.1: 628,043) | 589,417 um2 | 574,251 um2 |
 | Outline | release 2.1's | 1807.2 x 1137.78 um (2.056 mm2) | the same |
 | Pins, pin order, abstract | release 2.1's | pin list byte-identical, abstract equal but for pin antenna areas | the same |
-| Spare cells | 495 in 45 groups | 495 in 45 groups, all tied | the same |
-| Sustained throughput | 16.6 MS/s at least | 16.622 MS/s | 16.622 MS/s |
-| Core clock, setup at slow corner with 5% OCV | 7.519 ns, slack 0 or more | +0.219 ns | +0.138 ns |
-| Clock gate enables (flow timer, slow) | slack 0 or more | setup +0.394 ns, hold +0.425 ns | setup +0.835 ns, hold +0.354 ns |
-| Hold and removal, every mode and corner | 0 ns or more | +0.065 ns (hold, func, fast) | +0.027 ns |
-| Scan shift mode, both clocks 40 ns | slack 0 or more | setup +1.782 ns | +1.150 ns |
-| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.094 ns (clk), 0.010 ns (hclk) | 0.090 ns, 0.005 ns |
-| Static IR drop, worst rail | 3% at most | 0.38% | 0.34% |
-| Stuck-at faults on the SRAM multiplexer legs, seen at an observe flip-flop | all but those proved redundant | 4,709 of 4,716, 7 proved redundant | 0 of 4,252 (no observation) |
+| Spare cells | 495 in 45 groups | 495 in 45 groups | the same |
+| Sustained throughput | 18.7 MS/s at least (3.1: 16.6) | 18.746 MS/s | 16.622 MS/s |
+| Crossings and `rst_n`, max delay | one period, 6.6 ns (3.1: 7.5 ns) | met, longest bound 6.6 ns | met |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.134 ns | 0.094 ns |
+| Static IR drop, worst rail | 3% at most | 0.34% | 0.38% |
+| Stuck-at faults on the SRAM multiplexer legs, seen at an observe flip-flop | all but those proved redundant | 4,738 of 4,746, 8 proved redundant | 4,709 of 4,716, 7 proved redundant |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
-| Memory test seen from the bus | 5,200 cycles at most | 5,134 | 5,134 |
-| Hand-off views check | every port and corner within 20 ps | pass, within 3.6 ps | pass, within 2.4 ps |
-| Bench coverage and mutants, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches; 26 of 30 and 19 of 20 | 99.7%, 99.7%; 26 of 30 and 18 of 20 |
-| Padding on cells with five or more signal pins | every listed instance | 13,830, none without a free site | 13,786 |
-| Block wiring on reserved Metal5 tracks | none | 0 of 46,918 shapes | 0 of 48,578 |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 96.66% | 96.30% |
-| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0 (main and extra rules), pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (whole and release runs) | SIGNOFF PASS (whole and release runs) |
+| Memory test seen from the bus | 5,200 cycles at most | 5,148 | 5,134 |
+| Bench coverage, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches | 99.7%, 99.7% |
+| Drawn mutants, sign-off bench alone | 26 of 30 and 14 of 20 | 25 of 30 (missed), 18 of 20; 28 and 19 with the probe bench | 26 of 30, 19 of 20 |
+| Padding on cells with five or more signal pins | every listed instance | 13,986, none without a free site | 13,830 |
+| Block wiring on reserved Metal5 tracks | none | 0 of 47,962 shapes | 0 of 46,918 shapes |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 99.53% | 96.66% |
+| Antennas, DRC and LVS | clean | 0, 0 (main rules; the extra rules' run had not finished), pass | 0, 0 (main and extra rules), pass |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the release run, on the mutants' bar alone (30 checks passed) | SIGNOFF PASS (whole and release runs) |
 
-The worst setup path is in a tap multiplier's first stage, as in release
-3.0. The worst hold runs into a history SRAM's write data from its skid
-register at the fast corner, ahead of the pin's driver. The SRAM input
-observation and its fault check are described in the specification
-(Observation of the SRAM inputs), the integration notes (Test) and the run
-record Release 3.1 SRAM input observation (`runs/`). The project's targets
-check now measures port-register skew at the flip-flops that launch or
-capture a port, as the sign-off does, and reads 0.098 ns on release 3.1
-(0.081 ns on release 3.0, where it used to read 0.837 ns).
+The worst setup path at sign-off is now in the mixer's rotation multiply
+(+0.274 ns), with a regenerator's timing index (+0.280 ns), a basis product
+(+0.303 ns) and a tap product (+0.305 ns) close behind. The worst hold runs
+from `scan_in[4]` into a basis history register at the fast corner
+(+0.059 ns), then into a history SRAM's write data (+0.069 ns). The run record Release 4.0 at 150 MHz gives
+each change and its class table, the flow's repairs and the tree's figures
+beside release 3.1's.
 
-## 150 MHz preparation
+## Release 4.0 at 150 MHz
 
-A 150 MHz grade (`clk` at 6.667 ns, 18.75 MS/s) is planned as release 4.0.
-Because that job pushes speed, its bench will be locked, so the bench was
-first made to pass at any ratio of `clk` to `hclk`, and release 3.1's RTL
-was taken through the flow at 6.667 ns to see where it fails. Nothing here is
-a release, and no RTL changed.
+Release 3.1's RTL failed 6.667 ns on global routes by 0.209 ns in the placed
+study (56 endpoints: tap products, one regenerator accumulator and the clock
+gates' scan enables). The flow change came first: with the new `capture`
+mode the flow no longer times `scan_en` at half the `clk` period, and
+release 3.1's RTL alone then met 6.667 ns on global routes (+0.141 ns). The
+RTL changes followed, cheapest first, each judged by the study's classes:
 
-* Bench. The bench passes on release 3.1's RTL at `clk` 7.519 and 6.667 ns,
-  each with `hclk` at 19.8, 20.0 and 20.2 ns, and for every class of its
-  `hclk` start offset. A run that needs a phase between the clocks lengthens
-  one half-period of `hclk` between attempts. `ahb_pulse` now cuts a transfer
-  with an `hresetn` pulse inside its last `hclk` cycle, so the first transfer
-  after the pulse meets the old acknowledge and waits for it at both periods.
-  The reenable run's two timings are stated in the interface (NLIC interface,
-  AHB-Lite slave and Resets). The rate check is 99.9% of one sample every
-  eight periods of the `clk` that the simulator applies. `make bench-faults`
-  shows the changed runs failing on three wrong copies of the RTL. Coverage
-  and both mutant draws are as before (99.7% and 99.7%, 26 of 30 and 19 of
-  20), with every mutant caught that was caught before (run record Bench at
-  any clock ratio).
-* Flow. The `clk` period is one parameter, `make CLK_PERIOD_NS`, 7.519 ns
-  unless given. The constraints derive the crossings' and `rst_n`'s bound
-  (one period rounded down to 0.1 ns) and the scan and test ports' half
-  period from it (NLIC specification, Clocks, resets and modes). At the
-  default the routed DEF, the netlist, the placed DEF and the views are
-  byte-identical to release 3.1's (run 40), and `make signoff` and
-  `make early` stop on a build at another period, which sign-off would time
-  at 7.519 ns.
-* Study. `make study` classes every setup endpoint by unit and stage at
-  placement, after the clock tree and on global routes. The study's figures
-  come from its runs of release 3.1's RTL through placement, the clock tree
-  and global route at 6.667 ns (run 41) and at 7.519 ns, and claim nothing
-  beyond them. No detailed route, sign-off, bench run of a netlist or power
-  figure was made at 6.667 ns.
-
-| Study figure, slow corner, global routes | 7.519 ns | 6.667 ns |
+| Change | Global routes, worst class | Routed block, flow timer |
 |---|---|---|
-| Worst setup slack, every endpoint | +0.184 ns | -0.209 ns, 56 failing |
-| Tap products (the basis pre-add and three products in one cycle) | +0.184 ns | -0.150 ns, 29 failing |
-| Regenerator shaping (slot decode tree, then a multiply-accumulate) | +0.363 ns | -0.044 ns, 1 failing |
-| Clock gates' scan enables (`scan_en` at half a period, timed only by the flow) | +0.422 ns | -0.209 ns, 26 failing |
-| Clock gates' functional enables | +1.297 ns | +0.746 ns |
-| Decision ports, of their 3.04 ns at 6.667 ns | +1.094 ns | +0.228 ns |
-| Composite, clean and ready ports, of their 3.44 ns at 6.667 ns | +1.228 ns | +0.311 ns |
-| SRAM read capture, SRAM inputs | +1.630, +1.628 ns | +0.738, +0.982 ns |
-| Crossings, against a bound of one period | +1.564 ns | +0.983 ns |
+| Release 3.1's RTL, capture-mode flow (run 45) | +0.141 ns, tap product | +0.208 ns |
+| Tap cross factors at the basis load (run 46) | +0.286 ns, tap product | +0.303 ns |
+| With the slot decode copies and the step shift (run 47) | +0.231 ns, tap operand | +0.253 ns |
+| Release layout: port buffers kept, observation trees cut by shared nets, clock nets held to Metal4 and Metal5 (run 50) | +0.309 ns | +0.311 ns |
 
-The loop and schedule analysis finds that release 3.1's function can be kept
-bit for bit at 150 MHz as far as the schedule goes. The update path has no
-spare cycle, but a register after the coefficient adder with its result
-bypassed into the kernel operand multiplexer, or a multiplier one stage
-deeper with the adder's result bypassed, keeps every frame point, the
-two-sample update delay, the bus's coefficient access in slot 3 and the
-`STEP` slots. Both passed the bench bit-exactly as scratch changes that do not
-land, and they are estimated at +364 and +985 cells against the grade's
-allowance of 55,200. A moved update slot breaks three or four of the
-interface's rules for a coefficient access against a pending update. If the
-update side ever needs a second stage, the least change of function is a
-three-sample update delay, which in the model costs nothing at the
-reference level but narrows the step boosts' margin above it. The figures, path excerpts and options are in the run
-records Placed timing study at 150 MHz and Loop and schedule at 150 MHz. The
-`+0.394 ns` of release 3.1's clock-gate row above is the worst over the
-gates' scan enables, which sign-off times only in `shift`.
+The deeper multiplier and the study's other fallbacks were not needed. Each
+changed unit was proved equal to release 3.1's (`make unit-proofs`), except
+that the tap's factor move rests on a proof of the product identity and a
+simulation, because the equivalence run gave no answer. Three layout
+findings were mended on the way: the setup repair removed a port buffer that
+sign-off requires, the new netlist left two observation faults unseen, and
+the clock wire above the leaves fell to 94.48% on Metal4 and Metal5.
 
 ## Releases
 
-This tree is on its way to release 4.0, the 150 MHz grade of release 3.1's
-function: `clk` is 6.667 ns in `design.json`, in the constraints and in the
-flow, and the limits are the 4.0 ones. Release 3.1 (commit `9866048`, `clk`
-at 7.519 ns) is rebuilt from a clean checkout of its own commit with an empty
-`build/`, where its own limits, bench and README apply:
+This tree builds release 4.0, commit `b13a313`, with `clk` at 6.667 ns.
+Later commits change only documents and records. From a clean checkout with
+an empty `build/`:
+
+    make signoff SIGNOFF_ARGS=--release       # release 4.0
+    make views                                # its views, equal to views/4.0/
+
+Release 3.1 (commit `9866048`, `clk` at 7.519 ns) is rebuilt from a clean
+checkout of its own commit with an empty `build/`, where its own limits,
+bench and README apply; its rebuild in this job gave SIGNOFF PASS and the
+release's routed DEF byte for byte (NLIC releases, Release 4.0):
 
     git clone <this repository> nlic-3.1 && cd nlic-3.1 && git checkout 9866048
     make signoff SIGNOFF_ARGS=--release       # release 3.1
@@ -177,8 +148,8 @@ with an empty `build/`, where each commit's README and bench apply:
 Release 2.2 is a metal-only change of release 2.1's routed database, so its
 commit builds release 2.1 first. Release 2.0's `make views` writes models
 that fail its own views check at `dec1_valid`, as its release notes say.
-Every release's committed views stay in `views/3.1/`, `views/3.0/`, `views/2.2/`, `views/2.1/`,
-`views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
+Every release's committed views stay in `views/4.0/`, `views/3.1/`, `views/3.0/`, `views/2.2/`,
+`views/2.1/`, `views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
 each release.
 
 ## Tools
@@ -192,6 +163,7 @@ The project needs these installed tools:
 * Python 3, GNU Make, GNU patch and KLayout,
 * SymbiYosys with Yosys and ABC, for the property check of the mixer's cosine
   register (`make cosine-proof`).
+* Z3, for the proof of the tap's product identity (`make unit-proofs`).
 
 The synthesis, placement and routing, simulation and equivalence tools, with
 their versions and the flow step that each one runs, are described in `tools/`.
@@ -225,7 +197,7 @@ its pin. It runs outside CI. Built files go to
 
 writes the hand-off views into `build/views/`: the GDS, the LEF abstract, the
 netlist with and without supplies, SPEF and a Liberty timing model for each
-corner, the constraints of both modes and the pin order, and checks them
+corner, the constraints of the three modes and the pin order, and checks them
 against each other. `make paths` and `make clock-tree` report the worst paths
 and the clock trees of the routed block into `build/reports/`.
 
@@ -249,7 +221,7 @@ mutants. Its probe run `sat_probe` checks the cycle in which `SAT` is set
 and a set meeting a clear. `make sat-mutants` plants ten mutants of the
 saturation flag and `ID` one by one against the runs that must catch them.
 
-    make bench BENCH_PERIOD_NS=6.667 BENCH_HCLK_NS=19.8
+    make bench BENCH_PERIOD_NS=7.519 BENCH_HCLK_NS=19.8
     make bench-faults
 
 run the bench at another `clk` and `hclk` period (`BENCH_PLUSARGS=+seed=5`
@@ -257,14 +229,29 @@ moves the `hclk` start offset), and build the bench on three wrong copies of
 the RTL from `tests/bench_faults/`, passing only when each fails the run that
 its patch names.
 
-    make place cts grt CLK_PERIOD_NS=6.667
-    make study CLK_PERIOD_NS=6.667
+    make place cts grt CLK_PERIOD_NS=7.519
+    make study CLK_PERIOD_NS=7.519
 
 take the design through global route at another `clk` period and class every
 setup endpoint by unit and stage at placement, after the tree and on global
 routes, into `build/flow/study/`. `make study-selftest` shows the classifier
 failing on three bad dumps. A build at another period cannot be signed off,
 so run it in a checkout with a `build/` of its own.
+
+    make eco
+
+runs the timing ECO stage on the router's database alone (the flow runs it
+between detailed routing and fill): where setup or hold still misses in the
+flow's extraction, it repairs on the routed block and routes again only the
+touched nets, and otherwise writes the block out unchanged.
+
+    make unit-proofs
+    make timing-mutants
+
+prove each unit that release 4.0 changed equal to release 3.1's (each run
+also proves a planted difference), and plant the mutants that release 4.0's
+changes bring, each against the sign-off bench's runs, then the probe runs,
+then a proof.
 
     make spare-table
 
@@ -308,21 +295,30 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed since release 3.1, with no RTL change: the bench passes at `clk`
+Closed in release 4.0: the block meets 6.667 ns at every corner and mode
+with release 3.1's function, checked by the locked bench at 6.667 and
+7.519 ns and by equivalence runs of every changed unit; the capture between
+shifts is timed (the `capture` mode), and the flow's gate report gives the
+functional and scan enables apart; the kernel tap's comments name the right
+frame points. Before 4.0, with no RTL change: the bench passes at `clk`
 7.519 and 6.667 ns with `hclk` at 20 ns and 1% either side, for every class
-of its start offset; `ahb_pulse` reaches the AHB slave's wait for the old
-acknowledge at both periods; the reenable run's two timings are stated in the
-interface; the flow takes the `clk` period as one parameter and rebuilds
-release 3.1 with the same routed DEF.
+of its start offset, and the flow takes the `clk` period as one parameter.
 
-Open since release 3.1, each listed in `tb/pending`: at `clk` faster than
-about 7.1 ns a slave that skipped the wait for the old acknowledge would pass
-`ahb_pulse`; that run releases `hresetn` between two `hclk` edges, which the
-interface does not state in words; no run lets a `STEP` write land between
-the slots in which the orders take their step; a comment of the kernel tap
-names the wrong frame points; the flow's clock-gate report gives the gates'
-scan enables and functional enables as one figure. Release 3.1's RTL misses
-6.667 ns on global routes by 0.209 ns, which release 4.0 takes up.
+Open in release 4.0, each listed in `tb/pending`: release 4.0 is not signed
+off, because with the sign-off bench alone the drawn mutants over all
+modules are caught 25 of 30 times against a bar of 26 (survivor 34, carrier
+1's regenerator busy span stuck at 0, which the locked bench's reenable run,
+on carrier 2 only, cannot see; a better test waits for the bench's lock to
+be lifted); the tap's factor move rests on a proof of the product identity
+and a simulation, and the unit proofs box the multipliers; several timing
+mutants survive the bench with only unit proofs behind them, and 22 were
+not run on the final RTL; no run lets a `STEP` write land between the
+orders' step slots, though the register file's proof and the late-shift
+mutants cover it; at 6.667 ns a slave that skipped the wait for the old
+acknowledge would pass `ahb_pulse`, which releases `hresetn` between two
+`hclk` edges, which the interface does not state in words; a capture that
+pulses both clocks is untimed across the crossings, and only the 40 ns
+capture times the observe trees.
 
 Closed in release 3.1: both legs of every SRAM test multiplexer are tested,
 the datapath leg by scan through 226 taps and 32 observe flip-flops, with
@@ -335,10 +331,8 @@ names. The function is release 3.0's at the ports and registers, in release
 2.1's outline with its pins, pin order, spares and abstract, and every target
 of release 1.0 and goal of release 3.0 is met in the release run (SIGNOFF PASS).
 
-Open, each listed in `tb/pending`: the drawn mutants are caught by the
-sign-off bench alone at exactly their bar, with 7, 10 and 13 killed only by
-the pin probes and 28 proved equal; the capture is timed by neither sign-off
-mode, and a capture that pulses `hclk` has its crossings unchecked; the SRAM
+Open since release 3.1, each listed in `tb/pending`: mutants 8, 10 and 13
+of the draw are killed only by the pin probes and 28 is proved equal; the SRAM
 hold stuck at 0 is proved redundant but shows only in a shift; the fault
 check's self-test runs outside `make signoff`; the targets check measures skew
 in `func` at the slow corner only; the power table's kinds rest on name rules.
@@ -350,4 +344,4 @@ cycle count checked only by a probe run; the mixer's cosine mutant (proved by `m
 checkerboard's reliance on the SRAM datasheet; the boosts' operating level;
 phase-lock time; the bench's short convergence figure; no chip-level run of
 the views; no equivalence proof between releases 2.0 and 1.1; and the cell
-count, about 1.6 times the plan's estimate.
+count, about 1.7 times the plan's estimate.
