@@ -12,14 +12,16 @@ This README describes release 4.0, the 150 MHz grade of release 3.1's
 function, built again from RTL. The block does exactly what release 3.1 does
 at its ports and registers, `SAT` and `ID` 0x4E4C0003 included, with the same
 frame of eight cycles, slot plan, two-sample update delay, coefficient access
-in slot 3 and `STEP` slots. Three RTL changes at the causes that the 150 MHz
-study found make it meet 6.667 ns: each kernel tap forms its complex
-product's cross factors, with the conjugate folded in, when it loads the
-basis; every unit keeps registered copies of the slot compares it uses; and
-the register file keeps each order's step shift. The sign-off gains a
-`capture` mode, and the flow repairs in `func` and `capture`, keeps the port
-buffers, holds the clock nets above the leaves to Metal4 and Metal5 and ends
-with a timing ECO stage on the routed block. Outline, pins, pin order, SRAM
+in slot 3 and `STEP` slots. The sign-off gains a `capture` mode that times
+`scan_en`, and the flow, which repairs in `func` and `capture`, no longer
+spends itself on `scan_en` at half the `clk` period; that alone brought
+release 3.1's RTL within 6.667 ns. Three RTL changes at the causes that the
+150 MHz study found add margin: each kernel tap forms its complex product's
+cross factors, with the conjugate folded in, when it loads the basis; every
+unit keeps registered copies of the slot compares it uses; and the register
+file keeps each order's step shift. The flow also keeps the port buffers,
+holds the clock nets above the leaves to Metal4 and Metal5 and ends with a
+timing ECO stage on the routed block. Outline, pins, pin order, SRAM
 places, reserved tracks, grid, spares and abstract are release 2.1's, so the
 chip can take release 4.0 in place of release 3.1 and raise its clock
 (integration notes, Release 4.0 at 150 MHz). One sign-off bar is missed, so
