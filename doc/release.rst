@@ -39,8 +39,9 @@ Own checks, same run           scan shift through eight chains (792 or 793
 Sign-off record run, every     30 passed (mutants with the probe bench, 28 of 30),
 check but DRC, on the tree of  own checks passed; its figures are
 ``b13a313`` (run 51)           ``runs/signoff.csv``
-DRC with the kit's extra       started on the release layout; not finished when
-rules (``--only drc``)         these notes were written
+DRC with the kit's extra       ``signoff run --only drc`` on the release layout
+rules                          (the same routed DEF) in the working checkout: drc
+                               3 of 3 passed with the extra rules, 4,687 s
 Lock, working checkout         ``signoff lock``: LOCK PASS
 CI, ``.ci/run`` on a clean     6 passed, 0 failed, in 12 minutes
 clone of ``c52df14``
@@ -126,8 +127,8 @@ Mutants, sign-off bench alone (bars 26, 14)     25 of 30 (missed),   26 of 30, 1
                                                 18 of 20
 Padding (instances), reserved tracks, clock     13,986, 0 of         13,830, 0 of
 wire                                            47,962, 99.53%       46,918, 96.66%
-Antennas, DRC, LVS                              0, 0 (main rules),   0, 0 (main and
-                                                pass                 extra rules), pass
+Antennas, DRC, LVS                              0, 0 (main and       0, 0 (main and
+                                                extra rules), pass   extra rules), pass
 ==============================================  ===================  ===================
 
 The worst setup path is in the mixer's rotation multiply (+0.274 ns), with

@@ -336,8 +336,8 @@ What was not run
 - The deeper multiplier and the study's second and third attempts for the
   tap product, which the first change made unnecessary.
 - A run-to-run spread of the flow at 6.667 ns: each build was made once.
-- The kit's extra DRC rules: a run of them on the release layout had not
-  finished when this record was written. The release run checked the main
-  rules.
+- A whole ``make signoff`` without ``--release``. The kit's extra DRC rules
+  were run on their own (``signoff run --only drc`` on the release layout in
+  the working checkout): drc passed, 3 of 3, in 4,687 s.
 - 22 of the 64 timing mutants on the final RTL (open item
   ``timing_mutants_unrun``).

@@ -67,7 +67,7 @@ mutants' bar. Release 3.1's figures come from its release run of `9866048`.
 | Padding on cells with five or more signal pins | every listed instance | 13,986, none without a free site | 13,830 |
 | Block wiring on reserved Metal5 tracks | none | 0 of 47,962 shapes | 0 of 46,918 shapes |
 | Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 99.53% | 96.66% |
-| Antennas, DRC and LVS | clean | 0, 0 (main rules; the extra rules' run had not finished), pass | 0, 0 (main and extra rules), pass |
+| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0 (main and extra rules), pass |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the release run, on the mutants' bar alone (30 checks passed) | SIGNOFF PASS (whole and release runs) |
 
 The worst setup path at sign-off is now in the mixer's rotation multiply
