@@ -371,22 +371,21 @@ Read data                       clk to hclk   Qualified. Held by the core while 
                                               acknowledge has risen
 ==============================  ============  ===================================================
 
-Each crossing has a ``set_max_delay`` of 7.5 ns, one ``clk`` period rounded
+Each crossing has a ``set_max_delay`` of 6.6 ns, one ``clk`` period rounded
 down to 0.1 ns, from the launching register to the first synchronizer stage or
 to the register that takes the held data, with clock latency left out and no
-hold check. The same bounds
-stand in both modes. The crossings check of release 3.0's sign-off record run
-counted 5,522 crossings, every one behind one of these schemes or the reset
-synchronizer, and none unlisted. That check judges structure only. The stability
+hold check. The same bounds stand in all three modes. The crossings check of
+release 3.0's sign-off record run counted 5,522 crossings, every one behind one
+of these schemes or the reset synchronizer, and none unlisted. That check judges structure only. The stability
 of the held data rests on the handshake, which the bench's ``ahb``,
 ``core_reset`` and ``ahb_reset`` runs exercise in simulation.
 
 With the timing models the crossings are inside the block and need nothing from
 the chip. A chip that times the netlist flat must keep the crossing exceptions
-of ``nlic_func.sdc`` and ``nlic_shift.sdc`` as they are. It must not time these
-paths as synchronous paths between related clocks, and must not add a false path
-or a clock group between ``clk`` and ``hclk`` either, because either can override
-the bounds and leave the crossings untimed.
+of ``nlic_func.sdc``, ``nlic_shift.sdc`` and ``nlic_capture.sdc`` as they are.
+It must not time these paths as synchronous paths between related clocks, and
+must not add a false path or a clock group between ``clk`` and ``hclk`` either,
+because either can override the bounds and leave the crossings untimed.
 
 Resets
 ------
@@ -399,7 +398,7 @@ Port         Domain  Behaviour
 ``rst_n``    clk     Asserts the core reset at once, without a clock. Its release
                      passes the two-flop reset synchronizer, so the core leaves
                      reset on the second ``clk`` edge after ``rst_n`` rises. The
-                     pin is timed as an asynchronous input, with 7.5 ns at most
+                     pin is timed as an asynchronous input, with 6.6 ns at most
                      (one ``clk`` period rounded down to 0.1 ns) to the
                      synchronizer and no hold check.
 ``hresetn``  hclk    Resets the AHB slave directly, with no synchronizer, so that
@@ -429,7 +428,7 @@ transfer. In short:
 
 No reset sequence is required. Both resets must be asserted once after power-up,
 and each released with its clock running. Their order is free. If ``hresetn`` is
-released while the core is still in reset, a transfer in the first seven
+released while the core is still in reset, a transfer in the first fifteen
 ``hclk`` cycles after the release waits for core-ready until then, and from then
 on every transfer ends with ERROR while core-ready is low. Software that
 releases both resets together should therefore retry a transfer that ends with
