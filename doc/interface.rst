@@ -77,9 +77,11 @@ the transfer. The block's ready does not depend on its valid in the same cycle.
   further back is taken for a future symbol.
 * A carrier's decisions are accepted and discarded while the carrier is
   disabled, and before the marker. Otherwise they go to the history, and
-  ``decC_ready`` falls only while its history (256 entries) and skid buffer are
-  full.
-* The cleaned stream starts with the cleaned marked sample once ``D`` more
+  ``decC_ready`` falls only while the skid buffer is full. That happens while
+  the history (256 entries) is full, and for one cycle after decisions are
+  accepted in slots 6 and 7 of one period, because the history takes no write
+  in slot 7. No accepted decision is lost.
+* The cleaned stream starts with the cleaned marked sample once ``D`` + 6 more
   samples have been accepted, and has one sample for each accepted sample after
   that, in order. The last few samples stay in the pipeline until more samples
   arrive.
@@ -96,8 +98,8 @@ transfer when
 
 * its address is not mapped, or lies in the coefficient range above tap ``M-1``,
 * its size is not a word,
-* core-ready is low (the core is in reset, or has not yet seen the request of an
-  earlier transfer fall),
+* core-ready is low (the core is in reset or left it less than 24 ``clk``
+  cycles before, or has not yet seen the request of an earlier transfer fall),
 * it writes ``CONTROL`` or ``DELAY`` while a memory test runs. This ERROR comes
   after the wait states, once the core has answered.
 
@@ -158,13 +160,17 @@ Address    Name               Type  Reset        Fields
 
 The coefficient of order index ``o`` (0, 1, 2 for orders 1, 3, 5) and tap ``m``
 has its real part at ``0x100 + 32 m + 8 o`` and its imaginary part 4 bytes
-higher. At reset the real part of ``a(1,0)`` is 32768 and all others are 0.
+higher. Offsets 0x18 and 0x1C of each tap's 32 bytes are not mapped. At reset
+the real part of ``a(1,0)`` is 32768 and all others are 0.
 
 Status bits
 ~~~~~~~~~~~
 
-* ``WAIT[c]`` is high while a frame is held up by carrier ``c``'s window.
-* ``LOST[c]`` is set when carrier ``c`` times out, and cleared by disabling it.
+* ``WAIT[c]`` shows, from slot 1 of each period, whether that period waits for
+  carrier ``c``: a composite sample waits, the output buffer has room and
+  carrier ``c``, enabled and not lost, does not have its window in place.
+* ``LOST[c]`` is set when carrier ``c`` times out (NLIC specification, Carrier
+  loss), and cleared by disabling it.
 * ``FULL[c]`` is high while carrier ``c``'s history holds 256 entries.
 * ``ALIGNED`` is high once the marker has been seen since the last restart.
 * ``FILLED`` is high once ``D`` samples have been written since the marker.
@@ -188,7 +194,7 @@ the test, waits for it and restarts the stream:
 3. Read ``MBIST_STATUS`` until ``DONE`` is 1. ``FAIL`` 0 means every macro
    passed.
 4. Write ``CONTROL`` back. The stream resumes at the next marker and the
-   output ``D`` samples after it, as after a ``DELAY`` write.
+   output ``D`` + 6 samples after it, as after a ``DELAY`` write.
 
 * ``BUSY`` is high while a test runs, 5,125 to 5,133 ``clk`` cycles from the
   start. Software that reads ``MBIST_STATUS`` back to back sees ``DONE`` at
@@ -210,22 +216,30 @@ Where requests meet
 Case                                 Outcome
 ===================================  ============================================================
 Coefficient access against a         Accesses are made in slot 3 of any period, frame or not, so
-pending update                       they never wait for traffic. An update issued after a write
-                                     is added to the written value. A read returns the value
-                                     after every update issued before the access slot.
+pending update                       they never wait for traffic. An access is made in the first
+                                     slot-3 cycle that starts at or after the ``clk`` edge at
+                                     which a register write would reach its register. An update
+                                     issued after a write is added to the written value. A read
+                                     returns the value after every update issued before the
+                                     access slot.
 Coefficient access wait              At most 8 ``clk`` cycles from the request reaching the core
-Decision write against the history   Writes wait for a slot other than 7, and the skid buffer
-read slot                            absorbs the wait.
+Decision write against the history   Writes wait for a slot other than 7, and no accepted
+read slot                            decision is lost (``decC_ready`` under Streams).
 Write to ``STEP`` while adapting     Orders 1, 3 and 5 take their step from ``STEP`` as held in
                                      slot 6, slot 7 and the next period's slot 0, every tap
                                      alike, so one sample's orders can straddle the write,
                                      order 1 first.
 Write to ``DELAY`` while streaming   A restart. Frames go on under the old delay until the
-                                     first period without a frame, which takes at most the two
-                                     samples in the composite skid buffer. The restart is made
-                                     in slot 2 of that period, and a sample still in the buffer
-                                     is dropped. The stream then waits for the next marker and the
-                                     output restarts ``D`` samples after it. Coefficients stay.
+                                     first period that begins after the cycle in which the core
+                                     takes the write and starts no frame, and the restart is
+                                     made in slot 2 of that period. At most two frames start
+                                     after that cycle (three when it is slot 7), and none while
+                                     the output buffer is full. Each runs on whatever sample the
+                                     composite skid buffer holds as it starts, one accepted
+                                     after the write included. A sample still in the buffer at
+                                     the restart is dropped. The stream then waits for the next
+                                     marker and the output restarts ``D`` + 6 samples after it.
+                                     Coefficients stay.
 Write to ``CONTROL.EN`` while        Takes effect at the next period boundary. A carrier's
 streaming                            contribution to sample ``n`` follows its enable in frame
                                      ``n + D``.
@@ -245,20 +259,23 @@ Output during a test                 No frame runs, so nothing new enters the ou
 End of a test                        The restart that a ``DELAY`` write makes, with every
                                      carrier's history empty. ``SAMPLES`` and ``CLEANED``
                                      read 0. The stream then waits for the next marker and
-                                     the output restarts ``D`` samples after it.
+                                     the output restarts ``D`` + 6 samples after it.
                                      Coefficients and registers keep their values. A
                                      transfer in the first cycle after ``BUSY`` falls is
                                      taken as after any restart.
 Saturation and a ``SAT`` clear in    ``SAT`` stays set, and the clear has no effect on it
 the same cycle                       in that cycle.
+Marker error and a ``MARK_ERR``      ``MARK_ERR`` stays set. The clear acts in the cycle after
+clear in the same cycle              the core serves the write.
 Coefficient write over the bus       Never sets ``SAT``, even at a limit. An update that
                                      later saturates the written value sets it.
 ``STATUS`` write of 0x8000, 0x4000   0x8000 clears ``SAT`` alone, 0x4000 ``MARK_ERR``
 or 0xC000                            alone, 0xC000 both. Bits 0 to 13 are ignored.
 Restart (``DELAY`` write or the end  ``SAT`` keeps its value.
 of a memory test)
-Both resets together                 Both sides reset. The first transfer after ``hresetn`` waits
-                                     for core-ready.
+Both resets together                 Both sides reset. A transfer in the first fifteen ``hclk``
+                                     cycles after ``hresetn`` waits for core-ready, and a later
+                                     one gets ERROR while core-ready is low.
 ===================================  ============================================================
 
 Resets
@@ -281,7 +298,11 @@ A core reset (``rst_n``) alone, with the AHB side running:
   and a read returns the data read before the reset, since the read-data register
   has no reset.
 * The first access after ``rst_n`` is released gets ERROR until core-ready has
-  crossed, which takes at most four ``hclk`` cycles after the core has left reset.
+  crossed. Core-ready stays low for 24 ``clk`` cycles after the core has left
+  reset, so that the slave sees even a short core reset and drops a request
+  that it raised on its old copy of core-ready, at any ``hclk`` period of at
+  most five ``clk`` periods. Core-ready then rises once the core has seen the
+  request low, and crosses in at most three ``hclk`` cycles.
 * A memory test in progress ends at once. The SRAMs return to the datapath,
   and ``MBIST_STATUS`` reads 0.
 

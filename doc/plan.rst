@@ -22,7 +22,7 @@ numbers the cycles 0 to 7, and a period is one turn of it. A frame starts in slo
 0 of a period only when all of these hold:
 
 * the composite skid buffer holds a sample,
-* the output buffer has room for one more sample,
+* the output buffer, which holds two samples, has room for one more,
 * every enabled carrier that is not lost has its symbol window in place for the
   frame's position (see Regeneration).
 
@@ -65,6 +65,17 @@ frame ``n + D + 6`` and the update of sample ``n`` is made in frame
 ``n + D + 7``. After ``J`` frames (numbered from 0) exactly ``J - D - 6``
 cleaned samples have been pushed and the updates of samples up to
 ``J - D - 8`` have been made.
+
+Each register is taken in the frame of the stage that uses it: ``EN`` in F0,
+``RATE`` and ``MOD`` in F0 for every symbol in the window, ``FREQ``, ``KP`` and
+``KI`` in F1 of the sample whose phase they advance, ``AMP`` in F2, ``TRACK`` in
+F4 and ``ADAPT`` in F7 (``STEP`` is given under Adaptation). A ``MOD`` write
+therefore remaps the symbols already in the window. The model makes each write
+between two frames. A write that lands in the frame that takes it, or for
+``RATE`` and ``MOD`` up to three cycles after that frame, can give that one
+sample a mix of the old and the new value. ``PERIOD`` is taken when a symbol is
+read from the history, so which symbol first uses a new ``PERIOD`` depends on
+timing.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -490,13 +501,29 @@ that starts from a written value can.
 Carrier loss
 ------------
 
-``TIMEOUT`` counts periods. When a frame has waited ``TIMEOUT`` periods in a row
-for one carrier's window, that carrier is marked lost: its ``LOST`` status bit is
-set, it stops contributing, it no longer holds up frames, and adaptation stops
-while any carrier is lost. The other carriers keep their output flowing.
-Software re-anchors a lost carrier by disabling and enabling it, which clears the
-bit. ``TIMEOUT = 0`` waits for ever, and the bit-exact comparisons run that way,
-since a timeout depends on timing.
+``TIMEOUT`` counts the consecutive periods in which a frame waits for one
+carrier's window, which are the periods that set its ``WAIT`` bit (NLIC
+interface, Status bits). A period that does not wait for the carrier starts the
+count again, and the count stops at 65,535. In the period in which the count
+reaches ``TIMEOUT`` or more, the carrier is marked lost: its ``LOST`` status bit
+is set, it stops contributing, it no longer holds up frames, and adaptation
+stops while any carrier is lost. A ``TIMEOUT`` written or lowered while a frame
+already waits longer therefore marks the carrier lost in the next waiting
+period. The other carriers keep their output flowing. Software re-anchors a lost
+carrier by disabling and enabling it, which clears the bit. ``TIMEOUT = 0``
+waits for ever, and the bit-exact comparisons run that way, since a timeout
+depends on timing.
+
+A window that starts empty fills at one shift a period (The symbol window), and
+those periods wait. With its decisions offered from the start, a carrier waits
+up to six periods after its enable and up to five after the marker that follows
+a restart, and one more for each symbol whose centre lies at or before the
+frame's position. ``TIMEOUT`` is therefore set above that, or written once the
+windows are in place.
+
+A lost carrier's window still follows the frame position, so the decisions that
+it still receives are read from its history as before, and ``decC_ready``
+behaves as for a carrier that is not lost.
 
 Memory built-in self-test
 -------------------------
@@ -588,11 +615,11 @@ Cycle               Event
                     composite and decision transfers are accepted and
                     dropped. Composite samples that wait in the skid
                     buffer at the end of cycle 0 are dropped too.
-``R``               The restart, in slot 2 of the first period that starts
-                    no frame, as for a ``DELAY`` write. ``R`` is 2 to 10,
-                    as the slot counter and a frame in progress give it.
-                    The select registers take the test side at the end of
-                    this cycle.
+``R``               The restart, in slot 2 of the period of cycle 0 when
+                    cycle 0 is that period's slot 0 and starts no frame,
+                    and otherwise in slot 2 of the next period. ``R`` is
+                    2 to 10. The select registers take the test side at
+                    the end of this cycle.
 ``R + 2``           First operation (M0 at address 0, solid background)
 ``R + 5121``        Last operation (M5 at address 255, checkerboard)
 ``R + 5123``        Last comparison, and a second restart. The select
@@ -685,10 +712,11 @@ The AHB-Lite slave turns each transfer into a four-phase handshake with the core
 register file. Three levels cross, each through a two-flop synchronizer: the
 request (``hclk`` to ``clk``), the acknowledge (``clk`` to ``hclk``) and
 core-ready (``clk`` to ``hclk``). Core-ready is low while the core is in reset
-and rises only after the core has seen the request low. The address, write and
-write-data registers of the slave are held while the request is high, and the
-core's read-data register is held while the acknowledge is high. None of these
-four payload registers has a functional reset, so that neither reset can change a
+and for 24 ``clk`` cycles after, and then rises once the core has seen the
+request low (NLIC interface, Resets). The address, write and write-data
+registers of the slave are held while the request is high, and the core's
+read-data register is held while the acknowledge is high. None of these four
+payload registers has a functional reset, so that neither reset can change a
 payload that the other domain may still read. They are the qualified crossings.
 Each crossing is bounded by a ``set_max_delay`` of one ``clk`` period at most.
 
