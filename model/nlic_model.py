@@ -227,8 +227,7 @@ class Carrier:
         else:
             position = unwrap(self.previous, registers.period[index], phase)
         self.previous = position
-        point = tables.point(registers.modulation[index], symbol)
-        return (position, point[0], point[1])
+        return (position, symbol)
 
     def place(self, registers, index, q):
         while self.window[4] is None or wrap(self.window[4][0] - 64 * q, 17) <= 0:
@@ -242,8 +241,11 @@ class Carrier:
             if slot is None:
                 continue
             h = shaping_tap(wrap(64 * q - slot[0], 17), registers.rate[index])
-            sum_i += h * slot[1]
-            sum_q += h * slot[2]
+
+            # MOD maps every symbol of the window in each frame that shapes it, as the taps do
+            point = tables.point(registers.modulation[index], slot[1])
+            sum_i += h * point[0]
+            sum_q += h * point[1]
         return sat(sum_i >> 9, 14), sat(sum_q >> 9, 14)
 
 
