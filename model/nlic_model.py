@@ -381,6 +381,7 @@ class Block:
         error = {}
         output = []
         change_index = 0
+        earlier_settings = None
 
         for j in range(frames):
 
@@ -411,8 +412,13 @@ class Block:
             shaped[n] = row
 
             # F2 and F3: amplitude, rotation, x, NCO advance
+            # The block takes AMP in F2 of the sample it scales and FREQ, KP and KI in F1 of the sample
+            # whose phase they advance, which are both the frame before this one.
+            settings = earlier_settings
+            earlier_settings = (list(registers.amp), list(registers.freq), registers.kp, registers.ki)
             n = j - delay - STAGE_MIX
             if j >= STAGE_MIX:
+                amp, freq, kp, ki = settings
                 contributions = shaped.pop(n)
                 s_row = []
                 sum_i = 0
@@ -421,7 +427,7 @@ class Block:
                     if contributions[c] is None:
                         s_row.append(None)
                     else:
-                        s = mixer(contributions[c][0], contributions[c][1], registers.amp[c], theta[c])
+                        s = mixer(contributions[c][0], contributions[c][1], amp[c], theta[c])
                         s_row.append(s)
                         sum_i += s[0]
                         sum_q += s[1]
@@ -433,8 +439,8 @@ class Block:
                                       theta=list(theta), x=x)
                 for c in range(CARRIERS):
                     detector = eps.get((c, n - 3), 0)
-                    integral[c] = (integral[c] + (detector >> registers.ki)) % (1 << 32)
-                    theta[c] = (theta[c] + registers.freq[c] + integral[c] + (detector >> registers.kp)) % (1 << 32)
+                    integral[c] = (integral[c] + (detector >> ki)) % (1 << 32)
+                    theta[c] = (theta[c] + freq[c] + integral[c] + (detector >> kp)) % (1 << 32)
 
             # F4: phase detectors
             n = j - delay - STAGE_DETECT
