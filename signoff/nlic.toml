@@ -97,10 +97,11 @@ from = ["u_regs.write_refused"]
 gated_by = ["u_ahb.u_acknowledge_sync.*"]
 reason = "the flag that turns a write to CONTROL or DELAY during a memory test into an ERROR is set when the core takes the access and held, like the read data, while the acknowledge is high. The slave looks at it only in the cycle in which the synchronized acknowledge is seen. It has no functional reset, so a core reset does not change it in flight"
 
-# Targets of release 4.0, the 150 MHz grade. The grade may spend up to 10%
-# more logic than release 3.1 measured on its timing, so the three size goals
-# are release 3.1's figures plus 10%: 50,201 synthesized cells, 828,459 um2 of
-# routed cell area and 574,251 um2 of standard-cell area.
+# Targets of release 4.0, the 150 MHz grade, which release 4.1 keeps. The
+# grade may spend up to 10% more logic than release 3.1 measured on its
+# timing, so the three size goals are release 3.1's figures plus 10%: 50,201
+# synthesized cells, 828,459 um2 of routed cell area and 574,251 um2 of
+# standard-cell area.
 [[goal]]
 figure = "synth_cells"
 max = 55200
@@ -150,19 +151,19 @@ top_supply_layer = "TopMetal1"
 
 # Hand-off views, committed, and held equal to the ones just built
 [[rebuilt]]
-committed = "views/4.0/nlic.lef"
+committed = "views/4.1/nlic.lef"
 built = "build/views/nlic.lef"
 
 [[rebuilt]]
-committed = "views/4.0/nlic_*.lib"
+committed = "views/4.1/nlic_*.lib"
 built = "build/views/nlic_*.lib"
 
 [[rebuilt]]
-committed = "views/4.0/nlic_*.sdc"
+committed = "views/4.1/nlic_*.sdc"
 built = "build/views/nlic_*.sdc"
 
 [[rebuilt]]
-committed = "views/4.0/nlic_pins.csv"
+committed = "views/4.1/nlic_pins.csv"
 built = "build/views/nlic_pins.csv"
 
 # Faults of the project's own checks, each planted in a copy of the build
