@@ -65,15 +65,13 @@
       "+test=workload",
       "+test=stalls +seed=1 +passes=2",
       "+test=ahb",
-      "+test=core_reset",
-      "+test=reset_cut",
+      "+test=core_reset:reset_cut",
       "+test=stream_release",
       "+test=ahb_reset",
       "+test=ahb_pulse:mbist_bus",
       "+test=restart",
       "+test=rates",
-      "+test=history",
-      "+test=timeout_late",
+      "+test=history:timeout_late",
       "+test=reenable",
       "+test=saturation"
     ]
