@@ -794,3 +794,40 @@ size goals' bases and the deeper multiplier's effect on the interface.
        recoded product were not needed either.
      - The run record Release 4.0 at 150 MHz.
 
+
+Release 4.1 change
+------------------
+
+The two mends of release 4.1, the carrier timeout's compare of at least
+``TIMEOUT`` with a count that stops at 65,535, and core-ready's wait of 24
+``clk`` cycles after a core reset, were read by one reader who had only the
+statement of work, the specification, the interface and the change. The
+reader worked ``rst_n`` pulses of any length and phase with metastable
+samples, two core resets close together, a core reset in each state of the
+slave, ``hresetn`` alone and with ``rst_n`` in either order, the bound on the
+``hclk`` period, and ``TIMEOUT`` written to 0, to 1, lowered, raised and
+written while the count stands at 65,535. No fault was found in the RTL. The
+reader's bound on the ``hclk`` period is ten ``clk`` periods, or 6.7 with the
+slave's request registered, against the five that the interface states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The interface still said that core-ready crosses at most four
+       ``hclk`` cycles after the core leaves reset, and the specification
+       and the interface's list of ERROR causes left out the wait. A read
+       of ``ID`` in the sixth ``hclk`` cycle after the core leaves reset
+       gets ERROR every time, where the interface said it is served.
+     - Moderate
+     - The interface (Resets, and the ERROR causes) and the specification
+       (Clocks, resets and modes) give the 24-cycle wait and the crossing
+       after it.
+     - ``core_reset`` and ``stream_release``, whose bound on core-ready's
+       return follows the interface, and ``reset_cut``.
