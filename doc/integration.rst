@@ -432,11 +432,16 @@ released while the core is still in reset, a transfer in the first fifteen
 ``hclk`` cycles after the release waits for core-ready until then, and from then
 on every transfer ends with ERROR while core-ready is low. Software that
 releases both resets together should therefore retry a transfer that ends with
-ERROR. No minimum pulse width has been derived for either reset. The bench holds
-``rst_n`` low for at least 12 ``clk`` cycles, and shorter pulses have not been
-simulated. It holds ``hresetn`` low for at least four ``hclk`` cycles, and in its
-``ahb_pulse`` run for one (19.5 ns), released while the core still holds the
-acknowledge of a coefficient read.
+ERROR. A short ``rst_n`` pulse needs no minimum width from the chip, because
+core-ready stays low for 24 ``clk`` cycles after the core leaves reset, long
+enough for the slave to see it low (NLIC interface, Resets). The bench's
+``reset_cut`` run cuts a write, a memory test start and a read with ``rst_n``
+pulses of about 3, 10 and 27 ns that fall at every 1 ns step of the address
+phase and the first data cycle, and its other runs hold ``rst_n`` low for at
+least 12 ``clk`` cycles. Pulses under 3 ns have not been simulated. No minimum
+pulse width has been derived for ``hresetn``. The bench holds it low for at
+least four ``hclk`` cycles, and in its ``ahb_pulse`` run for one (19.5 ns),
+released while the core still holds the acknowledge of a coefficient read.
 
 Test
 ----
