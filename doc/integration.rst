@@ -4,17 +4,37 @@ NLIC integration notes
 The block is a rectangle of about 1.6:1 with its long edge south. Its signals
 use Metal1 to Metal5, its power grid Metal1, Metal5 and TopMetal1, and TopMetal2
 is left to the chip. The die's origin is its lower-left corner, and every figure
-below is taken from there. These notes describe release 4.0, the 150 MHz
-grade of release 3.1's function, and say what a chip changes to take it
-(Release 4.0 at 150 MHz, below). Release 4.0 keeps release 2.1's outline, pins
+below is taken from there. These notes describe release 4.1, which is release
+4.0, the 150 MHz grade of release 3.1's function, with two mends, and say what
+a chip changes to take it (Release 4.1 and Release 4.0 at 150 MHz, below).
+Release 4.1 keeps release 2.1's outline, pins
 and pin order, SRAM places, Metal5 tracks, power grid and spare grid, so a chip
 planned for release 2.1 or later can place it unchanged (Hand-off views).
-Sections that give figures of release 4.0 name the run that made them (NLIC
+Sections that give figures of release 4.1 or 4.0 name the run that made them (NLIC
 runs); sections that name release 3.0 or release 2.0 give figures measured on
 those layouts and not taken again since, where the layout they describe did
 not change in kind. Release 2.2 is a metal-only change of release 2.1's layout
 (Spares used by release 2.2). The last section gives the figures in which
 releases 1.0 and 1.1 differ.
+
+Release 4.1
+-----------
+
+Release 4.1 mends two faults of release 4.0's RTL and is laid out again from
+RTL by release 4.0's flow, with the same outline, pins, pin order, SRAM places,
+Metal5 tracks, power grid and spares. A chip that takes it in place of release
+4.0 changes nothing in its floorplan or routing. It takes the views of
+``views/4.1/``, whose abstract differs from release 4.0's only in the pins'
+antenna areas, and balances its tree to the new insertion delay (Clocks).
+Software sees two changes, and ``ID`` stays 0x4E4C0003:
+
+* A carrier is lost once its frame has waited ``TIMEOUT`` periods or more in
+  a row, also when ``TIMEOUT`` is written or lowered below a wait already
+  passed (NLIC specification, Carrier loss).
+* After a core reset, core-ready stays low for 24 ``clk`` cycles after the core
+  leaves reset, so transfers end with ERROR for about twelve ``hclk`` cycles
+  after the release, and after ``hresetn`` the slave waits for core-ready in
+  its first fifteen cycles (Resets).
 
 Release 4.0 at 150 MHz
 ----------------------
@@ -274,7 +294,7 @@ both clocks are measured from the mean arrival at the port registers, so a chip
 that balances to the mean register insertion sees the budgets as specified.
 
 The figures come from ``make clock-tree`` (``scripts/clock_tree.tcl`` and its
-summary) on release 4.0's routed database (run 50, the layout of the release
+summary) on release 4.1's routed database (run 53, the layout of the release
 run), timed one corner per session with parasitics extracted from the layout
 by the kit's nominal rules. Insertion delay is the arrival at a sink's clock
 pin after the port, without derates, in ns. Sign-off times the slow corner
@@ -284,33 +304,34 @@ for the sign-off's somewhat later figures.
 =========================================  ======  ======  ======
 ``clk``                                    slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   1.629   1.035   0.695
-Registers, insertion mean                  1.774   1.126   0.750
-Registers, insertion max                   1.834   1.161   0.771
-Registers, skew                            0.206   0.125   0.076
-SRAM clock pins, insertion min             1.250   0.788   0.521
-SRAM clock pins, insertion mean            1.415   0.898   0.601
-SRAM clock pins, insertion max             1.579   1.002   0.671
+Registers, insertion min                   1.536   0.974   0.653
+Registers, insertion mean                  1.617   1.025   0.685
+Registers, insertion max                   1.712   1.089   0.731
+Registers, skew                            0.175   0.116   0.078
+SRAM clock pins, insertion min             1.113   0.704   0.471
+SRAM clock pins, insertion mean            1.263   0.799   0.535
+SRAM clock pins, insertion max             1.467   0.927   0.621
 =========================================  ======  ======  ======
 
 =========================================  ======  ======  ======
 ``hclk``                                   slow    typ     fast
 =========================================  ======  ======  ======
-Registers, insertion min                   1.186   0.749   0.493
-Registers, insertion mean                  1.194   0.756   0.501
-Registers, insertion max                   1.201   0.760   0.504
-Registers, skew                            0.015   0.011   0.010
+Registers, insertion min                   1.126   0.713   0.463
+Registers, insertion mean                  1.132   0.718   0.467
+Registers, insertion max                   1.137   0.721   0.469
+Registers, skew                            0.011   0.008   0.007
 =========================================  ======  ======  ======
 
-The ``clk`` tree reaches 5,521 registers and the six SRAM clock pins through
-1,627 buffers and 98 clock gates, with no inverter, and has 9 or 10 levels from
-the port to a register. The SRAMs are clocked early on purpose, 0.359 ns ahead
+The ``clk`` tree reaches 5,524 registers and the six SRAM clock pins through
+1,421 buffers and 98 clock gates, with no inverter, and has 9 or 10 levels from
+the port to a register. The SRAMs are clocked early on purpose, 0.354 ns ahead
 of the registers' mean at the slow corner, which gives their read data time to
 reach the capture registers. The SRAMs sit at levels 7 to 9. The ``hclk`` tree
-reaches 88 registers through 24 buffers, all at level 7. Against release 3.0's
-tree (mean register insertion 1.511 ns at the slow corner) the release 4.0
-tree is about 0.26 ns later, which the chip's own tree must take up when it
-takes release 4.0 in place of an earlier release.
+reaches 89 registers through 21 buffers, all at level 5. The mean register
+insertion of ``clk`` at the slow corner is 1.617 ns, against 1.511 ns in
+release 3.0, 1.650 ns in release 3.1 and 1.774 ns in release 4.0, and the chip's
+own tree must take up the difference when it takes release 4.1 in place of an
+earlier release.
 
 Above the gates the ``clk`` tree keeps release 2.1's trunk, with 400 um between
 buffers (``flow/cts.tcl``). Before the tree is built each gate is moved to the
