@@ -2,20 +2,20 @@ name,figure,value
 nlic,bench_fifth_order_error_db,-1.57
 nlic,bench_mbist_cycles,5148
 nlic,bench_msps,18.746
-nlic,cell_area_um2,843625
+nlic,cell_area_um2,842611
 nlic,core_area_um2,2.01163e+06
 nlic,die_area_um2,2.0562e+06
 nlic,excepted_endpoints,3240
 nlic,exceptions,37
-nlic,hold_slack_ns,0.058727
+nlic,hold_slack_ns,0.072439
 nlic,max_delays_ns,6.6
 nlic,period_ns,6.667
-nlic,power_mw,46.9134
-nlic,setup_slack_ns,0.274347
-nlic,standard_cell_area_um2,589417
-nlic,synth_cells,51323
-nlic,timed_endpoints,56733
-nlic,wire_length_um,2.4778e+06
+nlic,power_mw,46.7341
+nlic,setup_slack_ns,0.089868
+nlic,standard_cell_area_um2,588403
+nlic,synth_cells,51525
+nlic,timed_endpoints,56777
+nlic,wire_length_um,2.50746e+06
 nlic_eco,bench_fifth_order_error_db,-1.57
 nlic_eco,bench_mbist_cycles,5134
 nlic_eco,bench_msps,16.622
