@@ -93,6 +93,12 @@ UNIT_CONSTANTS.regs := {scan_en: 0}
 UNIT_REFERENCE_TOP.regs := nlic_regs_shifts
 UNIT_REFERENCE_FILES.regs := tests/units/nlic_regs_shifts.sv
 UNIT_PLANT_FILE.regs := rtl/nlic_regs.sv
+# Release 4.1 holds core-ready low for 24 cycles after a core reset, where
+# release 3.1 waited two. The revised side's wait is cut back to two cycles
+# (UNIT_REVISED_EDIT, one line), so the run proves everything else equal;
+# the wait itself is left to the bench's core_reset and reset_cut runs.
+UNIT_REVISED_EDIT_FILE.regs := rtl/nlic_regs.sv
+UNIT_REVISED_EDIT.regs := s/assign ready_waited = (ready_wait == 5'd23);/assign ready_waited = (ready_wait == 5'd2);/
 UNIT_PLANT.regs := s/step_shift5 <= 5'd15 + 5'(write_data\[11:8\]) - 5'(write_data\[19:16\]);/step_shift5 <= 5'd15 + 5'(write_data[11:8]) - 5'(write_data[15:12]);/
 
 unit_reference_top = $(or $(UNIT_REFERENCE_TOP.$(1)),$(UNIT_MODULE.$(1))$(if $(UNIT_COUNTED.$(1)),_counted))
@@ -129,6 +135,10 @@ $(UNITS)/$(1)$(2)/answer: $(UNITS)/commit-$(call unit_commit,$(1))/rtl.list $(SU
 	  test $$$$(diff $$$$side/unedited $$$$side/$(UNIT_EDIT_FILE.$(1)) | grep -c '^>') -eq $(UNIT_EDIT_LINES.$(1)) \
 	    || { echo "$(1)$(2): the edit did not apply in full to $$$$side"; exit 1; }; \
 	done)
+	$(if $(UNIT_REVISED_EDIT.$(1)),cp $(UNITS)/$(1)$(2)/$(UNIT_REVISED_EDIT_FILE.$(1)) $(UNITS)/$(1)$(2)/unrevised; \
+	  sed -i "$(UNIT_REVISED_EDIT.$(1))" $(UNITS)/$(1)$(2)/$(UNIT_REVISED_EDIT_FILE.$(1)); \
+	  test $$$$(diff $(UNITS)/$(1)$(2)/unrevised $(UNITS)/$(1)$(2)/$(UNIT_REVISED_EDIT_FILE.$(1)) | grep -c '^>') -eq 1 \
+	    || { echo "$(1)$(2): the revised side's edit did not apply"; exit 1; })
 	$(if $(2),cp $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)) $(UNITS)/$(1)$(2)/unplanted; \
 	  sed -i "$(UNIT_PLANT.$(1))" $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)); \
 	  ! cmp -s $(UNITS)/$(1)$(2)/$(UNIT_PLANT_FILE.$(1)) $(UNITS)/$(1)$(2)/unplanted \
