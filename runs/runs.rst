@@ -542,3 +542,38 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - 1,097,833
      - Release 4.0 at 150 MHz; NLIC releases, Release 4.0
 
+   * - 53
+     - GDS, release 4.1's RTL (``0e9d44b``, with the comments of ``12fc6fe``,
+       whose netlist is byte-identical): the release's layout; the ECO stage
+       found setup and hold met and left the block unchanged
+     - +0.202
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,096,819
+     - Release 4.1
+   * - 54
+     - Sign-off record run of run 53's layout, every check but DRC and
+       mutants: 28 passed, design failed (fourteen sign-off bench runs
+       against the most of twelve, mended by chaining two), the project's
+       checks passed; setup +0.090 ns, hold +0.072 ns
+     - +0.202
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,096,819
+     - Release 4.1
+   * - 55
+     - ``signoff run --only bench,mutants`` on release 4.1's RTL with the
+       bench's new core-ready bound: mutants 25 of 30 with the sign-off bench
+       alone (bar 26), survivor 33 carrier 1's regenerator busy span, which
+       led to the reenable run's four passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 4.1
