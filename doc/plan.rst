@@ -7,8 +7,8 @@ pass's decisions, sums them into an estimate ``x`` of the transponder input,
 passes ``x`` through an adaptive memory polynomial of orders 1, 3 and 5, and
 subtracts the modelled third- and fifth-order terms from the delayed received
 composite. The block is one flat level, ``nlic``, on IHP SG13G2 with the kit's
-stock cells and six kit SRAMs, clocked at 150 MHz (release 4.0; 133 MHz up
-to release 3.1).
+stock cells and six kit SRAMs, clocked at 150 MHz (from release 4.0; 133 MHz
+up to release 3.1).
 
 Ports and registers are listed in the interface document (NLIC interface). This
 document gives the frame schedule, the number formats and every arithmetic step,
