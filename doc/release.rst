@@ -4,6 +4,187 @@ NLIC releases
 Each release of the NLIC block that chip integration takes has a section here,
 the newest first. A release is named by its commit.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with two mends, built again from RTL as commit
+``855f627`` and laid out by release 4.0's flow, with ``clk`` at 6.667 ns.
+The sequencer marks a carrier lost once its frame has waited ``TIMEOUT``
+periods or more in a row, so a ``TIMEOUT`` written or lowered while a frame
+already waits longer acts at once (NLIC specification, Carrier loss), and
+core-ready stays low for 24 ``clk`` cycles after a core reset, so a transfer
+that a short reset cuts ends with ERROR and no effect (NLIC interface,
+Resets). Everything else at the ports and registers is release 4.0's, ``ID``
+0x4E4C0003 included, so software cannot tell the two releases apart by
+``ID``. The outline, pins, pin order, SRAM places, reserved Metal5 tracks,
+power grid, feed points and the 495 spares in 45 groups are release 2.1's.
+Release 4.1 is signed off: its release run from a clean checkout gave SIGNOFF
+PASS, with the drawn mutants caught 26 of 30 times by the sign-off bench
+alone, now that the ``reenable`` run disables every carrier in the period of
+its last frame.
+
+=============================  ====================================================
+Run                            Verdict
+=============================  ====================================================
+Release sign-off, clean        SIGNOFF PASS nlic, 31 passed, lock, frozen and
+checkout of ``855f627``, make  levels not applicable, with mutants (26 of 30 and
+signoff with ``--release``     18 of 20 by the sign-off bench alone), record 19 of
+(run 56)                       19, rebuilt 8 of 8, goals 9 of 9, faults 8 of 8 and
+                               DRC (main rules) passed; build, sign-off, own checks
+                               and views in 41 minutes
+Own checks, same run           scan shift through eight chains (793 or 794
+                               flip-flops on each ``clk`` chain, 85 on ``hclk``),
+                               SRAM input taps (226), shadow-logic faults (4,721
+                               of 4,728 detected, 7 proved redundant), four-state
+                               run (140 checks), compliance, targets and hand-off
+                               views passed
+Sign-off record run, every     28 passed, design failed on fourteen bench runs
+check but DRC and mutants, on  (mended by chaining two, ``7181730``); its figures
+the layout of run 53 (run 54)  are ``runs/signoff.csv``, which the release run
+                               matched (record 19 of 19)
+DRC with the kit's extra       ``signoff run --only drc`` on run 53's GDS, which
+rules (run 57)                 differs from the release build's only in its date
+                               records: drc 3 of 3 passed with the extra rules,
+                               6,523 s
+Lock, working checkout         ``signoff lock``: LOCK PASS
+CI, ``.ci/run`` on a clean     6 passed, 0 failed, in 6 minutes
+clone of ``855f627``
+Rebuild of release 4.0, clean  SIGNOFF FAIL nlic, 30 passed, failed mutants, as
+checkout of ``b13a313``        its own release run; record 19 of 19; own checks
+(release run)                  passed; routed DEF byte-identical to release 4.0's
+                               (``f622cc12...39ce``)
+=============================  ====================================================
+
+The release run's routed DEF (SHA-256 ``7bb5cfba...3e2c``) equals that of
+run 53 in the working checkout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views/4.1/`` holds the views that the ``rebuilt`` check holds equal to each
+build's. The pin list is byte for byte release 4.0's and 2.1's, and the
+abstract differs from release 4.0's only in the pins' antenna areas, which
+follow the routing. Sizes are in bytes, and the checksums are SHA-256 of the
+release build of ``855f627``, whose committed views equal ``views/4.1/`` byte
+for byte.
+
+================  =========  ==========  ================================================================
+View              Committed       Bytes  SHA-256
+================  =========  ==========  ================================================================
+nlic.gds          no         77,611,022  ea255d3248098614849c475f92a1f6a055bf38749ae29f9726c1762bd0df3f30
+nlic.lef          yes           215,933  ba9d251b18b5355b14ee605c7ceea93d49c82232cb2bf74c3185d6df503a176e
+nlic.v            no          7,338,908  d5c0a945a4ba4e65bbf86d8c64698d019fbf035a356f0daa53c359d7e8d4a5ab
+nlic_pg.v         no          9,098,084  d7a2a26178938529b04dca52aec123ce5cabfddd01bdc76b510f25fb643b5d55
+nlic_slow.lib     yes           844,682  c398020dd6286c3211cd62810ad049e40b5f7c0d54c35430abd7969e8429888e
+nlic_typ.lib      yes           847,453  8c2350b298c6192cd940dbbb30fc0373a6db90df0a5d7d715ee79719623c34d1
+nlic_fast.lib     yes           860,059  cae00cb9c5f15d166c562b7653561d1daa4960e9543d81291a8047fad3f6d06c
+nlic_slow.spef    no         76,408,838  a95a59d2a1c1f89e15cefac7479b66ed7cc69d2d53672dd3f31bcbf0c76f156a
+nlic_typ.spef     no         76,408,833  adccbb667f91a0a8789633be91d5a5bd791c4ec534b23e742af6203edde0f3d2
+nlic_fast.spef    no         76,408,834  a3e85705a9ecb3f4976c72b346eed63a685902df42699d473624508ef48bbe19
+nlic_func.sdc     yes             6,426  5513472f803b1a5efcad3c9c19778a646eaa59b6525acf6a956be559a08293a0
+nlic_shift.sdc    yes             4,776  6a77fef96d64e08bbf8f50cdedc18ed22a5075a24b1f25d96c008e2eab47a0cf
+nlic_capture.sdc  yes             5,104  4e80374aedbfdfb2097f73e97580a861befab1822c7037b8e1d9b4f6d0daa303
+nlic_pins.csv     yes            12,007  5f351f70233f05e2afa77811e69e3668659c767749d99d8994bb7a5b23a4ff12
+================  =========  ==========  ================================================================
+
+The views check passed: the 483 port checks of each model lie within
+-2.0 to +0.8 ps (slow), -2.2 to +0.6 ps (typical) and -1.6 to +0.3 ps (fast)
+of flat timing in the release run, and the pin order check passed on 151
+south and 106 west pins.
+
+Targets
+~~~~~~~
+
+Every target of release 1.0 holds, and every goal of release 4.0's
+configuration, which release 4.1 keeps. The figures are those of the release
+run.
+
+==============================================  ===================  ===================
+Target                                          Release 4.1          Release 4.0
+==============================================  ===================  ===================
+``clk`` period                                  6.667 ns             6.667 ns
+Power, workload, typical (at most 54.6 mW)      46.73 mW             46.91 mW
+``workload_energy_nj``                          60,232               60,455
+Synthesized cells (at most 55,200)              51,525               51,323
+Routed cell area (at most 911,300 um2)          842,611 um2          843,625 um2
+Standard-cell area (at most 631,600 um2)        588,403 um2          589,417 um2
+Die area (at most 2,056,197)                    2,056,196 um2        2,056,196 um2
+Setup, func, slow                               +0.090 ns            +0.274 ns
+Hold and removal (``hold_slack_ns``)            +0.072 ns            +0.059 ns
+Shift and capture setup, slow                   +1.246 ns, +1.246    +1.167 ns, +1.167
+                                                ns                   ns
+Port-register skew, func, slow, ``clk``         0.074 ns             0.134 ns
+Crossings and ``rst_n``, longest bound          6.6 ns               6.6 ns
+Static IR drop                                  0.36%                0.34%
+Throughput (at least 18.7 MS/s)                 18.746 MS/s          18.746 MS/s
+Order-5 convergence (at most -1.0 dB)           -1.57 dB             -1.57 dB
+Memory test from the bus (at most 5,200)        5,148 cycles         5,148 cycles
+Shadow-logic faults detected or redundant       4,721 and 7 of       4,738 and 8 of
+                                                4,728                4,746
+Coverage, sign-off bench alone                  99.7%, 99.6%         99.7%, 99.7%
+Mutants, sign-off bench alone (bars 26, 14)     26 of 30, 18 of 20   25 of 30 (missed),
+                                                                     18 of 20
+Padding (instances), reserved tracks, clock     14,040, 0 of         13,986, 0 of
+wire                                            48,529, 99.80%       47,962, 99.53%
+Antennas, DRC, LVS                              0, 0 (main and       0, 0 (main and
+                                                extra rules), pass   extra rules), pass
+==============================================  ===================  ===================
+
+The worst setup path is tap 0's cross factor into its product register
+(+0.090 ns at sign-off, +0.202 ns in the flow's own extraction, a gap of
+0.11 ns where release 4.0's was 0.04 ns); the flow's ECO stage repairs only
+what misses in the flow and left the block unchanged. The worst hold runs
+from carrier 0's decision skid into its history SRAM at the fast corner
+(+0.072 ns). The port-register skew is the targets check's; the sign-off's
+own ``port_skew_ns`` figure is 0.283 ns against 0.5 ns.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: the sequencer's timeout compare is "at least ``TIMEOUT``" on 17 bits,
+  and each carrier's wait count stops at 65,535. The register file holds
+  core-ready low for 24 ``clk`` cycles after the core leaves reset before it
+  rises with the request seen low, and the slave waits for core-ready in its
+  first fifteen ``hclk`` cycles after ``hresetn`` (seven before).
+* Bench: ``timeout_late`` writes and lowers ``TIMEOUT`` while a frame waits
+  longer; ``reset_cut`` cuts a write, a memory test start and a read with
+  short ``rst_n`` pulses at every phase of the address phase and first data
+  cycle and requires ERROR with no effect; ``reenable`` disables every
+  carrier in turn in the period of its last frame; the bound on core-ready's
+  return follows the interface. The sign-off bench chains ``reset_cut`` and
+  ``timeout_late`` after ``core_reset`` and ``history`` and keeps its twelve
+  runs. ``make bench-faults`` gains release 4.0's sequencer, its register
+  file and slave, and a carrier-1-only busy-span fault of the regenerator.
+* Documents: the specification, the interface and the integration notes
+  state the decision ready, the restart slot of a ``DELAY`` write and the
+  frames after it, what counts as waiting and the fill of a window after an
+  enable or restart, decisions to a lost carrier, the start of the cleaned
+  stream, unmapped coefficient words, the output buffer's depth, the frame
+  in which each register is taken, the coefficient access slot and a
+  ``MARK_ERR`` set meeting its clear. The model takes ``MOD``, ``AMP``,
+  ``FREQ``, ``KP`` and ``KI`` in the frames in which the block takes them,
+  and every case it writes is unchanged.
+* Release 1.1's ECO and release 2.2's metal change are back in the tree, in
+  ``eco/`` and ``tools/``, outside the build.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The open list (``tb/pending``) closes ``mutant_bar_alone``: the
+``reenable`` run's four passes catch the regenerator's busy-span mutant on
+every carrier, and the sign-off bench alone catches 26 of the 30 drawn
+mutants. Its survivors are mutants 8, 10 and 13, which only the probe runs
+catch, and 27, which ``make enable-proof`` proves equal on release 4.1's
+sequencer (86 s). It adds ``hclk_ratio_bound`` (core-ready's wait covers an
+``hclk`` period of at most five ``clk`` periods by reasoning, and the bench
+runs the rated ratios only) and ``loss_model`` (the model does not simulate
+carrier loss, so ``timeout_late`` checks one carrier's cleaned stream
+exactly). The timing mutants of release 4.0 that survive the bench with only
+unit proofs behind them still wait for better tests. Of the unit proofs,
+only the register file's was run again (equivalent in 12 s, with release
+4.1's core-ready wait cut back to two cycles on the revised side; its
+planted copy not equivalent); the other units did not change.
+
 Release 4.0
 -----------
 

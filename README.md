@@ -8,113 +8,104 @@ received composite. It is one flat block on IHP SG13G2 with six kit SRAMs,
 clocked at 150 MHz, and takes in and puts out one complex sample every eight
 cycles (18.75 MS/s).
 
-This README describes release 4.0, the 150 MHz grade of release 3.1's
-function, built again from RTL. The block does exactly what release 3.1 does
-at its ports and registers, `SAT` and `ID` 0x4E4C0003 included, with the same
-frame of eight cycles, slot plan, two-sample update delay, coefficient access
-in slot 3 and `STEP` slots. The sign-off gains a `capture` mode that times
-`scan_en`, and the flow, which repairs in `func` and `capture`, no longer
-spends itself on `scan_en` at half the `clk` period; that alone brought
-release 3.1's RTL within 6.667 ns. Three RTL changes at the causes that the
-150 MHz study found add margin: each kernel tap forms its complex product's
-cross factors, with the conjugate folded in, when it loads the basis; every
-unit keeps registered copies of the slot compares it uses; and the register
-file keeps each order's step shift. The flow also keeps the port buffers,
-holds the clock nets above the leaves to Metal4 and Metal5 and ends with a
-timing ECO stage on the routed block. Outline, pins, pin order, SRAM
-places, reserved tracks, grid, spares and abstract are release 2.1's, so the
-chip can take release 4.0 in place of release 3.1 and raise its clock
-(integration notes, Release 4.0 at 150 MHz). One sign-off bar is missed, so
-release 4.0 is not signed off: with the sign-off bench alone, which is all
-that a release run counts, the drawn mutants over all modules are caught 25
-of 30 times against a bar of 26 (Closed and open).
+This README describes release 4.1, release 4.0 with two mends, built again
+from RTL and laid out by release 4.0's flow. A `TIMEOUT` written or lowered
+while a frame already waits longer now marks the carrier lost at once, where
+release 4.0 waited until its wait count wrapped, and a short core reset can no
+longer make a write that the slave answers with ERROR, because core-ready
+stays low for 24 `clk` cycles after the core leaves reset. Everything else at
+the ports and registers is release 4.0's, `ID` 0x4E4C0003 included, which is
+release 3.1's function at 150 MHz: the frame of eight cycles, slot plan,
+two-sample update delay, coefficient access in slot 3, `STEP` slots and the
+`capture` mode. Outline, pins, pin order, SRAM places, reserved tracks, grid,
+spares and abstract are release 2.1's, so the chip can take release 4.1 in
+place of release 4.0 (integration notes, Release 4.1). Release 4.1 is
+signed off: its release run gave SIGNOFF PASS, and the project's own checks
+passed.
 
-![Routed layout of nlic, release 4.0](runs/layout-4.0.png)
+![Routed layout of nlic, release 4.1](runs/layout-4.1.png)
 
 ## Targets and results
 
 The targets are the specification's, and the goals are those of the sign-off
-configuration, which gives each replaced goal its reason. Release 4.0's
-figures come from its sign-off record run of every check but DRC on the tree
-of commit `b13a313` (run 51) and equal those that `runs/signoff.csv`
-records. The release run of `b13a313` from a clean checkout (run 52) gave the
-same figures and the same routed DEF, passed 30 checks and failed only the
-mutants' bar. Release 3.1's figures come from its release run of `9866048`.
+configuration, which gives each replaced goal its reason. Release 4.1's
+figures come from its release run of commit `855f627` (run 56) and
+equal those that `runs/signoff.csv` records. Release 4.0's come from its
+release run of `b13a313`.
 
-| Target | Specification or goal | Release 4.0 | Release 3.1 |
+| Target | Specification or goal | Release 4.1 | Release 4.0 |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV | 6.667 ns (3.1: 7.519 ns), slack 0 or more | +0.274 ns | +0.219 ns |
-| Hold and removal, every mode and corner | 0 ns or more | +0.059 ns (hold, fast corner) | +0.065 ns |
-| Scan shift and capture, both clocks 40 ns | slack 0 or more | setup +1.167 ns in both, hold +0.059 ns | shift +1.782 ns, no capture mode |
-| Clock gate enables, flow timer, slow corner | slack 0 or more | functional (func) +0.695 ns, scan (capture) +13.457 ns; hold +0.429 and +0.517 ns | +0.394 ns (a scan enable at half a period) |
-| Power, workload at the typical corner | 54.6 mW at most (3.1: 48.41 mW) | 46.91 mW | 40.04 mW |
-| Energy of the workload run | reported | 60,455 nJ | 58,179 nJ |
-| Synthesized cells | 55,200 at most (3.1: 50,910) | 51,323 | 50,201 |
-| Routed cell area (`cell_area_um2`) | 911,300 um2 at most (3.1: 844,120) | 843,625 um2 | 828,459 um2 |
-| Standard-cell area (cell area less the SRAMs again) | 631,600 um2 at most (3.1: 628,043) | 589,417 um2 | 574,251 um2 |
+| Core clock, setup at slow corner with 5% OCV | 6.667 ns, slack 0 or more | +0.090 ns | +0.274 ns |
+| Hold and removal, every mode and corner | 0 ns or more | +0.072 ns (hold, fast corner) | +0.059 ns |
+| Scan shift and capture, both clocks 40 ns | slack 0 or more | setup +1.246 ns in both, hold +0.072 ns | setup +1.167 ns, hold +0.059 ns |
+| Clock gate enables, flow timer, slow corner | slack 0 or more | functional (func) +0.699 ns, scan (capture) +14.222 ns; hold +0.411 and +0.720 ns | +0.695 and +13.457 ns; hold +0.429 and +0.517 ns |
+| Power, workload at the typical corner | 54.6 mW at most | 46.73 mW | 46.91 mW |
+| Energy of the workload run | reported | 60,232 nJ | 60,455 nJ |
+| Synthesized cells | 55,200 at most | 51,525 | 51,323 |
+| Routed cell area (`cell_area_um2`) | 911,300 um2 at most | 842,611 um2 | 843,625 um2 |
+| Standard-cell area (cell area less the SRAMs again) | 631,600 um2 at most | 588,403 um2 | 589,417 um2 |
 | Outline | release 2.1's | 1807.2 x 1137.78 um (2.056 mm2) | the same |
 | Pins, pin order, abstract | release 2.1's | pin list byte-identical, abstract equal but for pin antenna areas | the same |
 | Spare cells | 495 in 45 groups | 495 in 45 groups | the same |
-| Sustained throughput | 18.7 MS/s at least (3.1: 16.6) | 18.746 MS/s | 16.622 MS/s |
-| Crossings and `rst_n`, max delay | one period, 6.6 ns (3.1: 7.5 ns) | met, longest bound 6.6 ns | met |
-| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.134 ns | 0.094 ns |
-| Static IR drop, worst rail | 3% at most | 0.34% | 0.38% |
-| Stuck-at faults on the SRAM multiplexer legs, seen at an observe flip-flop | all but those proved redundant | 4,738 of 4,746, 8 proved redundant | 4,709 of 4,716, 7 proved redundant |
+| Sustained throughput | 18.7 MS/s at least | 18.746 MS/s | 18.746 MS/s |
+| Crossings and `rst_n`, max delay | one period, 6.6 ns | met, longest bound 6.6 ns | met |
+| Clock skew at the port registers, func, slow corner | 0.5 ns at most | 0.074 ns | 0.134 ns |
+| Static IR drop, worst rail | 3% at most | 0.36% | 0.34% |
+| Stuck-at faults on the SRAM multiplexer legs, seen at an observe flip-flop | all but those proved redundant | 4,721 of 4,728, 7 proved redundant | 4,738 of 4,746, 8 proved redundant |
 | Order-5 coefficients after the bench's convergence case | -1.0 dB at most | -1.57 dB | -1.57 dB |
-| Memory test seen from the bus | 5,200 cycles at most | 5,148 | 5,134 |
-| Bench coverage, sign-off bench alone | sign-off's bars | 99.7% lines, 99.7% branches | 99.7%, 99.7% |
-| Drawn mutants, sign-off bench alone | 26 of 30 and 14 of 20 | 25 of 30 (missed), 18 of 20; 28 and 19 with the probe bench | 26 of 30, 19 of 20 |
-| Padding on cells with five or more signal pins | every listed instance | 13,986, none without a free site | 13,830 |
-| Block wiring on reserved Metal5 tracks | none | 0 of 47,962 shapes | 0 of 46,918 shapes |
-| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 99.53% | 96.66% |
-| Antennas, DRC and LVS | clean | 0, 0 (main and extra rules), pass | 0, 0 (main and extra rules), pass |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the release run, on the mutants' bar alone (30 checks passed) | SIGNOFF PASS (whole and release runs) |
+| Memory test seen from the bus | 5,200 cycles at most | 5,148 | 5,148 |
+| Bench coverage, sign-off bench alone | sign-off's bars | 99.7% lines, 99.6% branches | 99.7% lines, 99.7% branches |
+| Drawn mutants, sign-off bench alone | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | 25 of 30 (missed), 18 of 20 |
+| Padding on cells with five or more signal pins | every listed instance | 14,040, none without a free site | 13,986 |
+| Block wiring on reserved Metal5 tracks | none | 0 of 48,529 shapes | 0 of 47,962 shapes |
+| Clock wire above the leaf buffers on Metal4 and Metal5 | 95% at least | 99.80% | 99.53% |
+| Antennas, DRC and LVS | clean | 0, 0 (main rules in the release run, extra rules in a run of DRC alone on the same layout), pass | 0, 0 (main and extra rules), pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run (31 checks passed) | not signed off: SIGNOFF FAIL, mutants' bar alone |
 
-The worst setup path at sign-off is now in the mixer's rotation multiply
-(+0.274 ns), with a regenerator's timing index (+0.280 ns), a basis product
-(+0.303 ns) and a tap product (+0.305 ns) close behind. The worst hold runs
-from `scan_in[4]` into a basis history register at the fast corner
-(+0.059 ns), then into a history SRAM's write data (+0.069 ns). The run record Release 4.0 at 150 MHz gives
-each change and its class table, the flow's repairs and the tree's figures
-beside release 3.1's.
+The worst setup path at sign-off is a tap product (tap 0's cross factor into
+its product register, +0.090 ns). The new layout's placement of tap 0 lost
+0.11 ns between the flow's extraction (+0.202 ns) and sign-off's, where
+release 4.0 lost 0.04 ns, and the flow's ECO stage, which repairs only what
+misses, had nothing to do. The worst hold runs from carrier 0's decision skid into its history SRAM's
+write data at the fast corner (+0.072 ns), then from `scan_in[1]` into a tap
+product register (+0.075 ns). The run record
+Release 4.1 gives both mends, their bench runs and the layout's figures.
 
-## Release 4.0 at 150 MHz
+## Release 4.1
 
-Release 3.1's RTL failed 6.667 ns on global routes by 0.209 ns in the placed
-study (56 endpoints: tap products, one regenerator accumulator and the clock
-gates' scan enables). The flow change came first: with the new `capture`
-mode the flow no longer times `scan_en` at half the `clk` period, and
-release 3.1's RTL alone then met 6.667 ns on global routes (+0.141 ns). The
-RTL changes followed, cheapest first, each judged by the study's classes:
-
-| Change | Global routes, worst class | Routed block, flow timer |
-|---|---|---|
-| Release 3.1's RTL, capture-mode flow (run 45) | +0.141 ns, tap product | +0.208 ns |
-| Tap cross factors at the basis load (run 46) | +0.286 ns, tap product | +0.303 ns |
-| With the slot decode copies and the step shift (run 47) | +0.231 ns, tap operand | +0.253 ns |
-| Release layout: port buffers kept, observation trees cut by shared nets, clock nets held to Metal4 and Metal5 (run 50) | +0.309 ns | +0.311 ns |
-
-The deeper multiplier and the study's other fallbacks were not needed. Each
-changed unit was proved equal to release 3.1's (`make unit-proofs`), except
-that the tap's factor move rests on a proof of the product identity and a
-simulation, because the equivalence run gave no answer. Three layout
-findings were mended on the way: the setup repair removed a port buffer that
-sign-off requires, the new netlist left two observation faults unseen, and
-the clock wire above the leaves fell to 94.48% on Metal4 and Metal5.
+Two faults of release 4.0 show at the ports. A `TIMEOUT` written or lowered
+while a frame already waits longer acted only after the 16-bit wait count
+wrapped, about 65,000 periods later, because the sequencer compared the
+count for equality. The compare is now "at least `TIMEOUT`", and the count
+stops at 65,535. A core reset of a few ns in a transfer's address phase or
+first data cycle could let the slave answer ERROR while the core, already out
+of reset, served the request, because the slave acted on its own stale copy
+of core-ready. Core-ready now stays low for 24 `clk` cycles after the core
+leaves reset, which lets the slave see it low and drop such a request first
+at any `hclk` period of at most five `clk` periods. The bench's
+`timeout_late` and `reset_cut` runs show both faults on release 4.0's RTL
+(`make bench-faults`) and pass on release 4.1's. The `reenable` run now
+disables each carrier in turn in the period of its last frame. Release 4.0's
+own story, the 150 MHz grade of release 3.1, is in the release notes (NLIC
+releases, Release 4.0) and the run record Release 4.0 at 150 MHz.
 
 ## Releases
 
-This tree builds release 4.0, commit `b13a313`, with `clk` at 6.667 ns.
+This tree builds release 4.1, commit `855f627`, with `clk` at 6.667 ns.
 Later commits change only documents and records. From a clean checkout with
 an empty `build/`:
 
+    make signoff SIGNOFF_ARGS=--release       # release 4.1
+    make views                                # its views, equal to views/4.1/
+
+Release 4.0 (commit `b13a313`, also at 6.667 ns) and release 3.1 (commit
+`9866048`, `clk` at 7.519 ns) are rebuilt from clean checkouts of their own
+commits with an empty `build/`, where their own limits, bench and README
+apply (NLIC releases, Release 4.1 and Release 4.0, give the rebuilds made):
+
+    git clone <this repository> nlic-4.0 && cd nlic-4.0 && git checkout b13a313
     make signoff SIGNOFF_ARGS=--release       # release 4.0
     make views                                # its views, equal to views/4.0/
-
-Release 3.1 (commit `9866048`, `clk` at 7.519 ns) is rebuilt from a clean
-checkout of its own commit with an empty `build/`, where its own limits,
-bench and README apply; its rebuild in this job gave SIGNOFF PASS and the
-release's routed DEF byte for byte (NLIC releases, Release 4.0):
 
     git clone <this repository> nlic-3.1 && cd nlic-3.1 && git checkout 9866048
     make signoff SIGNOFF_ARGS=--release       # release 3.1
@@ -150,9 +141,16 @@ with an empty `build/`, where each commit's README and bench apply:
 Release 2.2 is a metal-only change of release 2.1's routed database, so its
 commit builds release 2.1 first. Release 2.0's `make views` writes models
 that fail its own views check at `dec1_valid`, as its release notes say.
-Every release's committed views stay in `views/4.0/`, `views/3.1/`, `views/3.0/`, `views/2.2/`,
-`views/2.1/`, `views/2.0/`, `views/1.1/` and `views/`. NLIC releases (in `doc/`) describes
-each release.
+Every release's committed views stay in `views/4.1/`, `views/4.0/`,
+`views/3.1/`, `views/3.0/`, `views/2.2/`, `views/2.1/`, `views/2.0/`,
+`views/1.1/` and `views/`. NLIC releases (in `doc/`) describes each release.
+Release 1.1's ECO on release 1.0's routed database and release 2.2's
+metal-only change of release 2.1's stay in `eco/1.1/` and `eco/2.2/` (their
+scripts, patches and sign-off configurations) and `tools/eco-1.1/` and
+`tools/eco-2.2/`, as they stood at commits `cb4a05b` and `ee2b5ec`. They run
+only from those commits, whose paths they name, as shown above, and neither
+the build nor CI reads them. The flow's own timing ECO stage (`make eco`) is
+part of every build.
 
 ## Tools
 
@@ -215,7 +213,9 @@ report on the clock tree's database.
 
     make bench
 
-runs every bench run in the simulator: the sign-off bench's twelve and the
+runs every bench run in the simulator: the sign-off bench's twelve (two of
+them chain two runs each, `core_reset:reset_cut` and
+`history:timeout_late`, since the sign-off takes at most twelve) and the
 runs that watch the SRAMs' pins through probes bound to the kit's SRAM model
 (the memory test with its planted faults, the history pins and the STEP case),
 which the sign-off configuration also runs as a second bench for coverage and
@@ -227,9 +227,10 @@ saturation flag and `ID` one by one against the runs that must catch them.
     make bench-faults
 
 run the bench at another `clk` and `hclk` period (`BENCH_PLUSARGS=+seed=5`
-moves the `hclk` start offset), and build the bench on three wrong copies of
+moves the `hclk` start offset), and build the bench on seven wrong copies of
 the RTL from `tests/bench_faults/`, passing only when each fails the run that
-its patch names.
+its patch names (among them release 4.0's sequencer and register file, which
+`timeout_late` and `reset_cut` must fail).
 
     make place cts grt CLK_PERIOD_NS=7.519
     make study CLK_PERIOD_NS=7.519
@@ -297,30 +298,37 @@ runs that decided something are recorded in `runs/`.
 
 ## Closed and open
 
-Closed in release 4.0: the block meets 6.667 ns at every corner and mode
-with release 3.1's function, checked by the locked bench at 6.667 and
-7.519 ns and by equivalence runs of every changed unit; the capture between
-shifts is timed (the `capture` mode), and the flow's gate report gives the
-functional and scan enables apart; the kernel tap's comments name the right
-frame points. Before 4.0, with no RTL change: the bench passes at `clk`
-7.519 and 6.667 ns with `hclk` at 20 ns and 1% either side, for every class
-of its start offset, and the flow takes the `clk` period as one parameter.
+Closed in release 4.1: a `TIMEOUT` written or lowered while a frame
+already waits longer marks the carrier lost at once (`timeout_late`); a
+transfer that a short core reset cuts ends with ERROR and no effect at every
+phase of its address phase and first data cycle (`reset_cut`); the
+`reenable` run disables each carrier in the period of its last frame, which
+catches the regenerator's busy-span mutant on every carrier (release 4.0's
+survivor 34); the drawn mutants over all modules are caught 26 of 30 times with the
+sign-off bench alone, the bar, so release 4.1 is signed off; the documents state the decision ready, the
+restart slot of a `DELAY` write, what counts as waiting, the fill of a
+window, the register stages and the other points that a reader had to
+guess, and the model takes `MOD` and the loop and amplitude registers in
+the block's frames.
 
-Open in release 4.0, each listed in `tb/pending`: release 4.0 is not signed
-off, because with the sign-off bench alone the drawn mutants over all
-modules are caught 25 of 30 times against a bar of 26 (survivor 34, carrier
-1's regenerator busy span stuck at 0, which the locked bench's reenable run,
-on carrier 2 only, cannot see; a better test waits for the bench's lock to
-be lifted); the tap's factor move rests on a proof of the product identity
-and a simulation, and the unit proofs box the multipliers; several timing
-mutants survive the bench with only unit proofs behind them, and 22 were
-not run on the final RTL; no run lets a `STEP` write land between the
-orders' step slots, though the register file's proof and the late-shift
-mutants cover it; at 6.667 ns a slave that skipped the wait for the old
-acknowledge would pass `ahb_pulse`, which releases `hresetn` between two
-`hclk` edges, which the interface does not state in words; a capture that
-pulses both clocks is untimed across the crossings, and only the 40 ns
-capture times the observe trees.
+Open in release 4.1, each listed in `tb/pending`: core-ready's wait covers
+an `hclk` period of at most five `clk` periods by reasoning, and the bench
+runs the rated ratios only; the model does not simulate carrier loss, so
+`timeout_late` checks one carrier's cleaned stream exactly; the tap's factor
+move rests on a proof of the product identity and a simulation, and the
+unit proofs box the multipliers; several timing mutants survive the bench
+with only unit proofs behind them, and 22 were not run on the final RTL; no
+run lets a `STEP` write land between the orders' step slots, though the
+register file's proof and the late-shift mutants cover it; at 6.667 ns a
+slave that skipped the wait for the old acknowledge would pass `ahb_pulse`,
+which releases `hresetn` between two `hclk` edges, which the interface does
+not state in words; a capture that pulses both clocks is untimed across the
+crossings, and only the 40 ns capture times the observe trees.
+
+Closed in release 4.0: the block meets 6.667 ns at every corner and mode
+with release 3.1's function; the capture between shifts is timed (the
+`capture` mode), and the flow's gate report gives the functional and scan
+enables apart.
 
 Closed in release 3.1: both legs of every SRAM test multiplexer are tested,
 the datapath leg by scan through 226 taps and 32 observe flip-flops, with
