@@ -79,3 +79,55 @@ busy span stuck at 0, which only a disable in the period of carrier 1's last
 frame shows. The ``reenable`` run now streams its ``frame_disable`` case four
 times with the carriers moved on by 0 to 3, so every regenerator is once the
 carrier disabled there (``regen_span_carrier1.patch`` fails it).
+
+Layout and sign-off
+-------------------
+
+The mended RTL went through release 4.0's flow unchanged (run 53). Global
+routing left no edge short of tracks, the detailed router ended with no
+violation, and the ECO stage found setup (+0.202 ns) and hold (+0.083 ns)
+met in the flow's extraction and left the block unchanged. At sign-off the
+worst setup path is tap 0's cross factor into its product register:
+
+.. code-block:: text
+
+    Startpoint: g_tap[0].u_tap.factor_im[11]$_DFFE_PP0P_
+    Endpoint: g_tap[0].u_tap.product_high_im[15]$_DFFE_PP0P_
+                                            0.0899   slack (MET)
+
+The flow read that path 0.11 ns better than sign-off, where release 4.0's
+worst paths differed by 0.04 ns. The slack is met, so no repair was made,
+and the ECO stage, which repairs only what misses in the flow's extraction,
+would not see it. A later change that eats into it should start by timing
+the tap products in the ECO stage with a margin.
+
+The record run (run 54) passed every check but design, which failed on
+fourteen sign-off bench runs against the sign-off's most of twelve; the two
+new runs now run chained after ``core_reset`` and ``history``. The release
+run of ``855f627`` from a clean checkout (run 56) gave SIGNOFF PASS with 31
+checks, the same routed DEF as run 53 and views equal to ``views/4.1/``.
+
+==============================================  ===================  ===================
+Figure                                          Release 4.0          Release 4.1
+==============================================  ===================  ===================
+Setup, func, slow (sign-off)                    +0.274 ns            +0.090 ns
+Setup in the flow's extraction                  +0.311 ns            +0.202 ns
+Hold (sign-off)                                 +0.059 ns            +0.072 ns
+Power, workload, typical                        46.91 mW             46.73 mW
+Synthesized cells                               51,323               51,525
+Routed cell area                                843,625 um2          842,611 um2
+Mean register insertion of ``clk``, slow        1.774 ns             1.617 ns
+Port-register skew (targets check)              0.134 ns             0.074 ns
+Shadow-logic faults, detected and redundant     4,738 + 8 of 4,746   4,721 + 7 of 4,728
+Mutants, sign-off bench alone                   25 of 30, 18 of 20   26 of 30, 18 of 20
+Sign-off                                        FAIL (mutants)       PASS
+==============================================  ===================  ===================
+
+Release 4.0 was rebuilt from a clean checkout of ``b13a313`` in the same
+session: its release run again passed 30 checks and failed only the
+mutants' bar, with a routed DEF byte-identical to its release build.
+
+Not run in this job: the unit proofs of the units that release 4.1 did not
+change, the timing mutants of release 4.0, ``make cosine-proof`` (the mixer
+did not change) and the ``reset_cut`` sweep at an ``hclk`` period longer
+than 20.2 ns.

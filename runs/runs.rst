@@ -577,3 +577,26 @@ repair and legalization, ideal clocks, slow corner), was -1.209 ns WNS,
      - n/a
      - n/a
      - Release 4.1
+   * - 56
+     - GDS, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+       ``855f627``: same routed DEF as run 53, SIGNOFF PASS with 31 checks
+       (mutants 26 of 30 and 18 of 20 with the sign-off bench alone); the
+       project's checks and the views check passed
+     - +0.202
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,096,819
+     - Release 4.1; NLIC releases, Release 4.1
+   * - 57
+     - ``signoff run --only drc`` with the kit's extra rules on run 53's GDS,
+       which equals the release build's but for its date records: 3 of 3
+       passed, 6,523 s
+     - +0.202
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,096,819
+     - Release 4.1; NLIC releases, Release 4.1
