@@ -252,7 +252,8 @@ touched nets, and otherwise writes the block out unchanged.
     make timing-mutants
 
 prove each unit that release 4.0 changed equal to release 3.1's (each run
-also proves a planted difference), and plant the mutants that release 4.0's
+also proves a planted difference, and the register file's run cuts release
+4.1's core-ready wait back to two cycles), and plant the mutants that release 4.0's
 changes bring, each against the sign-off bench's runs, then the probe runs,
 then a proof.
 
